@@ -1,0 +1,446 @@
+=====================================
+Pavia-TNE torus network engine
+=====================================
+
+.. ===========================================================================
+.. spec.rst : specification of the torus network engine
+.. ===========================================================================
+
+1. Design
+=========
+
+Pavia-TNE is the torus network engine of the lattice-QCD node ASIC. It moves
+128-byte datagrams between the node's AXI fabric and eight neighbour links in
+a 4D torus. Each link consists of two 32 Gb/s lanes with 64b/66b coding. The
+engine is built in ASAP7 and runs its core at 1.0 GHz at the SS corner
+(0.63 V, 100 C).
+
+The engine has two levels. The top level ``tne_top`` holds the host
+interfaces and eight copies of the hardened link partition ``tne_link``, one
+per link, placed in a row in link order.
+
+The following table lists the units of one link partition.
+
+=================  ====================  ==============================================================
+Unit               Clock                 Function
+=================  ====================  ==============================================================
+``tne_lane_rx``    lane receive          32-to-66 gearbox, block lock, descrambler, rate-fill idle drop
+``tne_eb``         lane receive, core    elastic and deskew buffer of ``EB_DEPTH`` entries, Gray pointers
+``tne_deskew``     core                  lane alignment on markers, one 64-bit word per cycle
+``tne_link_rx``    core                  frame parse, CRC checks, sequence check, ACK/NACK, permission
+``tne_rq``         core                  receive queue of 16 slots on one 64x256 SRAM, inbound port
+``tne_replay``     core                  staging buffers, replay SRAM of 16 slots, slot release on ACK
+``tne_link_tx``    core                  frame build, CRC, go-back-N, replay timer, pacing, INIT
+``tne_tx_fifo``    core, link transmit   8 lane pairs of 130 bits, Gray pointers
+``tne_lane_tx``    link transmit         scrambler, sync header, 66-to-32 gearbox, rate-fill idles
+=================  ====================  ==============================================================
+
+The following table lists the units of the top level besides the partitions.
+
+=============  ============  ====================================================================
+Unit           Clock         Function
+=============  ============  ====================================================================
+``tne_obc``    core          outbound write controller, 512-bit AXI4 write slave, ``dma_tx_space``
+``tne_ibc``    core          inbound write controller, credit table, arbiters, 512-bit AXI4 master
+``tne_tap``    core          tap of both half-buses above each partition
+``tne_apb``    APB, core     APB3 registers, request and acknowledge crossing, interrupt
+=============  ============  ====================================================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper
+(``tne_sram_64x256``, ``tne_sram_128x64``, ``tne_cg``, ``tne_sync``,
+``tne_rst_sync``). The ports, registers and address windows are specified in
+the interface document.
+
+2. Operation
+============
+
+A host sends a message of 1 to 16 datagrams to a neighbour by writing one
+AXI burst per datagram to the window of the link and virtual channel (VC).
+The last datagram of the message is marked by an address bit. The partition
+of that link keeps each datagram in its replay buffer, frames it with a
+sequence number and CRC, and sends it on the two lanes. It holds the
+datagram until the neighbour acknowledges it, and sends it again after a
+negative acknowledgement or a time-out.
+
+The receiving host posts a credit for each message that it expects on a link
+and VC. A credit gives a buffer address, a datagram count (1 to 16) and a
+notification slot. Each credit posted is forwarded to the sending neighbour
+as permission for one message. The sender accepts a datagram from its host
+only within that permission, so every datagram that reaches the receiver has
+a buffer to go to and one VC without credit never blocks another.
+
+A received datagram that passes its checks is queued in the receive queue,
+written by the inbound write controller to the credit's buffer at
+``address + 128 * index``, and acknowledged. When all write responses of a
+message have returned, a notification is written to the notification slot
+and the credit is consumed.
+
+3. Lane coding
+==============
+
+3.1 Bit order
+-------------
+
+Each lane carries a serial stream of 66-bit blocks, 32 bits per cycle of its
+own clock. Bit ``j`` of the lane word in cycle ``t`` is stream bit
+``32 t + j``. A block occupies 66 consecutive stream bits. Its first two bits
+are the sync header, ``sync[0]`` first, followed by the 64 payload bits from
+bit 0 to bit 63. A data block has ``sync = 2'b01`` and a control block has
+``sync = 2'b10``.
+
+3.2 Scrambler
+-------------
+
+The payload of every block is scrambled with the self-synchronizing
+polynomial x^58 + x^39 + 1, in stream order across block boundaries. The
+sync header is not scrambled. With ``D(n)`` the payload bits and ``S(n)``
+the transmitted bits, ``S(n) = D(n) ^ S(n-39) ^ S(n-58)``. The descrambler
+computes ``D(n) = S(n) ^ S(n-39) ^ S(n-58)``. The transmitter's state resets
+to all ones. The receiver needs no reset state, and its first 58 bits after
+block lock are discarded along with the block that holds them.
+
+3.3 Block lock
+--------------
+
+The receiver tests the sync header at one candidate block boundary. While
+unlocked, a header of ``2'b00`` or ``2'b11`` slips the boundary by one bit
+and clears the count of good headers. Lock is declared after 64 consecutive
+good headers. While locked, 16 bad headers within a window of 64 blocks
+drop the lock. Nothing is written to the lane buffer while unlocked. A
+locked block with a bad header is written as a control block of type
+``8'h00``, so that it breaks any frame that it falls into.
+
+3.4 Block types
+---------------
+
+Control blocks carry their type in payload bits ``[7:0]``.
+
+==========  ==========  ===========================================================
+Type        Value       Use
+==========  ==========  ===========================================================
+IDLE        ``8'h1E``   rate fill, inserted and dropped per lane, payload exactly
+                        ``64'h000000000000001E``
+START       ``8'h78``   word 0 of a frame
+TERM        ``8'h87``   word 17 of a frame
+CTRL        ``8'h4B``   standalone control block
+MARKER      ``8'h2D``   alignment marker, payload exactly ``64'hC369F00F963CA52D``
+==========  ==========  ===========================================================
+
+3.5 Rate fill
+-------------
+
+The transmit lanes drain one block each every 2.0625 cycles, so the core
+can write 3% faster than the lanes send. Each lane inserts an IDLE block
+when its transmit FIFO holds no pair at a block boundary. The receiver drops
+a block only when its payload is exactly the IDLE block, per lane, before
+the lane buffer. All other blocks, NULL pads included, enter the buffer.
+
+The transmit FIFO releases the first pair of a frame to the lanes only when
+it holds at least two pairs, so that no IDLE falls inside a frame (case 1
+of the second review). The core keeps the FIFO at three pairs or fewer as it
+sees it, which bounds the delay through it.
+
+4. Link layer
+=============
+
+4.1 Lane pairs
+--------------
+
+Word ``2j`` of the link stream travels on lane 0 and word ``2j+1`` on
+lane 1. The link layer writes blocks only in pairs. A frame is nine pairs.
+A control pair carries two CTRL blocks, the second a NULL when there is only
+one to send. A marker pair carries a MARKER on each lane.
+
+4.2 Frame format
+----------------
+
+A frame carries one datagram in 18 words.
+
+======  ========  ============================================================
+Word    Kind      Content
+======  ========  ============================================================
+0       control   ``[7:0]`` START, ``[39:8]`` datagram header, ``[47:40]``
+                  sequence number, ``[63:48]`` link control field 0
+1-16    data      payload bytes ``8(k-1)`` to ``8(k-1)+7`` of word ``k``,
+                  byte ``b`` in bits ``[8(b mod 8)+7 : 8(b mod 8)]``
+17      control   ``[7:0]`` TERM, ``[39:8]`` CRC-32, ``[55:40]`` link control
+                  field 1, ``[63:56]`` CRC-8 over bits ``[55:0]``
+======  ========  ============================================================
+
+The datagram header has the VC in bits ``[2:0]``, the datagram index within
+its message in ``[6:3]``, and the last flag in ``[7]``. Bits ``[31:8]`` are
+sent as zero and are covered by the CRC.
+
+4.3 Standalone control blocks
+-----------------------------
+
+A CTRL block has its subtype in ``[15:8]``, a link control field in
+``[31:16]`` (zero unless the subtype is LCF), zero in ``[55:32]`` and a
+CRC-8 over ``[55:0]`` in ``[63:56]``.
+
+=========  ==========  ===============================================
+Subtype    Value       Meaning
+=========  ==========  ===============================================
+NULL       ``8'h00``   pad beside a lone control block
+LCF        ``8'h01``   link control field
+INIT       ``8'h02``   the sender has been reset
+INIT_ACK   ``8'h03``   answer to INIT
+=========  ==========  ===============================================
+
+4.4 Link control field
+----------------------
+
+A link control field (LCF) has 16 bits.
+
+===========  ===================================================================
+Bits         Content
+===========  ===================================================================
+``[1:0]``    kind: 0 none, 1 ACK, 2 NACK
+``[9:2]``    the sender's next expected receive sequence number
+``[12:10]``  VC
+``[15:13]``  cumulative count of credits posted for that VC, modulo 8
+===========  ===================================================================
+
+Every LCF carries the permission count of one VC, and the VC advances by
+one with each LCF sent, so every VC's count is repeated continually. The
+LCF of word 0 is acted on only when the frame's CRC-32 passes. The LCF of
+word 17 and that of a CTRL block are acted on when their CRC-8 passes,
+whatever the CRC-32. A field that fails its check is ignored.
+
+4.5 CRCs
+--------
+
+Both CRCs shift one bit at a time, in bit order 0 to 63 of each word, with
+``fb = c[msb] ^ d`` and ``c = (c << 1) ^ (fb ? POLY : 0)``. The result is
+sent without inversion.
+
+=========  ================  ===============  ==========================================
+CRC        Polynomial        Initial value    Covers
+=========  ================  ===============  ==========================================
+CRC-32     ``32'h04C11DB7``  all ones         word 0 and words 1 to 16 of the frame
+CRC-8      ``8'h07``         all ones         bits ``[55:0]`` of its block
+=========  ================  ===============  ==========================================
+
+4.6 Alignment
+-------------
+
+The transmitter sends a marker pair after every 128 pairs, between frames,
+and before the first frame after reset. The receiver reads nothing from a
+lane until both lanes are locked. It then discards blocks on each lane until
+both lanes show a marker, and pops the two markers together. While aligned,
+a marker on one lane alone is a loss of alignment, and the receiver realigns
+in the same way. Markers are removed before the link layer. A loss of
+alignment drops the frame in progress and keeps all sequence, replay and
+permission state (case 2 of the second review), so go-back-N recovers the
+datagrams.
+
+4.7 Sequence numbers and go-back-N
+----------------------------------
+
+A datagram receives its 8-bit sequence number at its first transmission, in
+the order in which datagrams were accepted into the replay buffer. At most
+16 datagrams are unacknowledged.
+
+The receiver keeps its next expected number ``E``. A frame is accepted when
+its CRC-32 passes, its sequence number equals ``E`` and the receive queue
+has a free slot. ``E`` then advances. A frame whose number lies 1 to 128
+behind ``E`` is a duplicate and is dropped without a NACK. Any other frame
+that fails (CRC, gap, queue full) is dropped and answered with ``NACK(E)``.
+After one NACK no further NACK is sent until ``E`` has advanced.
+
+Every frame sent carries ``ACK(E)`` in both of its LCFs, or ``NACK(E)`` in
+the first LCF sent after the NACK was decided. A standalone LCF pair is sent
+when ``E`` has changed since it was last sent and no frame is being sent,
+when a NACK is due, and after every 32 idle cycles to repeat the permission
+counts (case 3 of the second review).
+
+The transmitter keeps the oldest unacknowledged number ``A`` and the next
+new number ``N``. ``ACK(n)`` or ``NACK(n)`` with ``n`` between ``A`` and
+``N`` frees the slots from ``A`` up to ``n`` and sets ``A = n``. A NACK also
+restarts transmission at ``n`` after the frame in progress. A field whose
+``n`` lies outside ``A`` to ``N`` is ignored. While ``A != N``, a timer
+counts core cycles since ``A`` last advanced, and at ``REPLAY_TIMEOUT``
+(register, default 1024) transmission restarts at ``A``. Every frame sent
+again counts in the link's ``RETRIED`` register.
+
+4.8 Permission
+--------------
+
+Permission is counted in credits, one credit for one message (case 6 of
+the second review). Per VC, the receiver counts the credits posted for its
+link (``P``, modulo 8) and the credits that are posted and not yet consumed.
+A credit is consumed when the partition delivers the message's last
+datagram to the inbound write controller.
+
+The transmitter holds, per VC, the last count received (``R``) and the
+number of messages whose last datagram it has accepted (``M``, modulo 8). It
+accepts a datagram of a VC into the replay buffer only while
+``R - M != 0`` modulo 8 and a slot is free. So every datagram in the replay
+buffer can be sent at once, and the VCs of a link share its 16 slots (case 4
+of the second review).
+
+``dma_tx_space`` for a link and VC is zero while the link is not up or the
+VC has no permission, and otherwise the free slots of the link less the
+datagrams accepted on AXI and not yet in a slot, saturated at 15. The VCs of
+a link share this space. A host that writes beyond it stalls the AXI write
+data channel until the partition takes the datagram, which holds up every
+link.
+
+4.9 Initialization
+------------------
+
+After its core reset a partition is down. It sends an INIT pair every 64
+cycles and drops received frames and LCFs. An INIT_ACK with a good CRC-8
+brings it up.
+
+A partition that receives a good INIT answers with an INIT_ACK pair. If it
+is up and armed, it first flushes its link state:
+
+- every datagram in the replay buffer and staging buffers is dropped and
+  counted in ``DROPPED``, and ``A``, ``N`` and ``E`` become zero;
+- the rest of any message that was partly accepted is dropped as it
+  arrives, up to and including its last datagram;
+- ``R`` and ``M`` become zero for every VC, and ``P`` becomes the number of
+  credits posted and not consumed, which are thus offered again (case 5 of
+  the second review);
+- the inbound write controller discards the partial message of every VC of
+  the link, keeps the credit, and starts it again at index 0.
+
+The flush disarms the partition. Any other good frame or LCF from the
+neighbour arms it again, so the repeated INITs of one reset flush once.
+Frames that the neighbour sends after its INIT_ACK follow that INIT_ACK on
+the link, so none is lost to the handshake. ``dma_tx_space`` is zero while
+the link is down.
+
+5. Host side
+============
+
+5.1 Outbound
+------------
+
+The outbound write controller accepts one datagram per two beats on the
+AXI slave. A burst of ``k`` datagrams (``awlen = 2k - 1``) starts at the
+index in its address and takes consecutive indices. The last flag in the
+address applies to the burst's last datagram. A burst with a bad attribute
+is consumed, its datagrams are discarded, and it is answered with SLVERR.
+Datagrams reach the partition over the half-bus of their half (links 0 to 3
+west, 4 to 7 east), four rows of 256 bits each. A partition takes a datagram
+only into a free outbound buffer, and returns a credit to the controller for
+each buffer freed.
+
+5.2 Inbound
+-----------
+
+A partition announces a datagram to the inbound write controller when its
+header arrives with the expected sequence number. The controller arbitrates
+the four links of each half by round robin, regranting in one cycle, and
+times the grant to reach the partition with the CRC verdict. The partition
+answers a grant two cycles after it arrives with one of three responses:
+DATA (four rows follow in consecutive cycles), NOT_READY (the verdict is not
+yet known, the controller frees its assembly buffer and grants again) or
+DROPPED (the datagram failed, the controller frees the buffer and moves on).
+A grant to one partition follows the previous one by at least six cycles, so
+the receive queue's single port has two free cycles in every six for link
+writes.
+
+Each granted datagram gets an assembly buffer, reserved at grant, three per
+half. The two halves take turns on the AXI write data channel. A datagram is
+written as one burst of two beats to ``credit address + 128 * index``. A
+datagram whose index is not below its credit's datagram count is discarded
+and counted in ``DROPPED``. After all write responses of a message have
+returned, the notification is written and the credit is consumed.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+The clocks are asynchronous to one another.
+
+=====================  ======  ===========  ================================
+Clock                  Count   Period       Tree
+=====================  ======  ===========  ================================
+``core_clk``           1       1.000 ns     600 ps insertion, 100 ps skew
+``phy<L>_rx<N>_clk``   16      0.9998 ns    350 ps insertion, 80 ps skew
+``phy<L>_tx_clk``      8       1.000 ns     350 ps insertion, 80 ps skew
+``apb_clk``            1       5.000 ns     no target
+=====================  ======  ===========  ================================
+
+Each crossing is a Gray-coded pointer, a two-flop synchronizer of a level,
+or a request and acknowledge handshake. There are 48 Gray pointer buses,
+six per link: the write and read pointer of each lane buffer and of the
+transmit FIFO. Each is bounded at 600 ps from launch to the first
+synchronizer stage, with 150 ps between its bits.
+
+6.2 Resets
+----------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a ``tne_rst_sync`` of that level. Datapath flip-flops use
+synchronous reset from it. No port accepts a transfer while the logic behind
+it is in reset.
+
+The reset of one side of a Gray FIFO is synchronized into the other side,
+so both pointers clear together, and the FIFO reads empty and full until
+both sides are out of reset.
+
+=====================  ====================================================================
+Reset alone            Effect
+=====================  ====================================================================
+``core_rst_n``         All core logic clears: credit table, replay and receive queues,
+                       registers. AXI ready outputs stay low. APB accesses end at once
+                       with PSLVERR. Each partition sends INIT after the release.
+``apb_rst_n``          The APB port and its side of the crossing clear. Registers keep
+                       their values. ``apb_irq`` is low.
+``phy<L>_rx<N>_rst_n``  Lane N of link L loses lock. The frame in progress is dropped,
+                       the lanes realign on the next marker pair, and go-back-N
+                       recovers every datagram.
+``phy<L>_tx_rst_n``    Link L's transmit lanes and FIFO clear and send zeros. The core
+                       side holds its words. Frames in the FIFO are lost and are sent
+                       again after the neighbour's NACK or the replay timer.
+=====================  ====================================================================
+
+6.3 Modes
+---------
+
+The functional mode ``func`` runs the clocks above. In the scan shift mode
+``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and clock gates are
+open. Each chain holds one clock domain, at most 2,000 flip-flops, and never
+ends on the first stage of a synchronizer.
+
+7. Budgets
+==========
+
+7.1 Throughput
+--------------
+
+A frame of 18 words takes 18 x 33/32 = 18.5625 cycles on the lanes. A
+marker pair every 128 pairs adds 0.8%, so a link sustains one datagram per
+18.72 cycles each way, within the bound of 19.0.
+
+7.2 Latency
+-----------
+
+The latency from the last PHY word of a datagram to its first AXI beat,
+uncontended, is at most 24 cycles.
+
+==========================================================================  ======
+Step                                                                        Cycles
+==========================================================================  ======
+PHY input, gearbox, descrambler, buffer write, synchronizer, buffer read,   10
+merge of the trailer
+CRC verdict                                                                 1
+receive-queue read of four rows and output register                         2
+half-bus to the controller, far link                                        3
+assembly until two beats can go back to back, AXI output register           3
+Total                                                                       19
+==========================================================================  ======
+
+7.3 Replay buffer
+-----------------
+
+A replay slot is held for one frame (18.6 cycles), both transmit paths
+(2 x 10), the cable and PHYs outside the pins (200), both receive paths
+(2 x 10) and the wait for an ACK to ride on a returning frame (up to 17.5),
+about 277 cycles in all. That is 14.9 frames against 16 slots.

@@ -1,0 +1,27 @@
+// ============================================================================
+// tne_rst_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+
+module tne_rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // Asynchronous assert, release after two clock edges
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign rst = ~stage2_q;
+
+endmodule
