@@ -1,0 +1,19 @@
+# ============================================================================
+# tne_link.environment.sdc : partition derates, drivers and loads
+# ============================================================================
+
+# ---------------------------------------------------------------- variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_64x256]
+
+# ---------------------------------------------------------------- drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# ---------------------------------------------------------------- loads
+# Core-side outputs may drive a tap's wire before the top buffers it
+set_load 10 [get_ports -filter "direction == output" {ob_* ib_* sts_*}]
+set_load 5  [get_ports {phy_tx0_data phy_tx1_data scan_out}]

@@ -1,0 +1,23 @@
+# ============================================================================
+# tne_top.crossings.sdc : top-level clock crossings and reset inputs
+# ============================================================================
+
+# ---------------------------------------------------------------- APB crossing
+# The APB request and acknowledge cross through tne_sync, and the address,
+# write data and read data are held while they do. The core and APB clocks
+# are asynchronous, so every path between them is bounded from launch and
+# has no hold check.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# ---------------------------------------------------------------- resets
+# The reset inputs are asynchronous and reach only reset synchronizers,
+# the top's own and those inside each partition.
+set reset_inputs [get_ports {core_rst_n apb_rst_n phy*_rst_n}]
+set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from $reset_inputs
+
+# Each partition takes 200 ps of the 600 ps bound behind its own pin
+set_max_delay 400 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_link*/core_rst_n u_link*/phy_*_rst_n}]

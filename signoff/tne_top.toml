@@ -1,0 +1,129 @@
+# ============================================================================
+# tne_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/tne_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/tne_top/synth.v"
+odb   = "build/tne_top/final.odb"
+gds   = "build/tne_top/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tne_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tne_top.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# The link partition is hardened once and placed eight times
+[[macro]]
+name = "tne_link"
+lef  = "build/tne_link/tne_link.lef"
+gds  = "build/tne_link/final.gds"
+lib  = { slow = "build/tne_link/tne_link_slow.lib", typical = "build/tne_link/tne_link_typical.lib", fast = "build/tne_link/tne_link_fast.lib" }
+
+# ---------------------------------------------------------------- port budgets
+# The functional budgets of the specification also stand in the shift mode
+[[timing.port]]
+name      = ["phy*_rx*_data"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["phy*_tx*_data"]
+modes     = ["shift"]
+output_ns = [0.0, 0.4]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["s_axi_*", "m_axi_*", "dma_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["apb_p*", "apb_irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks, resets and the scan ports in the functional mode take a driver
+# and a load too
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb*", "u_core_rst_sync*"]
+to     = ["u_apb.*_sync.stage1_q*"]
+reason = "APB request and acknowledge toggles, the interrupt level and the core domain's reset state, each into the first stage of a tne_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q*", "u_apb.write_q*", "u_apb.wdata_q*", "u_apb.rdata_core_q*"]
+reason = "APB address, write data and read data, held from before the request toggles until after its acknowledge has crossed back"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+to     = ["u_core_rst_sync.*", "u_apb_rst_sync.*"]
+modes  = ["func"]
+reason = "asynchronous reset inputs of the top's own logic, each released through its tne_rst_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+to     = ["u_core_rst_sync.*", "u_apb_rst_sync.*"]
+modes  = ["shift"]
+reason = "the reset synchronizers are left out of the chains, so the reset inputs reach them as in the functional mode"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "phy*_rst_n"]
+to     = ["u_link*"]
+reason = "each partition releases its resets through its own tne_rst_sync, which its own sign-off judges"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs reach only scan multiplexer inputs that scan_en holds deselected in the functional mode"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "m_axi_wstrb[4]", "m_axi_wstrb[5]", "m_axi_wstrb[6]", "m_axi_wstrb[7]", "s_axi_bresp[0]"]
+reason = "fields that the interface fixes: datagram and notification addresses are 64-byte aligned, every burst is INCR of one or two 64-byte beats with at least the low eight strobes set, and the slave answers only OKAY or SLVERR"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bresp[0]", "s_axi_wlast"]
+reason = "SLVERR and DECERR both set bresp[1], which alone marks an error, and the outbound controller counts each burst's beats from awlen"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops and stitches the top's own chains after placement"
