@@ -1,0 +1,823 @@
+// ============================================================================
+// tne_ibc.sv : inbound write controller and AXI write master
+// ============================================================================
+
+module tne_ibc
+  import tne_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_en,
+
+  // inbound half-buses from the tap chains
+  input  logic                    ib_w_valid,
+  input  logic [1:0]              ib_w_status,
+  input  logic [ROW_W-1:0]        ib_w_data,
+  input  logic                    ib_e_valid,
+  input  logic [1:0]              ib_e_status,
+  input  logic [ROW_W-1:0]        ib_e_data,
+
+  // partition sideband, by link
+  input  logic [LINKS-1:0]        announce,
+  input  logic [LINKS*3-1:0]      ann_vc,
+  input  logic [LINKS*4-1:0]      ann_index,
+  input  logic [LINKS-1:0]        ann_last,
+  input  logic [LINKS-1:0]        ev_init,
+  output logic [LINKS-1:0]        grant,
+  output logic [LINKS-1:0]        permit,
+  output logic [LINKS*3-1:0]      permit_vc,
+
+  // credit window writes from the outbound controller
+  input  logic                    credit_req,
+  input  logic [5:0]              credit_lv,
+  input  logic [63:0]             credit_word,
+  output logic                    credit_done,
+  output logic                    credit_ok,
+
+  // registers
+  input  logic [33:0]             notify_base,
+  output logic [LINKS-1:0]        ev_discard,
+  output logic                    ev_credit_overflow,
+  output logic                    ev_master_error,
+
+  // AXI write master
+  output logic [AXI_ID_W-1:0]     m_axi_awid,
+  output logic [AXI_ADDR_W-1:0]   m_axi_awaddr,
+  output logic [7:0]              m_axi_awlen,
+  output logic [2:0]              m_axi_awsize,
+  output logic [1:0]              m_axi_awburst,
+  output logic                    m_axi_awvalid,
+  input  logic                    m_axi_awready,
+  output logic [AXI_DATA_W-1:0]   m_axi_wdata,
+  output logic [AXI_DATA_W/8-1:0] m_axi_wstrb,
+  output logic                    m_axi_wlast,
+  output logic                    m_axi_wvalid,
+  input  logic                    m_axi_wready,
+  input  logic [AXI_ID_W-1:0]     m_axi_bid,
+  input  logic [1:0]              m_axi_bresp,
+  input  logic                    m_axi_bvalid,
+  output logic                    m_axi_bready
+);
+
+  localparam int LVS        = LINKS * VCS;
+  localparam int NQ_DEPTH   = 4;
+  localparam int WRITES_MAX = 7;     // datagram writes in flight per link
+
+  // West position p serves link 3-p, east position p serves link 4+p
+  function automatic logic [2:0] link_of(input int half, input logic [1:0] pos);
+    return (half != 0) ? {1'b1, pos} : {1'b0, ~pos};
+  endfunction
+
+  // ================================================================ halves
+
+  logic [3:0]            h_announce  [2];
+  logic [11:0]           h_ann_vc    [2];
+  logic [15:0]           h_ann_index [2];
+  logic [3:0]            h_ann_last  [2];
+  logic [3:0]            h_ev_init   [2];
+  logic [3:0]            h_grant     [2];
+
+  logic                  h_lookup_valid [2];
+  logic [1:0]            h_lookup_pos   [2];
+  logic [2:0]            h_lookup_vc    [2];
+  logic [3:0]            h_lookup_index [2];
+  logic                  h_lookup_taken [2];
+  logic                  h_result_valid [2];
+
+  logic                  h_acct_valid   [2];
+  logic [1:0]            h_acct_pos     [2];
+  logic [2:0]            h_acct_vc      [2];
+  logic                  h_acct_discard [2];
+  logic                  h_acct_last    [2];
+  logic                  h_acct_avail   [2];
+
+  logic                  h_head_ready   [2];
+  logic                  h_head_discard [2];
+  logic [1:0]            h_head_pos     [2];
+  logic [2:0]            h_head_vc      [2];
+  logic                  h_head_notify  [2];
+  logic [4:0]            h_head_written [2];
+  logic [32:0]           h_head_addr    [2];
+  logic                  h_beat_sel     [2];
+  logic                  h_data_sel     [2];
+  logic [AXI_DATA_W-1:0] h_head_data    [2];
+  logic                  h_head_pop     [2];
+
+  logic [1:0]            result_pos;
+  logic                  result_discard;
+  logic                  result_available;
+  logic [32:0]           result_addr;
+  logic [4:0]            result_written;
+
+  // ---------------------------------------------------------------- sideband by position
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int p = 0; p < 4; p++) begin
+        h_announce[h][p]         = announce[link_of(h, 2'(p))];
+        h_ann_vc[h][3*p +: 3]    = ann_vc[3*link_of(h, 2'(p)) +: 3];
+        h_ann_index[h][4*p +: 4] = ann_index[4*link_of(h, 2'(p)) +: 4];
+        h_ann_last[h][p]         = ann_last[link_of(h, 2'(p))];
+        h_ev_init[h][p]          = ev_init[link_of(h, 2'(p))];
+      end
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      grant[l] = h_grant[l / 4][(l < 4) ? (3 - l) : (l - 4)];
+    end
+  end
+
+  tne_ib_half u_west (
+    .clk              (clk),
+    .rst              (rst),
+    .test_en          (test_en),
+    .ib_valid         (ib_w_valid),
+    .ib_status        (ib_w_status),
+    .ib_data          (ib_w_data),
+    .announce         (h_announce[0]),
+    .ann_vc           (h_ann_vc[0]),
+    .ann_index        (h_ann_index[0]),
+    .ann_last         (h_ann_last[0]),
+    .ev_init          (h_ev_init[0]),
+    .grant            (h_grant[0]),
+    .lookup_valid     (h_lookup_valid[0]),
+    .lookup_pos       (h_lookup_pos[0]),
+    .lookup_vc        (h_lookup_vc[0]),
+    .lookup_index     (h_lookup_index[0]),
+    .lookup_taken     (h_lookup_taken[0]),
+    .result_valid     (h_result_valid[0]),
+    .result_pos       (result_pos),
+    .result_discard   (result_discard),
+    .result_available (result_available),
+    .result_addr      (result_addr),
+    .result_written   (result_written),
+    .acct_valid       (h_acct_valid[0]),
+    .acct_pos         (h_acct_pos[0]),
+    .acct_vc          (h_acct_vc[0]),
+    .acct_discard     (h_acct_discard[0]),
+    .acct_last        (h_acct_last[0]),
+    .acct_available   (h_acct_avail[0]),
+    .head_ready       (h_head_ready[0]),
+    .head_discard     (h_head_discard[0]),
+    .head_pos         (h_head_pos[0]),
+    .head_vc          (h_head_vc[0]),
+    .head_notify      (h_head_notify[0]),
+    .head_written     (h_head_written[0]),
+    .head_addr        (h_head_addr[0]),
+    .beat_sel         (h_beat_sel[0]),
+    .data_sel         (h_data_sel[0]),
+    .head_data        (h_head_data[0]),
+    .head_pop         (h_head_pop[0])
+  );
+
+  tne_ib_half u_east (
+    .clk              (clk),
+    .rst              (rst),
+    .test_en          (test_en),
+    .ib_valid         (ib_e_valid),
+    .ib_status        (ib_e_status),
+    .ib_data          (ib_e_data),
+    .announce         (h_announce[1]),
+    .ann_vc           (h_ann_vc[1]),
+    .ann_index        (h_ann_index[1]),
+    .ann_last         (h_ann_last[1]),
+    .ev_init          (h_ev_init[1]),
+    .grant            (h_grant[1]),
+    .lookup_valid     (h_lookup_valid[1]),
+    .lookup_pos       (h_lookup_pos[1]),
+    .lookup_vc        (h_lookup_vc[1]),
+    .lookup_index     (h_lookup_index[1]),
+    .lookup_taken     (h_lookup_taken[1]),
+    .result_valid     (h_result_valid[1]),
+    .result_pos       (result_pos),
+    .result_discard   (result_discard),
+    .result_available (result_available),
+    .result_addr      (result_addr),
+    .result_written   (result_written),
+    .acct_valid       (h_acct_valid[1]),
+    .acct_pos         (h_acct_pos[1]),
+    .acct_vc          (h_acct_vc[1]),
+    .acct_discard     (h_acct_discard[1]),
+    .acct_last        (h_acct_last[1]),
+    .acct_available   (h_acct_avail[1]),
+    .head_ready       (h_head_ready[1]),
+    .head_discard     (h_head_discard[1]),
+    .head_pos         (h_head_pos[1]),
+    .head_vc          (h_head_vc[1]),
+    .head_notify      (h_head_notify[1]),
+    .head_written     (h_head_written[1]),
+    .head_addr        (h_head_addr[1]),
+    .beat_sel         (h_beat_sel[1]),
+    .data_sel         (h_data_sel[1]),
+    .head_data        (h_head_data[1]),
+    .head_pop         (h_head_pop[1])
+  );
+
+  // ================================================================ credit state per link and VC
+
+  // Per link and VC: credits posted and not consumed, the oldest one, and the
+  // messages complete but not yet notified. The credit of the message in
+  // progress is the oldest one after those.
+  logic [1:0] cr_count_q [LVS];
+  logic       cr_head_q  [LVS];
+  logic [1:0] cr_done_q  [LVS];
+
+  logic [LVS-1:0] post_inc;
+  logic [LVS-1:0] consume;
+  logic [LVS-1:0] complete;
+
+  logic [5:0] acct_lv [2];
+
+  // ---------------------------------------------------------------- accounting
+  always_comb begin
+    complete = '0;
+    for (int h = 0; h < 2; h++) begin
+      acct_lv[h] = {link_of(h, h_acct_pos[h]), h_acct_vc[h]};
+      if (h_acct_valid[h] && h_acct_last[h] && h_acct_avail[h]) begin
+        complete[acct_lv[h]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_discard <= '0;
+    end else begin
+      ev_discard <= '0;
+      for (int h = 0; h < 2; h++) begin
+        if (h_acct_valid[h] && h_acct_discard[h]) begin
+          ev_discard[link_of(h, h_acct_pos[h])] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LVS; i++) begin
+        cr_count_q[i] <= 2'd0;
+        cr_head_q[i]  <= 1'b0;
+        cr_done_q[i]  <= 2'd0;
+      end
+    end else begin
+      for (int i = 0; i < LVS; i++) begin
+        cr_count_q[i] <= cr_count_q[i] + 2'(post_inc[i]) - 2'(consume[i]);
+        cr_head_q[i]  <= cr_head_q[i] ^ consume[i];
+        cr_done_q[i]  <= cr_done_q[i] + 2'(complete[i]) - 2'(consume[i]);
+      end
+    end
+  end
+
+  // ================================================================ credit table port
+
+  logic        ram_ce;
+  logic        ram_we;
+  logic [6:0]  ram_addr;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_rdata;
+
+  logic        lk_turn_q;
+  logic        serve_w;
+  logic        serve_e;
+  logic        serve_half;
+  logic [5:0]  serve_lv;
+
+  logic        post_valid_q;
+  logic [5:0]  post_lv_q;
+  logic [63:0] post_word_q;
+  logic        post_blocked;
+  logic        post_serve;
+  logic        post_accept;
+
+  logic        nq_head_ready;
+  logic        notify_busy;
+  logic        notify_serve;
+  logic [5:0]  notify_lv;
+
+  logic        ram_ce_q;
+  logic        ram_we_q;
+  logic [6:0]  ram_addr_q;
+  logic [63:0] ram_wdata_q;
+
+  // The port is driven from registers, since the current credit of a link and
+  // VC comes out of a wide multiplexer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ram_ce_q <= 1'b0;
+      ram_we_q <= 1'b0;
+    end else begin
+      ram_ce_q <= ram_ce;
+      ram_we_q <= ram_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_addr_q  <= ram_addr;
+    ram_wdata_q <= ram_wdata;
+  end
+
+  tne_sram_128x64 u_credit_ram (
+    .clk   (clk),
+    .ce    (ram_ce_q),
+    .we    (ram_we_q),
+    .addr  (ram_addr_q),
+    .wdata (ram_wdata_q),
+    .rdata (ram_rdata)
+  );
+
+  // ---------------------------------------------------------------- port arbitration
+  // Lookups come first, the halves taking turns, so each waits one cycle at most
+  // and finishes before its response can arrive.
+  always_comb begin
+    serve_w    = h_lookup_valid[0] && (!h_lookup_valid[1] || !lk_turn_q);
+    serve_e    = h_lookup_valid[1] && !serve_w;
+    serve_half = serve_e;
+    serve_lv   = {link_of(int'(serve_half), h_lookup_pos[serve_half]), h_lookup_vc[serve_half]};
+
+    h_lookup_taken[0] = serve_w;
+    h_lookup_taken[1] = serve_e;
+
+    notify_serve = !serve_w && !serve_e && nq_head_ready && !notify_busy;
+    post_serve   = !serve_w && !serve_e && !notify_serve && post_valid_q && !post_blocked;
+    post_accept  = post_serve && (cr_count_q[post_lv_q] != 2'd2);
+
+    ram_ce    = serve_w || serve_e || notify_serve || post_accept;
+    ram_we    = post_accept;
+    ram_wdata = post_word_q;
+    if (serve_w || serve_e) begin
+      ram_addr = {serve_lv, cr_head_q[serve_lv] ^ cr_done_q[serve_lv][0]};
+    end else if (notify_serve) begin
+      ram_addr = {notify_lv, cr_head_q[notify_lv]};
+    end else begin
+      ram_addr = {post_lv_q, cr_head_q[post_lv_q] ^ cr_count_q[post_lv_q][0]};
+    end
+
+    post_inc = '0;
+    if (post_accept) begin
+      post_inc[post_lv_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lk_turn_q <= 1'b0;
+    end else if (h_lookup_valid[0] && h_lookup_valid[1]) begin
+      lk_turn_q <= !lk_turn_q;
+    end else if (serve_w) begin
+      lk_turn_q <= 1'b1;
+    end else if (serve_e) begin
+      lk_turn_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- lookup pipeline
+  logic        lk0_valid_q;
+  logic        lk0_half_q;
+  logic [1:0]  lk0_pos_q;
+  logic [3:0]  lk0_index_q;
+  logic        lk0_avail_q;
+  logic        lk1_valid_q;
+  logic        lk1_half_q;
+  logic [1:0]  lk1_pos_q;
+  logic [3:0]  lk1_index_q;
+  logic        lk1_avail_q;
+  logic        lk2_valid_q;
+  logic        lk2_half_q;
+  logic [1:0]  lk2_pos_q;
+  logic [3:0]  lk2_index_q;
+  logic        lk2_avail_q;
+  logic [36:0] lk2_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lk0_valid_q <= 1'b0;
+      lk1_valid_q <= 1'b0;
+      lk2_valid_q <= 1'b0;
+    end else begin
+      lk0_valid_q <= serve_w || serve_e;
+      lk1_valid_q <= lk0_valid_q;
+      lk2_valid_q <= lk1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lk0_half_q  <= serve_half;
+    lk0_pos_q   <= h_lookup_pos[serve_half];
+    lk0_index_q <= h_lookup_index[serve_half];
+    lk0_avail_q <= cr_count_q[serve_lv] != cr_done_q[serve_lv];
+    lk1_half_q  <= lk0_half_q;
+    lk1_pos_q   <= lk0_pos_q;
+    lk1_index_q <= lk0_index_q;
+    lk1_avail_q <= lk0_avail_q;
+    lk2_half_q  <= lk1_half_q;
+    lk2_pos_q   <= lk1_pos_q;
+    lk2_index_q <= lk1_index_q;
+    lk2_avail_q <= lk1_avail_q;
+    lk2_word_q  <= ram_rdata[36:0];
+  end
+
+  // Buffer address bits [39:7] plus the index. A datagram beyond the count is
+  // dropped, so a message has written its last index plus one, or the count.
+  always_comb begin
+    h_result_valid[0] = lk2_valid_q && !lk2_half_q;
+    h_result_valid[1] = lk2_valid_q && lk2_half_q;
+    result_pos        = lk2_pos_q;
+    result_available  = lk2_avail_q;
+    result_discard    = !lk2_avail_q || (lk2_index_q > lk2_word_q[36:33]);
+    result_addr       = lk2_word_q[32:0] + 33'(lk2_index_q);
+    result_written    = (lk2_index_q > lk2_word_q[36:33]) ? {1'b0, lk2_word_q[36:33]} + 5'd1
+                                                          : {1'b0, lk2_index_q} + 5'd1;
+  end
+
+  // ---------------------------------------------------------------- credit posting
+  // A post waits while a consumption of the same link and VC is on its way, so
+  // that both take effect.
+  logic       n_valid_q;
+  logic [5:0] n_lv_q;
+  logic       consume_q;
+  logic [5:0] consume_lv_q;
+  logic       nr0_valid_q;
+  logic [5:0] nr0_lv_q;
+  logic       nr1_valid_q;
+  logic       nr2_valid_q;
+  logic [5:0] nr1_lv_q;
+  logic [5:0] nr2_lv_q;
+
+  assign post_blocked = (n_valid_q && (n_lv_q == post_lv_q))
+                     || (nr0_valid_q && (nr0_lv_q == post_lv_q))
+                     || (nr1_valid_q && (nr1_lv_q == post_lv_q))
+                     || (nr2_valid_q && (nr2_lv_q == post_lv_q))
+                     || (consume_q && (consume_lv_q == post_lv_q));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_valid_q       <= 1'b0;
+      credit_done        <= 1'b0;
+      credit_ok          <= 1'b0;
+      permit             <= '0;
+      ev_credit_overflow <= 1'b0;
+    end else begin
+      if (credit_req) begin
+        post_valid_q <= 1'b1;
+      end else if (post_serve) begin
+        post_valid_q <= 1'b0;
+      end
+      credit_done        <= post_serve;
+      credit_ok          <= post_accept;
+      ev_credit_overflow <= post_serve && !post_accept;
+      permit             <= '0;
+      if (post_accept) begin
+        permit[post_lv_q[5:3]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_req) begin
+      post_lv_q   <= credit_lv;
+      post_word_q <= credit_word;
+    end
+    if (post_accept) begin
+      permit_vc[3*post_lv_q[5:3] +: 3] <= post_lv_q[2:0];
+    end
+  end
+
+  // ================================================================ write responses
+
+  logic                b_valid_q;
+  logic [AXI_ID_W-1:0] b_id_q;
+  logic [1:0]          b_resp_q;
+  logic [LINKS-1:0]    b_done;
+  logic [2:0]          writes_q [LINKS];
+  logic [LINKS-1:0]    write_start;
+  logic [LINKS-1:0]    write_room_q;
+  logic [2:0]          writes_next [LINKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_bready    <= 1'b0;
+      b_valid_q       <= 1'b0;
+      ev_master_error <= 1'b0;
+    end else begin
+      m_axi_bready    <= 1'b1;
+      b_valid_q       <= m_axi_bvalid && m_axi_bready;
+      ev_master_error <= b_valid_q && b_resp_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id_q   <= m_axi_bid;
+    b_resp_q <= m_axi_bresp;
+  end
+
+  always_comb begin
+    b_done = '0;
+    if (b_valid_q && !b_id_q[3]) begin
+      b_done[b_id_q[2:0]] = 1'b1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      writes_next[l] = writes_q[l] + 3'(write_start[l]) - 3'(b_done[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LINKS; l++) begin
+        writes_q[l] <= 3'd0;
+      end
+      write_room_q <= '1;
+    end else begin
+      for (int l = 0; l < LINKS; l++) begin
+        writes_q[l]     <= writes_next[l];
+        write_room_q[l] <= (writes_next[l] != 3'(WRITES_MAX));
+      end
+    end
+  end
+
+  // ================================================================ notifications
+
+  // Each waits for the write responses of its link that were due before it.
+  // Responses of one ID return in order, so a count per entry is enough.
+  logic              nq_valid_q   [NQ_DEPTH];
+  logic [2:0]        nq_link_q    [NQ_DEPTH];
+  logic [2:0]        nq_vc_q      [NQ_DEPTH];
+  logic [4:0]        nq_written_q [NQ_DEPTH];
+  logic [2:0]        nq_wait_q    [NQ_DEPTH];
+  logic [1:0]        nq_rd_q;
+  logic [1:0]        nq_wr_q;
+  logic [2:0]        nq_count_q;
+  logic              nq_push;
+  logic [2:0]        nq_push_link;
+  logic [2:0]        nq_push_vc;
+  logic [4:0]        nq_push_written;
+  logic              nq_room;
+  logic [2:0]        push_wait [2];
+  logic [2:0]        nq_push_wait;
+
+  assign nq_room       = (nq_count_q < 3'(NQ_DEPTH));
+  assign nq_head_ready = (nq_count_q != 3'd0) && (nq_wait_q[nq_rd_q] == 3'd0);
+  assign notify_lv     = {nq_link_q[nq_rd_q], nq_vc_q[nq_rd_q]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nq_rd_q    <= 2'd0;
+      nq_wr_q    <= 2'd0;
+      nq_count_q <= 3'd0;
+      for (int i = 0; i < NQ_DEPTH; i++) begin
+        nq_valid_q[i] <= 1'b0;
+        nq_wait_q[i]  <= 3'd0;
+      end
+    end else begin
+      for (int i = 0; i < NQ_DEPTH; i++) begin
+        if (nq_valid_q[i] && b_done[nq_link_q[i]] && (nq_wait_q[i] != 3'd0)) begin
+          nq_wait_q[i] <= nq_wait_q[i] - 3'd1;
+        end
+      end
+      if (notify_serve) begin
+        nq_valid_q[nq_rd_q] <= 1'b0;
+        nq_rd_q             <= nq_rd_q + 2'd1;
+      end
+      if (nq_push) begin
+        nq_valid_q[nq_wr_q] <= 1'b1;
+        nq_wait_q[nq_wr_q]  <= nq_push_wait;
+        nq_wr_q             <= nq_wr_q + 2'd1;
+      end
+      nq_count_q <= nq_count_q + 3'(nq_push) - 3'(notify_serve);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nq_push) begin
+      nq_link_q[nq_wr_q]    <= nq_push_link;
+      nq_vc_q[nq_wr_q]      <= nq_push_vc;
+      nq_written_q[nq_wr_q] <= nq_push_written;
+    end
+  end
+
+  // ---------------------------------------------------------------- slot read and address
+  logic [4:0]  nr0_written_q;
+  logic [4:0]  nr1_written_q;
+  logic [4:0]  nr2_written_q;
+  logic [7:0]  nr2_slot_q;
+  logic [33:0] n_addr_q;
+  logic [4:0]  n_written_q;
+  logic        notify_issue;
+
+  assign notify_busy = nr0_valid_q || nr1_valid_q || nr2_valid_q || n_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nr0_valid_q <= 1'b0;
+      nr1_valid_q <= 1'b0;
+      nr2_valid_q <= 1'b0;
+      n_valid_q   <= 1'b0;
+    end else begin
+      nr0_valid_q <= notify_serve;
+      nr1_valid_q <= nr0_valid_q;
+      nr2_valid_q <= nr1_valid_q;
+      if (nr2_valid_q) begin
+        n_valid_q <= 1'b1;
+      end else if (notify_issue) begin
+        n_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (notify_serve) begin
+      nr0_lv_q      <= notify_lv;
+      nr0_written_q <= nq_written_q[nq_rd_q];
+    end
+    nr1_lv_q      <= nr0_lv_q;
+    nr1_written_q <= nr0_written_q;
+    nr2_lv_q      <= nr1_lv_q;
+    nr2_written_q <= nr1_written_q;
+    nr2_slot_q    <= ram_rdata[44:37];
+    if (nr2_valid_q) begin
+      n_lv_q      <= nr2_lv_q;
+      n_written_q <= nr2_written_q;
+      n_addr_q    <= notify_base + 34'(nr2_slot_q);
+    end
+  end
+
+  // ================================================================ write scheduler
+
+  logic       job_active_q;
+  logic       job_half_q;
+  logic [1:0] turn_q;
+  logic       w_load;
+  logic [2:0] candidate;
+  logic [1:0] pick;
+  logic       pick_valid;
+  logic       start_data;
+  logic       start_marker;
+  logic       start_notify;
+  logic [2:0] head_link [2];
+
+  function automatic logic [1:0] rotate(input logic [1:0] first, input int step);
+    return 2'((int'(first) + step) % 3);
+  endfunction
+
+  // ---------------------------------------------------------------- candidates
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      head_link[h] = link_of(h, h_head_pos[h]);
+      if (h_head_discard[h]) begin
+        candidate[h] = h_head_ready[h] && (!h_head_notify[h] || nq_room);
+      end else begin
+        candidate[h] = h_head_ready[h]
+                    && !m_axi_awvalid
+                    && write_room_q[head_link[h]]
+                    && (!h_head_notify[h] || nq_room);
+      end
+    end
+    candidate[2] = n_valid_q && !m_axi_awvalid;
+
+    // Round robin over west, east and notification, from the one after the last
+    pick_valid = 1'b0;
+    pick       = 2'd0;
+    if (!job_active_q) begin
+      for (int k = 2; k >= 0; k--) begin
+        if (candidate[rotate(turn_q, k)]) begin
+          pick_valid = 1'b1;
+          pick       = rotate(turn_q, k);
+        end
+      end
+    end
+
+    w_load       = !m_axi_wvalid || m_axi_wready;
+    start_data   = pick_valid && (pick != 2'd2) && !h_head_discard[pick[0]] && w_load;
+    start_marker = pick_valid && (pick != 2'd2) && h_head_discard[pick[0]];
+    start_notify = pick_valid && (pick == 2'd2) && w_load;
+    notify_issue = start_notify;
+
+    h_beat_sel[0] = job_active_q && !job_half_q;
+    h_beat_sel[1] = job_active_q && job_half_q;
+    h_data_sel[0] = job_active_q ? !job_half_q : (pick == 2'd0);
+    h_data_sel[1] = job_active_q ? job_half_q : (pick == 2'd1);
+    h_head_pop[0] = (job_active_q && !job_half_q && w_load) || (start_marker && (pick == 2'd0));
+    h_head_pop[1] = (job_active_q && job_half_q && w_load) || (start_marker && (pick == 2'd1));
+
+    write_start = '0;
+    if (start_data) begin
+      write_start[head_link[pick[0]]] = 1'b1;
+    end
+
+    nq_push         = (start_data || start_marker) && h_head_notify[pick[0]];
+    nq_push_link    = head_link[pick[0]];
+    nq_push_vc      = h_head_vc[pick[0]];
+    nq_push_written = h_head_written[pick[0]];
+
+    // Writes of the link still to answer, this one included, for each half
+    for (int h = 0; h < 2; h++) begin
+      push_wait[h] = writes_q[head_link[h]] + 3'(!h_head_discard[h]) - 3'(b_done[head_link[h]]);
+    end
+    nq_push_wait = push_wait[pick[0]];
+
+  end
+
+  // The consumption lands a cycle after the notification is issued, so that the
+  // ready input reaches no more than the output registers. Posts to the same
+  // link and VC wait for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consume_q <= 1'b0;
+    end else begin
+      consume_q <= start_notify;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_notify) begin
+      consume_lv_q <= n_lv_q;
+    end
+  end
+
+  always_comb begin
+    consume = '0;
+    if (consume_q) begin
+      consume[consume_lv_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_active_q <= 1'b0;
+      job_half_q   <= 1'b0;
+      turn_q       <= 2'd0;
+    end else begin
+      if (job_active_q && w_load) begin
+        job_active_q <= 1'b0;
+      end else if (start_data) begin
+        job_active_q <= 1'b1;
+        job_half_q   <= pick[0];
+      end
+      if (start_data || start_marker || start_notify) begin
+        turn_q <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- output registers
+  // The ready inputs only enable these registers. Every choice that feeds their
+  // data is made from registered state.
+  logic [AXI_DATA_W-1:0] w_next;
+  logic                  strb_part_q;
+
+  always_comb begin
+    w_next = h_head_data[0] | h_head_data[1];
+    if (!job_active_q && (pick == 2'd2)) begin
+      w_next[11:0] = {1'b1, n_written_q, n_lv_q[2:0], n_lv_q[5:3]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_awvalid <= 1'b0;
+      m_axi_wvalid  <= 1'b0;
+      m_axi_wlast   <= 1'b0;
+      strb_part_q   <= 1'b0;
+    end else begin
+      if (start_data || start_notify) begin
+        m_axi_awvalid <= 1'b1;
+      end else if (m_axi_awready) begin
+        m_axi_awvalid <= 1'b0;
+      end
+
+      if ((job_active_q && w_load) || start_data || start_notify) begin
+        m_axi_wvalid <= 1'b1;
+        m_axi_wlast  <= job_active_q || start_notify;
+        strb_part_q  <= start_notify;
+      end else if (m_axi_wready) begin
+        m_axi_wvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_awid  <= '0;
+      m_axi_awlen <= 8'd0;
+    end else if (start_data) begin
+      m_axi_awid  <= {1'b0, head_link[pick[0]]};
+      m_axi_awlen <= 8'd1;
+    end else if (start_notify) begin
+      m_axi_awid  <= {1'b1, n_lv_q[5:3]};
+      m_axi_awlen <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_data) begin
+      m_axi_awaddr <= {h_head_addr[pick[0]], 7'd0};
+    end else if (start_notify) begin
+      m_axi_awaddr <= {n_addr_q, 6'd0};
+    end
+    if ((job_active_q && w_load) || start_data || start_notify) begin
+      m_axi_wdata <= w_next;
+    end
+  end
+
+  assign m_axi_awsize  = 3'd6;
+  assign m_axi_awburst = 2'b01;
+  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
+
+endmodule
