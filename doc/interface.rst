@@ -75,8 +75,20 @@ Port                       Dir    Width    Clock            Function
 ``dma_tx_space[4(8L+v)+3 : 4(8L+v)]`` holds the space of link ``L`` and VC
 ``v``. It is registered.
 
+Every ``s_axi_``, ``m_axi_`` and ``dma_`` output comes from a register at the
+top's edge, and every input of these ports is captured in one. A ready input
+only enables the output register of its own channel.
+
 Scan chains ``12L`` to ``12L+11`` are those of partition ``L``, and chains 96
-to 105 are the top level's own.
+to 105 are the top level's own. Partition chains 0 and 1 hold the
+flip-flops of lane 0's receive clock, 2 and 3 those of lane 1's, 4 those of
+the transmit clock and 5 to 11 the core flip-flops. Top chain 96 holds the
+flip-flops of the APB clock and chains 97 to 105 the core flip-flops.
+
+Given known inputs, every output is known (0 or 1) from the fourth edge of
+its clock after its domain's reset is asserted. Only ``m_axi_awaddr`` and
+``m_axi_wdata`` outside the cycles in which their valid is high, and
+``apb_prdata`` outside the last cycle of a read, may be unknown.
 
 2. Partition ports
 ==================
@@ -132,8 +144,23 @@ Port                   Dir    Width  Clock           Function
 
 Rows of a datagram follow ``ob_sop`` in three consecutive cycles, and the
 inbound DATA rows likewise follow the response cycle, which carries row 0.
+``sts_tx_space`` counts a datagram written on the outbound port from the
+fourth cycle after its ``ob_sop`` cycle.
 ``ib_status`` is IB_DATA (1), IB_NOT_READY (2) or IB_DROPPED (3). The top
 holds two outbound credits per partition after reset.
+
+Row ``r`` of a datagram holds payload bytes ``32r`` to ``32r + 31``, byte
+``b`` in bits ``[8(b mod 32)+7 : 8(b mod 32)]``, in both directions. A
+partition has at most 16 announcements unanswered. An announcement in the
+cycle of ``sts_ev_init`` is the first after the flush, and the top ignores
+the response to any grant still unanswered when ``sts_ev_init`` arrives.
+Every row of a DATA response decided before a flush precedes its
+``sts_ev_init``, and the datagrams held at the flush are never answered
+with DATA.
+
+The partition's outputs are known from reset as the top level's are. Only
+``ib_ann_vc``, ``ib_ann_index`` and ``ib_ann_last`` while ``ib_announce`` is
+low, and ``ib_data`` outside the rows of a DATA response, may be unknown.
 
 3. AXI slave windows
 ====================
@@ -151,10 +178,12 @@ credit              1         ``[5:0]`` zero, ``[11:6]`` 8 x link + VC, ``[17:12
 
 A datagram burst has ``awsize = 6``, ``awburst = INCR``, ``awlen = 2k - 1``
 for ``k`` datagrams with index + ``k`` at most 16, and every strobe set.
-A credit write is one beat with ``awsize = 6`` and strobes ``[7:0]`` set.
-Any other write is consumed and answered with SLVERR, and sets
-``IRQ_STATUS[17]``. Responses return in the order of the addresses, with
-the burst's ID.
+A credit write is one beat with ``awsize = 6`` and strobes ``[7:0]`` set,
+and its other strobes are ignored. Any other write is consumed and answered
+with SLVERR, and sets ``IRQ_STATUS[17]``. A datagram beat with a strobe
+clear discards its datagram and the rest of the burst, while the datagrams
+before it are delivered. Responses return in the order of the addresses,
+with the burst's ID.
 
 The credit word has the following fields.
 
@@ -178,8 +207,12 @@ and ``awid = L``, with every strobe set. A notification is written as one
 beat to ``NOTIFY_BASE + 64 x slot`` with ``awid = 8 + L`` and strobes
 ``[7:0]`` set. Its data holds the link in ``[2:0]``, the VC in ``[5:3]``, the
 number of datagrams written in ``[10:6]``, and a one in ``[11]``. Other bits
-are zero. ``m_axi_bready`` is high outside reset. An error response sets
-``IRQ_STATUS[18]``.
+are zero. The number written is the last datagram's index plus one, or the
+credit's datagram count if that is smaller. ``m_axi_bready`` is high outside
+reset. An error response sets ``IRQ_STATUS[18]``.
+
+The address of a write is presented in the same cycle as its first data
+beat, and either may be accepted first.
 
 5. Registers
 ============

@@ -31,7 +31,7 @@ Unit               Clock                 Function
 ``tne_rq``         core                  receive queue of 16 slots on one 64x256 SRAM, inbound port
 ``tne_replay``     core                  staging buffers, replay SRAM of 16 slots, slot release on ACK
 ``tne_link_tx``    core                  frame build, CRC, go-back-N, replay timer, pacing, INIT
-``tne_tx_fifo``    core, link transmit   8 lane pairs of 130 bits, Gray pointers
+``tne_tx_fifo``    core, link transmit   8 lane pairs of 130 bits and an output pair, Gray pointers
 ``tne_lane_tx``    link transmit         scrambler, sync header, 66-to-32 gearbox, rate-fill idles
 =================  ====================  ==============================================================
 
@@ -106,9 +106,10 @@ The receiver tests the sync header at one candidate block boundary. While
 unlocked, a header of ``2'b00`` or ``2'b11`` slips the boundary by one bit
 and clears the count of good headers. Lock is declared after 64 consecutive
 good headers. While locked, 16 bad headers within a window of 64 blocks
-drop the lock. Nothing is written to the lane buffer while unlocked. A
-locked block with a bad header is written as a control block of type
-``8'h00``, so that it breaks any frame that it falls into.
+drop the lock and slip the boundary by one bit. Nothing is written to the
+lane buffer while unlocked. A locked block with a bad header is written as a
+control block of type ``8'h00``, so that it breaks any frame that it falls
+into.
 
 3.4 Block types
 ---------------
@@ -137,8 +138,11 @@ the lane buffer. All other blocks, NULL pads included, enter the buffer.
 
 The transmit FIFO releases the first pair of a frame to the lanes only when
 it holds at least two pairs, so that no IDLE falls inside a frame (case 1
-of the second review). The core keeps the FIFO at three pairs or fewer as it
-sees it, which bounds the delay through it.
+of the second review). The core writes a pair only while the FIFO level that
+it sees is below four, which bounds the delay through the FIFO to about 10
+cycles. That level counts the eight entries but not the output pair, and it
+trails the transmit side by about three cycles of synchronizer and register.
+A bound of three would let the lanes run dry inside frames.
 
 4. Link layer
 =============
@@ -207,6 +211,13 @@ LCF of word 0 is acted on only when the frame's CRC-32 passes. The LCF of
 word 17 and that of a CTRL block are acted on when their CRC-8 passes,
 whatever the CRC-32. A field that fails its check is ignored.
 
+Fields, INIT blocks and INIT_ACK blocks are acted on one at a time, in the
+order in which they arrived on the link. The only exception is the field of
+word 0, which waits for the CRC-32 verdict and so follows the field of
+word 17 of its frame. An INIT is never acted on before a field that preceded
+it, because that field, applied after the flush, would restore state from
+before the neighbour's reset.
+
 4.5 CRCs
 --------
 
@@ -225,14 +236,22 @@ CRC-8      ``8'h07``         all ones         bits ``[55:0]`` of its block
 -------------
 
 The transmitter sends a marker pair after every 128 pairs, between frames,
-and before the first frame after reset. The receiver reads nothing from a
-lane until both lanes are locked. It then discards blocks on each lane until
-both lanes show a marker, and pops the two markers together. While aligned,
-a marker on one lane alone is a loss of alignment, and the receiver realigns
-in the same way. Markers are removed before the link layer. A loss of
-alignment drops the frame in progress and keeps all sequence, replay and
-permission state (case 2 of the second review), so go-back-N recovers the
-datagrams.
+and before the first frame after reset. Two cycles in which it has nothing
+to send count as one pair, so that an idle link still sends a marker pair
+about every 256 cycles. While the link is down, a marker
+pair also goes ahead of every INIT pair, because a receiver that locks after
+reset can align only on a marker. Until both lanes are locked, the receiver
+discards every block that reaches either lane buffer. It then discards
+blocks on each lane until both lanes show a marker, and pops the two markers
+together. A lane that shows a marker waits for the other lane's marker for
+at most 2 (``EB_DEPTH`` - 5) core cycles and then discards it, so that its
+buffer cannot fill during the search. The receiver thus aligns lanes skewed
+by up to 54 ns at the planned depth, and by up to 22 ns at a depth of 16.
+While aligned, a marker on one lane alone is a loss of alignment, and the
+receiver realigns in the same way. Markers are removed before the link
+layer. A loss of alignment drops the frame in progress and keeps all
+sequence, replay and permission state (case 2 of the second review), so
+go-back-N recovers the datagrams.
 
 4.7 Sequence numbers and go-back-N
 ----------------------------------
@@ -248,6 +267,17 @@ behind ``E`` is a duplicate and is dropped without a NACK. Any other frame
 that fails (CRC, gap, queue full) is dropped and answered with ``NACK(E)``.
 After one NACK no further NACK is sent until ``E`` has advanced.
 
+A frame that fails its CRC-32 is answered with ``NACK(E)`` whatever its
+sequence number, because that number is not trusted. A frame broken by a
+loss of alignment, by a control block among its words or by a missing or
+extra word is dropped and answered in the same way, and so is a run of
+payload or TERM words outside a frame, which is a frame whose START was
+lost. Such a run ends at a TERM, START or CTRL block or at a loss of
+alignment, and a run that starts with the word that broke a frame belongs
+to that frame. While down, the receiver drops frames without a NACK. While
+up, every frame that it drops, a duplicate included, counts once in
+``RX_ERRORS``, and so does every run.
+
 Every frame sent carries ``ACK(E)`` in both of its LCFs, or ``NACK(E)`` in
 the first LCF sent after the NACK was decided. A standalone LCF pair is sent
 when ``E`` has changed since it was last sent and no frame is being sent,
@@ -257,11 +287,17 @@ counts (case 3 of the second review).
 The transmitter keeps the oldest unacknowledged number ``A`` and the next
 new number ``N``. ``ACK(n)`` or ``NACK(n)`` with ``n`` between ``A`` and
 ``N`` frees the slots from ``A`` up to ``n`` and sets ``A = n``. A NACK also
-restarts transmission at ``n`` after the frame in progress. A field whose
+restarts transmission at ``n`` after the frame in progress. When an ACK
+moves ``A`` past the next frame to be sent, transmission likewise restarts
+at ``A`` after the frame in progress. A slot freed while its frame is still
+being sent is not written again until that frame ends, and rows are read
+only from slots that are not free. A field whose
 ``n`` lies outside ``A`` to ``N`` is ignored. While ``A != N``, a timer
 counts core cycles since ``A`` last advanced, and at ``REPLAY_TIMEOUT``
-(register, default 1024) transmission restarts at ``A``. Every frame sent
-again counts in the link's ``RETRIED`` register.
+(register, default 1024) transmission restarts at ``A``. A time-out and an
+acknowledgement in the same cycle are applied in that order, so that
+transmission restarts at the new ``A``. Every frame sent again counts in the
+link's ``RETRIED`` register.
 
 4.8 Permission
 --------------
@@ -277,7 +313,10 @@ number of messages whose last datagram it has accepted (``M``, modulo 8). It
 accepts a datagram of a VC into the replay buffer only while
 ``R - M != 0`` modulo 8 and a slot is free. So every datagram in the replay
 buffer can be sent at once, and the VCs of a link share its 16 slots (case 4
-of the second review).
+of the second review). Datagrams of one VC enter the replay buffer in the
+order in which they arrived. A datagram whose VC has no permission waits in
+its staging buffer, and a datagram of another VC in the other staging
+buffer may pass it.
 
 ``dma_tx_space`` for a link and VC is zero while the link is not up or the
 VC has no permission, and otherwise the free slots of the link less the
@@ -290,27 +329,185 @@ link.
 ------------------
 
 After its core reset a partition is down. It sends an INIT pair every 64
-cycles and drops received frames and LCFs. An INIT_ACK with a good CRC-8
-brings it up.
+cycles and drops received frames and LCFs. While down it sends no other
+pairs than INIT, INIT_ACK and marker pairs. An INIT_ACK with a good CRC-8
+brings it up, except during the first ``INIT_GUARD`` (1,024) cycles after
+the release of its core reset, in which every INIT_ACK is ignored. The guard
+is longer than a round trip with a frame in progress at each end (section
+7.3), so an INIT_ACK that answers an INIT sent before the reset has left the
+link when the guard ends. Such an INIT_ACK would otherwise bring the
+partition up before its neighbour has seen the new INIT, and the neighbour
+would keep its sequence and permission state. A partition is disarmed after
+its core reset.
 
 A partition that receives a good INIT answers with an INIT_ACK pair. If it
 is up and armed, it first flushes its link state:
 
 - every datagram in the replay buffer and staging buffers is dropped and
   counted in ``DROPPED``, and ``A``, ``N`` and ``E`` become zero;
-- the rest of any message that was partly accepted is dropped as it
-  arrives, up to and including its last datagram;
+- the rest of any message of which a datagram had reached the partition,
+  in a staging buffer or a slot, is dropped as it arrives, up to and
+  including its last datagram;
 - ``R`` and ``M`` become zero for every VC, and ``P`` becomes the number of
   credits posted and not consumed, which are thus offered again (case 5 of
   the second review);
 - the inbound write controller discards the partial message of every VC of
   the link, keeps the credit, and starts it again at index 0.
 
+A flush cuts a frame in progress short at the next pair boundary, with a
+NULL block beside a lone lane 0 word, so that the neighbour drops it.
+
+``P`` is taken in the cycle in which the receive queue has finished its part
+of the flush, so that it excludes the credit of a DATA response in progress
+and of any grant answered during the flush. The INIT_ACK pair is sent after
+that cycle. A datagram that would move from staging into a slot in the cycle
+of the flush is dropped with the others.
+
 The flush disarms the partition. Any other good frame or LCF from the
 neighbour arms it again, so the repeated INITs of one reset flush once.
+A partition sends a marker pair after a flush and when it comes up, ahead
+of any other pair. A lane slip during the handshake could otherwise carry
+an earlier INIT past a later LCF and flush the neighbour twice, and the
+receiver's realignment on that marker discards every block sent before it.
 Frames that the neighbour sends after its INIT_ACK follow that INIT_ACK on
 the link, so none is lost to the handshake. ``dma_tx_space`` is zero while
 the link is down.
+
+4.10 Protocol model
+-------------------
+
+The rules of sections 4.4 and 4.7 to 4.9 are checked with two Murphi
+models. ``make model`` runs them with
+Rumur, whose C output is compiled with ``-O2 -mcx16`` and run on four
+threads. The models are ``model/tne_link_protocol.m`` and
+``model/tne_link_pipeline.m``.
+
+The message model holds two link ends. Each end has its transmitter (replay
+slots, ``A``, ``N``, the replay pointer, ``R`` and ``M`` per VC, the down,
+up and armed states, an INIT_ACK due and the guard), its receiver (``E``,
+the NACK state, ``P``, the receive queue) and its hosts (credits posted and
+messages written). Each direction of the link is an ordered channel of
+blocks: frames with their sequence number, VC, index, last flag and both
+fields, and LCF, INIT and INIT_ACK blocks. A block may be lost, and a frame
+may arrive with its CRC-32, its CRC-8 or both failing. A loss of alignment
+is covered by the loss of blocks. The replay time-out, the LCF refresh and
+the repeated INIT may fire at any time, and a core reset may strike either
+end within the budget of the run.
+
+The pipeline model holds one partition cycle by cycle, as the partition's
+units exchange it. link_rx checks the field of word 17 at the TERM word and
+that of word 0 with the verdict a cycle later, queues them with INIT and
+INIT_ACK, and registers one report per cycle. link_tx applies the report in
+the next cycle to the slot table, ``A``, ``N``, the replay pointer and
+``R``, and keeps ``M``, ``P`` and the credits available, with ``cfg_permit``
+and ``rx_consume`` each one register late. A frame occupies the transmitter
+for two cycles and reads its slot in each. tne_rq answers a grant with a
+DATA response of two cycles and reports the flush done after it. The
+neighbour is reduced to its ``E``, ``P``, credits, ``R``, ``M``, the
+messages that it has queued for the partition, and its core reset.
+
+The following table lists the properties. A violation of any of them is an
+error, and so is a state without an enabled rule.
+
+==============================  ====================================================================
+Property                        Check
+==============================  ====================================================================
+unexpected block                a good frame beyond the window or older than it, an ACK or NACK
+                                outside ``A`` to ``N``, a count that permits more messages than
+                                credits are posted
+delivery                        every datagram that reaches the inbound controller is the next
+                                index of the next message of its VC and finds a credit
+slot ownership                  slots in use equal ``N - A``, each number in one slot, frames sent
+                                only from slots in use within ``A`` to ``N``
+agreement after INIT            while both ends are up, ``E`` lies within ``A`` to ``N`` of the
+                                other end, and ``P - R`` does not exceed the credits posted
+progress                        from every state, a state can be reached in which both ends are
+                                up, the channels are empty, every slot is free and every credit
+                                is consumed (message model)
+pipeline                        no frame that the neighbour still needs is read from a freed or
+                                reused slot, no frame starts outside ``A`` to ``N``, every message
+                                sent and every datagram delivered has a credit, no LCF from before
+                                the neighbour's reset is applied after its INIT
+==============================  ====================================================================
+
+Each run must end within five minutes, so the models are smaller than the
+design, and each run leaves out a part of the collisions. The following
+table gives the runs of ``make model``, every one without an error, with
+the wall time of one run on a shared machine.
+
+====================  ========  ==================================================  ============  =======
+Run                   Model     Size                                                States        Seconds
+====================  ========  ==================================================  ============  =======
+``protocol_vcs``      message   2 VCs, messages of one datagram, data one way,      5,586,168     208
+                                no reset
+``protocol_reset``    message   1 VC, messages of one or two datagrams against a    1,334,175     48
+                                credit of two, data one way, two resets
+``protocol_wire``     message   as ``protocol_reset`` with two blocks in flight     4,476,448     199
+                                per direction and one reset
+``protocol_twoway``   message   1 VC, data both ways with one slot each, sequence   1,756,896     63
+                                numbers modulo 3, no reset
+``pipeline``          pipeline  1 VC, one reset of the neighbour                    596,442       90
+====================  ========  ==================================================  ============  =======
+
+Unless the table says otherwise, every message run has two replay slots,
+sequence numbers modulo 5 (1 to 2 behind ``E`` taken as duplicates),
+permission counts modulo 3, one credit per VC, one receive-queue slot and
+one block in flight per direction. These values keep the relations of the design (numbers
+modulo more than twice the window, counts modulo more than the credits a VC
+holds) at the smallest size at which requests collide. The models leave out
+the following:
+
+- the rotation of the VC in successive fields, for which any VC is chosen
+  freely;
+- the staging buffers, the outbound controller and ``dma_tx_space``, since
+  a host writes straight into a slot within its permission;
+- markers, lane alignment and CTRL pairs, which the loss of blocks covers,
+  and a second LCF block in flight in one direction;
+- time, except that the guard of section 4.9 is taken to end only after
+  every block and INIT_ACK answer sent before the reset has left the link;
+- NOT_READY responses, the receive-queue SRAM port and the datagram data;
+- in the message model, two VCs and two-datagram messages in one run, and
+  two-way traffic with a window above one;
+- in the pipeline model, more than one VC and the frame's 18 words, which
+  take two cycles.
+
+The models found the following faults in the rules as first written, and
+the rules of sections 4.4, 4.7 and 4.9 now exclude each of them. Each model
+keeps a switch for the rule, and ``make -C model counterexamples`` runs
+each rule switched off and passes only when the model finds the fault
+again. Each counterexample must also be a case of the testbench.
+
+==================  ==================================================  ============================================
+Counterexample      Fault found                                         Rule
+==================  ==================================================  ============================================
+``cex_ack_next``    After a replay time-out, ``ACK(1)`` frees slot 0    the pointer moves to ``A`` when an ACK
+                    while the replay pointer is still at 0, and frame   passes it (section 4.7)
+                    0 is sent from a freed slot
+``cex_same_cycle``  A time-out and ``ACK(1)`` in one cycle leave the    time-out first, then the ACK (section 4.7)
+                    pointer behind ``A``
+``cex_down_lcf``    A partition that is down sends ``P = 0``, and the   a partition that is down sends only INIT,
+                    neighbour, which accepted a message under an older  INIT_ACK and marker pairs (section 4.9)
+                    count, gets ``R - M = -1``
+``cex_guard``       A second INIT_ACK, answering an INIT of the         INIT_ACK ignored during ``INIT_GUARD`` after
+                    previous life, brings a partition up after a        reset (section 4.9)
+                    second reset, and the neighbour never flushes
+``cex_order``       INIT reported ahead of a word 0 field that waited   reports in link order (section 4.4)
+                    for its verdict, so a field from before the reset
+                    is applied after the flush
+``cex_flush_p``     ``P`` taken in the flush cycle counts a credit      ``P`` taken when the receive queue has
+                    that a DATA response then consumes                  finished (section 4.9)
+``cex_flush_wins``  A datagram accepted in the flush cycle survives it  the flush wins (section 4.9)
+                    with ``R - M = -1``
+==================  ==================================================  ============================================
+
+Two rules were settled by the models without a fault. A partition is
+disarmed after its core reset. An INIT that finds a partition up and
+disarmed needs no flush, because every good frame or field arms the
+partition, so it has acted on nothing from its neighbour since its last
+reset or flush. It has therefore accepted no datagram either, since
+``R - M`` is zero until a field arrives. The meaning of a partly accepted
+message in section 4.9, which counts datagrams in staging, was decided by
+analysis, since the models leave staging out.
 
 5. Host side
 ============
@@ -323,10 +520,23 @@ AXI slave. A burst of ``k`` datagrams (``awlen = 2k - 1``) starts at the
 index in its address and takes consecutive indices. The last flag in the
 address applies to the burst's last datagram. A burst with a bad attribute
 is consumed, its datagrams are discarded, and it is answered with SLVERR.
+A clear strobe is seen only with its beat, so it discards the datagram of
+that beat and every later one of the burst. The datagrams before it are
+delivered, and the burst is answered with SLVERR.
+
 Datagrams reach the partition over the half-bus of their half (links 0 to 3
 west, 4 to 7 east), four rows of 256 bits each. A partition takes a datagram
 only into a free outbound buffer, and returns a credit to the controller for
-each buffer freed.
+each buffer freed. The controller stages one datagram per half and sends it
+only when its partition has a credit. Each slot of the staging buffer takes
+the next datagram's beat as soon as its own rows have left, so a half
+carries one datagram in four cycles, and the write data channel runs at one
+beat a cycle when the host alternates halves. A datagram for a partition
+without a credit stalls the write data channel.
+
+The controller counts a datagram against ``dma_tx_space`` from its address
+handshake until eight cycles after its first row leaves the controller, by
+which time the partition's ``sts_tx_space`` includes it.
 
 5.2 Inbound
 -----------
@@ -339,6 +549,13 @@ answers a grant two cycles after it arrives with one of three responses:
 DATA (four rows follow in consecutive cycles), NOT_READY (the verdict is not
 yet known, the controller frees its assembly buffer and grants again) or
 DROPPED (the datagram failed, the controller frees the buffer and moves on).
+A grant that finds no datagram held is answered with DROPPED.
+A grant that reaches the partition ``ANNOUNCE_TO_VERDICT`` cycles or more
+after the announcement left it finds the verdict known, provided that no
+more than four cycles without a word fell between the frame's START and
+TERM words at the deskew output. The announcement leaves the partition two
+cycles after the START word, and the verdict is known to the receive queue
+two cycles after the TERM word.
 A grant to one partition follows the previous one by at least six cycles, so
 the receive queue's single port has two free cycles in every six for link
 writes.
@@ -349,6 +566,29 @@ written as one burst of two beats to ``credit address + 128 * index``. A
 datagram whose index is not below its credit's datagram count is discarded
 and counted in ``DROPPED``. After all write responses of a message have
 returned, the notification is written and the credit is consumed.
+
+5.3 Half-buses
+--------------
+
+Each half-bus runs from the controllers through a tap above each of its four
+partitions, starting with links 3 and 4. The tap above the second partition
+from the controllers (links 2 and 5) holds the half's only register stage,
+so that no wire spans more than two partition widths in a cycle. Every
+signal between the controllers and a partition passes the same taps: rows
+both ways, grants, credits, announcements and status. Links 3 and 4 thus
+have no register stage between them and the controllers, and the other
+links one.
+
+The inbound half-bus is an OR of the taps' outputs. A tap drives zeros while
+its partition's ``ib_valid`` is low, and the controller schedules the
+responses so that no two overlap. A grant is decided 17 cycles after its
+announcement arrives at the controller, so that it reaches the partition
+``ANNOUNCE_TO_VERDICT`` cycles after the announcement left it. A grant to
+links 3 and 4 waits two cycles in the controller, so that every response
+arrives six cycles after its decision. The bus is thus booked in slots of
+four cycles, and each half decides at most one grant in four cycles. A
+partition has at most one grant unanswered, which keeps its grants at least
+``IB_GRANT_SPACING`` cycles apart.
 
 6. Clocks and resets
 ====================
@@ -383,23 +623,27 @@ it is in reset.
 
 The reset of one side of a Gray FIFO is synchronized into the other side,
 so both pointers clear together, and the FIFO reads empty and full until
-both sides are out of reset.
+both sides are out of reset. Each side holds its reset, as the other side
+sees it, for seven cycles after its own release, and clears its pointer
+three cycles after it is held. The other side has then stopped reading that
+pointer before it jumps. While either side is held, the transmit FIFO shows
+the core a level of eight.
 
-=====================  ====================================================================
-Reset alone            Effect
-=====================  ====================================================================
-``core_rst_n``         All core logic clears: credit table, replay and receive queues,
-                       registers. AXI ready outputs stay low. APB accesses end at once
-                       with PSLVERR. Each partition sends INIT after the release.
-``apb_rst_n``          The APB port and its side of the crossing clear. Registers keep
-                       their values. ``apb_irq`` is low.
-``phy<L>_rx<N>_rst_n``  Lane N of link L loses lock. The frame in progress is dropped,
-                       the lanes realign on the next marker pair, and go-back-N
-                       recovers every datagram.
-``phy<L>_tx_rst_n``    Link L's transmit lanes and FIFO clear and send zeros. The core
-                       side holds its words. Frames in the FIFO are lost and are sent
-                       again after the neighbour's NACK or the replay timer.
-=====================  ====================================================================
+========================  ====================================================================
+Reset alone               Effect
+========================  ====================================================================
+``core_rst_n``            All core logic clears: credit table, replay and receive queues,
+                          registers. AXI ready outputs stay low. APB accesses end at once
+                          with PSLVERR. Each partition sends INIT after the release.
+``apb_rst_n``             The APB port and its side of the crossing clear. Registers keep
+                          their values. ``apb_irq`` is low.
+``phy<L>_rx<N>_rst_n``    Lane N of link L loses lock. The frame in progress is dropped,
+                          the lanes realign on the next marker pair, and go-back-N
+                          recovers every datagram.
+``phy<L>_tx_rst_n``       Link L's transmit lanes and FIFO clear and send zeros. The core
+                          side holds its words. Frames in the FIFO are lost and are sent
+                          again after the neighbour's NACK or the replay timer.
+========================  ====================================================================
 
 6.3 Modes
 ---------
@@ -407,7 +651,12 @@ Reset alone            Effect
 The functional mode ``func`` runs the clocks above. In the scan shift mode
 ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and clock gates are
 open. Each chain holds one clock domain, at most 2,000 flip-flops, and never
-ends on the first stage of a synchronizer.
+ends on the first stage of a synchronizer. The reset inputs are held inactive
+while shifting. The two flip-flops of each ``tne_rst_sync`` have an
+asynchronous reset, for which the kit has no scan flip-flop, so they are left
+out of the chains. Every scan flip-flop drives only its inverted output, so a
+chain of ``n`` flip-flops returns its input ``n`` cycles later, inverted when
+``n`` is odd.
 
 7. Budgets
 ==========
@@ -432,9 +681,9 @@ PHY input, gearbox, descrambler, buffer write, synchronizer, buffer read,   10
 merge of the trailer
 CRC verdict                                                                 1
 receive-queue read of four rows and output register                         2
-half-bus to the controller, far link                                        3
-assembly until two beats can go back to back, AXI output register           3
-Total                                                                       19
+half-bus to the controller, far link                                        1
+assembly until two beats can go back to back, AXI output register           4
+Total                                                                       18
 ==========================================================================  ======
 
 7.3 Replay buffer
@@ -444,3 +693,36 @@ A replay slot is held for one frame (18.6 cycles), both transmit paths
 (2 x 10), the cable and PHYs outside the pins (200), both receive paths
 (2 x 10) and the wait for an ACK to ride on a returning frame (up to 17.5),
 about 277 cycles in all. That is 14.9 frames against 16 slots.
+
+7.4 Partition port budgets
+--------------------------
+
+The partition is timed alone against port budgets that leave the top its
+share of every path that crosses the partition's edge. Core ports are
+measured from the mean clock arrival at the partition's registers, which
+the core tree balances with the top's, and PHY ports from the clock's edge
+at the partition's pin. The following table gives the budgets, as delays
+outside the partition.
+
+===========================  ============  ============  ==============================================
+Ports                        Input (ps)    Output (ps)   Derivation
+===========================  ============  ============  ==============================================
+``ob_``, ``ib_``,            0 to 600      0 to 600      the top's tap register and up to two partition
+``cfg_``, ``sts_``                                       widths of wire, which leaves 370 ps inside
+``phy_rx<N>_data``           -40 to 440    \-            the top's 400 ps, plus 40 ps of port buffer and
+                                                         wire on the data and 40 ps on the clock
+``phy_tx<N>_data``           \-            0 to 480      the top's 400 ps, plus 40 ps on the data and
+                                                         40 ps on the clock
+``scan_in``, ``scan_out``    0 to 600      0 to 600      functional mode, so that the partition's
+                                                         timing views carry the scan arcs to the top
+``scan_in``, ``scan_out``    0 to 4000     0 to 4000     shift mode, the tester's 2.0 ns plus 2.0 ns of
+                                                         wire from the top's west end
+===========================  ============  ============  ==============================================
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. Core outputs drive 10 fF,
+since a tap's wire may reach them before the top buffers it, and the other
+outputs drive 5 fF.
+
+Every reset input is bounded at 600 ps from its top-level pin to the
+flip-flops of its ``tne_rst_sync``. The partition takes 200 ps of it behind
+its own pin and the top 400 ps.
