@@ -243,15 +243,38 @@ pair also goes ahead of every INIT pair, because a receiver that locks after
 reset can align only on a marker. Until both lanes are locked, the receiver
 discards every block that reaches either lane buffer. It then discards
 blocks on each lane until both lanes show a marker, and pops the two markers
-together. A lane that shows a marker waits for the other lane's marker for
-at most 2 (``EB_DEPTH`` - 5) core cycles and then discards it, so that its
-buffer cannot fill during the search. The receiver thus aligns lanes skewed
-by up to 54 ns at the planned depth, and by up to 22 ns at a depth of 16.
-While aligned, a marker on one lane alone is a loss of alignment, and the
-receiver realigns in the same way. Markers are removed before the link
-layer. A loss of alignment drops the frame in progress and keeps all
+together. While aligned, a marker on one lane alone is a loss of alignment,
+and the receiver realigns in the same way. Markers are removed before the
+link layer. A loss of alignment drops the frame in progress and keeps all
 sequence, replay and permission state (case 2 of the second review), so
 go-back-N recovers the datagrams.
+
+A lane that shows a marker waits for the other lane's marker for at most
+``W`` core cycles and then discards it. ``W`` is the smaller of
+2 (``EB_DEPTH`` - 5), which keeps the lane buffer from filling during the
+search, and half the INIT interval of section 4.9 (32 cycles). The second
+bound is needed because a link that is down sends a marker pair ahead of
+each INIT pair, about every 66 cycles. Those pairs repeat, so a longer wait
+can pair the late lane's marker with the early lane's next one, and the
+error shows only after the link comes up. The receiver therefore aligns
+lanes skewed by up to ``W`` ns. A larger skew is outside this
+specification.
+
+The following table gives the largest skew at which a loopback of one
+partition delivered every datagram once, with no receive error and no
+retry. Both lanes ran at +200 ppm and at -200 ppm against the core clock,
+with either lane late and eight phases of reset release. At 1 ns more, runs
+with lane 1 late failed at every depth.
+
+============  ===================  ====================
+``EB_DEPTH``  ``W`` (core cycles)  Skew tolerated (ns)
+============  ===================  ====================
+16            22                   22
+18            26                   26
+20            30                   30
+24            32                   32
+32            32                   32
+============  ===================  ====================
 
 4.7 Sequence numbers and go-back-N
 ----------------------------------

@@ -28,10 +28,14 @@ module tne_deskew
   output logic [1:0]  lane_lock
 );
 
-  // A lane holding a marker waits this many cycles for the other lane's
-  // marker, then drops it, so that its buffer cannot fill during the search.
-  localparam int WAIT_LIMIT = 2 * (DEPTH - 5);
-  localparam int WAIT_W     = $clog2(WAIT_LIMIT + 1);
+  // The wait for the other lane's marker ends before the buffer fills and
+  // before half the marker spacing of a link that is down. A longer wait can
+  // pair a late marker with the early lane's next one, which the repeating
+  // INIT pairs hide until the link comes up.
+  localparam int BUFFER_WAIT = 2 * (DEPTH - 5);
+  localparam int MARKER_WAIT = INIT_INTERVAL / 2;
+  localparam int WAIT_LIMIT  = (BUFFER_WAIT < MARKER_WAIT) ? BUFFER_WAIT : MARKER_WAIT;
+  localparam int WAIT_W      = $clog2(WAIT_LIMIT + 1);
 
   // --------------------------------------------------------------------------
   // Lane heads

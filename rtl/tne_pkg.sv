@@ -12,7 +12,7 @@ package tne_pkg;
   localparam int ROWS          = 4;      // 256-bit rows per datagram
   localparam int PAYLOAD_WORDS = 16;     // 64-bit payload words per datagram
   localparam int FRAME_WORDS   = 18;     // start, payload, terminate
-  localparam int EB_DEPTH      = 32;     // elastic and deskew buffer entries per lane
+  localparam int EB_DEPTH      = 18;     // elastic and deskew buffer entries per lane
 
   localparam int WORD_W        = 64;
   localparam int ROW_W         = 256;
