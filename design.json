@@ -29,60 +29,268 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "phy0_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy0_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy1_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy1_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy2_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy2_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy3_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy3_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy4_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy4_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy5_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy5_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy6_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy6_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy7_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy7_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy0_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy1_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy2_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy3_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy4_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy5_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy6_tx_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy7_tx_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "phy0_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy0_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy1_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy1_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy2_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy2_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy3_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy3_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy4_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy4_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy5_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy5_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy6_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy6_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy7_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy7_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy0_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy1_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy2_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy3_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy4_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy5_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy6_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy7_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "phy0_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy0_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy1_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy1_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy2_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy2_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy3_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy3_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy4_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy4_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy5_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy5_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy6_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy6_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy7_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy7_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy0_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy1_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy2_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy3_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy4_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy5_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy6_tx_rst_n", "active": "low", "sync": false},
-    {"port": "phy7_tx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy0_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy0_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy2_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy2_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy3_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy3_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy4_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy4_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy5_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy5_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy6_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy6_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy7_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy7_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy0_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy1_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy2_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy3_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy4_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy5_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy6_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy7_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tne_tb",
@@ -104,6 +312,7 @@
       "+test=apb",
       "+test=phy_reset",
       "+test=partner_reset",
+      "+test=replay",
       "+test=errors",
       "+test=credits",
       "+test=axi"
@@ -111,10 +320,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/tne_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "tne_link"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "tne_link"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tne_top.tcl", "sdc": ["flow/constraints/tne_top.func.sdc"]},
-  "goal": {"figure": "bench_datagram_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/tne_top.tcl",
+    "sdc": [
+      "flow/constraints/tne_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_datagram_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -21,16 +21,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "phy_rx0_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy_rx1_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "phy_tx_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "phy_rx0_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy_rx1_clk",
+      "period_ns": 0.9998,
+      "target_ns": 0.9998
+    },
+    {
+      "port": "phy_tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "phy_rx0_rst_n", "active": "low", "sync": false},
-    {"port": "phy_rx1_rst_n", "active": "low", "sync": false},
-    {"port": "phy_tx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "phy_rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy_rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tne_tb",
@@ -60,6 +92,7 @@
       "+test=apb",
       "+test=phy_reset",
       "+test=partner_reset",
+      "+test=replay",
       "+test=errors",
       "+test=credits",
       "+test=axi"
@@ -68,10 +101,20 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/tne_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tne_link.tcl", "sdc": ["flow/constraints/tne_link.func.sdc"]},
-  "goal": {"figure": "bench_datagram_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/tne_link.tcl",
+    "sdc": [
+      "flow/constraints/tne_link.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_datagram_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

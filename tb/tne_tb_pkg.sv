@@ -1,0 +1,218 @@
+// ============================================================================
+// tne_tb_pkg.sv : link coding functions and neighbour model controls
+// ============================================================================
+
+package tne_tb_pkg;
+
+  import tne_model::*;
+
+  // ==========================================================================
+  // Link coding, from the specification
+  // ==========================================================================
+
+  localparam logic [1:0]  SYNC_DATA    = 2'b01;
+  localparam logic [1:0]  SYNC_CTRL    = 2'b10;
+
+  localparam logic [7:0]  BT_START     = 8'h78;
+  localparam logic [7:0]  BT_TERM      = 8'h87;
+  localparam logic [7:0]  BT_CTRL      = 8'h4B;
+  localparam logic [63:0] IDLE_BLOCK   = 64'h0000_0000_0000_001E;
+  localparam logic [63:0] MARKER_BLOCK = 64'hC369_F00F_963C_A52D;
+
+  localparam logic [7:0]  CT_NULL      = 8'h00;
+  localparam logic [7:0]  CT_LCF       = 8'h01;
+  localparam logic [7:0]  CT_INIT      = 8'h02;
+  localparam logic [7:0]  CT_INIT_ACK  = 8'h03;
+
+  localparam logic [1:0]  LCF_ACK      = 2'd1;
+  localparam logic [1:0]  LCF_NACK     = 2'd2;
+
+  localparam logic [31:0] CRC32_POLY   = 32'h04C1_1DB7;
+  localparam logic [7:0]  CRC8_POLY    = 8'h07;
+
+  localparam int MARKER_INTERVAL       = 128;    // pairs between marker pairs
+  localparam int INIT_INTERVAL         = 64;     // cycles between INIT pairs
+  localparam int REFRESH_INTERVAL      = 32;     // idle cycles between LCF pairs
+  localparam int REPLAY_TIMEOUT_RESET  = 1024;
+  localparam int INIT_GUARD            = 1024;   // cycles after reset in which INIT_ACK is ignored
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        ctl;
+    logic [63:0] data;
+  } block_t;
+
+  // One entry of a lane queue, numbered by pair for the skew figure
+  typedef struct packed {
+    block_t      block;
+    int unsigned pair;
+    tag_t        tag;          // datagram of a frame's TERM block
+  } lane_entry_t;
+
+  // ==========================================================================
+  // Neighbour model controls, per link
+  // ==========================================================================
+
+  int          cable_to_dut_cycles   [LINKS][LANES];   // own lane cycles
+  int          cable_from_dut_cycles [LINKS];          // transmit clock cycles
+  int          partner_credit_target [LINKS][VCS];     // credits its host keeps posted
+  int          partner_timeout       [LINKS];          // replay time-out, core cycles
+  bit          partner_quiet_check   [LINKS];          // any error received from the DUT fails
+
+  // Error injection, armed by the bench and marked done by the model
+  typedef enum int {
+    INJ_NONE,
+    INJ_WORD0_FLIP,        // one bit of a frame's word 0 link control field
+    INJ_WORD0_LINE,        // one line bit inside word 0, after the scrambler
+    INJ_TRAILER_LCF_FLIP,  // one bit of the trailer's link control field
+    INJ_CTRL_FLIP,         // one bit of a standalone LCF block
+    INJ_LANE_SLIP,         // one lane 1 block of a frame replaced by a rate-fill idle
+    INJ_LOSE_PERMIT,       // the first LCF block with a new count for a VC fails its CRC-8
+    INJ_RX_WORD0_FLIP,     // a frame from the DUT is corrupted on receipt
+    INJ_RX_LOSE_PERMIT     // the DUT's first LCF block with a new count for a VC is ignored
+  } inject_t;
+
+  inject_t     inject                [LINKS];
+  int          inject_vc             [LINKS];
+  int          inject_done           [LINKS];
+
+  // Checks of the DUT's link state, switched by the bench
+  bit          permit_check          [LINKS];          // permission within the credits posted
+  real         dut_down_from         [LINKS];          // no frame or LCF from the DUT
+  real         dut_down_until        [LINKS];          //   between these times
+  bit          partner_reset_request [LINKS];          // reset the model after its next frame
+
+  // ==========================================================================
+  // Host model controls
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [39:0] address;
+    logic [7:0]  length;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+    logic [63:0] strobe;
+    logic [1:0]  response;
+  } bad_write_t;
+
+  bit          host_enable;
+  int          host_burst             [LINKS];           // datagrams per AXI burst
+  int          host_credit_target     [LINKS][VCS];      // credits kept posted
+  int          host_credit_count      [LINKS][VCS][$];   // counts of the next credits, else 16
+  int          host_beyond_space      [LINKS][VCS];      // datagrams to write without room
+  bad_write_t  host_bad               [$];
+  int          host_b_stall_percent;                     // BREADY low at random
+  int unsigned host_refused;
+  int unsigned host_space_waits       [LINKS];
+  int          slave_aw_stall_percent;
+  int          slave_w_stall_percent;
+  int          slave_b_delay          = 2;
+  bit          slave_error_next;
+
+  // ==========================================================================
+  // Neighbour model statistics
+  // ==========================================================================
+
+  int unsigned partner_retried        [LINKS];
+  int unsigned partner_dropped        [LINKS];
+  int unsigned partner_rx_errors      [LINKS];
+  int unsigned partner_inits          [LINKS];
+  int unsigned partner_flushes        [LINKS];
+  int unsigned partner_lock_losses    [LINKS];
+  bit          partner_armed          [LINKS];
+  bit          partner_up             [LINKS];
+  logic [2:0]  partner_lock           [LINKS];   // aligned, lane 1 locked, lane 0 locked
+  int unsigned partner_backlog        [LINKS];   // datagrams not yet taken into the replay buffer
+  real         lane_skew_max_ns;
+  real         ack_wait_sum_ns        [LINKS];   // frame end to the ACK that frees it
+  int unsigned ack_wait_count         [LINKS];
+
+  // ==========================================================================
+  // Link coding
+  // ==========================================================================
+
+  function automatic logic [31:0] crc32_word(logic [31:0] crc, logic [63:0] data);
+    // Loops are kept rolled and pure functions out of line, because unrolled
+    // and inlined the bench compiles to tens of megabytes of C++
+    /* verilator no_inline_task */
+    logic feedback;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++) begin
+      feedback = crc[31] ^ data[i];
+      crc      = {crc[30:0], 1'b0} ^ (feedback ? CRC32_POLY : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [7:0] crc8_56(logic [55:0] data);
+    /* verilator no_inline_task */
+    logic [7:0] crc;
+    logic       feedback;
+    crc = 8'hFF;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 56; i++) begin
+      feedback = crc[7] ^ data[i];
+      crc      = {crc[6:0], 1'b0} ^ (feedback ? CRC8_POLY : 8'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] lcf_pack(logic [1:0] kind, logic [7:0] seq,
+                                           logic [2:0] vc, logic [2:0] count);
+    return {count, vc, seq, kind};
+  endfunction
+
+  // Blocks are built whole, as tags are in the model
+  function automatic block_t make_block(logic ctl, logic [63:0] data);
+    return {ctl, data};
+  endfunction
+
+  function automatic block_t flip_bit(block_t block, int position);
+    return block ^ (65'(1) << position);
+  endfunction
+
+  function automatic block_t ctrl_block(logic [7:0] subtype, logic [15:0] lcf);
+    /* verilator no_inline_task */
+    logic [55:0] body;
+    body = {24'h0, lcf, subtype, BT_CTRL};
+    return make_block(1'b1, {crc8_56(body), body});
+  endfunction
+
+  function automatic block_t marker_block();
+    return make_block(1'b1, MARKER_BLOCK);
+  endfunction
+
+  function automatic block_t idle_block();
+    return make_block(1'b1, IDLE_BLOCK);
+  endfunction
+
+  function automatic logic [63:0] start_word(logic [2:0] vc, logic [3:0] index, logic last,
+                                             logic [7:0] seq, logic [15:0] lcf);
+    /* verilator no_inline_task */
+    logic [31:0] header;
+    header = {24'h0, last, index, vc};
+    return {lcf, seq, header, BT_START};
+  endfunction
+
+  function automatic logic [63:0] term_word(logic [31:0] crc, logic [15:0] lcf);
+    /* verilator no_inline_task */
+    logic [55:0] body;
+    body = {lcf, crc, BT_TERM};
+    return {crc8_56(body), body};
+  endfunction
+
+  // ==========================================================================
+  // Sequence arithmetic
+  // ==========================================================================
+
+  // Distance from a to b, modulo 256
+  function automatic int seq_distance(logic [7:0] a, logic [7:0] b);
+    logic [7:0] delta;
+    delta = b - a;
+    return int'(delta);
+  endfunction
+
+endpackage
