@@ -10,7 +10,8 @@ Pavia-TNE design review
 ===========
 
 The plan was reviewed twice before the RTL was written, each time by reading
-the requirements and the plan and working concrete cases through it. The
+the requirements and the plan and working concrete cases through it. Cases
+R1 to R14 come from the first review and S1 to S6 from the second. The
 following table keeps every finding that held, its severity, the fix now in
 the specification, and the testbench run or sign-off check that covers it.
 Run names are those of the testbench (``+test=NAME``).
@@ -31,7 +32,7 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - One datagram per burst, the last marked by an address bit. Longer
        bursts are accepted at a lower rate (specification 5.1).
-     - ``workload``, ``review``
+     - ``workload``, ``axi``
    * - R2
      - One 8:1 round robin in link order served 0.31 datagrams a cycle on the
        west half against 0.43 arriving. Receive queues filled and NACKs
@@ -40,7 +41,7 @@ Run names are those of the testbench (``+test=NAME``).
      - One 4:1 round robin per half with a one-cycle regrant, halves
        alternating on W, three assembly buffers per half reserved at grant
        (specification 5.2).
-     - ``workload``, ``stall``
+     - ``workload``, ``axi``
    * - R3
      - Unchecked ACK fields: one line error turned ACK 0x44 into 0x4C and
        freed eight frames that the partner never received.
@@ -62,7 +63,7 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - Two-row write buffer and grants to one partition at least six cycles
        apart (specification 5.2).
-     - ``stall``, assertion in ``tne_rq``
+     - ``credits``, assertion in ``tne_rq``
    * - R6
      - VCs shared the receive queue with no flow control, so a VC without
        credit blocked the others and could deadlock the link.
@@ -75,20 +76,20 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - Blocks written in lane pairs with NULL pads; only rate-fill idles are
        dropped (specification 3.5, 4.1).
-     - ``idle_return``
+     - ``axi``, ``errors``
    * - R8
      - After a core reset at one end, the two ends disagreed on sequence
        numbers and replayed forever.
      - serious
      - INIT and INIT_ACK with a flush at both ends (specification 4.9).
-     - ``reset_core``, ``reset_partner``
+     - ``core_reset``, ``partner_reset``
    * - R9
      - A reset of one side of a Gray FIFO, or a three-bit Gray wrap at depth
        48, decoded as entries never written.
      - serious
      - Reset of each side synchronized into the other; symmetric Gray run for
        depths that are not powers of two (specification 6.2).
-     - ``reset_lanes``, assertion in ``tne_eb``
+     - ``phy_reset``, assertion in ``tne_eb``
    * - R10
      - The front-end row of the latency budget was the best case; the worst
        came to 24 or 25 cycles of 24.
@@ -106,7 +107,7 @@ Run names are those of the testbench (``+test=NAME``).
      - An APB read with the core clock stopped never got PREADY.
      - minor
      - PSLVERR at once while the core domain is in reset (interface 5).
-     - ``reset_core``
+     - ``core_reset``, ``apb``
    * - R13
      - 18 cycles a datagram cannot be met with 64b/66b coding.
      - minor
@@ -124,7 +125,8 @@ Run names are those of the testbench (``+test=NAME``).
      - No idle inside a frame (the FIFO releases a frame's first pair only
        with two pairs held), and a grant before the verdict is answered
        NOT_READY and repeated (specification 3.5, 5.2).
-     - ``latency``, ``errors``
+     - ``latency``; no run puts an idle inside a frame toward the
+       design, so NOT_READY is open in the pending list
    * - S2
      - One bit error in an idle slipped a lane, and the loss of alignment
        triggered INIT, which dropped datagrams that go-back-N could recover.
@@ -152,7 +154,7 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - INIT zeroes permission at both ends, and the receiver offers its
        unconsumed credits again (specification 4.9).
-     - ``reset_partner``
+     - ``partner_reset``
    * - S6
      - A message shorter than its credit left permission that no buffer
        covered.

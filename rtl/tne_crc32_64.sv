@@ -27,26 +27,28 @@ module tne_crc32_64
   // --------------------------------------------------------------------------
   // Parallel form: one XOR tree per output bit over {crc_in, data}
   // --------------------------------------------------------------------------
-  function automatic logic [31:0][95:0] crc_matrix();
-    logic [31:0][95:0] matrix;
-    logic [95:0]       unit;
-    logic [31:0]       column;
+  function automatic logic [32*96-1:0] crc_matrix();
+    logic [32*96-1:0] matrix;
+    logic [95:0]      unit;
+    logic [31:0]      column;
     matrix = '0;
     for (int i = 0; i < 96; i++) begin
       unit = 96'd1 << i;
       column = crc_serial(unit[95:64], unit[63:0]);
       for (int j = 0; j < 32; j++) begin
-        matrix[j][i] = column[j];
+        matrix[96 * j + i] = column[j];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [31:0][95:0] MATRIX = crc_matrix();
+  // The rows are kept flat, row j in bits [96j+95:96j], because Icarus
+  // does not support packed-array parameters.
+  localparam logic [32*96-1:0] MATRIX = crc_matrix();
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      crc_out[j] = ^({crc_in, data} & MATRIX[j]);
+      crc_out[j] = ^({crc_in, data} & MATRIX[96 * j +: 96]);
     end
   end
 

@@ -334,8 +334,10 @@ module tne_replay
       // rows 1 to 3
       if (row_take) begin
         fill_row_q <= fill_row_q + 2'd1;
-        if (fill_done) begin
-          stage_state_q[fill_buf_q] <= fill_drop ? STAGE_FREE : STAGE_FULL;
+        if (fill_done && fill_drop) begin
+          stage_state_q[fill_buf_q] <= STAGE_FREE;
+        end else if (fill_done) begin
+          stage_state_q[fill_buf_q] <= STAGE_FULL;
         end
       end
 
