@@ -1,0 +1,142 @@
+# ============================================================================
+# Makefile : synthesis and physical design of Pavia-TNE
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME       ?= /opt/orfs/flow
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+
+RTL      := rtl/tne_pkg.sv $(filter-out rtl/tne_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SETTINGS := flow/settings.tcl
+COMMON   := flow/settings.tcl flow/common.tcl
+
+.PHONY: all ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link route-link views-link \
+        synth-top floorplan-top pdn-top global-place-top place-top clean-link clean-top FORCE
+
+all: place-link floorplan-top
+
+# ---------------------------------------------------------------- stamps
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# one of them changes, so a stage reruns on new content, never on a date.
+define stamp
+	@mkdir -p $(@D)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage with its log; a failure prints the log's end.
+define run
+	@echo "== $(1) $(2)"
+	@DESIGN=$(1) $(3) > build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- link partition
+LINK     := build/tne_link
+LINK_SDC := $(wildcard flow/constraints/tne_link.*.sdc)
+
+$(LINK)/synth.stamp: $(RTL) flow/synth.tcl $(SETTINGS) flow/tne_link.tcl FORCE
+	$(stamp)
+$(LINK)/synth.v: $(LINK)/synth.stamp
+	$(call run,tne_link,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(LINK)/floorplan.stamp: $(LINK)/synth.v flow/link_floorplan.tcl $(COMMON) flow/tne_link.tcl FORCE
+	$(stamp)
+$(LINK)/floorplan.odb: $(LINK)/floorplan.stamp
+	$(call run,tne_link,floorplan,$(OPENROAD) flow/link_floorplan.tcl)
+
+$(LINK)/pdn.stamp: $(LINK)/floorplan.odb flow/link_pdn.tcl $(COMMON) flow/tne_link.tcl FORCE
+	$(stamp)
+$(LINK)/pdn.odb: $(LINK)/pdn.stamp
+	$(call run,tne_link,pdn,$(OPENROAD) flow/link_pdn.tcl)
+
+$(LINK)/global_place.stamp: $(LINK)/pdn.odb flow/global_place.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/global_place.odb: $(LINK)/global_place.stamp
+	$(call run,tne_link,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(LINK)/place.stamp: $(LINK)/global_place.odb flow/place.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/place.odb: $(LINK)/place.stamp
+	$(call run,tne_link,place,$(OPENROAD) flow/place.tcl)
+
+$(LINK)/cts.stamp: $(LINK)/place.odb flow/cts.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/cts.odb: $(LINK)/cts.stamp
+	$(call run,tne_link,cts,$(OPENROAD) flow/cts.tcl)
+
+$(LINK)/route.stamp: $(LINK)/cts.odb flow/route.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/route.odb: $(LINK)/route.stamp
+	$(call run,tne_link,route,$(OPENROAD) flow/route.tcl)
+
+$(LINK)/views.stamp: $(LINK)/place.odb flow/views.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/tne_link.lef: $(LINK)/views.stamp
+	$(call run,tne_link,views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run,tne_link,views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call run,tne_link,views_typical,env CORNER=typical $(OPENROAD) flow/views.tcl)
+$(LINK)/tne_link_%.lib: $(LINK)/tne_link.lef ;
+
+LINK_VIEWS := $(LINK)/tne_link.lef $(LINK)/tne_link_slow.lib $(LINK)/tne_link_fast.lib
+
+views-link:        $(LINK_VIEWS)
+synth-link:        $(LINK)/synth.v
+floorplan-link:    $(LINK)/floorplan.odb
+pdn-link:          $(LINK)/pdn.odb
+global-place-link: $(LINK)/global_place.odb
+place-link:        $(LINK)/place.odb
+cts-link:          $(LINK)/cts.odb
+route-link:        $(LINK)/route.odb
+
+# CI: the partition through global placement, then the flow's checks
+ci-flow: $(LINK)/global_place.odb flow/checks.tcl
+	$(call run,tne_link,checks,env STAGE=global_place $(OPENROAD) flow/checks.tcl)
+	@cat $(LINK)/reports/checks.txt
+
+# ---------------------------------------------------------------- top level
+TOP     := build/tne_top
+TOP_SDC := $(wildcard flow/constraints/tne_top.*.sdc)
+
+$(TOP)/synth.stamp: $(RTL) flow/synth.tcl $(SETTINGS) flow/tne_top.tcl FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run,tne_top,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(LINK_VIEWS) flow/top_floorplan.tcl $(COMMON) flow/tne_top.tcl FORCE
+	$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run,tne_top,floorplan,$(OPENROAD) flow/top_floorplan.tcl)
+
+$(TOP)/pdn.stamp: $(TOP)/floorplan.odb flow/top_pdn.tcl $(COMMON) flow/tne_top.tcl FORCE
+	$(stamp)
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(call run,tne_top,pdn,$(OPENROAD) flow/top_pdn.tcl)
+
+$(TOP)/global_place.stamp: $(TOP)/pdn.odb $(LINK_VIEWS) flow/global_place.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/global_place.odb: $(TOP)/global_place.stamp
+	$(call run,tne_top,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(TOP)/place.stamp: $(TOP)/global_place.odb $(LINK_VIEWS) flow/place.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call run,tne_top,place,$(OPENROAD) flow/place.tcl)
+
+synth-top:        $(TOP)/synth.v
+floorplan-top:    $(TOP)/floorplan.odb
+pdn-top:          $(TOP)/pdn.odb
+global-place-top: $(TOP)/global_place.odb
+place-top:        $(TOP)/place.odb
+
+# ---------------------------------------------------------------- clean
+clean-link:
+	rm -rf $(LINK)
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

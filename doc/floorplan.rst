@@ -1,0 +1,263 @@
+=====================================
+Pavia-TNE floorplan
+=====================================
+
+.. ===========================================================================
+.. floorplan.rst : outlines, macros, pins, power grid and scan of both levels
+.. ===========================================================================
+
+1. Design
+=========
+
+The top level is a row of eight link partitions along its south edge, in
+link order from west to east, under a strip of top logic along its north
+edge. The row faces the SerDes column to the south and the fabric to the
+north. Every partition is the same hardened block placed at R0, so each
+copy's PHY pins land on the south edge and its half-bus pins face the strip.
+
+Inside a partition the lane front ends, the lane buffers and the transmit
+FIFO fill the southern part under their PHY pins. The link layer runs up a
+central column between the two SRAMs, whose pins face it. The half-bus
+registers sit in a band along the north edge under their pins.
+
+Both outlines are computed by the floorplan scripts from the synthesized
+netlist, so they follow the RTL. The figures in this document come from
+one synthesis of the partition (36,670 cells, 11,912 flip-flops,
+``EB_DEPTH`` = 32) and are estimates until the RTL is frozen.
+
+2. Link partition
+=================
+
+2.1 Outline
+-----------
+
+The core holds the scan netlist at the specification's starting
+utilization of 54%, counted as standard-cell area over the core area less
+the SRAM area. Each flip-flop is swapped for its scan twin before the
+outline is sized, because that swap adds 0.073 um² to each of them. The
+outline must also give the top its aspect ratio of 5:1 with the strip and
+margins of section 3.1::
+
+    8 w + 7 c + 2 m = 5 (h + s + 2 m)
+
+    (w - 2 k) (h - 2 k) = A / 0.54 + S
+
+where ``w`` and ``h`` are the partition's width and height, ``c`` the
+channel between partitions, ``m`` the top's margin, ``s`` the strip, ``k``
+the partition's core margin, ``A`` the standard-cell area and ``S`` the
+SRAM area. The first line gives ``w`` as a linear function of ``h``, which
+turns the second into a quadratic in ``h``. The width is then rounded up to
+0.432 um, where sites (0.054 um) and M5 tracks (0.048 um) coincide, so that
+every copy's pins land on the top's tracks. The height is rounded up to a
+pair of rows (0.54 um).
+
+The following table gives the inputs and the result.
+
+=============================  ======================
+Quantity                       Value
+=============================  ======================
+Standard-cell area, scan       6,973 um²
+SRAM area, two 64x256          3,112 um²
+Core margin ``k``              1.08 um
+Core area needed               16,026 um²
+Outline ``w`` x ``h``          108.864 x 152.820 um
+Starting utilization           53.8%
+=============================  ======================
+
+The plan expected 25,000 cells and an outline of about 86 x 118 um. The
+same equations give that outline back for a netlist of that size.
+
+2.2 SRAMs
+---------
+
+Both SRAMs are ``fakeram7_64x256`` (33.25 x 46.8 um) with every signal pin
+on the west edge of the master, on M4. The replay buffer ``u_replay_ram``
+sits at the east edge of the core at R0 and the receive queue ``u_rq_ram``
+at the west edge at MY, so both pin edges face the central column. Their
+tops lie 10.8 um (40 rows) below the core's north edge. That band holds the
+520 half-bus registers and their port buffers, which take about 4.3 um of
+it at the starting utilization, and leaves the rest to the logic that feeds
+the SRAMs' write ports.
+
+Both SRAMs share one height, rounded down to a multiple of 2.16 um from the
+outline's origin. There rows (0.27 um) and M4 tracks (0.048 um) coincide,
+so every M4 pin lies on a track. Rows are cut 2.16 um around each SRAM,
+which keeps cells off its edges and leaves room for the pin escapes.
+
+2.3 Pins
+--------
+
+The PHY pins are on the south edge and every core-side pin on the north
+edge, on M5 with at least two tracks between pins. The following table
+gives the groups from west to east.
+
+=========  =====================================  ===========================
+Edge       Ports                                  Span
+=========  =====================================  ===========================
+south      ``phy_rx0_*``                          first quarter of the edge
+south      ``phy_rx1_*``                          second quarter
+south      ``phy_tx_*``, ``phy_tx0_*``,           east half
+           ``phy_tx1_*``
+north      ``ib_*``                               west of the middle group
+north      ``core_rst_n``, ``cfg_*``, ``sts_*``,  middle, two tracks a pin
+           ``scan_*``
+north      ``core_clk``                           centre line
+north      ``ob_*``                               east of the middle group
+=========  =====================================  ===========================
+
+The inbound half-bus lies over the receive queue that feeds it, and the
+outbound half-bus over the replay buffer that it fills. The core clock pin
+sits on the centre line, so that the top's trunk reaches every copy at the
+same offset.
+
+2.4 Power grid
+--------------
+
+The partition's grid uses M1 to M5, and its M5 straps are the supply pins
+that the top joins from M6. The following table gives its layers.
+
+=======  ===========  ======================  ====================================
+Layer    Direction    Width, spacing, pitch   Use
+=======  ===========  ======================  ====================================
+M1, M2   along rows   0.018, -, 0.54          rails over every row
+M4, M5   ring         0.120, 0.072            ring 0.084 um outside the core
+M5       vertical     0.120, 0.072, 5.40      straps over the core and both SRAMs
+=======  ===========  ======================  ====================================
+
+M4 runs parallel to the M2 rails, so an M4 strap across the rows would cut
+the stacked vias from the rails to M5 for every row under it. M4 therefore
+carries only the ring and the SRAMs' own rails, which the M5 straps cross
+and join. The rails connect to the M5 straps by stacked vias.
+
+2.5 Scan chains
+---------------
+
+Every flip-flop without an asynchronous reset becomes an ``SDFHx1``, whose
+only output is ``QN``, so each chain inverts its data at every stage. The
+chains hold one clock domain each, in the order of the interface document,
+as the following table gives.
+
+=========  ===============  ================
+Chains     Clock            Flip-flops each
+=========  ===============  ================
+0, 1       ``phy_rx0_clk``  1,215
+2, 3       ``phy_rx1_clk``  1,215
+4          ``phy_tx_clk``   618
+5 to 11    ``core_clk``     about 918
+=========  ===============  ================
+
+The chains are stitched after global placement. A domain's flip-flops are
+sorted west to east and cut into one strip per chain. Each chain runs down
+the west half of its strip and back up the east half, in bands of four rows
+that alternate in direction, so that both of its ends lie near the scan pins
+on the north edge. The flip-flops behind one clock gate then stay together,
+in the order in which that walk first meets them. A link between two
+branches of the clock tree carries their skew against a clock-to-output of
+about 30 ps at FF, so keeping the groups whole removes most of the hold
+repair that the chains would otherwise need. A chain never ends on the
+first stage of a synchronizer.
+Its last flip-flop drives ``scan_out`` through a buffer of its own, and the
+stitch fails on a chain of more than 2,000 flip-flops or a domain without
+a chain. The reset synchronizers keep their asynchronous flip-flops and
+stay out of the chains.
+
+2.6 Placement
+-------------
+
+Signals route on M2 to M5 and clocks on M4 and M5. Global placement is
+timing and routability driven at a target density of 0.64. Timing repair
+uses the LVT, RVT and SLVT cells at SS with a setup margin of 20 ps, which
+the clock trees and legalization take later. Synthesis, placement and the
+clock tree stage each fail when SLVT cells exceed the specification's 32%
+of all cells.
+
+3. Top level
+============
+
+3.1 Outline
+-----------
+
+The top's outline follows from the partition's abstract::
+
+    width  = 8 w + 7 c + 2 m
+
+    height = h + s + 2 m
+
+with a channel ``c`` of 4.32 um between partitions, a margin ``m`` of
+2.16 um and a strip ``s`` of 24.3 um (90 rows) for the top logic. The
+channel is a multiple of 0.432 um, so that every partition sits on the M5
+track grid, and stays well under the specification's 12 um. The following
+table gives the result for the partition of section 2.1.
+
+===========================  ======================
+Quantity                     Value
+===========================  ======================
+Outline                      905.472 x 181.440 um
+Aspect ratio                 4.99
+Partition pitch              113.184 um
+Strip                        24.3 um
+===========================  ======================
+
+3.2 Partitions and credit SRAM
+------------------------------
+
+Partition ``u_linkL`` sits at the core's south-west corner plus ``L``
+pitches, at R0. The credit table ``u_credit_ram`` (``fakeram7_128x64``,
+16.72 x 21.6 um) sits at the middle of the strip under the AXI pins, with
+the hub's logic on either side of it. Rows are cut half a channel on either
+side of each partition, so the channels hold no cells and every top cell
+sits in the strip.
+
+3.3 Pins
+--------
+
+Each PHY pin lies on the south edge directly under the partition pin that
+it feeds, on the same M5 track, so the PHY pins follow link order. On the
+north edge the AXI ports, ``dma_tx_space`` and ``core_rst_n`` take the
+middle over the hub, with ``core_clk`` on the centre line, and the APB and
+scan ports take the west end. The top routes signals on M2 to M7 and
+crosses the partitions on M6 and M7 only, since each partition's abstract
+blocks M1 to M5 over its whole area.
+
+3.4 Power grid
+--------------
+
+The following table gives the top's grid.
+
+=======  ===========  ======================  ===========================================
+Layer    Direction    Width, spacing, pitch   Use
+=======  ===========  ======================  ===========================================
+M1, M2   along rows   0.018, -, 0.54          rails in the strip
+M5       vertical     0.120, 0.072, 5.40      straps in the strip and over the SRAM
+M6       horizontal   0.288, 0.096, 5.40      straps over the whole outline, joining
+                                              each partition's M5 pins
+M7       vertical     0.544, 0.096, 10.80     straps over the whole outline, fed by the
+                                              chip grid
+=======  ===========  ======================  ===========================================
+
+The vias between M6 and M7 are spread to a cut pitch of 0.078 um, as the
+deck's V6 spacing requires.
+
+3.5 Scan chains
+---------------
+
+Top chain 96 holds the flip-flops of ``apb_clk`` and chains 97 to 105 those
+of ``core_clk``. They are stitched as in section 2.5. Chains 0 to 95 pass
+through to the partitions.
+
+4. Flow checks
+==============
+
+The continuous integration runs the partition through global placement and
+then checks the database. It fails on any of the following.
+
+=============================================  ==================================================
+Check                                          Source
+=============================================  ==================================================
+a constraint that matches no object            the timer's warnings while the constraints are read
+an unconstrained endpoint, port or clock       ``check_setup -verbose``
+a macro not fixed, outside the core,           the database's instances and rows
+overlapping another or over a row
+a supply pin on no net                         every instance's supply pins
+a supply net that is not one connected grid    ``check_power_grid`` on VDD and VSS
+=============================================  ==================================================

@@ -1,0 +1,91 @@
+# ============================================================================
+# cts.tcl : clock trees, then setup and hold repair on built clocks
+# ============================================================================
+
+source flow/common.tcl
+open_stage $build_dir/place.odb
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# ---------------------------------------------------------------- SRAM clocks
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well before their flip-flops. Their clock pins leave the net
+# now and join the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# ---------------------------------------------------------------- trees
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Each SRAM clock pin joins the leaf net of the nearest flip-flop on its
+# former clock.
+foreach {inst old_net} $sram_clocks {
+  set pin_box [[$inst findITerm clk] getBBox]
+  set best ""
+  set best_distance 0
+  foreach iterm [$block getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flop [$iterm getInst]
+    if {[$flop findITerm SI] eq "NULL" || [clock_root [$iterm getNet]] ne [clock_root $old_net]} {
+      continue
+    }
+    set box [$flop getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  [$inst findITerm clk] connect [$best getNet]
+}
+
+detailed_placement
+
+# ---------------------------------------------------------------- repair
+# The constraints are read again on the built trees, so that the port
+# budgets count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- reports
+set report $build_dir/reports/cts_timing.txt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_clock_latency -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+
+set slvt_percent [report_vt_mix $build_dir/reports/cts_cells.txt]
+if {$slvt_percent > $slvt_limit_pct} {
+  error "SLVT cells are [format %.1f $slvt_percent]% of all, above $slvt_limit_pct%"
+}
+
+save_stage cts

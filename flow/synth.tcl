@@ -1,0 +1,88 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis to ASAP7 cells at SS
+# ============================================================================
+
+yosys -import
+source flow/settings.tcl
+
+# ---------------------------------------------------------------- read
+foreach lib [concat $cell_libs(slow) $sram_libs] {
+  read_liberty -lib $lib
+}
+
+set rtl_files [list rtl/tne_pkg.sv]
+foreach file [lsort [glob rtl/*.sv]] {
+  if {$file ne "rtl/tne_pkg.sv"} {
+    lappend rtl_files $file
+  }
+}
+
+set slang_args [list --threads $threads --top $design --ignore-assertions]
+foreach module $hardened_blocks {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$rtl_files
+hierarchy -check -top $design
+
+# ---------------------------------------------------------------- generic
+synth -flatten -top $design -run :fine
+synth -top $design -run fine:check -noabc
+chformal -remove
+
+# Name every register bit after the RTL signal it holds, before mapping.
+# A DFFHQN drives its wire through an inverter, so the name is lost later.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
+
+# ---------------------------------------------------------------- flops
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# ---------------------------------------------------------------- logic
+set constraint_file $build_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.9"
+close $channel
+
+set liberty_args {}
+foreach lib $cell_libs(slow) {
+  lappend liberty_args -liberty $lib
+}
+
+setundef -zero
+abc -D $abc_delay_ps {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+
+# ---------------------------------------------------------------- clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}[list $tie_hi_cell H] -locell {*}[list $tie_lo_cell L]
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# ---------------------------------------------------------------- reports
+tee -o $build_dir/reports/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap lib $sram_libs {list -liberty $lib}]]
+
+proc count_cells {pattern} {
+  return [llength [lsearch -all -inline -not [split [tee -q -s result.string select -list t:$pattern] "\n"] {}]]
+}
+set cells [count_cells *_ASAP7_75t_*]
+set slvt  [count_cells *_ASAP7_75t_SL]
+set flops [count_cells DFF*]
+set channel [open $build_dir/reports/synth_cells.txt w]
+puts $channel [format "cells        %d" $cells]
+puts $channel [format "flops        %d" $flops]
+puts $channel [format "slvt_cells   %d" $slvt]
+puts $channel [format "slvt_pct     %.1f" [expr {100.0 * $slvt / $cells}]]
+close $channel
+if {100.0 * $slvt / $cells > $slvt_limit_pct} {
+  error "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of all, above $slvt_limit_pct%"
+}
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -1,0 +1,57 @@
+# ============================================================================
+# tne_link.tcl : settings of the link partition
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+set hardened_blocks {}
+set abc_delay_ps    850
+set slvt_limit_pct  32.0
+
+# ---------------------------------------------------------------- blocks
+set block_lefs           {}
+set block_libs(slow)     {}
+set block_libs(fast)     {}
+set block_libs(typical)  {}
+
+# ---------------------------------------------------------------- floorplan
+set core_margin_x        1.080
+set core_margin_y        1.080
+set target_utilization   0.54
+set macro_step           2.160
+
+set north_band          10.800
+set macro_halo           2.160
+
+set replay_ram_pattern  *replay_ram*
+set rq_ram_pattern      *rq_ram*
+
+# ---------------------------------------------------------------- routing
+set min_routing_layer    M2
+set max_routing_layer    M5
+set clock_routing_layers M4-M5
+set pin_hor_layer        M4
+set pin_ver_layer        M5
+
+# ---------------------------------------------------------------- scan
+# Chains per clock domain, in scan_in and scan_out index order
+set scan_domains {
+  phy_rx0_clk 2
+  phy_rx1_clk 2
+  phy_tx_clk  1
+  core_clk    7
+}
+set scan_port_offset 0
+set scan_out_buffer  BUFx2_ASAP7_75t_L
+
+# ---------------------------------------------------------------- placement
+set placement_density 0.64
+set setup_margin     20
+
+# ---------------------------------------------------------------- clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin       5
+
+# ---------------------------------------------------------------- views
+# The top starts from the placed partition, and takes the routed one later.
+set view_stage place

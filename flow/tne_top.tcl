@@ -1,0 +1,47 @@
+# ============================================================================
+# tne_top.tcl : settings of the top level
+# ============================================================================
+
+# ---------------------------------------------------------------- synthesis
+set hardened_blocks {tne_link}
+set abc_delay_ps    850
+set slvt_limit_pct  32.0
+
+# ---------------------------------------------------------------- blocks
+# The partition's views, written by its own flow
+set block_lefs           [list build/tne_link/tne_link.lef]
+set block_libs(slow)     [list build/tne_link/tne_link_slow.lib]
+set block_libs(fast)     [list build/tne_link/tne_link_fast.lib]
+set block_libs(typical)  [list build/tne_link/tne_link_typical.lib]
+
+# ---------------------------------------------------------------- floorplan
+set core_margin_x      $row_margin
+set core_margin_y      $row_margin
+set credit_ram_pattern *credit_ram*
+set macro_halo         1.080
+set macro_step         2.160
+
+# ---------------------------------------------------------------- routing
+set min_routing_layer    M2
+set max_routing_layer    M7
+set clock_routing_layers M4-M7
+set pin_hor_layer        M4
+set pin_ver_layer        M5
+
+# ---------------------------------------------------------------- scan
+# The top's own chains follow the partitions' 96 on the scan ports
+set scan_domains {
+  apb_clk  1
+  core_clk 9
+}
+set scan_port_offset 96
+set scan_out_buffer  BUFx2_ASAP7_75t_L
+
+# ---------------------------------------------------------------- placement
+set placement_density 0.50
+set setup_margin     20
+
+# ---------------------------------------------------------------- clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin       5

@@ -1,0 +1,151 @@
+# ============================================================================
+# top_floorplan.tcl : outline, partitions, credit SRAM and pins of the top
+# ============================================================================
+
+source flow/common.tcl
+
+# ---------------------------------------------------------------- netlist
+read_physical
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $design
+
+set scan_flops [insert_scan_flops]
+
+# ---------------------------------------------------------------- outline
+# The partitions sit side by side along the south edge and the strip of
+# top logic runs above them, so the outline follows from the partition's
+# abstract. Its sizing makes the outline five times as wide as it is tall.
+set db        [ord::get_db]
+set block     [ord::get_db_block]
+set partition [$db findMaster tne_link]
+set partition_width  [ord::dbu_to_microns [$partition getWidth]]
+set partition_height [ord::dbu_to_microns [$partition getHeight]]
+
+set die_width  [expr {$row_links * $partition_width + ($row_links - 1) * $row_channel + 2 * $row_margin}]
+set die_height [expr {$partition_height + $top_strip + 2 * $row_margin}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]] \
+  -site      $site_name
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core    [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+# ---------------------------------------------------------------- partitions
+# Link L sits L pitches from the west edge, all at R0, so that the PHY pins
+# run along the south edge in link order.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $partition} {
+    if {![regexp {([0-9]+)$} [$inst getName] -> link]} {
+      error "cannot tell the link of partition [$inst getName]"
+    }
+    dict set partitions $link $inst
+  }
+}
+if {[dict size $partitions] != $row_links} {
+  error "found [dict size $partitions] partitions, expected $row_links"
+}
+
+set pitch [expr {$partition_width + $row_channel}]
+dict for {link inst} $partitions {
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $link * $pitch}] $core_y0] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- credit SRAM
+# The credit table sits in the hub at the middle of the strip, with its
+# pins to the west like the partition's replay buffer.
+set strip_y0 [expr {$core_y0 + $partition_height}]
+set credit_ram ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $credit_ram_pattern [$inst getName]]} {
+    set credit_ram $inst
+  }
+}
+if {$credit_ram eq ""} {
+  error "no SRAM matches $credit_ram_pattern"
+}
+set ram_width  [ord::dbu_to_microns [[$credit_ram getMaster] getWidth]]
+set ram_height [ord::dbu_to_microns [[$credit_ram getMaster] getHeight]]
+set ram_x [expr {0.054 * round(($die_width - $ram_width) / 2 / 0.054)}]
+set ram_y [expr {$strip_y0 + $macro_step * round(($core_y1 - $strip_y0 - $ram_height) / 2 / $macro_step)}]
+place_macro -macro_name [$credit_ram getName] -location [list $ram_x $ram_y] -orientation R0
+$credit_ram setPlacementStatus FIRM
+
+# ---------------------------------------------------------------- pins
+# Each PHY pin lies on the south edge right under the partition pin that
+# it feeds, on the same M5 track.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+dict for {link inst} $partitions {
+  set origin_x [ord::dbu_to_microns [lindex [$inst getOrigin] 0]]
+  foreach mterm [$partition getMTerms] {
+    set name [$mterm getName]
+    if {![string match phy_* $name]} {
+      continue
+    }
+    set port [string replace $name 0 3 "phy${link}_"]
+    set box  [$mterm getBBox]
+    set x    [expr {$origin_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    place_pin -pin_name $port -layer $pin_ver_layer -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+  }
+}
+
+# North edge: the fabric's AXI pins and the core clock in the middle over
+# the hub, APB and scan at the west end. Each pin takes two M5 tracks.
+set track_pitch 0.048
+set half_x      [expr {$die_width / 2}]
+set clock_x     [expr {0.012 + $track_pitch * round(($half_x - 0.012) / $track_pitch)}]
+place_pin -pin_name core_clk -layer $pin_ver_layer -location [list $clock_x $die_height] -pin_size {0.024 0.240} -force_to_die_boundary
+
+set middle_pins [port_names {core_rst_n s_axi_* m_axi_* dma_tx_space}]
+set west_pins   [port_names {apb_* scan_*}]
+set middle_half [expr {[llength $middle_pins] * $track_pitch + 1.0}]
+set west_end    [expr {$core_x0 + 2 * [llength $west_pins] * $track_pitch + 2.0}]
+
+set_io_pin_constraint -region top:[expr {$half_x - $middle_half}]-[expr {$half_x + $middle_half}] -pin_names $middle_pins
+set_io_pin_constraint -region top:$core_x0-$west_end -pin_names $west_pins
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------- taps
+# The halo across each channel is half its width, so the channels hold no
+# rows and the top's cells all sit in the strip.
+tapcell \
+  -distance       25 \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell \
+  -halo_width_x   [expr {$row_channel / 2}] \
+  -halo_width_y   $macro_halo
+
+# ---------------------------------------------------------------- report
+set sram_area  [expr {$ram_width * $ram_height}]
+set macro_area [macro_area]
+set std_area   [cell_area]
+set channel [open $build_dir/reports/floorplan.txt w]
+puts $channel [format "die_um          %.3f x %.3f" $die_width $die_height]
+puts $channel [format "aspect          %.2f" [expr {$die_width / $die_height}]]
+puts $channel [format "partition_um    %.3f x %.3f" $partition_width $partition_height]
+puts $channel [format "strip_area_um2  %.1f" [expr {[core_area] - $macro_area + $sram_area}]]
+puts $channel [format "cell_area_um2   %.1f" $std_area]
+puts $channel [format "strip_util_pct  %.1f" [expr {100.0 * $std_area / ([core_area] - $macro_area)}]]
+puts $channel [format "scan_flops      %d" $scan_flops]
+close $channel
+
+save_stage floorplan
+save_picture $build_dir/floorplan.png

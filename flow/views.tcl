@@ -1,0 +1,34 @@
+# ============================================================================
+# views.tcl : abstract and timing views of a hardened level
+# ============================================================================
+
+source flow/common.tcl
+
+# One corner a session, since with several loaded every view takes the
+# slow corner's clock-to-output.
+set corner $::env(CORNER)
+read_libraries [list $corner]
+read_db $build_dir/$view_stage.odb
+
+# ---------------------------------------------------------------- abstract
+# Every layer that the block uses is blocked whole over its area, so the
+# top routes across it only above its top layer.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef.partial
+  file rename -force $build_dir/$design.lef.partial $build_dir/$design.lef
+}
+
+# ---------------------------------------------------------------- timing
+# The constraints' driving cells would count into every arc of the model,
+# so the inputs are driven ideally here.
+set ::clock_tree_built [expr {$view_stage ni {floorplan pdn global_place place}}]
+read_constraints
+set_drive 0 [all_inputs]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_parasitics
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib.partial
+file rename -force $build_dir/${design}_$corner.lib.partial $build_dir/${design}_$corner.lib
