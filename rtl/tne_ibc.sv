@@ -475,8 +475,13 @@ module tne_ibc
       post_lv_q   <= credit_lv;
       post_word_q <= credit_word;
     end
-    if (post_accept) begin
-      permit_vc[3*post_lv_q[5:3] +: 3] <= post_lv_q[2:0];
+    // Each link's field is written through a constant slice. A variable
+    // part-select store comes out of Yosys as a shift with a negative offset,
+    // which Verilator reads as zero for every link but link 0.
+    for (int l = 0; l < LINKS; l++) begin
+      if (post_accept && (post_lv_q[5:3] == 3'(l))) begin
+        permit_vc[3*l +: 3] <= post_lv_q[2:0];
+      end
     end
   end
 
