@@ -99,7 +99,6 @@ module tne_apb
       req_q       <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
       apb_irq     <= 1'b0;
     end else begin
       warm_q     <= {warm_q[0], 1'b1};
@@ -112,7 +111,6 @@ module tne_apb
             if (!core_up || !listed) begin
               apb_pready  <= 1'b1;
               apb_pslverr <= 1'b1;
-              apb_prdata  <= '0;
             end else if (!ack_apb) begin
               req_q   <= 1'b1;
               state_q <= WAIT;
@@ -125,13 +123,11 @@ module tne_apb
             req_q       <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
             state_q     <= IDLE;
           end else if (ack_apb) begin
             req_q       <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b0;
-            apb_prdata  <= write_q ? '0 : rdata_core_q;
             state_q     <= DRAIN;
           end
         end
@@ -157,12 +153,31 @@ module tne_apb
     end
   end
 
+  // The read data is taken straight from the core register, with only the
+  // enable in front, to keep the crossing within its bound. It has no reset
+  // and keeps its value after an error, where it is undefined.
+  always_ff @(posedge apb_clk) begin
+    if ((state_q == WAIT) && core_up && ack_apb) begin
+      apb_prdata <= rdata_core_q;
+    end
+  end
+
   // ================================================================ core domain
 
   logic                  req_core;
-  logic                  access;
+  logic                  req_seen_q;
+  logic                  capture;
+  logic                  access_q;
+  logic                  read_q;
+  logic [APB_ADDR_W-1:0] addr_core_q;
+  logic                  write_core_q;
+  logic [APB_DATA_W-1:0] wdata_core_q;
   logic                  wr_en;
   logic [APB_DATA_W-1:0] read_value;
+  logic [3:0]            status_pick_q;
+  logic [15:0]           dropped_pick_q;
+  logic [15:0]           retried_pick_q;
+  logic [15:0]           rx_errors_pick_q;
 
   logic [15:0]           replay_timeout_q;
   logic [31:6]           notify_lo_q;
@@ -192,20 +207,36 @@ module tne_apb
   );
 
   // ---------------------------------------------------------------- request and acknowledge
-  // The address and data registers hold still from the request until the
-  // acknowledge returns, so they cross without synchronizers.
-  assign access = req_core && !ack_core_q;
-  assign wr_en  = access && write_q;
+  // The APB address and data hold still from the request until the
+  // acknowledge returns. They are copied into core registers in the first
+  // cycle of the request and decoded only from the copies, so that each
+  // crossing path ends at the first flip-flop.
+  assign capture = req_core && !req_seen_q;
+  assign wr_en   = access_q && write_core_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      req_seen_q   <= 1'b0;
+      access_q     <= 1'b0;
+      read_q       <= 1'b0;
       ack_core_q   <= 1'b0;
       rdata_core_q <= '0;
     end else begin
-      ack_core_q <= req_core;
-      if (access) begin
-        rdata_core_q <= read_value;
+      req_seen_q <= req_core;
+      access_q   <= capture;
+      read_q     <= access_q;
+      ack_core_q <= req_core && (read_q || ack_core_q);
+      if (read_q) begin
+        rdata_core_q <= write_core_q ? '0 : read_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      addr_core_q  <= addr_q;
+      write_core_q <= write_q;
+      wdata_core_q <= wdata_q;
     end
   end
 
@@ -239,11 +270,22 @@ module tne_apb
   end
 
   // ---------------------------------------------------------------- read mux
+  // The per-link registers are picked a cycle ahead, because they gather
+  // from across the die and the whole mux does not fit one core cycle.
+  always_ff @(posedge clk) begin
+    if (access_q) begin
+      status_pick_q    <= status_q[addr_core_q[4:2]];
+      dropped_pick_q   <= dropped_q[addr_core_q[4:2]];
+      retried_pick_q   <= retried_q[addr_core_q[4:2]];
+      rx_errors_pick_q <= rx_errors_q[addr_core_q[4:2]];
+    end
+  end
+
   always_comb begin
     read_value = '0;
-    case (addr_q[7:5])
+    case (addr_core_q[7:5])
       3'd0: begin
-        case (addr_q[4:2])
+        case (addr_core_q[4:2])
           3'd0:    read_value = ID_VALUE;
           3'd1:    read_value = {16'd0, replay_timeout_q};
           3'd2:    read_value = {notify_lo_q, 6'd0};
@@ -253,10 +295,10 @@ module tne_apb
           default: read_value = '0;
         endcase
       end
-      3'd1:    read_value = {28'd0, status_q[addr_q[4:2]]};
-      3'd2:    read_value = {16'd0, dropped_q[addr_q[4:2]]};
-      3'd3:    read_value = {16'd0, retried_q[addr_q[4:2]]};
-      3'd4:    read_value = {16'd0, rx_errors_q[addr_q[4:2]]};
+      3'd1:    read_value = {28'd0, status_pick_q};
+      3'd2:    read_value = {16'd0, dropped_pick_q};
+      3'd3:    read_value = {16'd0, retried_pick_q};
+      3'd4:    read_value = {16'd0, rx_errors_pick_q};
       default: read_value = '0;
     endcase
   end
@@ -280,20 +322,20 @@ module tne_apb
       irq_enable_q     <= '0;
       irq_core_q       <= 1'b0;
     end else begin
-      if (wr_en && (addr_q == 12'h004)) begin
-        replay_timeout_q <= wdata_q[15:0];
+      if (wr_en && (addr_core_q == 12'h004)) begin
+        replay_timeout_q <= wdata_core_q[15:0];
       end
-      if (wr_en && (addr_q == 12'h008)) begin
-        notify_lo_q <= wdata_q[31:6];
+      if (wr_en && (addr_core_q == 12'h008)) begin
+        notify_lo_q <= wdata_core_q[31:6];
       end
-      if (wr_en && (addr_q == 12'h00C)) begin
-        notify_hi_q <= wdata_q[7:0];
+      if (wr_en && (addr_core_q == 12'h00C)) begin
+        notify_hi_q <= wdata_core_q[7:0];
       end
-      if (wr_en && (addr_q == 12'h014)) begin
-        irq_enable_q <= wdata_q[IRQ_BITS-1:0];
+      if (wr_en && (addr_core_q == 12'h014)) begin
+        irq_enable_q <= wdata_core_q[IRQ_BITS-1:0];
       end
-      if (wr_en && (addr_q == 12'h010)) begin
-        irq_status_q <= (irq_status_q & ~wdata_q[IRQ_BITS-1:0]) | irq_event;
+      if (wr_en && (addr_core_q == 12'h010)) begin
+        irq_status_q <= (irq_status_q & ~wdata_core_q[IRQ_BITS-1:0]) | irq_event;
       end else begin
         irq_status_q <= irq_status_q | irq_event;
       end
