@@ -305,7 +305,8 @@ Every frame sent carries ``ACK(E)`` in both of its LCFs, or ``NACK(E)`` in
 the first LCF sent after the NACK was decided. A standalone LCF pair is sent
 when ``E`` has changed since it was last sent and no frame is being sent,
 when a NACK is due, and after every 32 idle cycles to repeat the permission
-counts (case 3 of the second review).
+counts (case 3 of the second review). The idle cycles are counted from the
+last pair sent, so a marker pair starts the count again.
 
 The transmitter keeps the oldest unacknowledged number ``A`` and the next
 new number ``N``. ``ACK(n)`` or ``NACK(n)`` with ``n`` between ``A`` and
@@ -342,11 +343,13 @@ its staging buffer, and a datagram of another VC in the other staging
 buffer may pass it.
 
 ``dma_tx_space`` for a link and VC is zero while the link is not up or the
-VC has no permission, and otherwise the free slots of the link less the
-datagrams accepted on AXI and not yet in a slot, saturated at 15. The VCs of
-a link share this space. A host that writes beyond it stalls the AXI write
-data channel until the partition takes the datagram, which holds up every
-link.
+VC has no permission. Otherwise it is the free slots of the link plus its two
+staging buffers, less the datagrams accepted on AXI and not yet in a slot,
+saturated at 15. A staged datagram takes the next slot to free, so the host
+can refill the staging buffers while every slot is held (section 7.3). The
+VCs of a link share this space. A host that writes beyond it stalls the AXI
+write data channel until the partition takes the datagram, which holds up
+every link.
 
 4.9 Initialization
 ------------------
@@ -558,8 +561,13 @@ beat a cycle when the host alternates halves. A datagram for a partition
 without a credit stalls the write data channel.
 
 The controller counts a datagram against ``dma_tx_space`` from its address
-handshake until eight cycles after its first row leaves the controller, by
-which time the partition's ``sts_tx_space`` includes it.
+handshake until five cycles after its first row leaves the controller. The
+partition's ``sts_tx_space`` includes it at the controller from the sixth
+cycle for links 0 to 2 and 5 to 7 and from the fourth for links 3 and 4.
+
+A credit write waits only for the credit write before it to be posted.
+Datagram beats behind it go on, and its write response keeps its place in
+address order.
 
 5.2 Inbound
 -----------
@@ -589,6 +597,13 @@ written as one burst of two beats to ``credit address + 128 * index``. A
 datagram whose index is not below its credit's datagram count is discarded
 and counted in ``DROPPED``. After all write responses of a message have
 returned, the notification is written and the credit is consumed.
+
+The notification slot is read with the credit at the lookup of the message's
+last datagram. Notifications wait in one queue of 16 entries for the write
+responses of their link. Datagram writes go ahead of notifications until the
+queue holds eight, and the two halves and the notifications then take turns.
+A half whose next datagram completes a message waits while the queue is
+full.
 
 5.3 Half-buses
 --------------
@@ -635,6 +650,14 @@ or a request and acknowledge handshake. There are 48 Gray pointer buses,
 six per link: the write and read pointer of each lane buffer and of the
 transmit FIFO. Each is bounded at 600 ps from launch to the first
 synchronizer stage, with 150 ps between its bits.
+
+Every other path between two clocks is bounded at the same 600 ps. In the
+APB handshake the held address, write data and write flag are therefore
+copied into core registers in the first core cycle of the request, and the
+registers are decoded only from the copies. The read data is returned in a
+core register and taken into ``apb_prdata`` on the synchronized
+acknowledge. An access takes three core cycles from the synchronized
+request to the acknowledge.
 
 6.2 Resets
 ----------
@@ -691,6 +714,12 @@ A frame of 18 words takes 18 x 33/32 = 18.5625 cycles on the lanes. A
 marker pair every 128 pairs adds 0.8%, so a link sustains one datagram per
 18.72 cycles each way, within the bound of 19.0.
 
+Inbound, the eight links at that rate fill 0.85 of the AXI write data
+channel with two beats per datagram. A notification takes one beat and one
+address, so messages that all complete together on every link, one per
+datagram, exceed the channel. The notification queue of section 5.2 holds
+such a burst of up to 16 while the datagrams go on.
+
 7.2 Latency
 -----------
 
@@ -716,6 +745,11 @@ A replay slot is held for one frame (18.6 cycles), both transmit paths
 (2 x 10), the cable and PHYs outside the pins (200), both receive paths
 (2 x 10) and the wait for an ACK to ride on a returning frame (up to 17.5),
 about 277 cycles in all. That is 14.9 frames against 16 slots.
+
+With the two staging buffers counted as space, 18 datagrams per link are in
+flight, which covers 18 x 18.72 = 337 cycles. That leaves 60 cycles for the
+host's own loop, from a slot freeing through ``dma_tx_space``, the AXI slave
+and the half-bus to a full staging buffer.
 
 7.4 Partition port budgets
 --------------------------

@@ -32,6 +32,7 @@ module tne_ib_half
   input  logic                  result_available,
   input  logic [32:0]           result_addr,
   input  logic [4:0]            result_written,
+  input  logic [7:0]            result_slot,
 
   // accounting when a DATA response arrives
   output logic                  acct_valid,
@@ -49,6 +50,7 @@ module tne_ib_half
   output logic                  head_notify,
   output logic [4:0]            head_written,
   output logic [32:0]           head_addr,
+  output logic [7:0]            head_slot,
   input  logic                  beat_sel,
   input  logic                  data_sel,
   output logic [AXI_DATA_W-1:0] head_data,
@@ -141,6 +143,7 @@ module tne_ib_half
   logic                 pos_avail_q   [4];
   logic [32:0]          pos_addr_q    [4];
   logic [4:0]           pos_written_q [4];
+  logic [7:0]           pos_slot_q    [4];
 
   // grants waiting in the hub, and the bus schedule (index k meaning k cycles from now)
   logic [2*FAR_STAGES-1:0] hold_q [4];
@@ -159,6 +162,7 @@ module tne_ib_half
   logic                 buf_avail_q  [BUFFERS];
   logic [32:0]          buf_addr_q   [BUFFERS];
   logic [4:0]           buf_written_q[BUFFERS];
+  logic [7:0]           buf_slot_q   [BUFFERS];
   logic [ROW_W-1:0]     row_q        [BUFFERS][ROWS];
 
   logic                 recv_active_q;
@@ -445,6 +449,7 @@ module tne_ib_half
         pos_avail_q[p]   <= result_available;
         pos_addr_q[p]    <= result_addr;
         pos_written_q[p] <= result_written;
+        pos_slot_q[p]    <= result_slot;
       end
     end
   end
@@ -523,6 +528,7 @@ module tne_ib_half
         buf_avail_q[b]   <= pos_avail_q[resp_pos];
         buf_addr_q[b]    <= pos_addr_q[resp_pos];
         buf_written_q[b] <= pos_written_q[resp_pos];
+        buf_slot_q[b]    <= pos_slot_q[resp_pos];
       end
     end
   end
@@ -613,6 +619,7 @@ module tne_ib_half
     head_notify  = buf_last_q[head_buf] && buf_avail_q[head_buf];
     head_written = buf_written_q[head_buf];
     head_addr    = buf_addr_q[head_buf];
+    head_slot    = buf_slot_q[head_buf];
 
     // Zero unless this half's beat is the one being written
     head_data = '0;

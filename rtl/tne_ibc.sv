@@ -60,7 +60,7 @@ module tne_ibc
 );
 
   localparam int LVS        = LINKS * VCS;
-  localparam int NQ_DEPTH   = 4;
+  localparam int NQ_DEPTH   = 16;
   localparam int WRITES_MAX = 7;     // datagram writes in flight per link
 
   // West position p serves link 3-p, east position p serves link 4+p
@@ -98,6 +98,7 @@ module tne_ibc
   logic                  h_head_notify  [2];
   logic [4:0]            h_head_written [2];
   logic [32:0]           h_head_addr    [2];
+  logic [7:0]            h_head_slot    [2];
   logic                  h_beat_sel     [2];
   logic                  h_data_sel     [2];
   logic [AXI_DATA_W-1:0] h_head_data    [2];
@@ -108,6 +109,7 @@ module tne_ibc
   logic                  result_available;
   logic [32:0]           result_addr;
   logic [4:0]            result_written;
+  logic [7:0]            result_slot;
 
   // ---------------------------------------------------------------- sideband by position
   always_comb begin
@@ -149,6 +151,7 @@ module tne_ibc
     .result_available (result_available),
     .result_addr      (result_addr),
     .result_written   (result_written),
+    .result_slot      (result_slot),
     .acct_valid       (h_acct_valid[0]),
     .acct_pos         (h_acct_pos[0]),
     .acct_vc          (h_acct_vc[0]),
@@ -162,6 +165,7 @@ module tne_ibc
     .head_notify      (h_head_notify[0]),
     .head_written     (h_head_written[0]),
     .head_addr        (h_head_addr[0]),
+    .head_slot        (h_head_slot[0]),
     .beat_sel         (h_beat_sel[0]),
     .data_sel         (h_data_sel[0]),
     .head_data        (h_head_data[0]),
@@ -192,6 +196,7 @@ module tne_ibc
     .result_available (result_available),
     .result_addr      (result_addr),
     .result_written   (result_written),
+    .result_slot      (result_slot),
     .acct_valid       (h_acct_valid[1]),
     .acct_pos         (h_acct_pos[1]),
     .acct_vc          (h_acct_vc[1]),
@@ -205,6 +210,7 @@ module tne_ibc
     .head_notify      (h_head_notify[1]),
     .head_written     (h_head_written[1]),
     .head_addr        (h_head_addr[1]),
+    .head_slot        (h_head_slot[1]),
     .beat_sel         (h_beat_sel[1]),
     .data_sel         (h_data_sel[1]),
     .head_data        (h_head_data[1]),
@@ -335,17 +341,15 @@ module tne_ibc
     h_lookup_taken[0] = serve_w;
     h_lookup_taken[1] = serve_e;
 
-    notify_serve = !serve_w && !serve_e && nq_head_ready && !notify_busy;
+    notify_serve = nq_head_ready && !notify_busy;
     post_serve   = !serve_w && !serve_e && !notify_serve && post_valid_q && !post_blocked;
     post_accept  = post_serve && (cr_count_q[post_lv_q] != 2'd2);
 
-    ram_ce    = serve_w || serve_e || notify_serve || post_accept;
+    ram_ce    = serve_w || serve_e || post_accept;
     ram_we    = post_accept;
     ram_wdata = post_word_q;
     if (serve_w || serve_e) begin
       ram_addr = {serve_lv, cr_head_q[serve_lv] ^ cr_done_q[serve_lv][0]};
-    end else if (notify_serve) begin
-      ram_addr = {notify_lv, cr_head_q[notify_lv]};
     end else begin
       ram_addr = {post_lv_q, cr_head_q[post_lv_q] ^ cr_count_q[post_lv_q][0]};
     end
@@ -384,7 +388,7 @@ module tne_ibc
   logic [1:0]  lk2_pos_q;
   logic [3:0]  lk2_index_q;
   logic        lk2_avail_q;
-  logic [36:0] lk2_word_q;
+  logic [44:0] lk2_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -411,7 +415,7 @@ module tne_ibc
     lk2_pos_q   <= lk1_pos_q;
     lk2_index_q <= lk1_index_q;
     lk2_avail_q <= lk1_avail_q;
-    lk2_word_q  <= ram_rdata[36:0];
+    lk2_word_q  <= ram_rdata[44:0];
   end
 
   // Buffer address bits [39:7] plus the index. A datagram beyond the count is
@@ -423,6 +427,7 @@ module tne_ibc
     result_available  = lk2_avail_q;
     result_discard    = !lk2_avail_q || (lk2_index_q > lk2_word_q[36:33]);
     result_addr       = lk2_word_q[32:0] + 33'(lk2_index_q);
+    result_slot       = lk2_word_q[44:37];
     result_written    = (lk2_index_q > lk2_word_q[36:33]) ? {1'b0, lk2_word_q[36:33]} + 5'd1
                                                           : {1'b0, lk2_index_q} + 5'd1;
   end
@@ -434,17 +439,8 @@ module tne_ibc
   logic [5:0] n_lv_q;
   logic       consume_q;
   logic [5:0] consume_lv_q;
-  logic       nr0_valid_q;
-  logic [5:0] nr0_lv_q;
-  logic       nr1_valid_q;
-  logic       nr2_valid_q;
-  logic [5:0] nr1_lv_q;
-  logic [5:0] nr2_lv_q;
 
   assign post_blocked = (n_valid_q && (n_lv_q == post_lv_q))
-                     || (nr0_valid_q && (nr0_lv_q == post_lv_q))
-                     || (nr1_valid_q && (nr1_lv_q == post_lv_q))
-                     || (nr2_valid_q && (nr2_lv_q == post_lv_q))
                      || (consume_q && (consume_lv_q == post_lv_q));
 
   always_ff @(posedge clk) begin
@@ -545,27 +541,29 @@ module tne_ibc
   logic [2:0]        nq_link_q    [NQ_DEPTH];
   logic [2:0]        nq_vc_q      [NQ_DEPTH];
   logic [4:0]        nq_written_q [NQ_DEPTH];
+  logic [7:0]        nq_slot_q    [NQ_DEPTH];
   logic [2:0]        nq_wait_q    [NQ_DEPTH];
-  logic [1:0]        nq_rd_q;
-  logic [1:0]        nq_wr_q;
-  logic [2:0]        nq_count_q;
+  logic [3:0]        nq_rd_q;
+  logic [3:0]        nq_wr_q;
+  logic [4:0]        nq_count_q;
   logic              nq_push;
   logic [2:0]        nq_push_link;
   logic [2:0]        nq_push_vc;
   logic [4:0]        nq_push_written;
+  logic [7:0]        nq_push_slot;
   logic              nq_room;
   logic [2:0]        push_wait [2];
   logic [2:0]        nq_push_wait;
 
-  assign nq_room       = (nq_count_q < 3'(NQ_DEPTH));
-  assign nq_head_ready = (nq_count_q != 3'd0) && (nq_wait_q[nq_rd_q] == 3'd0);
+  assign nq_room       = (nq_count_q < 5'(NQ_DEPTH));
+  assign nq_head_ready = (nq_count_q != 5'd0) && (nq_wait_q[nq_rd_q] == 3'd0);
   assign notify_lv     = {nq_link_q[nq_rd_q], nq_vc_q[nq_rd_q]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      nq_rd_q    <= 2'd0;
-      nq_wr_q    <= 2'd0;
-      nq_count_q <= 3'd0;
+      nq_rd_q    <= 4'd0;
+      nq_wr_q    <= 4'd0;
+      nq_count_q <= 5'd0;
       for (int i = 0; i < NQ_DEPTH; i++) begin
         nq_valid_q[i] <= 1'b0;
         nq_wait_q[i]  <= 3'd0;
@@ -578,14 +576,14 @@ module tne_ibc
       end
       if (notify_serve) begin
         nq_valid_q[nq_rd_q] <= 1'b0;
-        nq_rd_q             <= nq_rd_q + 2'd1;
+        nq_rd_q             <= nq_rd_q + 4'd1;
       end
       if (nq_push) begin
         nq_valid_q[nq_wr_q] <= 1'b1;
         nq_wait_q[nq_wr_q]  <= nq_push_wait;
-        nq_wr_q             <= nq_wr_q + 2'd1;
+        nq_wr_q             <= nq_wr_q + 4'd1;
       end
-      nq_count_q <= nq_count_q + 3'(nq_push) - 3'(notify_serve);
+      nq_count_q <= nq_count_q + 5'(nq_push) - 5'(notify_serve);
     end
   end
 
@@ -594,52 +592,35 @@ module tne_ibc
       nq_link_q[nq_wr_q]    <= nq_push_link;
       nq_vc_q[nq_wr_q]      <= nq_push_vc;
       nq_written_q[nq_wr_q] <= nq_push_written;
+      nq_slot_q[nq_wr_q]    <= nq_push_slot;
     end
   end
 
-  // ---------------------------------------------------------------- slot read and address
-  logic [4:0]  nr0_written_q;
-  logic [4:0]  nr1_written_q;
-  logic [4:0]  nr2_written_q;
-  logic [7:0]  nr2_slot_q;
-  logic [33:0] n_addr_q;
+  // ---------------------------------------------------------------- notification stage
+  // The slot was read with the credit at the last datagram's lookup, so a
+  // notification needs no port of the credit table and one can follow every
+  // other cycle.
+  logic [7:0]  n_slot_q;
   logic [4:0]  n_written_q;
   logic        notify_issue;
 
-  assign notify_busy = nr0_valid_q || nr1_valid_q || nr2_valid_q || n_valid_q;
+  assign notify_busy = n_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      nr0_valid_q <= 1'b0;
-      nr1_valid_q <= 1'b0;
-      nr2_valid_q <= 1'b0;
-      n_valid_q   <= 1'b0;
-    end else begin
-      nr0_valid_q <= notify_serve;
-      nr1_valid_q <= nr0_valid_q;
-      nr2_valid_q <= nr1_valid_q;
-      if (nr2_valid_q) begin
-        n_valid_q <= 1'b1;
-      end else if (notify_issue) begin
-        n_valid_q <= 1'b0;
-      end
+      n_valid_q <= 1'b0;
+    end else if (notify_serve) begin
+      n_valid_q <= 1'b1;
+    end else if (notify_issue) begin
+      n_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (notify_serve) begin
-      nr0_lv_q      <= notify_lv;
-      nr0_written_q <= nq_written_q[nq_rd_q];
-    end
-    nr1_lv_q      <= nr0_lv_q;
-    nr1_written_q <= nr0_written_q;
-    nr2_lv_q      <= nr1_lv_q;
-    nr2_written_q <= nr1_written_q;
-    nr2_slot_q    <= ram_rdata[44:37];
-    if (nr2_valid_q) begin
-      n_lv_q      <= nr2_lv_q;
-      n_written_q <= nr2_written_q;
-      n_addr_q    <= notify_base + 34'(nr2_slot_q);
+      n_lv_q      <= notify_lv;
+      n_written_q <= nq_written_q[nq_rd_q];
+      n_slot_q    <= nq_slot_q[nq_rd_q];
     end
   end
 
@@ -674,7 +655,10 @@ module tne_ibc
                     && (!h_head_notify[h] || nq_room);
       end
     end
-    candidate[2] = n_valid_q && !m_axi_awvalid;
+    // Datagram writes go first until half the notification queue is used, so
+    // that a burst of completed messages does not hold up the assembly buffers
+    candidate[2] = n_valid_q && !m_axi_awvalid
+                && (!(candidate[0] || candidate[1]) || (nq_count_q >= 5'(NQ_DEPTH / 2)));
 
     // Round robin over west, east and notification, from the one after the last
     pick_valid = 1'b0;
@@ -710,6 +694,7 @@ module tne_ibc
     nq_push_link    = head_link[pick[0]];
     nq_push_vc      = h_head_vc[pick[0]];
     nq_push_written = h_head_written[pick[0]];
+    nq_push_slot    = h_head_slot[pick[0]];
 
     // Writes of the link still to answer, this one included, for each half
     for (int h = 0; h < 2; h++) begin
@@ -814,7 +799,7 @@ module tne_ibc
     if (start_data) begin
       m_axi_awaddr <= {h_head_addr[pick[0]], 7'd0};
     end else if (start_notify) begin
-      m_axi_awaddr <= {n_addr_q, 6'd0};
+      m_axi_awaddr <= {notify_base + 34'(n_slot_q), 6'd0};
     end
     if ((job_active_q && w_load) || start_data || start_notify) begin
       m_axi_wdata <= w_next;

@@ -224,6 +224,7 @@ module tne_obc
   logic [2:0]              b_count_q;
   logic                    b_push;
   logic                    b_push_err;
+  logic                    b_push_wait;
   logic [AXI_ID_W-1:0]     b_push_id;
 
   assign w_hs         = s_axi_wvalid && wready_q;
@@ -292,15 +293,15 @@ module tne_obc
     room_hold = (b_pending + 3'd1) <= 3'(B_DEPTH);
     room_adv  = (b_pending + 3'd2) <= 3'(B_DEPTH);
 
-    ready_hold = !credit_busy_q
+    // A credit beat waits while the credit before it is being posted, and
+    // datagram beats pass it. Its response keeps its place in the B queue.
+    ready_hold = !(credit_busy_q && (q_kind[q_rd_q] == KIND_CREDIT))
               && beat_ready(head_valid, q_kind[q_rd_q],
                             beat_q[0] ? half_room1[half_of(q_link[q_rd_q])]
                                       : half_room0[half_of(q_link[q_rd_q])],
                             head_end, room_hold);
 
-    // A credit beat holds the channel until its response, to keep B in order
-    ready_adv  = !credit_busy_q
-              && (q_kind[q_rd_q] != KIND_CREDIT)
+    ready_adv  = !((credit_busy_q || (q_kind[q_rd_q] == KIND_CREDIT)) && (next_kind == KIND_CREDIT))
               && beat_ready(next_valid, next_kind,
                             next_beat[0] ? half_room1[half_of(next_link)]
                                          : half_room0[half_of(next_link)],
@@ -374,21 +375,21 @@ module tne_obc
     strb_bad    = (w_in_strb_q != '1);
     dgram_keep  = !burst_bad_q && !strb_bad;
 
-    b_push     = 1'b0;
-    b_push_err = 1'b0;
-    b_push_id  = w_in_id_q;
+    // A posted credit's response waits in the queue for the table's answer
+    b_push      = 1'b0;
+    b_push_err  = 1'b0;
+    b_push_wait = 1'b0;
+    b_push_id   = w_in_id_q;
     if (w_in_valid_q && w_in_burst_end_q && (w_in_kind_q == KIND_DATA)) begin
       b_push     = 1'b1;
       b_push_err = burst_bad_q || strb_bad;
     end else if (w_in_valid_q && (w_in_kind_q == KIND_ERROR) && w_in_burst_end_q) begin
       b_push     = 1'b1;
       b_push_err = 1'b1;
-    end else if (w_in_valid_q && (w_in_kind_q == KIND_CREDIT) && (w_in_strb_q[7:0] != 8'hFF)) begin
-      b_push     = 1'b1;
-      b_push_err = 1'b1;
-    end else if (credit_done) begin
-      b_push     = 1'b1;
-      b_push_err = !credit_ok;
+    end else if (w_in_valid_q && (w_in_kind_q == KIND_CREDIT)) begin
+      b_push      = 1'b1;
+      b_push_err  = (w_in_strb_q[7:0] != 8'hFF);
+      b_push_wait = (w_in_strb_q[7:0] == 8'hFF);
     end
   end
 
@@ -405,7 +406,7 @@ module tne_obc
     if (rst) begin
       ev_slave_error <= 1'b0;
     end else begin
-      ev_slave_error <= b_push && b_push_err && !credit_done;
+      ev_slave_error <= b_push && b_push_err;
     end
   end
 
@@ -489,18 +490,42 @@ module tne_obc
 
   // ================================================================ response channel
 
-  logic [AXI_ID_W-1:0] b_id_q  [B_DEPTH];
-  logic                b_err_q [B_DEPTH];
+  logic [AXI_ID_W-1:0] b_id_q   [B_DEPTH];
+  logic                b_err_q  [B_DEPTH];
+  logic                b_wait_q [B_DEPTH];
   logic [1:0]          b_rd_q;
   logic [1:0]          b_wr_q;
+  logic [1:0]          b_credit_q;
   logic                b_pop;
 
-  assign b_pop = (b_count_q != 3'd0) && (!s_axi_bvalid || s_axi_bready);
+  assign b_pop = (b_count_q != 3'd0) && !b_wait_q[b_rd_q] && (!s_axi_bvalid || s_axi_bready);
 
+  // At most one credit is being posted, so its answer goes to the entry noted here
   always_ff @(posedge clk) begin
     if (b_push) begin
       b_id_q[b_wr_q]  <= b_push_id;
       b_err_q[b_wr_q] <= b_push_err;
+    end
+    if (credit_done) begin
+      b_err_q[b_credit_q] <= !credit_ok;
+    end
+    if (b_push_wait) begin
+      b_credit_q <= b_wr_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < B_DEPTH; i++) begin
+        b_wait_q[i] <= 1'b0;
+      end
+    end else begin
+      if (b_push) begin
+        b_wait_q[b_wr_q] <= b_push_wait;
+      end
+      if (credit_done) begin
+        b_wait_q[b_credit_q] <= 1'b0;
+      end
     end
   end
 
@@ -542,9 +567,10 @@ module tne_obc
 
   // ---------------------------------------------------------------- pending datagrams
   // A datagram counts from its address handshake until SPACE_LAG cycles after its
-  // first row leaves, when the partition's own figure holds it, or until it is
-  // discarded for a bad strobe.
-  localparam int SPACE_LAG = 8;
+  // first row leaves, or until it is discarded for a bad strobe. The figure of a
+  // far partition holds it from the sixth cycle at the hub, that of links 3 and
+  // 4 from the fourth.
+  localparam int SPACE_LAG = 5;
 
   logic [SPACE_LAG-1:0] sent_w_q;
   logic [SPACE_LAG-1:0] sent_e_q;

@@ -543,8 +543,11 @@ module tne_replay
   assign sts_ev_dropped = drop_q;
 
   // --------------------------------------------------------------------------
-  // Space per VC: free slots less datagrams waiting in staging
+  // Space per VC: free slots and staging buffers less datagrams waiting
   // --------------------------------------------------------------------------
+  // A staged datagram takes the next slot as soon as one frees, so the
+  // staging buffers count as space. The host then refills them while the
+  // slots are held, which hides its own loop behind the replay window.
   logic [4:0]        used_q;
   logic [1:0]        waiting_q;
   logic [VCS-1:0]    open_vc_q;
@@ -562,7 +565,7 @@ module tne_replay
     end
   end
 
-  assign free_slots = 6'd16 - {1'b0, used_q} - {4'd0, waiting_q};
+  assign free_slots = 6'(SLOTS + STAGES) - {1'b0, used_q} - {4'd0, waiting_q};
   assign space      = free_slots[5] ? '0 : (free_slots[4] ? 4'd15 : free_slots[3:0]);
 
   always_ff @(posedge clk) begin
