@@ -518,6 +518,7 @@ module tne_tb;
     for (int l = 0; l < LINKS; l++) begin
       host_burst[l]      = 1;
       partner_timeout[l] = REPLAY_TIMEOUT_RESET;
+      refresh_gap_min_cycles[l] = 1.0e9;
       cable_from_dut_cycles[l]            = CABLE_FROM_DUT;
       cable_to_dut_cycles[l][l % 2]       = CABLE_TO_DUT;
       cable_to_dut_cycles[l][1 - (l % 2)] = CABLE_TO_DUT - LANE_SKEW;
@@ -872,7 +873,8 @@ module tne_tb;
     bit          error;
 
     for (int l = 0; l < LINKS; l++) begin
-      permit_check[l] = 1'b0;
+      permit_check[l]      = 1'b0;
+      stream_check_from[l] = 1.0e15;
       epoch[l]++;
     end
     @(posedge core_clk);
@@ -903,6 +905,7 @@ module tne_tb;
       dut_down_from[l]  = asserted + 150.0;
       dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
                           + real'(cable_from_dut_cycles[l]) * period_ns;
+      stream_check_from[l] = released + real'(cable_from_dut_cycles[l] + 20) * period_ns;
     end
     fork
       begin
@@ -1198,6 +1201,83 @@ module tne_tb;
         fail($sformatf("link %0d: no frame sent again with a time-out below the round trip", l));
       end
     end
+    run_duplicates();
+  endtask
+
+  // Every neighbour sends three acknowledged frames again. The DUT drops
+  // each as a duplicate, without a NACK, and counts it in RX_ERRORS. Then
+  // every neighbour leaves a frame out, and the DUT answers the next one,
+  // which shows a sequence gap, with exactly one NACK.
+  task automatic run_duplicates();
+    logic [31:0] errors_before [LINKS];
+    int unsigned nacks_before  [LINKS];
+    bit          sent;
+
+    // Replays from the short time-out may still be on the cable
+    for (int l = 0; l < LINKS; l++) begin
+      partner_timeout[l] = REPLAY_TIMEOUT_RESET;
+    end
+    #600;
+    read_counters();
+    errors_before = dut_rx_errors;
+    nacks_before  = partner_nacks;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      inject[l] = INJ_RESEND;
+    end
+    do begin
+      #20;
+      sent = 1'b1;
+      for (int l = 0; l < LINKS; l++) begin
+        sent &= inject_done[l] != 0;
+      end
+    end while (!sent && $realtime < run_limit_ns);
+    #600;
+
+    read_counters();
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (inject_done[l] == 0) begin
+        fail($sformatf("link %0d: acknowledged frames never sent again", l));
+      end
+      if (partner_nacks[l] != nacks_before[l]) begin
+        fail($sformatf("link %0d: %0d NACKs answered frames sent again after their ACK", l,
+                       partner_nacks[l] - nacks_before[l]));
+      end
+      if (dut_rx_errors[l][15:0] - errors_before[l][15:0] != 16'd3) begin
+        fail($sformatf("link %0d: RX_ERRORS counted %0d of 3 duplicate frames", l,
+                       dut_rx_errors[l][15:0] - errors_before[l][15:0]));
+      end
+    end
+
+    // Sequence gap
+    errors_before = dut_rx_errors;
+    nacks_before  = partner_nacks;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      inject_done[l] = 0;
+      inject[l]      = INJ_SKIP;
+      plan(DIR_IN, l, 1, 2, l);
+    end
+    wait_traffic(3000.0);
+    #600;
+    read_counters();
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (inject_done[l] == 0) begin
+        fail($sformatf("link %0d: no frame left out", l));
+      end
+      if (partner_nacks[l] - nacks_before[l] != 1) begin
+        fail($sformatf("link %0d: %0d NACKs answered one sequence gap", l, partner_nacks[l] - nacks_before[l]));
+      end
+      if (dut_rx_errors[l][15:0] - errors_before[l][15:0] != 16'd1) begin
+        fail($sformatf("link %0d: RX_ERRORS counted %0d frames for one sequence gap", l,
+                       dut_rx_errors[l][15:0] - errors_before[l][15:0]));
+      end
+    end
+    expect_links_up();
   endtask
 
   // ==========================================================================
@@ -1416,6 +1496,16 @@ module tne_tb;
     expect_irq(17, 1'b1);
   endtask
 
+  // Extremes of the DUT's block stream, for the margins of its checks
+  function automatic void stream_summary();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      note($sformatf("link %0d: marker gap %0.1f cycles %0d pairs, refresh gap %0.1f to %0.1f cycles, idle ACK %0.1f cycles",
+                     l, marker_gap_max_cycles[l], marker_gap_max_pairs[l], refresh_gap_min_cycles[l],
+                     refresh_gap_max_cycles[l], idle_ack_max_cycles[l]));
+    end
+  endfunction
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1441,6 +1531,7 @@ module tne_tb;
       "axi":           run_axi();
       default:         fail($sformatf("unknown test %s", test));
     endcase
+    stream_summary();
 
     if (errors == 0) begin
       $display("BENCH PASS");

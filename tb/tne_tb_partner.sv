@@ -27,6 +27,25 @@ module tne_tb_partner
   localparam int LINE_DEPTH  = 256;
   localparam int MARKER_WAIT = 32;        // a neighbour with 32-entry lane buffers
 
+  // Bounds on the DUT's block stream, in core cycles. A pair takes 2.0625
+  // cycles on the lanes. The transmit FIFO holds up to five pairs (four
+  // entries and the output pair), which moves a pair by up to STREAM_JITTER
+  // against another. A marker pair restarts the count of idle cycles, so
+  // refresh pairs can lie two intervals and two pairs apart.
+  localparam real PAIR_CYCLES      = 2.0625;
+  localparam real STREAM_JITTER    = 5.0 * PAIR_CYCLES;
+  localparam int  MARKER_GAP_PAIRS = MARKER_INTERVAL + FRAME_PAIRS;
+  localparam real MARKER_GAP       = real'(MARKER_GAP_PAIRS) * PAIR_CYCLES + STREAM_JITTER;
+  localparam real REFRESH_GAP_MIN  = real'(REFRESH_INTERVAL) - STREAM_JITTER;
+  localparam real REFRESH_GAP_MAX  = real'(2 * REFRESH_INTERVAL + 2) + STREAM_JITTER;
+
+  // Frame's last word at the DUT's pins to its ACK at the DUT's pins, with
+  // nothing else to send: receive path and verdict (11), the pair in progress
+  // and a marker pair (2), the transmit FIFO at a level of four seen three
+  // cycles late (12) and the LCF block's 66 bits (3), with 2 cycles of this
+  // model's gearbox and decode
+  localparam real ACK_IDLE_BOUND   = 30.0;
+
   logic        lane_tx_clk [LANES];
   logic        lane_rx_clk [LANES];
   logic [31:0] lane_rx_data [LANES];
@@ -45,9 +64,15 @@ module tne_tb_partner
   lane_entry_t txq [LANES][$];
   block_t      rxq [LANES][$];
   bit          rx_locked [LANES];
+  bit          aligned;
 
   // Marker arrival times at the far pins, for the skew figure
   real         marker_at [LANES][int unsigned];
+
+  // TERM arrival at the DUT's pins, by pair and by sequence number
+  real         term_at_pair    [int unsigned];
+  int          last_pair_lanes [int unsigned];
+  int unsigned slot_pair       [256];
 
   // ==========================================================================
   // Transmit lanes: scrambler, sync header, 66-to-32 gearbox, cable
@@ -84,6 +109,7 @@ module tne_tb_partner
       logic [65:0] coded;
       logic        bit_out;
       int          delay;
+      real         arrive;
 
       if (last_edge > 0.0) begin
         period = $realtime - last_edge;
@@ -103,8 +129,16 @@ module tne_tb_partner
           term_ns[entry.tag] = $realtime + real'((gear_bits + 65) / 32 + delay + 1) * period;
         end
 
+        // The DUT has a frame's last pair once the later lane has brought its block
+        if (last_pair_lanes.exists(entry.pair)) begin
+          arrive = $realtime + real'((gear_bits + 65) / 32 + delay + 1) * period;
+          if (!term_at_pair.exists(entry.pair) || arrive > term_at_pair[entry.pair]) begin
+            term_at_pair[entry.pair] = arrive;
+          end
+          last_pair_lanes[entry.pair]--;
+        end
+
         if (entry.block.ctl && entry.block.data == MARKER_BLOCK && entry.pair != 0) begin
-          real arrive;
           arrive = $realtime + (real'(delay) + 1.0) * period;
           if (marker_at[1-n].exists(entry.pair)) begin
             real skew;
@@ -162,6 +196,32 @@ module tne_tb_partner
   int window_bad    [LANES];
   bit skip_next     [LANES];
 
+  // Frame position per lane, for rate-fill idles inside frames. Lane 0
+  // carries START and eight payload words, lane 1 eight payload words and TERM.
+  bit lane_in_frame [LANES];
+  int lane_words    [LANES];
+
+  function automatic void lane_frame(int n, block_t block);
+    if ($realtime < stream_check_from[LINK]) begin
+      lane_in_frame[n] = 1'b0;
+    end
+    if (block.ctl && block.data == IDLE_BLOCK) begin
+      if (lane_in_frame[n] && aligned && $realtime >= stream_check_from[LINK]) begin
+        fail($sformatf("link %0d lane %0d: rate-fill IDLE from the DUT inside a frame", LINK, n));
+      end
+      return;
+    end
+    if (block.ctl) begin
+      lane_in_frame[n] = (n == 0) && block.data[7:0] == BT_START;
+      lane_words[n]    = 0;
+    end else if (n == 1) begin
+      lane_in_frame[n] = 1'b1;
+    end else if (lane_in_frame[n]) begin
+      lane_words[n]++;
+      lane_in_frame[n] = lane_words[n] < FRAME_PAIRS - 1;
+    end
+  endfunction
+
   // Block lock and idle drop on one received block
   function automatic void lane_block(int n, bit bad, logic [1:0] sync, logic [63:0] payload);
     block_t block;
@@ -170,6 +230,7 @@ module tne_tb_partner
       good_headers[n]++;
       if (good_headers[n] >= 64) begin
         rx_locked[n]     = 1'b1;
+        lane_in_frame[n] = 1'b0;
         window_blocks[n] = 0;
         window_bad[n]    = 0;
         skip_next[n]     = 1'b1;
@@ -200,6 +261,7 @@ module tne_tb_partner
     end
 
     block = bad ? make_block(1'b1, 64'h0) : make_block(sync == SYNC_CTRL, payload);
+    lane_frame(n, block);
     if (!(block.ctl && block.data == IDLE_BLOCK)) begin
       rxq[n].push_back(block);
     end
@@ -223,6 +285,8 @@ module tne_tb_partner
       window_bad[n]    = 0;
       skip_next[n]     = 1'b0;
       rx_locked[n]     = 1'b0;
+      lane_in_frame[n] = 1'b0;
+      lane_words[n]    = 0;
       /* verilator unroll_disable */
       for (int i = 0; i < LINE_DEPTH; i++) begin
         line[i] = '0;
@@ -302,7 +366,6 @@ module tne_tb_partner
   logic [7:0]  expected_sent;
   bit          nack_sent;
   bit          nack_due;
-  bit          aligned;
   int unsigned marker_wait;
   bit          rx_in_frame;
   bit          rx_in_run;
@@ -334,6 +397,19 @@ module tne_tb_partner
   bit          init_ack_due;
   logic [2:0]  lcf_vc;
   int unsigned pair_count;
+  int unsigned resend_left;
+
+  // DUT's block stream as received
+  real         core_period_ns;
+  real         last_core_edge;
+  bit          marker_seen;
+  real         marker_last_ns;
+  int unsigned marker_pairs;
+  bit          lcf_seen;
+  real         lcf_last_ns;
+  logic [7:0]  lcf_last_expected;
+  real         frame_word_ns;
+  bit          lcf_standalone;
 
   function automatic void link_reset();
     up                 = 1'b0;
@@ -359,6 +435,7 @@ module tne_tb_partner
     init_timer         = INIT_INTERVAL;
     guard_timer        = INIT_GUARD;
     init_ack_due       = 1'b0;
+    resend_left        = 0;
     lcf_vc             = 3'd0;
     vc_turn            = 0;
     /* verilator unroll_disable */
@@ -391,9 +468,15 @@ module tne_tb_partner
   endfunction
 
   initial begin
-    aligned     = 1'b0;
-    marker_wait = 0;
-    pair_count = 0;
+    aligned        = 1'b0;
+    marker_wait    = 0;
+    pair_count     = 0;
+    core_period_ns = 1.0;
+    last_core_edge = 0.0;
+    marker_seen    = 1'b0;
+    lcf_seen       = 1'b0;
+    frame_word_ns  = 0.0;
+    lcf_standalone = 1'b0;
     link_reset();
   end
 
@@ -474,6 +557,9 @@ module tne_tb_partner
     kind = lcf[1:0];
     seq  = lcf[9:2];
     vc   = lcf[12:10];
+    if (kind == LCF_NACK) begin
+      partner_nacks[LINK]++;
+    end
     permit_received[vc] = lcf[15:13];
     if (permit_check[LINK] && int'(3'(permit_received[vc] - messages_taken[vc])) > credits[LINK][vc].size()) begin
       fail($sformatf("link %0d vc %0d: the DUT permits %0d messages, %0d credits are posted", LINK, vc,
@@ -490,15 +576,45 @@ module tne_tb_partner
         for (int i = 0; i < delta; i++) begin
           ack_wait_sum_ns[LINK] += $realtime - slot_sent[8'(seq_oldest + i)];
           ack_wait_count[LINK]++;
+          idle_ack(8'(seq_oldest + i));
         end
         seq_oldest = seq_oldest + delta;
         if (kind == LCF_NACK) begin
           seq_send = seq_oldest;
         end
-        if (seq_send < seq_oldest) begin
+        if (seq_send < seq_oldest && resend_left == 0) begin
           seq_send = seq_oldest;
         end
       end
+    end
+  endfunction
+
+  // An ACK on a standalone LCF, with no frame from the DUT since the frame
+  // reached it, answers within ACK_IDLE_BOUND of the cable
+  function automatic void idle_ack(logic [7:0] seq);
+    real term_at;
+    real cable_ns;
+    real taken;
+    if (!last_pair_lanes.exists(slot_pair[seq]) || last_pair_lanes[slot_pair[seq]] != 0) begin
+      return;
+    end
+    term_at = term_at_pair[slot_pair[seq]];
+    term_at_pair.delete(slot_pair[seq]);
+    last_pair_lanes.delete(slot_pair[seq]);
+    if (!lcf_standalone) begin
+      return;
+    end
+    cable_ns = real'(cable_from_dut_cycles[LINK]) * core_period_ns;
+    if (term_at < stream_check_from[LINK] || frame_word_ns >= term_at + cable_ns - 20.0 * core_period_ns) begin
+      return;
+    end
+    taken = ($realtime - term_at - cable_ns) / core_period_ns;
+    if (taken > idle_ack_max_cycles[LINK]) begin
+      idle_ack_max_cycles[LINK] = taken;
+    end
+    if (taken > ACK_IDLE_BOUND) begin
+      fail($sformatf("link %0d: ACK of frame %0d from an idle DUT took %0.1f cycles, bound %0.1f",
+                     LINK, seq, taken, ACK_IDLE_BOUND));
     end
   endfunction
 
@@ -649,8 +765,10 @@ module tne_tb_partner
             return;
           end
           rx_permit_seen[data[28:26]] = data[31:29];
-          armed = 1'b1;
+          armed          = 1'b1;
+          lcf_standalone = 1'b1;
           act_on_lcf(data[31:16]);
+          lcf_standalone = 1'b0;
         end
       end
       CT_INIT: begin
@@ -744,9 +862,84 @@ module tne_tb_partner
     endcase
   endfunction
 
+  // --------------------------------------------------------------------------
+  // DUT's block stream: marker cadence and LCF refresh
+  // --------------------------------------------------------------------------
+
+  function automatic bit stream_checked(real from);
+    return from >= stream_check_from[LINK] && $realtime >= stream_check_from[LINK];
+  endfunction
+
+  // A marker pair after every 128 pairs, two idle cycles counting as one, and
+  // at most one frame late
+  function automatic void marker_pair();
+    real gap;
+    if (marker_seen && stream_checked(marker_last_ns)) begin
+      gap = ($realtime - marker_last_ns) / core_period_ns;
+      if (gap > marker_gap_max_cycles[LINK]) begin
+        marker_gap_max_cycles[LINK] = gap;
+      end
+      if (marker_pairs > marker_gap_max_pairs[LINK]) begin
+        marker_gap_max_pairs[LINK] = marker_pairs;
+      end
+      if (gap > MARKER_GAP || marker_pairs > MARKER_GAP_PAIRS) begin
+        fail($sformatf("link %0d: marker pairs from the DUT %0.1f cycles and %0d pairs apart, bound %0.1f and %0d",
+                       LINK, gap, marker_pairs, MARKER_GAP, MARKER_GAP_PAIRS));
+      end
+    end
+    marker_seen    = 1'b1;
+    marker_last_ns = $realtime;
+    marker_pairs   = 0;
+  endfunction
+
+  // Standalone LCF pairs of an idle DUT: one when E changes or a NACK is due,
+  // and one after every REFRESH_INTERVAL idle cycles
+  function automatic void stream_pair(block_t first);
+    real        gap;
+    logic [7:0] seen;
+    marker_pairs++;
+    if (!first.ctl || first.data[7:0] == BT_START || first.data[7:0] == BT_TERM) begin
+      frame_word_ns = $realtime;
+      lcf_seen      = 1'b0;
+      return;
+    end
+    if (first.data[7:0] != BT_CTRL || crc8_56(first.data[55:0]) != first.data[63:56]) begin
+      return;
+    end
+    if (first.data[15:8] != CT_LCF) begin
+      lcf_seen = 1'b0;
+      return;
+    end
+    seen = first.data[25:18];
+    if (lcf_seen && stream_checked(lcf_last_ns)) begin
+      gap = ($realtime - lcf_last_ns) / core_period_ns;
+      if (gap > refresh_gap_max_cycles[LINK]) begin
+        refresh_gap_max_cycles[LINK] = gap;
+      end
+      if (gap > REFRESH_GAP_MAX) begin
+        fail($sformatf("link %0d: standalone LCF pairs from an idle DUT %0.1f cycles apart, bound %0.1f",
+                       LINK, gap, REFRESH_GAP_MAX));
+      end
+      if (first.data[17:16] == LCF_ACK && seen == lcf_last_expected) begin
+        if (gap < refresh_gap_min_cycles[LINK]) begin
+          refresh_gap_min_cycles[LINK] = gap;
+        end
+        if (gap < REFRESH_GAP_MIN) begin
+          fail($sformatf("link %0d: LCF pair from the DUT repeats ACK(%0d) after %0.1f cycles, bound %0.1f",
+                         LINK, seen, gap, REFRESH_GAP_MIN));
+        end
+      end
+    end
+    lcf_seen          = 1'b1;
+    lcf_last_ns       = $realtime;
+    lcf_last_expected = seen;
+  endfunction
+
   function automatic void lose_alignment();
-    aligned   = 1'b0;
-    rx_in_run = 1'b0;
+    aligned     = 1'b0;
+    rx_in_run   = 1'b0;
+    marker_seen = 1'b0;
+    lcf_seen    = 1'b0;
     if (rx_in_frame) begin
       rx_in_frame = 1'b0;
       if (up) begin
@@ -795,6 +988,7 @@ module tne_tb_partner
           aligned     = 1'b1;
           marker_wait = 0;
           progress    = 1'b1;
+          marker_pair();
         end
       end else if (rxq[0].size() > 0 && rxq[1].size() > 0) begin
         progress = 1'b1;
@@ -803,12 +997,14 @@ module tne_tb_partner
         if (marker0 && marker1) begin
           void'(rxq[0].pop_front());
           void'(rxq[1].pop_front());
+          marker_pair();
         end else if (marker0 || marker1) begin
           note($sformatf("link %0d: neighbour lost lane alignment", LINK));
           lose_alignment();
         end else begin
           first  = rxq[0].pop_front();
           second = rxq[1].pop_front();
+          stream_pair(first);
           rx_word(first);
           rx_word(second);
         end
@@ -863,8 +1059,11 @@ module tne_tb_partner
     logic [7:0] seq;
     tag_t       tag;
 
-    if (seq_send < seq_oldest) begin
+    if (seq_send < seq_oldest && resend_left == 0) begin
       seq_send = seq_oldest;
+    end
+    if (resend_left > 0) begin
+      resend_left--;
     end
     seq    = seq_send[7:0];
     tag    = slot_tag[seq];
@@ -920,6 +1119,10 @@ module tne_tb_partner
     end
     tx_pair++;
     push_pair(lane0, lane1);
+    if (last_pair) begin
+      slot_pair[tx_words[0][47:40]] = pair_count;
+      last_pair_lanes[pair_count]   = LANES;
+    end
 
     // A reset asked for at a frame's end sends its INIT right behind the frame
     if (!tx_in_frame && partner_reset_request[LINK]) begin
@@ -971,6 +1174,25 @@ module tne_tb_partner
     if (nack_due) begin
       push_lcf_pair();
       return;
+    end
+
+    // Frames already acknowledged, sent again as a late replay would
+    if (inject[LINK] == INJ_RESEND && inject_done[LINK] == 0 && seq_oldest == seq_next
+        && seq_send == seq_next && seq_next >= 3) begin
+      inject_done[LINK] = 1;
+      resend_left       = 3;
+      seq_send          = seq_oldest - 3;
+      note($sformatf("link %0d: frames %0d to %0d sent again after their ACK", LINK, seq_send, seq_oldest - 1));
+    end
+
+    // One frame left out, so that the next shows a sequence gap
+    if (inject[LINK] == INJ_SKIP && inject_done[LINK] == 0 && seq_send < seq_next) begin
+      if (seq_next - seq_send < 2) begin
+        return;
+      end
+      inject_done[LINK] = 1;
+      note($sformatf("link %0d: frame %0d left out", LINK, seq_send));
+      seq_send++;
     end
 
     if (seq_send < seq_next) begin
@@ -1052,6 +1274,10 @@ module tne_tb_partner
   // --------------------------------------------------------------------------
 
   always @(posedge core_clk) begin
+    if (last_core_edge > 0.0) begin
+      core_period_ns = $realtime - last_core_edge;
+    end
+    last_core_edge = $realtime;
     if (!rst_n) begin
       core_reset();
     end else begin

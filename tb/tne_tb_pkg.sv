@@ -35,6 +35,7 @@ package tne_tb_pkg;
   localparam int REFRESH_INTERVAL      = 32;     // idle cycles between LCF pairs
   localparam int REPLAY_TIMEOUT_RESET  = 1024;
   localparam int INIT_GUARD            = 1024;   // cycles after reset in which INIT_ACK is ignored
+  localparam int FRAME_PAIRS           = 9;
 
   // ==========================================================================
   // Types
@@ -72,7 +73,9 @@ package tne_tb_pkg;
     INJ_LANE_SLIP,         // one lane 1 block of a frame replaced by a rate-fill idle
     INJ_LOSE_PERMIT,       // the first LCF block with a new count for a VC fails its CRC-8
     INJ_RX_WORD0_FLIP,     // a frame from the DUT is corrupted on receipt
-    INJ_RX_LOSE_PERMIT     // the DUT's first LCF block with a new count for a VC is ignored
+    INJ_RX_LOSE_PERMIT,    // the DUT's first LCF block with a new count for a VC is ignored
+    INJ_RESEND,            // three frames the DUT has acknowledged are sent again
+    INJ_SKIP               // one frame left out, so that the next arrives with a sequence gap
   } inject_t;
 
   inject_t     inject                [LINKS];
@@ -84,6 +87,7 @@ package tne_tb_pkg;
   real         dut_down_from         [LINKS];          // no frame or LCF from the DUT
   real         dut_down_until        [LINKS];          //   between these times
   bit          partner_reset_request [LINKS];          // reset the model after its next frame
+  real         stream_check_from     [LINKS];          // no check of the DUT's block stream before
 
   // ==========================================================================
   // Host model controls
@@ -122,6 +126,7 @@ package tne_tb_pkg;
   int unsigned partner_inits          [LINKS];
   int unsigned partner_flushes        [LINKS];
   int unsigned partner_lock_losses    [LINKS];
+  int unsigned partner_nacks          [LINKS];   // NACK fields received from the DUT
   bit          partner_armed          [LINKS];
   bit          partner_up             [LINKS];
   logic [2:0]  partner_lock           [LINKS];   // aligned, lane 1 locked, lane 0 locked
@@ -129,6 +134,11 @@ package tne_tb_pkg;
   real         lane_skew_max_ns;
   real         ack_wait_sum_ns        [LINKS];   // frame end to the ACK that frees it
   int unsigned ack_wait_count         [LINKS];
+  real         idle_ack_max_cycles    [LINKS];   // frame at the DUT's pins to its ACK, DUT idle
+  real         marker_gap_max_cycles  [LINKS];
+  int unsigned marker_gap_max_pairs   [LINKS];
+  real         refresh_gap_min_cycles [LINKS];   // standalone LCF pairs repeating one ACK
+  real         refresh_gap_max_cycles [LINKS];
 
   // ==========================================================================
   // Link coding
