@@ -163,3 +163,40 @@ Run names are those of the testbench (``+test=NAME``).
        datagram; an index beyond the credit's count is discarded and
        counted (specification 4.8, 5.2).
      - ``credits``
+
+2. Changes after the reviews
+============================
+
+The following changes to the plan came from runs, not from a review. They
+have not yet had a review of their own, which stands as an open item in the
+pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Change
+     - Reason
+     - Covered by
+   * - One outbound staging buffer per half instead of two, released beat by
+       beat
+     - the same measured rate with the halves alternating, 3,200 fewer cells
+     - ``workload``
+   * - Register stages only in the taps of links 2 and 5
+     - enough to hold every wire to two partition widths
+     - ``latency``
+   * - The two staging buffers of a partition count as transmit space
+     - the host's own loop was not hidden, and the rate fell to 19.87 cycles
+     - ``workload``
+   * - Credit writes no longer hold the AXI write data channel until their
+       response
+     - credit writes stretched the host's loop on every link
+     - ``workload``, ``credits``
+   * - Notification slot read with the credit, a queue of 16, datagram
+       writes first until it holds 8
+     - the east half starved when many messages ended together
+     - ``workload``
+   * - Deskew search bounded by half the INIT marker spacing
+     - a late lane could pair with the early lane's next marker while the
+       link was down
+     - ``phy_reset``, ``partner_reset``

@@ -33,11 +33,28 @@ check_setup -verbose > $build_dir/reports/check_setup.txt
 set channel [open $build_dir/reports/check_setup.txt]
 set setup_report [string trim [read $channel]]
 close $channel
-set setup_issues [regexp -all -line {^Warning:} $setup_report]
-lappend lines [format "%-28s %d" check_setup_warnings $setup_issues]
-if {$setup_issues > 0} {
-  lappend failures "check_setup: [lindex [split $setup_report \n] 0]"
+# An asynchronous reset input has no input delay by design: it is bounded by
+# set_max_delay with a hold false path instead. Such a port is accepted only
+# when a max_delay bound really reaches its first register.
+set setup_issues 0
+set listed ""
+foreach line [split $setup_report \n] {
+  if {[regexp {^Warning: (.*)$} $line -> listed]} {
+    if {![string match "*input ports missing set_input_delay*" $listed]} {
+      incr setup_issues
+      lappend failures "check_setup: $listed"
+    }
+  } elseif {[string match "*input ports missing set_input_delay*" $listed] && [regexp {^\s+(\S+)$} $line -> port]} {
+    utl::redirectStringBegin
+    report_checks -from [get_ports $port] -path_delay max -format end
+    set bound [utl::redirectStringEnd]
+    if {![string match "*_rst_n" $port] || ![string match "*max_delay*" $bound]} {
+      incr setup_issues
+      lappend failures "check_setup: input $port has neither an input delay nor a reset bound"
+    }
+  }
 }
+lappend lines [format "%-28s %d" check_setup_warnings $setup_issues]
 
 # ---------------------------------------------------------------- macros
 # Each macro is fixed inside the core, overlaps no other macro, and no row
