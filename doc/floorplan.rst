@@ -22,8 +22,8 @@ registers sit in a band along the north edge under their pins.
 
 Both outlines are computed by the floorplan scripts from the synthesized
 netlist, so they follow the RTL. The figures in this document come from
-one synthesis of the partition (36,670 cells, 11,912 flip-flops,
-``EB_DEPTH`` = 32) and are estimates until the RTL is frozen.
+one synthesis of the partition (33,197 cells, 10,069 flip-flops,
+``EB_DEPTH`` = 18) and are estimates until the RTL is frozen.
 
 2. Link partition
 =================
@@ -56,12 +56,12 @@ The following table gives the inputs and the result.
 =============================  ======================
 Quantity                       Value
 =============================  ======================
-Standard-cell area, scan       6,973 um²
+Standard-cell area, scan       5,996 um²
 SRAM area, two 64x256          3,112 um²
 Core margin ``k``              1.08 um
-Core area needed               16,026 um²
-Outline ``w`` x ``h``          108.864 x 152.820 um
-Starting utilization           53.8%
+Core area needed               14,215 um²
+Outline ``w`` x ``h``          103.248 x 143.640 um
+Starting utilization           53.6%
 =============================  ======================
 
 The plan expected 25,000 cells and an outline of about 86 x 118 um. The
@@ -140,10 +140,10 @@ as the following table gives.
 =========  ===============  ================
 Chains     Clock            Flip-flops each
 =========  ===============  ================
-0, 1       ``phy_rx0_clk``  1,215
-2, 3       ``phy_rx1_clk``  1,215
+0, 1       ``phy_rx0_clk``  760
+2, 3       ``phy_rx1_clk``  760
 4          ``phy_tx_clk``   618
-5 to 11    ``core_clk``     about 918
+5 to 11    ``core_clk``     about 915
 =========  ===============  ================
 
 The chains are stitched after global placement. A domain's flip-flops are
@@ -192,9 +192,9 @@ table gives the result for the partition of section 2.1.
 ===========================  ======================
 Quantity                     Value
 ===========================  ======================
-Outline                      905.472 x 181.440 um
-Aspect ratio                 4.99
-Partition pitch              113.184 um
+Outline                      860.544 x 172.260 um
+Aspect ratio                 5.00
+Partition pitch              107.568 um
 Strip                        24.3 um
 ===========================  ======================
 

@@ -171,5 +171,6 @@ proc report_vt_mix {file} {
 }
 
 proc save_picture {file} {
-  save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
+  global picture_width
+  save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
 }

@@ -44,8 +44,9 @@ set scan_port_offset 0
 set scan_out_buffer  BUFx2_ASAP7_75t_L
 
 # ---------------------------------------------------------------- placement
+set picture_width     1200
 set placement_density 0.64
-set setup_margin     20
+set setup_margin      20
 
 # ---------------------------------------------------------------- clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
