@@ -96,51 +96,51 @@ its clock after its domain's reset is asserted. Only ``m_axi_awaddr`` and
 The partition ``tne_link`` has the following ports. Every input is
 registered inside the partition and every output comes from a register.
 
-=====================  =====  =====  ==============  =================================================
-Port                   Dir    Width  Clock           Function
-=====================  =====  =====  ==============  =================================================
-``core_clk``           in     1      \-              core clock
-``core_rst_n``         in     1      async           core reset
-``phy_rx0_clk``        in     1      \-              lane 0 receive clock
-``phy_rx0_rst_n``      in     1      async           lane 0 receive reset
-``phy_rx0_data``       in     32     phy_rx0_clk     lane 0 receive data
-``phy_rx1_clk``        in     1      \-              lane 1 receive clock
-``phy_rx1_rst_n``      in     1      async           lane 1 receive reset
-``phy_rx1_data``       in     32     phy_rx1_clk     lane 1 receive data
-``phy_tx_clk``         in     1      \-              transmit clock
-``phy_tx_rst_n``       in     1      async           transmit reset
-``phy_tx0_data``       out    32     phy_tx_clk      lane 0 transmit data
-``phy_tx1_data``       out    32     phy_tx_clk      lane 1 transmit data
-``ob_valid``           in     1      core_clk        outbound row valid
-``ob_sop``             in     1      core_clk        row 0 of a datagram
-``ob_data``            in     256    core_clk        outbound row
-``ob_vc``              in     3      core_clk        VC, with ``ob_sop``
-``ob_index``           in     4      core_clk        datagram index, with ``ob_sop``
-``ob_last``            in     1      core_clk        last flag, with ``ob_sop``
-``ob_credit``          out    1      core_clk        one outbound buffer freed
-``ib_announce``        out    1      core_clk        a datagram header has arrived
-``ib_ann_vc``          out    3      core_clk        its VC
-``ib_ann_index``       out    4      core_clk        its index
-``ib_ann_last``        out    1      core_clk        its last flag
-``ib_grant``           in     1      core_clk        grant of the oldest unanswered announcement
-``ib_valid``           out    1      core_clk        inbound response or row valid
-``ib_status``          out    2      core_clk        DATA, NOT_READY or DROPPED, with the first cycle
-``ib_data``            out    256    core_clk        inbound row
-``cfg_permit``         in     1      core_clk        one credit posted
-``cfg_permit_vc``      in     3      core_clk        its VC
-``cfg_replay_timeout`` in     16     core_clk        replay time-out in core cycles
-``sts_tx_space``       out    32     core_clk        free datagrams per VC, 4 bits each
-``sts_link_up``        out    1      core_clk        INIT handshake done
-``sts_lane_lock``      out    2      core_clk        block lock per lane
-``sts_aligned``        out    1      core_clk        lanes aligned
-``sts_ev_dropped``     out    1      core_clk        one datagram dropped by a flush
-``sts_ev_retried``     out    1      core_clk        one frame sent again
-``sts_ev_rx_error``    out    1      core_clk        one received frame dropped
-``sts_ev_init``        out    1      core_clk        a flush after the neighbour's INIT
-``scan_en``            in     1      static          scan shift enable
-``scan_in``            in     12     each domain     scan chain inputs
-``scan_out``           out    12     each domain     scan chain outputs
-=====================  =====  =====  ==============  =================================================
+========================  =====  =====  ==============  =================================================
+Port                      Dir    Width  Clock           Function
+========================  =====  =====  ==============  =================================================
+``core_clk``              in     1      \-              core clock
+``core_rst_n``            in     1      async           core reset
+``phy_rx0_clk``           in     1      \-              lane 0 receive clock
+``phy_rx0_rst_n``         in     1      async           lane 0 receive reset
+``phy_rx0_data``          in     32     phy_rx0_clk     lane 0 receive data
+``phy_rx1_clk``           in     1      \-              lane 1 receive clock
+``phy_rx1_rst_n``         in     1      async           lane 1 receive reset
+``phy_rx1_data``          in     32     phy_rx1_clk     lane 1 receive data
+``phy_tx_clk``            in     1      \-              transmit clock
+``phy_tx_rst_n``          in     1      async           transmit reset
+``phy_tx0_data``          out    32     phy_tx_clk      lane 0 transmit data
+``phy_tx1_data``          out    32     phy_tx_clk      lane 1 transmit data
+``ob_valid``              in     1      core_clk        outbound row valid
+``ob_sop``                in     1      core_clk        row 0 of a datagram
+``ob_data``               in     256    core_clk        outbound row
+``ob_vc``                 in     3      core_clk        VC, with ``ob_sop``
+``ob_index``              in     4      core_clk        datagram index, with ``ob_sop``
+``ob_last``               in     1      core_clk        last flag, with ``ob_sop``
+``ob_credit``             out    1      core_clk        one outbound buffer freed
+``ib_announce``           out    1      core_clk        a datagram header has arrived
+``ib_ann_vc``             out    3      core_clk        its VC
+``ib_ann_index``          out    4      core_clk        its index
+``ib_ann_last``           out    1      core_clk        its last flag
+``ib_grant``              in     1      core_clk        grant of the oldest unanswered announcement
+``ib_valid``              out    1      core_clk        inbound response or row valid
+``ib_status``             out    2      core_clk        DATA, NOT_READY or DROPPED, with the first cycle
+``ib_data``               out    256    core_clk        inbound row
+``cfg_permit``            in     1      core_clk        one credit posted
+``cfg_permit_vc``         in     3      core_clk        its VC
+``cfg_replay_timeout``    in     16     core_clk        replay time-out in core cycles
+``sts_tx_space``          out    32     core_clk        free datagrams per VC, 4 bits each
+``sts_link_up``           out    1      core_clk        INIT handshake done
+``sts_lane_lock``         out    2      core_clk        block lock per lane
+``sts_aligned``           out    1      core_clk        lanes aligned
+``sts_ev_dropped``        out    1      core_clk        one datagram dropped by a flush
+``sts_ev_retried``        out    1      core_clk        one frame sent again
+``sts_ev_rx_error``       out    1      core_clk        one received frame dropped
+``sts_ev_init``           out    1      core_clk        a flush after the neighbour's INIT
+``scan_en``               in     1      static          scan shift enable
+``scan_in``               in     12     each domain     scan chain inputs
+``scan_out``              out    12     each domain     scan chain outputs
+========================  =====  =====  ==============  =================================================
 
 Rows of a datagram follow ``ob_sop`` in three consecutive cycles, and the
 inbound DATA rows likewise follow the response cycle, which carries row 0.
