@@ -21,6 +21,15 @@ iteration count::
     [INFO GRT-0101] Running extra iterations to remove overflow.
     [INFO GRT-0102] Start extra iteration 43/50
 
+The flow's timing report after the tree (run 4) read::
+
+    worst slack max 23.0
+    tns max 0.0
+    worst slack min 3.2
+    Clock core_clk
+      130.3   314.6 latency
+              184.3 skew
+
 A trial of two iterations on run 6 left 1,438 overflowed edges, 948 of them
 on M3 and 312 on M5.
 

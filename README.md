@@ -50,22 +50,22 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +34.6 ps at placement, +23.0 ps setup and +3.2 ps hold after the tree (SS only); tne_top -714.7 ps at placement | runs 4, 5 and 7 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +34.6 ps at placement, +23.0 ps setup and +3.2 ps hold after the tree (SS only); tne_top -714.7 ps at placement | runs 4, 5 and 7 (flow of commit 63c0da0) |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in tne_link after the tree | run 4 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in tne_link after the tree; APB +2.3 ns at top placement | runs 4 and 7 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; one lane input -65 ps at top placement | run 7 |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; not yet met at top placement | run 7 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | tne_link lane 0: 104 to 238 ps, 134 ps skew | run 4, not met |
 | Core tree | 600 ps insertion, 100 ps skew across levels | tne_link alone: 130 to 315 ps, 184 ps skew | run 4, not met |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of tne_link pass, standing for the 48 of the eight copies: longest 137 ps, skew 41 ps (global placement estimate) | `scripts/gray_report`, run 5 database |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 0b82b58 |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of tne_link pass, standing for the 48 of the eight copies: longest 137 ps, skew 41 ps (global placement estimate) | `scripts/gray_report`, run 5 database, flow of commit 63c0da0 |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commits 0b82b58 and b3694cd |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.93 (outbound 18.68 to 18.72, inbound 18.85 to 18.93) | bench `+test=workload`, commit b3694cd |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload` |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 22.9 to 24.5 ns, 400 ppm, 200.98 ns | bench `+test=workload` |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit b3694cd |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 22.9 to 24.5 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit b3694cd |
 | SLVT share | at most 32% of cells | 2.3% of the placed tne_link, 4.9% of tne_top at synthesis | runs 5 and 7 |
 | Partition utilization | 54% at start, M1 to M5 | 53.8% at start in a 103.248 x 143.100 um outline, held by `scripts/check_floorplan` | run 5 |
 | Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels under 12 um | run 7 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not run | open |
+| Static IR drop | 3% per rail (1% partition, 2% top) | not run | open, listed in signoff/pending |
 | Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 41,591 top | runs 5 and 7, runs/eb_depth.rst |
 
 ## Tools
