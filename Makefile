@@ -15,8 +15,8 @@ RTL      := rtl/tne_pkg.sv $(filter-out rtl/tne_pkg.sv,$(sort $(wildcard rtl/*.s
 SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
-.PHONY: all ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link route-link views-link \
-        synth-top floorplan-top pdn-top global-place-top place-top clean-link clean-top FORCE
+.PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link final-link gds-link views-link \
+        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top final-top gds-top clean-link clean-top FORCE
 
 all: place-link floorplan-top
 
@@ -69,12 +69,28 @@ $(LINK)/cts.stamp: $(LINK)/place.odb flow/cts.tcl $(COMMON) flow/tne_link.tcl $(
 $(LINK)/cts.odb: $(LINK)/cts.stamp
 	$(call run,tne_link,cts,$(OPENROAD) flow/cts.tcl)
 
-$(LINK)/route.stamp: $(LINK)/cts.odb flow/route.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+$(LINK)/global_route.stamp: $(LINK)/cts.odb flow/global_route.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/global_route.odb: $(LINK)/global_route.stamp
+	$(call run,tne_link,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(LINK)/route.stamp: $(LINK)/global_route.odb flow/detail_route.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/route.odb: $(LINK)/route.stamp
-	$(call run,tne_link,route,$(OPENROAD) flow/route.tcl)
+	$(call run,tne_link,route,$(OPENROAD) flow/detail_route.tcl)
 
-$(LINK)/views.stamp: $(LINK)/place.odb flow/views.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+$(LINK)/final.stamp: $(LINK)/route.odb flow/final.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/final.odb: $(LINK)/final.stamp
+	$(call run,tne_link,final,env FINAL_STAGE=route $(OPENROAD) flow/final.tcl)
+
+$(LINK)/final.gds: $(LINK)/final.odb flow/gds.sh
+	$(call run,tne_link,gds,flow/gds.sh)
+
+# The stage that the views come from is set in the partition's settings
+LINK_VIEW_STAGE := $(shell sed -n 's/^set view_stage *//p' flow/tne_link.tcl)
+
+$(LINK)/views.stamp: $(LINK)/$(LINK_VIEW_STAGE).odb flow/views.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/tne_link.lef: $(LINK)/views.stamp
 	$(call run,tne_link,views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
@@ -91,7 +107,10 @@ pdn-link:          $(LINK)/pdn.odb
 global-place-link: $(LINK)/global_place.odb
 place-link:        $(LINK)/place.odb
 cts-link:          $(LINK)/cts.odb
+global-route-link: $(LINK)/global_route.odb
 route-link:        $(LINK)/route.odb
+final-link:        $(LINK)/final.odb
+gds-link:          $(LINK)/final.gds
 
 # CI: the partition through global placement, then the flow's checks
 ci-flow: $(LINK)/global_place.odb flow/checks.tcl
@@ -127,11 +146,43 @@ $(TOP)/place.stamp: $(TOP)/global_place.odb $(LINK_VIEWS) flow/place.tcl $(COMMO
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run,tne_top,place,$(OPENROAD) flow/place.tcl)
 
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LINK_VIEWS) flow/top_cts.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run,tne_top,cts,$(OPENROAD) flow/top_cts.tcl)
+
+$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/global_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/global_route.odb: $(TOP)/global_route.stamp
+	$(call run,tne_top,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(TOP)/route.stamp: $(TOP)/global_route.odb flow/detail_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run,tne_top,route,$(OPENROAD) flow/detail_route.tcl)
+
+$(TOP)/final.stamp: $(TOP)/route.odb flow/final.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run,tne_top,final,env FINAL_STAGE=route $(OPENROAD) flow/final.tcl)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LINK)/final.gds flow/gds.sh
+	$(call run,tne_top,gds,env HARDENED_BLOCKS=tne_link flow/gds.sh)
+
 synth-top:        $(TOP)/synth.v
 floorplan-top:    $(TOP)/floorplan.odb
 pdn-top:          $(TOP)/pdn.odb
 global-place-top: $(TOP)/global_place.odb
 place-top:        $(TOP)/place.odb
+cts-top:          $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top:        $(TOP)/route.odb
+final-top:        $(TOP)/final.odb
+gds-top:          $(TOP)/final.gds
+
+# ---------------------------------------------------------------- protocol models
+model:
+	$(MAKE) -C model
 
 # ---------------------------------------------------------------- clean
 clean-link:

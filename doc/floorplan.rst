@@ -70,19 +70,32 @@ same equations give that outline back for a netlist of that size.
 2.2 SRAMs
 ---------
 
-Both SRAMs are ``fakeram7_64x256`` (33.25 x 46.8 um) with every signal pin
-on the west edge of the master, on M4. The replay buffer ``u_replay_ram``
-sits at the east edge of the core at R0 and the receive queue ``u_rq_ram``
-at the west edge at MY, so both pin edges face the central column. Their
-tops lie 10.8 um (40 rows) below the core's north edge. That band holds the
-520 half-bus registers and their port buffers, which take about 4.3 um of
-it at the starting utilization, and leaves the rest to the logic that feeds
-the SRAMs' write ports.
+Both SRAMs are ``fakeram7_64x256`` (33.25 x 46.8 um) with all 521 signal
+pins on the west edge of the master, on M4, about 11 pins a micron. The
+replay buffer ``u_replay_ram`` sits at the east edge of the core at R0 and
+the receive queue ``u_rq_ram`` at the west edge at MY, so both pin edges
+face the central column.
 
-Both SRAMs share one height, rounded down to a multiple of 2.16 um from the
-outline's origin. There rows (0.27 um) and M4 tracks (0.048 um) coincide,
-so every M4 pin lies on a track. Rows are cut 2.16 um around each SRAM,
-which keeps cells off its edges and leaves room for the pin escapes.
+The two SRAMs are staggered in height. The replay buffer's top lies 10.8 um
+(40 rows) below the core's north edge, under the outbound half-bus that
+fills it. That band holds the 520 half-bus registers and their port
+buffers, which take about 4.3 um of it at the starting utilization. The
+receive queue sits directly below the replay buffer's height range, nearer
+the lanes that fill it.
+
+The staggering follows from the data flow. Each SRAM carries two 256-bit
+buses, one to the lanes in the south and one to the half-bus in the north,
+and every bit leaves or enters through the pin edge. With both pin edges
+facing each other at one height, about 1,000 wires had to pass a column
+30 um wide, and global routing did not converge (run 6: 1,438 overflowed
+edges, most on M3 and M5 along the pin edges). Staggered, each pin edge
+faces a region about 68 um wide, and global routing of the placed
+partition left 17 overflowed edges after 20 iterations (run 8).
+
+Both SRAMs' heights are multiples of 2.16 um from the outline's origin.
+There rows (0.27 um) and M4 tracks (0.048 um) coincide, so every M4 pin
+lies on a track. Rows are cut 2.16 um around each SRAM, which keeps cells
+off its edges and leaves room for the pin escapes.
 
 2.3 Pins
 --------

@@ -27,11 +27,32 @@ repair_clock_inverters
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
-  -sink_clustering_enable \
+  {*}$clock_tree_options \
   -repair_clock_nets
 
-# Each SRAM clock pin joins the leaf net of the nearest flip-flop on its
-# former clock.
+# The net above a tree net, through one clock buffer, or the net itself at
+# the top of the buffered part of the tree
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc buffered_root {net} {
+  while {[set above [net_above $net]] ne $net} {
+    set net $above
+  }
+  return $net
+}
+
+# Each SRAM clock pin joins the tree of its former net, near the nearest
+# flip-flop on that same net (never one behind another clock gate), and
+# sram_clock_levels buffers above that flip-flop's leaf. The SRAM then
+# samples ahead of the flip-flops that feed it, which leaves its 50 ps of
+# hold time to the flip-flops' clock-to-output and wire instead of to
+# hold buffers crowded at its pin edge. Its read data has the whole cycle.
 foreach {inst old_net} $sram_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set best ""
@@ -41,7 +62,7 @@ foreach {inst old_net} $sram_clocks {
       continue
     }
     set flop [$iterm getInst]
-    if {[$flop findITerm SI] eq "NULL" || [clock_root [$iterm getNet]] ne [clock_root $old_net]} {
+    if {[$flop findITerm SI] eq "NULL" || [buffered_root [$iterm getNet]] ne $old_net} {
       continue
     }
     set box [$flop getBBox]
@@ -51,7 +72,14 @@ foreach {inst old_net} $sram_clocks {
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect [$best getNet]
+  if {$best eq ""} {
+    error "no flip-flop shares the clock net [$old_net getName] of [$inst getName]"
+  }
+  set net [$best getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set net [net_above $net]
+  }
+  [$inst findITerm clk] connect $net
 }
 
 detailed_placement

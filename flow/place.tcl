@@ -5,6 +5,13 @@
 source flow/common.tcl
 open_stage $build_dir/global_place.odb
 
+# The partial blockages at the SRAM pin edges have steered global placement.
+# The legalizer takes them as hard and rejects the row-end caps under them,
+# so they go now.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement

@@ -21,6 +21,9 @@ set macro_step           2.160
 
 set north_band          10.800
 set macro_halo           2.160
+set outbound_overlap     8.640
+set pin_edge_strip       4.320
+set pin_edge_density    50
 
 set replay_ram_pattern  *replay_ram*
 set rq_ram_pattern      *rq_ram*
@@ -52,6 +55,11 @@ set setup_margin      20
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin       5
+set sram_clock_levels 4
+
+# Small clusters and short buffer spans keep every branch's delay in its
+# cells, so that gated and free branches track from SS to FF.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 -distance_between_buffers 40}
 
 # ---------------------------------------------------------------- views
 # The top starts from the placed partition, and takes the routed one later.

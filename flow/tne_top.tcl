@@ -47,3 +47,11 @@ set setup_margin      20
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin       5
+set sram_clock_levels 4
+set clock_tree_options {-sink_clustering_enable}
+
+# The core trunk's buffers, the longest span between them and the largest
+# offset of a core_clk pin from the row's pitch, in um
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set trunk_span        120.0
+set trunk_tolerance   1.0

@@ -28,7 +28,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_parasitics
-estimate_parasitics -placement
+if {$view_stage eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib.partial
 file rename -force $build_dir/${design}_$corner.lib.partial $build_dir/${design}_$corner.lib

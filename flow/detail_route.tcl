@@ -1,0 +1,33 @@
+# ============================================================================
+# detail_route.tcl : fill, then detailed routing
+# ============================================================================
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/global_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# ---------------------------------------------------------------- fill
+# Fill and decap go in before the wires, so that the router sees their
+# metal and no decap lands beside a finished wire.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- detailed route
+detailed_route \
+  -output_drc           $build_dir/reports/route_drc.rpt \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer    $max_routing_layer \
+  -save_guide_updates \
+  -verbose              1
+
+set channel [open $build_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set channel [open $build_dir/reports/route.txt w]
+puts $channel [format "router_violations %d" $markers]
+close $channel
+
+save_stage route
