@@ -12,6 +12,7 @@ package tne_model;
   localparam int VCS           = 8;
   localparam int LANES         = 2;
   localparam int SLOTS         = 16;     // replay and receive-queue slots per link
+  localparam int STAGING       = 2;      // outbound staging buffers per link
   localparam int PAYLOAD_WORDS = 16;
   localparam int FRAME_WORDS   = 18;
   localparam int AXI_ID_W      = 4;

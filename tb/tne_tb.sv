@@ -56,9 +56,11 @@ module tne_tb;
         forever #(half) rx_clk[l][n] = ~rx_clk[l][n];
       end
     end
+    // The transmit clocks share the core's reference, in the workload each at
+    // a phase of its own
     initial begin
       tx_clk[l] = 1'b0;
-      #(0.39);
+      #($test$plusargs("test=workload") ? 0.39 + 0.07 * real'(l) : 0.39);
       forever #(period_ns / 2.0) tx_clk[l] = ~tx_clk[l];
     end
   end
@@ -334,6 +336,19 @@ module tne_tb;
     );
   end
 
+  // A link in transmit reset sends zeros on both lanes once its reset
+  // synchronizer has caught the assertion. Resets from the start of a run are
+  // left out, because the assertion may come before the first clock edge.
+  for (genvar l = 0; l < LINKS; l++) begin : g_tx_reset_check
+    int edges_in_reset = 0;
+    always @(posedge tx_clk[l]) begin
+      edges_in_reset = (tx_rst_n[l] || $realtime < 100.0) ? 0 : edges_in_reset + 1;
+      if (edges_in_reset > 2 && (tx_data[l][0] != '0 || tx_data[l][1] != '0)) begin
+        fail($sformatf("link %0d: lanes send %h %h in transmit reset", l, tx_data[l][0], tx_data[l][1]));
+      end
+    end
+  end
+
   // ==========================================================================
   // APB master
   // ==========================================================================
@@ -424,6 +439,7 @@ module tne_tb;
 
   string test;
   real   run_limit_ns;
+  bit    space_check;
 
   // Messages of one direction on a link, on consecutive VCs
   function automatic void plan(int dir, int link, int messages, int length, int first_vc);
@@ -514,6 +530,7 @@ module tne_tb;
   localparam int LANE_SKEW      = 22;
 
   task automatic set_defaults();
+    space_check = 1'b1;
     /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       host_burst[l]      = 1;
@@ -560,6 +577,13 @@ module tne_tb;
   logic [31:0] dut_dropped   [LINKS];
   logic [31:0] dut_retried   [LINKS];
   logic [31:0] dut_rx_errors [LINKS];
+
+  task automatic read_rx_errors();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      apb_read(REG_RX_ERRORS + 12'(4 * l), dut_rx_errors[l]);
+    end
+  endtask
 
   task automatic read_counters();
     /* verilator unroll_disable */
@@ -688,6 +712,28 @@ module tne_tb;
                      u_host.b_queue.size() + u_host.aw_queue.size()));
     end
   endtask
+
+  // dma_tx_space never offers more than the slots and staging buffers left
+  // once the datagrams accepted on AXI are counted and those the neighbour
+  // has received are taken off. Runs in which a flush drops datagrams leave
+  // the check off.
+  always @(posedge core_clk) begin
+    if (space_check && core_rst_n) begin
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        int room;
+        room = SLOTS + STAGING - (int'(u_host.aw_datagrams[l]) - int'(out_delivered[l]));
+        room = (room < 0) ? 0 : ((room > 15) ? 15 : room);
+        /* verilator unroll_disable */
+        for (int v = 0; v < VCS; v++) begin
+          if (int'(dma_tx_space[SPACE_W * (VCS * l + v) +: SPACE_W]) > room) begin
+            fail($sformatf("link %0d vc %0d: dma_tx_space reads %0d with room for %0d", l, v,
+                           dma_tx_space[SPACE_W * (VCS * l + v) +: SPACE_W], room));
+          end
+        end
+      end
+    end
+  end
 
   // m_axi_bready is high outside reset, once the core's reset synchronizer
   // and the output register have let go
@@ -933,6 +979,7 @@ module tne_tb;
     int unsigned flushes [LINKS];
     bit          armed;
 
+    space_check = 1'b0;
     for (int l = 0; l < LINKS; l++) begin
       plan(DIR_OUT, l, 3, 12, l);
       plan(DIR_IN, l, 3, 12, l + 4);
@@ -980,10 +1027,16 @@ module tne_tb;
   task automatic run_apb();
     logic [31:0] data;
 
+    // Nine one-datagram messages each way on one VC of every link carry the
+    // permission counts past their wrap at eight
     /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       plan(DIR_OUT, l, 2, 8, l);
       plan(DIR_IN, l, 3, 8, l + 1);
+      repeat (9) begin
+        out_plan[l][(l + 4) % VCS].push_back(1);
+        in_plan[l][(l + 4) % VCS].push_back(1);
+      end
     end
     bring_up();
 
@@ -1124,6 +1177,7 @@ module tne_tb;
   task automatic run_partner_reset();
     int ends [2] = '{3, 6};
 
+    space_check = 1'b0;
     for (int l = 0; l < LINKS; l++) begin
       plan(DIR_OUT, l, 3, 12, l);
       plan(DIR_IN, l, 3, 12, l + 4);
@@ -1219,6 +1273,13 @@ module tne_tb;
     end
     #600;
     read_counters();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (dut_retried[l][15:0] != 16'(partner_resent[l])) begin
+        fail($sformatf("link %0d: RETRIED reads %0d, the neighbour received %0d frames sent again", l,
+                       dut_retried[l][15:0], partner_resent[l]));
+      end
+    end
     errors_before = dut_rx_errors;
     nacks_before  = partner_nacks;
     /* verilator unroll_disable */
@@ -1336,6 +1397,56 @@ module tne_tb;
       fail("link 6: RETRIED did not count the frames sent again after a NACK");
     end
     expect_links_up();
+    run_frame_faults();
+  endtask
+
+  // Every neighbour sends one frame whose START is lost, so its words reach
+  // the DUT as a run outside a frame, which counts once in RX_ERRORS and is
+  // answered with exactly one NACK. Then every neighbour pauses inside and
+  // after each frame of a message of 16, so that every receive-queue slot
+  // holds a frame whose TERM arrives after the inbound grant. Each such grant
+  // is answered NOT_READY and repeated, and every datagram arrives once, with
+  // no NACK and no receive error.
+  task automatic run_frame_faults();
+    logic [31:0] errors_before [LINKS];
+    int unsigned nacks_before  [LINKS];
+    inject_t     faults [2] = '{INJ_START_LOST, INJ_FRAME_GAP};
+    int unsigned expected [2] = '{1, 0};
+    int          length   [2] = '{1, SLOTS};
+
+    foreach (faults[f]) begin
+      #600;
+      read_rx_errors();
+      errors_before = dut_rx_errors;
+      nacks_before  = partner_nacks;
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        inject_done[l] = 0;
+        inject[l]      = faults[f];
+        plan(DIR_IN, l, 1, length[f], l + f);
+      end
+      wait_traffic(3000.0);
+      #600;
+      read_rx_errors();
+      check_losses();
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        inject[l] = INJ_NONE;
+        if (inject_done[l] != length[f]) begin
+          fail($sformatf("link %0d: %s in %0d frames, expected %0d", l, faults[f].name(),
+                         inject_done[l], length[f]));
+        end
+        if (partner_nacks[l] - nacks_before[l] != expected[f]) begin
+          fail($sformatf("link %0d: %0d NACKs after %s, expected %0d", l,
+                         partner_nacks[l] - nacks_before[l], faults[f].name(), expected[f]));
+        end
+        if (dut_rx_errors[l][15:0] - errors_before[l][15:0] != 16'(expected[f])) begin
+          fail($sformatf("link %0d: RX_ERRORS counted %0d frames after %s, expected %0d", l,
+                         dut_rx_errors[l][15:0] - errors_before[l][15:0], faults[f].name(), expected[f]));
+        end
+      end
+    end
+    expect_links_up();
   endtask
 
   // ==========================================================================
@@ -1383,6 +1494,21 @@ module tne_tb;
     // Links 6 and 7: plain traffic beside
     plan(DIR_OUT, 6, 2, 8, 1);
     plan(DIR_IN, 7, 2, 8, 1);
+    // Link 7: a datagram written before the link is up waits for permission
+    // in one staging buffer, while single datagrams of another VC pass it
+    // one at a time on an otherwise idle link
+    partner_credit_target[7][5] = 0;
+    out_plan[7][5].push_back(1);
+    host_beyond_space[7][5] = 1;
+    repeat (3) out_plan[7][2].push_back(1);
+    // Link 5: the neighbour posts one credit per VC and no more, so the
+    // second message of every VC waits until it posts again. The messages
+    // start once the link is up, since the host paces each VC by the
+    // delivery of its messages of the current epoch.
+    /* verilator unroll_disable */
+    for (int v = 0; v < VCS; v++) begin
+      partner_credit_target[5][v] = 1;
+    end
 
     bring_up();
     fork
@@ -1394,18 +1520,36 @@ module tne_tb;
       end
     join_none
     apb_write(REG_IRQ_ENABLE, 32'h0001_0020);
+    /* verilator unroll_disable */
+    for (int v = 0; v < VCS; v++) begin
+      partner_credit_target[5][v] = 0;
+    end
     wait_flowing(1);
     host_beyond_space[2][6] = 1;
+    /* verilator unroll_disable */
+    for (int v = 0; v < VCS; v++) begin
+      out_plan[5][v].push_back(1);
+      out_plan[5][v].push_back(1);
+    end
     wait (in_vc_messages[1][0] == 1 && out_vc_messages[3][0] == 1);
     host_credit_target[1][3]    = 1;
     partner_credit_target[3][3] = 1;
 
     #1200;
-    if (in_vc_messages[0][5] != 0 || in_vc_messages[4][1] != 0 || out_vc_messages[2][6] != 0) begin
+    if (in_vc_messages[0][5] != 0 || in_vc_messages[4][1] != 0 || out_vc_messages[2][6] != 0
+        || out_vc_messages[7][5] != 0) begin
       fail("a message went through before its credit was posted");
     end
-    if (out_vc_messages[2][4] == 0 || out_vc_messages[2][5] == 0 || out_vc_messages[2][7] == 0) begin
-      fail("link 2: a datagram waiting for permission held up the other VCs");
+    /* verilator unroll_disable */
+    for (int v = 0; v < VCS; v++) begin
+      if (out_vc_messages[5][v] != 1) begin
+        fail($sformatf("link 5 vc %0d: %0d messages went through on one credit", v, out_vc_messages[5][v]));
+      end
+      partner_credit_target[5][v] = 1;
+    end
+    if (out_vc_messages[2][4] == 0 || out_vc_messages[2][5] == 0 || out_vc_messages[2][7] == 0
+        || out_vc_messages[7][2] < 2) begin
+      fail("a datagram waiting for permission held up the other VCs");
     end
     if (credits[6][0].size() != 2) begin
       fail("link 6 vc 0 does not hold two credits");
@@ -1415,6 +1559,7 @@ module tne_tb;
     host_credit_target[0][5]    = 1;
     host_credit_target[4][1]    = 1;
     partner_credit_target[2][6] = 1;
+    partner_credit_target[7][5] = 1;
 
     wait_traffic(6000.0);
     read_counters();
@@ -1494,6 +1639,21 @@ module tne_tb;
       fail($sformatf("%0d writes refused, expected %0d", host_refused, bad.size()));
     end
     expect_irq(17, 1'b1);
+
+    // Six bursts of 16 datagrams for link 3 written at once, regardless of
+    // dma_tx_space, so that more than 64 wait behind the partition while the
+    // write data channel stalls
+    slave_aw_stall_percent = 0;
+    slave_w_stall_percent  = 0;
+    host_b_stall_percent   = 0;
+    host_burst[3]          = 16;
+    /* verilator unroll_disable */
+    for (int v = 0; v < 6; v++) begin
+      out_plan[3][v].push_back(16);
+      host_beyond_space[3][v] = 1;
+    end
+    wait_traffic(4000.0);
+    check_losses();
   endtask
 
   // Extremes of the DUT's block stream, for the margins of its checks

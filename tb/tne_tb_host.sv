@@ -91,6 +91,7 @@ module tne_tb_host
   int unsigned job_count;
   int unsigned aw_done;
   int          space_held [LINKS];
+  int unsigned aw_datagrams [LINKS];   // datagrams of accepted bursts, once dma_tx_space counts them
   longint      cycle;
 
   // Message state per link and VC
@@ -258,7 +259,7 @@ module tne_tb_host
           end
           if (host_beyond_space[link][vc] > 0) begin
             host_beyond_space[link][vc]--;
-            queue_datagrams(link, vc, 1);
+            queue_datagrams(link, vc, count);
             return;
           end
         end
@@ -314,8 +315,9 @@ module tne_tb_host
     credit_serial = 0;
     /* verilator unroll_disable */
     for (int link = 0; link < LINKS; link++) begin
-      space_held[link] = 0;
-      vc_turn[link]    = 0;
+      space_held[link]   = 0;
+      aw_datagrams[link] = 0;
+      vc_turn[link]      = 0;
       /* verilator unroll_disable */
       for (int vc = 0; vc < VCS; vc++) begin
         out_active[link][vc] = 1'b0;
@@ -363,7 +365,8 @@ module tne_tb_host
         end
       end
       while (holds.size() > 0 && holds[0].release_cycle <= cycle) begin
-        space_held[holds[0].link] -= holds[0].datagrams;
+        space_held[holds[0].link]   -= holds[0].datagrams;
+        aw_datagrams[holds[0].link] += holds[0].datagrams;
         void'(holds.pop_front());
       end
 

@@ -46,6 +46,11 @@ module tne_tb_partner
   // model's gearbox and decode
   localparam real ACK_IDLE_BOUND   = 30.0;
 
+  // A pause of this many cycles inside a frame holds its TERM well past the
+  // four idle cycles that the inbound grant timing allows for. The same pause
+  // after the frame leaves its verdict standing until the repeated grant.
+  localparam int  FRAME_GAP_CYCLES = 20;
+
   logic        lane_tx_clk [LANES];
   logic        lane_rx_clk [LANES];
   logic [31:0] lane_rx_data [LANES];
@@ -364,6 +369,7 @@ module tne_tb_partner
   // Receive state
   logic [7:0]  expected;             // E
   logic [7:0]  expected_sent;
+  logic [7:0]  seen_next;            // one past the highest number received
   bit          nack_sent;
   bit          nack_due;
   int unsigned marker_wait;
@@ -398,6 +404,7 @@ module tne_tb_partner
   logic [2:0]  lcf_vc;
   int unsigned pair_count;
   int unsigned resend_left;
+  int unsigned gap_left;
 
   // DUT's block stream as received
   real         core_period_ns;
@@ -421,6 +428,7 @@ module tne_tb_partner
     replay_timer       = 0;
     expected           = 8'd0;
     expected_sent      = 8'd0;
+    seen_next          = 8'd0;
     nack_sent          = 1'b0;
     nack_due           = 1'b0;
     rx_in_frame        = 1'b0;
@@ -436,6 +444,7 @@ module tne_tb_partner
     guard_timer        = INIT_GUARD;
     init_ack_due       = 1'b0;
     resend_left        = 0;
+    gap_left           = 0;
     lcf_vc             = 3'd0;
     vc_turn            = 0;
     /* verilator unroll_disable */
@@ -510,9 +519,11 @@ module tne_tb_partner
     replay_timer  = 0;
     expected      = 8'd0;
     expected_sent = 8'd0;
+    seen_next     = 8'd0;
     nack_sent     = 1'b0;
     nack_due      = 1'b0;
     tx_in_frame   = 1'b0;
+    gap_left      = 0;
     marker_due    = 1'b1;
     /* verilator unroll_disable */
     for (int v = 0; v < VCS; v++) begin
@@ -727,6 +738,7 @@ module tne_tb_partner
       armed = 1'b1;
       act_on_lcf(rx_words[0][63:48]);
       behind = seq_distance(seq, expected);
+      count_resent(seq, behind);
       if (seq == expected) begin
         deliver(rx_words);
         expected  = expected + 8'd1;
@@ -741,6 +753,17 @@ module tne_tb_partner
       end
     end else begin
       frame_failed("CRC-32");
+    end
+  endfunction
+
+  // A frame whose number lies behind E, or between E and the highest number
+  // received so far, has been sent before
+  function automatic void count_resent(logic [7:0] seq, int behind);
+    if ((behind >= 1 && behind <= 128)
+        || seq_distance(expected, seq) < seq_distance(expected, seen_next)) begin
+      partner_resent[LINK]++;
+    end else begin
+      seen_next = seq + 8'd1;
     end
   endfunction
 
@@ -893,8 +916,9 @@ module tne_tb_partner
   endfunction
 
   // Standalone LCF pairs of an idle DUT: one when E changes or a NACK is due,
-  // and one after every REFRESH_INTERVAL idle cycles
-  function automatic void stream_pair(block_t first);
+  // and one after every REFRESH_INTERVAL idle cycles. Each carries two fields
+  // on consecutive VCs, since a NULL pad goes only beside a lone control block.
+  function automatic void stream_pair(block_t first, block_t second);
     real        gap;
     logic [7:0] seen;
     marker_pairs++;
@@ -909,6 +933,13 @@ module tne_tb_partner
     if (first.data[15:8] != CT_LCF) begin
       lcf_seen = 1'b0;
       return;
+    end
+    if ($realtime >= stream_check_from[LINK]
+        && !(second.ctl && second.data[7:0] == BT_CTRL && second.data[15:8] == CT_LCF
+             && crc8_56(second.data[55:0]) == second.data[63:56]
+             && second.data[28:26] == first.data[28:26] + 3'd1)) begin
+      fail($sformatf("link %0d: LCF pair from the DUT holds %h beside its field for vc %0d", LINK,
+                     second.data, first.data[28:26]));
     end
     seen = first.data[25:18];
     if (lcf_seen && stream_checked(lcf_last_ns)) begin
@@ -1004,7 +1035,7 @@ module tne_tb_partner
         end else begin
           first  = rxq[0].pop_front();
           second = rxq[1].pop_front();
-          stream_pair(first);
+          stream_pair(first, second);
           rx_word(first);
           rx_word(second);
         end
@@ -1112,6 +1143,11 @@ module tne_tb_partner
     end
     lane0 = make_block(tx_pair == 0, tx_words[2 * tx_pair]);
     lane1 = make_block(last_pair, tx_words[2 * tx_pair + 1]);
+    if (inject[LINK] == INJ_START_LOST && inject_done[LINK] == 0 && tx_pair == 0) begin
+      lane0             = ctrl_block(CT_NULL, 16'h0);
+      inject_done[LINK] = 1;
+      note($sformatf("link %0d: START of frame %0d replaced by a NULL block", LINK, tx_words[0][47:40]));
+    end
     if (inject[LINK] == INJ_LANE_SLIP && inject_done[LINK] == 0 && tx_pair == 3) begin
       lane1             = idle_block();
       inject_done[LINK] = 1;
@@ -1119,6 +1155,12 @@ module tne_tb_partner
     end
     tx_pair++;
     push_pair(lane0, lane1);
+    if (inject[LINK] == INJ_FRAME_GAP && (tx_pair == 4 || last_pair)) begin
+      gap_left = FRAME_GAP_CYCLES;
+      if (!last_pair) begin
+        inject_done[LINK]++;
+      end
+    end
     if (last_pair) begin
       slot_pair[tx_words[0][47:40]] = pair_count;
       last_pair_lanes[pair_count]   = LANES;
@@ -1134,6 +1176,11 @@ module tne_tb_partner
 
   function automatic void transmit();
     if (txq[0].size() >= LANE_DEPTH || txq[1].size() >= LANE_DEPTH) begin
+      return;
+    end
+
+    if (gap_left > 0) begin
+      gap_left--;
       return;
     end
 

@@ -75,7 +75,9 @@ package tne_tb_pkg;
     INJ_RX_WORD0_FLIP,     // a frame from the DUT is corrupted on receipt
     INJ_RX_LOSE_PERMIT,    // the DUT's first LCF block with a new count for a VC is ignored
     INJ_RESEND,            // three frames the DUT has acknowledged are sent again
-    INJ_SKIP               // one frame left out, so that the next arrives with a sequence gap
+    INJ_SKIP,              // one frame left out, so that the next arrives with a sequence gap
+    INJ_START_LOST,        // a frame's START replaced by a NULL control block
+    INJ_FRAME_GAP          // a pause inside and after every frame, filled with rate-fill idles
   } inject_t;
 
   inject_t     inject                [LINKS];
@@ -106,7 +108,7 @@ package tne_tb_pkg;
   int          host_burst             [LINKS];           // datagrams per AXI burst
   int          host_credit_target     [LINKS][VCS];      // credits kept posted
   int          host_credit_count      [LINKS][VCS][$];   // counts of the next credits, else 16
-  int          host_beyond_space      [LINKS][VCS];      // datagrams to write without room
+  int          host_beyond_space      [LINKS][VCS];      // bursts to write without room
   bad_write_t  host_bad               [$];
   int          host_b_stall_percent;                     // BREADY low at random
   int unsigned host_refused;
@@ -127,6 +129,7 @@ package tne_tb_pkg;
   int unsigned partner_flushes        [LINKS];
   int unsigned partner_lock_losses    [LINKS];
   int unsigned partner_nacks          [LINKS];   // NACK fields received from the DUT
+  int unsigned partner_resent         [LINKS];   // frames from the DUT whose number came before
   bit          partner_armed          [LINKS];
   bit          partner_up             [LINKS];
   logic [2:0]  partner_lock           [LINKS];   // aligned, lane 1 locked, lane 0 locked
