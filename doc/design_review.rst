@@ -167,36 +167,432 @@ Run names are those of the testbench (``+test=NAME``).
 2. Changes after the reviews
 ============================
 
-The following changes to the plan came from runs, not from a review. They
-have not yet had a review of their own, which stands as an open item in the
-pending list.
+2.1 Scope
+---------
+
+Six changes to the plan came from runs after the two reviews. Each was then
+reviewed in the same way, by working its failing cases through the
+specification's rules and the RTL and by checking which testbench run
+exercises each case and fails on it. The following table lists the changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 6 40 40 14
 
-   * - Change
+   * - Id
+     - Change
      - Reason
-     - Covered by
-   * - One outbound staging buffer per half instead of two, released beat by
+     - Specification
+   * - C1
+     - One outbound staging buffer per half instead of two, released beat by
        beat
      - the same measured rate with the halves alternating, 3,200 fewer cells
-     - ``workload``
-   * - Register stages only in the taps of links 2 and 5
+     - 5.1
+   * - C2
+     - Register stages only in the taps of links 2 and 5
      - enough to hold every wire to two partition widths
-     - ``latency``
-   * - The two staging buffers of a partition count as transmit space
+     - 5.3
+   * - C3
+     - The two staging buffers of a partition count as transmit space
      - the host's own loop was not hidden, and the rate fell to 19.87 cycles
-     - ``workload``
-   * - Credit writes no longer hold the AXI write data channel until their
+     - 4.8, 7.3
+   * - C4
+     - Credit writes no longer hold the AXI write data channel until their
        response
      - credit writes stretched the host's loop on every link
-     - ``workload``, ``credits``
-   * - Notification slot read with the credit, a queue of 16, datagram
+     - 5.1
+   * - C5
+     - Notification slot read with the credit, a queue of 16, datagram
        writes first until it holds 8
      - the east half starved when many messages ended together
-     - ``workload``
-   * - Deskew search bounded by half the INIT marker spacing
+     - 5.2, 7.1
+   * - C6
+     - Deskew search bounded by half the INIT marker spacing
      - a late lane could pair with the early lane's next marker while the
        link was down
-     - ``phy_reset``, ``partner_reset``
+     - 4.6
+
+All ten testbench runs passed on the RTL under Verilator 5.046 with seed 1
+(38 of 38 items, 18.93 cycles a datagram, 23 cycles of latency). Monitors
+bound to the RTL for this review only, and not kept in the repository,
+counted the boundary cases in the same ten runs. Their counts are quoted
+below. No run was added to the testbench.
+
+2.2 Outbound staging buffer
+---------------------------
+
+A half holds one datagram in two beat slots. Slot 0 is offered to the next
+datagram once the datagram on the bus has been started, and slot 1 once it
+has sent row 1. A beat is written two cycles after its slot is offered. The
+following table gives the cases examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C1a
+     - A beat of the next datagram overwrites a slot whose rows are still
+       being read onto the half-bus.
+     - Handled. Row 1 is read in the cycle after the start and row 3 in the
+       second cycle after row 1, both before the earliest write of the next
+       beat into that slot.
+     - none needed
+     - ``workload`` (384 datagrams per half, payload checked at the
+       neighbour)
+   * - C1b
+     - A datagram starts in the cycle in which its second beat is written.
+     - Handled. Row 2 is read two cycles later, from the written slot.
+     - none needed
+     - ``workload``
+   * - C1c
+     - A clear strobe discards a datagram while the datagram before it is
+       still on the bus.
+     - Handled. The discard clears only the state of the filling datagram,
+       and its beats were admitted after the earlier rows had been read.
+     - none needed
+     - not covered. The only clear strobe (``axi``) falls on the first beat
+       of a one-datagram burst with no datagram on the bus, and no run
+       clears a strobe on a second beat or in a later datagram of a burst.
+   * - C1d
+     - A datagram for a partition without an outbound credit.
+     - Handled as specified. It stalls the half and, since beats are taken
+       in order, the write data channel. With one buffer, a datagram for
+       another partition of the half can no longer pass it.
+     - none needed
+     - ``axi`` (1,656 cycles of the west half waiting for a credit),
+       ``credits``
+   * - C1e
+     - The next datagram's header overwrites the fields of the one on the
+       bus.
+     - Handled. The destination is held from the start, the VC, index and
+       last flag are read only with ``ob_sop``, and the next first beat is
+       written at least three cycles after the start.
+     - none needed
+     - ``workload``
+   * - C1f
+     - The host writes to one half only.
+     - Handled. A half carries one datagram in four cycles, and its four
+       links need one in 4.68 at line rate.
+     - none needed
+     - not covered by a run. The host of every run alternates halves.
+
+2.3 Half-bus register stages
+----------------------------
+
+Links 3 and 4 have no register stage to the controllers and the other links
+have one. The following table gives the cases examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C2a
+     - A grant to a link without a stage reaches it before the verdict, or
+       its response overlaps another on the OR bus.
+     - Handled. A grant to links 3 and 4 waits two cycles in the controller,
+       so every position answers six cycles after the decision.
+     - none needed
+     - ``workload`` (no NOT_READY response on any link), ``errors`` (NOT_READY
+       answered and repeated on all eight links, links 3 and 4 included)
+   * - C2b
+     - ``sts_tx_space`` takes a datagram in from the fourth cycle at the
+       controller for links 3 and 4 and from the sixth for the others, while
+       the controller stops counting it after the fifth, so a cycle could
+       count it nowhere.
+     - Handled. The far links are exact, and links 3 and 4 count the
+       datagram twice for two cycles, which only understates the space.
+     - none needed
+     - not covered at cycle level. The testbench bound on ``dma_tx_space``
+       would not see a one-cycle overstatement.
+   * - C2c
+     - The far links exceed the latency bound.
+     - Handled. One stage each way, 23 cycles against 24.
+     - none needed
+     - ``latency`` (links 0 and 7)
+   * - C2d
+     - A wire of two partition widths does not meet its cycle.
+     - Open. Run 7 of the top, at placement with the first partition views,
+       has the partition input budgets of the far links among its worst
+       paths, at -714.7 ps.
+     - timing closure of the top
+     - not covered until the top is timed on routed partitions (pending
+       list, top timing)
+   * - C2e
+     - Single-cycle pulses (grants, ``cfg_permit``, ``ob_credit``) are lost
+       or doubled at a stage.
+     - Handled. Every sideband bit passes the same register, and both ends
+       drive it low in reset.
+     - none needed
+     - ``credits``, ``workload``
+
+2.4 Staging buffers as transmit space
+-------------------------------------
+
+``dma_tx_space`` is the 16 slots and two staging buffers less the slots held,
+the staged datagrams not yet in a slot and the datagrams accepted on AXI
+that the partition has not yet counted. The following table gives the cases
+examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C3a
+     - A staged datagram already in a slot still occupies its staging buffer
+       during its four SRAM writes, so the space overstates the room by one
+       when every slot is held.
+     - Handled. The buffer frees within a few cycles, before a datagram
+       written on that figure can reach the partition. The monitors saw the
+       overstatement in 313 cycles of link 0 in ``workload``, and the west
+       half waited 5 cycles for an outbound credit in that run.
+     - none needed
+     - ``workload``
+   * - C3b
+     - The space cannot show when a message's last datagram has used up its
+       VC's permission. A host that starts the next message of a VC on
+       ``dma_tx_space`` alone can fill both staging buffers with datagrams
+       that have no permission. The partition then returns no outbound
+       credit, the write data channel stalls for every link, and credit
+       writes behind it cannot be posted. Two nodes that do this to each
+       other can deadlock, since each waits for a credit that the other
+       cannot post.
+     - Defect, serious. The testbench host starts a message of a VC only
+       after the previous one has been delivered, a rule that the interface
+       does not state and that a host cannot observe.
+     - Open. Proposed: the space of a VC reads zero from the address
+       handshake of a last datagram until the partition's figure has
+       counted that datagram in a slot.
+     - not covered (both staging buffers without permission in no run)
+   * - C3c
+     - A host reads ``dma_tx_space`` in the cycles after its address
+       handshake and counts its own burst twice or not at all.
+     - Defect, minor, in the interface. The register includes a burst from
+       the fourth cycle after its handshake. The testbench host relies on
+       that figure, but the interface does not give it.
+     - Open. State the lag with the port in the interface.
+     - ``workload`` (bound on ``dma_tx_space``)
+   * - C3d
+     - A flush meets datagrams in staging.
+     - Handled. Full and held buffers are freed and counted in ``DROPPED``,
+       and a buffer still filling leaves the space at once and is freed
+       with its last row.
+     - none needed
+     - ``partner_reset`` (the space bound is off in that run)
+   * - C3e
+     - A count wraps. Up to six 16-datagram bursts wait for one link.
+     - Handled. The controller's count of 7 bits holds at most five queued
+       bursts (80), and the partition's sum cannot go below zero.
+     - none needed
+     - ``axi``
+
+2.5 Credit writes
+-----------------
+
+A credit write's beat is taken at once, and its response waits in place in
+the response queue until the credit table answers. A second credit beat
+waits until the first credit has been posted. The following table gives the
+cases examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C4a
+     - Two credit writes in a row are posted out of order, or the answer of
+       one reaches the response of the other.
+     - Handled. The second beat is held until the first is posted, so one
+       register tracks the response that waits.
+     - none needed
+     - every run. The host posts up to 128 credits at once after reset, and
+       second credits held the channel for 264 to 1,527 cycles a run.
+   * - C4b
+     - Datagram beats behind a credit that is being posted.
+     - Handled. They pass it, and their responses queue behind the credit's.
+       With four responses queued the channel stalls at the fourth burst.
+     - none needed
+     - ``workload`` (51 beats passed a posting credit), response order
+       checked by the host
+   * - C4c
+     - A credit write with clear strobes, and a third credit on one link
+       and VC.
+     - Handled. SLVERR at once for the first, after the table's answer for
+       the second, and ``IRQ_STATUS[16]`` set.
+     - none needed
+     - ``axi``, ``credits``
+   * - C4d
+     - A datagram arrives before its credit is in the table.
+     - Handled. Permission leaves for the neighbour with the post, in the
+       cycle of the table write, and a datagram that uses it comes back a
+       round trip later.
+     - none needed
+     - ``credits``
+   * - C4e
+     - A post waits while a notification of the same link and VC is staged
+       or its consumption is in flight. Under C5e that can last about 1,000
+       cycles, and a second credit write then holds the write data channel.
+     - Defect, minor. The specification says that a credit write waits only
+       for the credit write before it. The wait ends with the notification.
+     - The fix of C5e bounds it, and the specification must name the wait.
+     - not covered (a post was blocked for 2 cycles, in ``apb`` only)
+
+2.6 Notifications
+-----------------
+
+A message's notification slot is read with the credit at the lookup of its
+last datagram and queued when that datagram's write starts. The following
+table gives the cases examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C5a
+     - The slot belongs to another credit, after a repeated lookup or a
+       flush.
+     - Handled. A NOT_READY repeats the lookup, and a flush restarts the
+       message on the same credit.
+     - none needed
+     - ``workload``, ``errors``, ``partner_reset`` (address of every
+       notification checked)
+   * - C5b
+     - A notification is written before every response of its message.
+     - Handled. Each entry waits for the writes of its link in flight at its
+       push, its own included, and responses of one ID return in order.
+     - none needed
+     - partly. The testbench checks the order, but its memory answers every
+       write in order two cycles after its data, so no run delays the
+       responses of one link behind others.
+   * - C5c
+     - The queue fills while a half's next datagram completes a message.
+     - Handled. That half waits, and entries drain on write responses alone,
+       so no cycle of waits forms.
+     - none needed
+     - ``workload`` (16 entries for 12 cycles, a half waited 10)
+   * - C5d
+     - A message whose last datagram is discarded beyond its credit's count.
+     - Handled. Its entry waits only for the writes already in flight.
+     - none needed
+     - ``credits`` (link 5)
+   * - C5e
+     - A staged notification with fewer than eight queued behind it waits as
+       long as a half has a datagram ready. Its credit stays unconsumed, so
+       the host's next credit for that VC and the neighbour's permission
+       wait with it.
+     - Defect, minor. The monitors saw a wait of 964 cycles with 130 datagram
+       writes passing it (``partner_reset``) and of 967 cycles with 127
+       (``axi``), both with memory stalls. Nothing is lost, and the wait
+       ends when writes pause or eight notifications queue.
+     - Open. Proposed: a notification staged for 64 cycles takes the next
+       turn.
+     - not covered. No run checks the time to a notification.
+
+2.7 Deskew search bound
+-----------------------
+
+The search waits ``W`` cycles, the smaller of 2 (``EB_DEPTH`` - 5) and half
+the INIT interval (32). The following table gives the cases examined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 16 18
+
+   * - Id
+     - Failing case
+     - Finding
+     - Fix
+     - Covered by
+   * - C6a
+     - At the chosen depth of 18 the change has no effect. ``W`` is 26, set
+       by the buffer, and the bound of 32 acts only from a depth of 22.
+     - Handled. The RTL at depth 18 is the same with or without the change.
+     - none needed
+     - not covered. The testbench runs at 22 ns of skew, and the search
+       timed out once on four of eight links at bring-up in ``workload``,
+       which covers ``W`` = 26 only. The depths at which the bound acts were
+       run only in the loopback sweep of the depth record, which is not part
+       of the repository.
+   * - C6b
+     - While the link is down, the late lane's marker pairs with the early
+       lane's next marker.
+     - Handled. Marker pairs repeat every 64 to 66 cycles, and a skew of at
+       most ``W`` leaves more than ``W`` cycles to the next one.
+     - none needed
+     - ``phy_reset``, ``partner_reset`` at ``W`` = 26 only
+   * - C6c
+     - The bound assumes marker pairs at least 2 ``W`` apart, but the marker
+       pair after a flush and the one at coming up are sent at once and can
+       follow the previous pair by a few cycles. A lane whose copy of the
+       previous marker is lost (lock, one lane buffer released first, a bit
+       error) leaves the other lane holding it, and the next marker of the
+       first lane is then paired with it.
+     - Defect, minor. The pairing lasts until the older lane reaches the new
+       marker. It is harmless at coming up, because INIT follows its marker
+       on lane 0. After a flush it is harmless while the reset partition is
+       within ``INIT_GUARD``, because it then ignores the INIT_ACK. If its
+       INITs were lost for longer than that, and lane 0's copy of the
+       marker before the flush was lost within ``W`` cycles of it, the
+       partition comes up and then applies lane 1 LCFs sent before the
+       flush, so ``R`` takes a count from before it.
+     - Open. Proposed: the transmitter holds a marker pair until 64 cycles
+       after the previous one.
+     - not covered
+
+2.8 Open items
+--------------
+
+The following table collects the defects and open cases of this section.
+They stand in the pending list until each is fixed and covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Id
+     - Severity
+     - State
+   * - C3b
+     - serious
+     - open, the host's rule for starting a message is not specified
+   * - C2d
+     - open
+     - far-link half-bus paths not yet timed on routed partitions
+   * - C3c
+     - minor
+     - open, interface text
+   * - C4e
+     - minor
+     - open, follows C5e
+   * - C5e
+     - minor
+     - open, no bound on the wait of a notification
+   * - C6c
+     - minor
+     - open, marker pairs closer than 2 ``W``
+   * - C1c, C1f, C2b, C5b, C6a
+     - \-
+     - handled by the RTL, not covered by a run
