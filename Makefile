@@ -15,7 +15,7 @@ RTL      := rtl/tne_pkg.sv $(filter-out rtl/tne_pkg.sv,$(sort $(wildcard rtl/*.s
 SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
-.PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link final-link gds-link views-link \
+.PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link final-link gds-link views-link \
         synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top final-top gds-top clean-link clean-top FORCE
 
 all: place-link floorplan-top
@@ -36,6 +36,9 @@ define run
 endef
 
 # ---------------------------------------------------------------- link partition
+# The hand-off comes from the timing ECO on the routed partition
+LINK_FINAL_STAGE ?= eco
+
 LINK     := build/tne_link
 LINK_SDC := $(wildcard flow/constraints/tne_link.*.sdc)
 
@@ -79,23 +82,30 @@ $(LINK)/route.stamp: $(LINK)/global_route.odb flow/detail_route.tcl $(COMMON) fl
 $(LINK)/route.odb: $(LINK)/route.stamp
 	$(call run,tne_link,route,$(OPENROAD) flow/detail_route.tcl)
 
-$(LINK)/final.stamp: $(LINK)/route.odb flow/final.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+$(LINK)/eco.stamp: $(LINK)/route.odb flow/eco.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/eco.odb: $(LINK)/eco.stamp
+	$(call run,tne_link,eco,$(OPENROAD) flow/eco.tcl)
+
+$(LINK)/final.stamp: $(LINK)/$(LINK_FINAL_STAGE).odb flow/final.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/final.odb: $(LINK)/final.stamp
-	$(call run,tne_link,final,env FINAL_STAGE=route $(OPENROAD) flow/final.tcl)
+	$(call run,tne_link,final,env FINAL_STAGE=$(LINK_FINAL_STAGE) $(OPENROAD) flow/final.tcl)
 
 $(LINK)/final.gds: $(LINK)/final.odb flow/gds.sh
 	$(call run,tne_link,gds,flow/gds.sh)
 
-# The stage that the views come from is set in the partition's settings
-LINK_VIEW_STAGE := $(shell sed -n 's/^set view_stage *//p' flow/tne_link.tcl)
+# The stage that the views come from is set in the partition's settings.
+# LINK_VIEW_STAGE=cts on the command line lets the top start before the
+# partition is routed.
+LINK_VIEW_STAGE ?= $(shell sed -n 's/^set view_stage *//p' flow/tne_link.tcl)
 
 $(LINK)/views.stamp: $(LINK)/$(LINK_VIEW_STAGE).odb flow/views.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/tne_link.lef: $(LINK)/views.stamp
-	$(call run,tne_link,views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run,tne_link,views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
-	$(call run,tne_link,views_typical,env CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call run,tne_link,views_slow,env CORNER=slow VIEW_STAGE=$(LINK_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+	$(call run,tne_link,views_fast,env CORNER=fast VIEW_STAGE=$(LINK_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+	$(call run,tne_link,views_typical,env CORNER=typical VIEW_STAGE=$(LINK_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
 $(LINK)/tne_link_%.lib: $(LINK)/tne_link.lef ;
 
 LINK_VIEWS := $(LINK)/tne_link.lef $(LINK)/tne_link_slow.lib $(LINK)/tne_link_fast.lib
@@ -109,6 +119,7 @@ place-link:        $(LINK)/place.odb
 cts-link:          $(LINK)/cts.odb
 global-route-link: $(LINK)/global_route.odb
 route-link:        $(LINK)/route.odb
+eco-link:          $(LINK)/eco.odb
 final-link:        $(LINK)/final.odb
 gds-link:          $(LINK)/final.gds
 
@@ -179,6 +190,25 @@ global-route-top: $(TOP)/global_route.odb
 route-top:        $(TOP)/route.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, the signoff command on each, then the project's own
+# checks of what signoff does not judge. Every step runs, and the target
+# fails at the end if any of them did.
+.PHONY: signoff
+signoff: $(LINK)/final.gds $(LINK_VIEWS) $(TOP)/final.gds
+	@failed=0; \
+	signoff run signoff/tne_link.toml || failed=1; \
+	signoff run signoff/tne_top.toml || failed=1; \
+	scripts/utilization $(LINK)/floorplan.odb $(LINK)/final.odb $(TOP)/final.odb || failed=1; \
+	scripts/slvt_share $(LINK)/final.odb $(TOP)/final.odb || failed=1; \
+	scripts/clock_trees --spef $(LINK)/final.spef $(LINK)/final.odb || failed=1; \
+	scripts/clock_trees --spef $(TOP)/final.spef --link-spef $(LINK)/final.spef $(TOP)/final.odb $(LINK)/final.odb || failed=1; \
+	scripts/flat_timing $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
+	scripts/gray_report tne_link $(LINK)/final.odb $(LINK)/final.spef || failed=1; \
+	scripts/scan_shift.sh --stage final tne_link tne_top || failed=1; \
+	scripts/xcheck.sh || failed=1; \
+	exit $$failed
 
 # ---------------------------------------------------------------- protocol models
 model:

@@ -274,3 +274,66 @@ overlapping another or over a row
 a supply pin on no net                         every instance's supply pins
 a supply net that is not one connected grid    ``check_power_grid`` on VDD and VSS
 =============================================  ==================================================
+
+4.1 Own sign-off scripts
+------------------------
+
+The sign-off command does not measure utilization, the clock trees, the
+SLVT share, timing across the hierarchy or the scan chains, so the
+project's own scripts do. Each prints a PASS or FAIL line for every item
+and a closing count, and exits non-zero on any failure. A missing input, a
+database that cannot be read, a crash, a time-out or a report that cannot
+be parsed counts as a failure. Each script has a planted case in
+``tests/cases`` on which it must fail. The following table lists them.
+
+==========================  ==============================  ===============================================  ================================
+Script                      Input                           Judges                                           Planted case
+==========================  ==============================  ===============================================  ================================
+``scripts/utilization``     a database of either level      standard-cell area over the core area less the   ``utilization_faults.tcl`` and a
+                                                            macro area, 54% at the partition's start         truncated copy of the database
+``scripts/clock_trees``     the partition's database after  insertion delay and skew of every clock tree at  ``clock_tree_faults.tcl``
+                            its tree, or both levels'       SS and FF
+``scripts/slvt_share``      databases or netlists of both   SLVT cells per level and for the whole chip,     ``slvt_faults.tcl``
+                            levels                          at most 32%
+``scripts/flat_timing``     netlist and SPEF of both        setup and hold in both modes at SS and FF on     ``flat_timing_bad.sdc``
+                            levels                          one flat netlist, and the trees across levels
+``scripts/scan_shift.sh``   a stage's database of a level   a flush of every chain, with chains 0 to 95 of   ``scan_bad/tne_link.tcl``,
+                                                            the top running through the partitions           ``scan_bad/tne_top.tcl``
+==========================  ==============================  ===============================================  ================================
+
+Standard cells are the kit's cells less taps, fillers and decaps. Before
+placement the partition's utilization must lie between 54% and 54% less
+the share of one rounding step along each edge of its core (0.432 um in
+width, 0.54 um in height). After placement the figure is reported and must
+only fit the core. The chip's SLVT share counts the top's own cells and
+those of each of the eight partition copies.
+
+The sinks of a clock tree are the clock pins of every flip-flop and SRAM on
+that clock, behind a clock gate or not. A sink's insertion delay is its late
+rising clock arrival with the constraints' derates, and a tree's skew is
+its latest sink less its earliest. The spread of the flip-flops alone is
+printed beside it, since the SRAMs are clocked early on purpose. The
+partition's four trees are timed on its own database. At the top both
+levels are timed as one netlist, so the core tree runs from the top's
+``core_clk`` port to every flip-flop of every copy, and the 24 local trees
+are those of the eight copies. The script states where its parasitics come
+from: a SPEF that is given, an extraction of a routed database, or the
+flow's estimate from a placed one.
+
+Flat timing links the partition's netlist eight times under the top's and
+reads each level's SPEF, the partition's once for each copy under
+``-path u_linkL``. One OpenSTA session times one mode at one corner, SS with
+the slow libraries and FF with the fast ones. The top's constraints of the
+mode are read as written, and a warning while they are read fails the
+session. For each copy the script adds the partition's clock-crossing
+bounds on that copy's clocks and the partition's SRAM derates, which the
+top's constraints do not hold, and bounds each reset input at 600 ps from
+its top-level pin to the flip-flops of its ``tne_rst_sync``. The split of
+that bound into 400 ps at the top and 200 ps inside a partition has no
+meaning on one netlist. Every driver whose net reaches a load must be
+annotated. The session fails on negative setup or hold slack and on any
+``check_setup`` warning, except reset inputs without an input delay and
+scan flip-flop inputs that the mode leaves untimed (the first ``SI`` of
+each chain in the functional mode, every ``D`` in the shift mode). Reading
+the top's constraints takes about 20 minutes a session, because each
+mean-arrival reference walks all 96,000 registers of the flat design.

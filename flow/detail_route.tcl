@@ -17,11 +17,8 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
 detailed_route \
-  -output_drc           $build_dir/reports/route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer    $max_routing_layer \
-  -save_guide_updates \
-  -verbose              1
+  -output_drc $build_dir/reports/route_drc.rpt \
+  -verbose    1
 
 set channel [open $build_dir/reports/route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]

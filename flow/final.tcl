@@ -10,6 +10,22 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------- checks
 check_placement -verbose
 
+# ---------------------------------------------------------------- names
+# Stitching moves each scan_out port to its chain's last buffer and leaves
+# the port's old net, a tie, under the port's name. A netlist written from
+# the database would then join that tie to the port, so such nets are
+# renamed first.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "port_clash_$renamed"
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that carried a port's name"
+
 # ---------------------------------------------------------------- hand-off
 # The database and DEF are written before extraction, which drops the
 # router's patches.

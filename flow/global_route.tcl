@@ -18,23 +18,13 @@ global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
 
-# ---------------------------------------------------------------- repair
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 >  $build_dir/reports/global_route_timing.txt
-report_worst_slack -min -digits 1 >> $build_dir/reports/global_route_timing.txt
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-global_connect
-
+# ---------------------------------------------------------------- reports
+# Timing is not repaired here. An incremental route after repair ran for
+# over 20 minutes without an end on the partition, so the last misses are
+# left to an ECO on the routed database.
 estimate_parasitics -global_routing
 set report $build_dir/reports/global_route_timing.txt
-puts [open $report a] "after repair"
-report_worst_slack -max -digits 1 >> $report
+report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report

@@ -69,7 +69,14 @@ set dont_use_cells {
 set tie_hi_cell  TIEHIx1_ASAP7_75t_L
 set tie_lo_cell  TIELOx1_ASAP7_75t_L
 set tap_cell     TAPCELL_ASAP7_75t_L
-set fill_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill and decap in every flavour, since the filler matches each row
+# segment's implant to its neighbours'
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$tag
+  }
+}
 
 # ---------------------------------------------------------------- top row
 # Both levels size their outlines from this row: the partitions side by

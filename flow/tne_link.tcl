@@ -62,5 +62,5 @@ set sram_clock_levels 4
 set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 -distance_between_buffers 40}
 
 # ---------------------------------------------------------------- views
-# The top starts from the placed partition, and takes the routed one later.
-set view_stage place
+# The top takes the routed partition.
+set view_stage final

@@ -7,6 +7,9 @@ source flow/common.tcl
 # One corner a session, since with several loaded every view takes the
 # slow corner's clock-to-output.
 set corner $::env(CORNER)
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
 read_libraries [list $corner]
 read_db $build_dir/$view_stage.odb
 

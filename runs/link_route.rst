@@ -1,51 +1,83 @@
 =========================================
-Run record: global route of tne_link
+Run record: routing of tne_link
 =========================================
 
 .. ===========================================================================
-.. link_route.rst : first global routes of the partition, not converged
+.. link_route.rst : congestion, clock tree and routing of the partition
 .. ===========================================================================
 
-1. What was run
-===============
+1. Congestion
+=============
 
-The partition at ``EB_DEPTH`` 32 (run 3) and then 18 (run 6) was taken
-through its clock tree and into global routing on M2 to M5, with a layer
-adjustment of 0.25. The clock tree met setup by 23 ps and hold by 3.2 ps
-at SS after 3,969 hold buffers.
+The partition at ``EB_DEPTH`` 18 did not converge in global routing with
+its SRAMs facing each other at one height (run 6). A trial of two
+iterations left 1,438 overflowed edges, 948 of them on M3 and 312 on M5,
+along the SRAM pin edges and in the column between them.
 
-The first global route ran its 50 extra iterations for about 70 minutes
-without clearing overflow, and was stopped. The router printed only its
-iteration count::
+Each SRAM carries two 256-bit buses, one to the lanes in the south and one
+to the half-bus in the north, and every bit leaves or enters through its
+pin edge on M4. Facing each other, the two pin edges put about 1,000 wires
+through a column 30 um wide. The receive queue was moved below the replay
+buffer's height range (run 8), so that each pin edge faces a region about
+68 um wide. A global route of the placed partition then left 17
+overflowed edges after 20 iterations, all in the gcell column at the
+replay buffer's pin edge.
 
-    [INFO GRT-0101] Running extra iterations to remove overflow.
-    [INFO GRT-0102] Start extra iteration 43/50
+After the clock tree (run 9a) the overflow came back, 301 edges after ten
+iterations, in the band over the replay buffer. The outbound half-bus pins
+lay over the replay buffer, so its 267 wires and their hold buffers crossed
+the 11 um band above it to reach the pin edge. The north pins now run from
+the west edge to 8.64 um past the replay buffer's west edge, in the order
+inbound, middle group, outbound. The remaining overflow (186 edges, run 9b)
+sat at the receive queue's pin edge, where the hold buffers of its data
+inputs gathered. Cells are now also held to half density in a 4.32 um
+strip along each pin edge during global placement.
 
-The flow's timing report after the tree (run 4) read::
+2. Clock tree
+=============
 
-    worst slack max 23.0
-    tns max 0.0
-    worst slack min 3.2
-    Clock core_clk
-      130.3   314.6 latency
-              184.3 skew
+Two changes removed most of those hold buffers. Each SRAM clock pin now
+joins its tree four buffers above the nearest flip-flop of its own clock
+net, so that it samples ahead of the flip-flops that feed it. Before, it
+hung on that flip-flop's leaf net and sampled last. The tree also uses
+small clusters (diameter 20 um, 16 sinks) and buffers at most 40 um apart,
+so that gated and free branches keep the same share of cell delay from SS
+to FF. A trial with the tree builder's level balancing (run 9c) matched
+them at SS only. It added four delay buffers on the free branch, which then
+arrived 73 ps after the gated one at FF, and the outbound half-bus inputs
+needed up to nine hold buffers each.
 
-A trial of two iterations on run 6 left 1,438 overflowed edges, 948 of them
-on M3 and 312 on M5.
+The following table gives the trials, as the flow's timer reports them
+with placement parasitics. Port registers are those of the ``ob_``,
+``ib_``, ``cfg_`` and ``sts_`` ports. Runs 9d and 9e start from one
+placement.
 
-2. Diagnosis
-============
+===================================  =========  =========  =========  =========
+Run                                  9a         9c         9d         9e
+===================================  =========  =========  =========  =========
+Tree                                 stock      level      stock      small
+                                                balancing             clusters
+SRAM clock pins                      leaf net   2 up       4 up       4 up
+Core flip-flops at SS (ps)           256-310    \-         251-319    259-318
+Core flip-flops at FF (ps)           \-         139-212    121-160    123-160
+SRAM clock pins at SS (ps)           310-312    \-         173-217    173-217
+Hold buffers                         3,390      3,660      2,409      2,446
+Setup after the tree (ps)            +29.7      -68.6      +25.2      +27.8
+Overflow after 10 iterations         301        431        \-         0
+===================================  =========  =========  =========  =========
 
-The overflow lies along the SRAMs' pin edges and in the central column
-between them. Every SRAM pin is on the edge that faces the column, so the
-512 data pins of the two macros and the link layer's logic share one
-column about 13 um wide. The partition also starts at 53.8% and grows with
-scan, repair and hold buffers.
+A dash marks a figure that was not measured. Run 9e's tree is the flow's.
 
-3. Next
-=======
+3. Routing
+==========
 
-Widen the column or move the link layer's datapath registers out of it,
-add soft blockages at the pin edges, and judge the result at global route
-before detailed routing. Nothing of detailed routing, GDS or the views of a
-routed partition has been run.
+Global routing of the partition after its tree (run 10) ends with no
+overflow::
+
+    Total          1261399        448401           35.55%             0 /  0 /  0
+
+At global route the timer reads -39.0 ps of setup (an ICG enable in
+``u_eb1`` and the receive queue's address) and -12.0 ps of hold, before any
+repair. An incremental global route after repair ran for more than 20
+minutes without an end, so the flow leaves those misses to the timing ECO
+on the routed database.

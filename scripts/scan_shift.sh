@@ -2,10 +2,10 @@
 # ============================================================================
 # scan_shift.sh : gate-level scan shift through every chain
 # ============================================================================
-# scripts/scan_shift.sh [--bad] [--stage STAGE] [LEVEL ...], from the project's root.
+# scripts/scan_shift.sh [--bad] [--stage STAGE] [--work DIR] [LEVEL ...], from the project's root.
 # STAGE names the database that is read (place by default, route later).
 # The top's partitions are simulated from the partition's own database of
-# the same stage.
+# the same stage, so chains 0 to 95 run through eight copies of it.
 # --bad plants the faults of tests/cases/scan_bad/ first, and must fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,10 +14,12 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 bad=0
 stage=place
+work=${SCAN_WORK:-build/scan}
 while [ $# -gt 0 ]; do
   case $1 in
     --bad)   bad=1; shift ;;
     --stage) stage=${2:?stage missing}; shift 2 ;;
+    --work)  work=${2:?folder missing}; shift 2 ;;
     *)       break ;;
   esac
 done
@@ -25,9 +27,6 @@ done
 levels=("$@")
 if [ ${#levels[@]} -eq 0 ]; then
   levels=(tne_link tne_top)
-  if [ "$bad" -eq 1 ]; then
-    levels=(tne_link)
-  fi
 fi
 
 passed=0
@@ -116,10 +115,10 @@ for level in "${levels[@]}"; do
       ;;
   esac
 
-  out=build/scan/$level
+  out=$work/$level
   fault=""
   if [ "$bad" -eq 1 ]; then
-    out=build/scan/bad/$level
+    out=$work/bad/$level
     fault=tests/cases/scan_bad/$level.tcl
     if [ ! -f "$fault" ]; then
       result FAIL "$level: no bad case $fault"
@@ -156,6 +155,14 @@ for level in "${levels[@]}"; do
     grep -e '^%Error' "$out/build.log" | head -10 | sed 's/^/  /'
     result FAIL "$level: Verilator could not build the bench, see $out/build.log"
     continue
+  fi
+
+  # A net with two drivers, such as a scan output that the netlist also
+  # ties low, simulates as one of them and can hide a broken chain.
+  shorts=$(grep -c '^%Warning-MULTIDRIVEN' "$out/build.log")
+  if [ "$shorts" -gt 0 ]; then
+    grep '^%Warning-MULTIDRIVEN' "$out/build.log" | head -5 | sed -e 's/^%Warning-MULTIDRIVEN: /  /' -e 's/ This can cause.*$//'
+    result FAIL "$level netlist: $shorts signals with more than one driver, see $out/build.log"
   fi
 
   # ---------------------------------------------------------------- run

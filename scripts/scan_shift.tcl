@@ -124,6 +124,17 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
+# A stitched scan_out port's old tie net keeps the port's name, which the
+# netlist writer would join to the port. The flow's final stage renames it,
+# and so does this copy.
+set clashes 0
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "port_clash_$clashes"
+    incr clashes
+  }
+}
 write_verilog $out_dir/$level.v
 puts "note: $removed cells without signal pins left out of the netlist"
 

@@ -1,0 +1,10 @@
+# ============================================================================
+# flat_timing_bad.sdc : constraints that flat_timing must reject
+# ============================================================================
+
+# A port that the top does not have
+set_false_path -from [get_ports phy8_rx0_data]
+
+# Every core path held to 100 ps at most and 2 ns at least, which none meets
+set_max_delay 100  -from [get_clocks core_clk] -to [get_clocks core_clk]
+set_min_delay 2000 -from [get_clocks core_clk] -to [get_clocks core_clk]
