@@ -258,6 +258,92 @@ Top chain 96 holds the flip-flops of ``apb_clk`` and chains 97 to 105 those
 of ``core_clk``. They are stitched as in section 2.5. Chains 0 to 95 pass
 through to the partitions.
 
+3.6 Top clock trunk
+-------------------
+
+The core clock enters at ``core_clk`` on the centre line of the north edge
+and reaches the eight partitions through a buffered binary H-tree, which the
+clock tree stage builds on the lowest row of the strip, directly above the
+partitions' ``core_clk`` pins. Each leaf lies over one of those pins and each
+branch point halfway between the leaves that it serves, so every pin is
+3.5 partition pitches (376.5 um) of horizontal wire and five buffers from
+the port. The credit SRAM sits on the centre line, so the root is a pair of
+buffers just clear of it, one for each half of the row. A span longer than
+120 um gets a repeater, which puts one in each root span. The stage finds
+the partitions, their pins and the port by query, computes the points, and
+stops when a pin is more than 1 um off the row's pitch or the port off the
+centre line.
+
+The following table gives the trunk's levels for the west half. The east
+half is its mirror image.
+
+=============  ===========================  ==================================
+Level          Cells                        Offset from the centre line (um)
+=============  ===========================  ==================================
+Root           ``clk_trunk_root_west``      11.8
+Repeater       ``clk_trunk_0_3_repeat1``    113.5
+Half           ``clk_trunk_0_3``            215.1
+Pair           ``clk_trunk_0_1``,           322.7, 107.6
+               ``clk_trunk_2_3``
+Leaf           ``clk_trunk_linkL``,         376.5, 268.9, 161.4, 53.8
+               ``clk_trunk_stripL``
+=============  ===========================  ==================================
+
+Every trunk cell is a ``BUFx16f_ASAP7_75t_L``, legalized once and then
+fixed, and every trunk net carries a non-default rule of double width and
+spacing. Clock nets route on M4 to M7. The trunk runs in the strip, so it
+never crosses a partition, whose abstract blocks M1 to M5.
+
+Each leaf point holds two buffers. ``clk_trunk_linkL`` drives the
+partition pin alone. ``clk_trunk_stripL`` is the tap for the top's own
+registers over that partition, which join the nearest tap. The tree builder
+starts from the eight taps alone, so it leaves the trunk as it is and
+balances the registers behind each clock gate against the free ones under
+a tap. A clock gate whose registers reach along more than half a pitch is
+copied once for every further tap that has some of them, and every gate
+moves to the middle of its registers. The assembly buffer rows and the
+outbound staging rows span up to 570 um, so their 28 gates gain 153 copies.
+The credit SRAM joins its strip tree four buffers above the nearest free
+flip-flop, as the partition's SRAMs do. ``apb_clk`` gets an ordinary tree of
+its own. The receive and transmit clocks run from their ports straight to
+their partition pins and get no tree at the top, and the stage stops if one
+of them drives anything else.
+
+The partitions' registers see about 285 ps of their own tree after the pin
+at SS (late arrival, mean). Delay buffers (``BUFx2_ASAP7_75t_L``) go in
+front of each strip tap until the mean arrival of that strip's registers at
+SS lies within half a buffer, and at least 8 ps, of the partitions' mean.
+Should a strip run later than that, every partition pin would be held back
+by the same number of buffers instead. The stage reads the partition's SS
+timing view first, and stops when the tree range that the view gives does
+not hold the 285 ps, which catches a view written before the partition had
+a clock tree.
+
+The following table gives the late arrivals of the rising edge after the
+clock tree stage, with estimated parasitics and the partition's views after
+its clock tree (run 12). The partition's flip-flops are the pin arrival plus the
+range that the partition's own clock tree database gives for them, since
+the low end of its view belongs to its SRAMs.
+
+==============================  ==================  ==================
+Arrival (ps)                    SS                  FF
+==============================  ==================  ==================
+Partition ``core_clk`` pins     246.1 to 247.7      151.4 to 152.7
+Partition flip-flops            505.0 to 565.5      296.4 to 336.7
+Top registers                   499.4 to 557.0      296.0 to 333.3
+Top registers, mean             536.8               320.1
+Credit SRAM clock               456.8               291.1
+Both levels, skew               66.1                40.7
+==============================  ==================  ==================
+
+The insertion across both levels is at most 565.5 ps at SS, within the
+specification's 600 ps, and the skew across both levels is within its
+100 ps at both corners. The strip taps took three to six delay buffers
+each, and no partition pin needed one.
+
+These figures rest on placement estimates and on the fakeram views, which
+are typical only, and are estimates until the routed top is extracted.
+
 4. Flow checks
 ==============
 

@@ -628,10 +628,10 @@ report_tns -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 
-# Arrivals are late rising edges, one corner at a time. The partitions'
-# registers are placed from their pin by the range of their timing view,
-# whose minimum is an early arrival, so both_levels errs on the wide side
-# by the early derate of the partition's tree.
+# Arrivals are late rising edges, one corner at a time. The partition
+# column adds the range of its timing view to the pin. That range runs
+# from an early arrival, its SRAMs' included, to a late one, so it is wider
+# than the spread of the partition's flip-flops.
 set channel [open $build_dir/reports/cts_clock_arrival.txt w]
 puts $channel [format "clock_gate_copies            %d" $gate_copies]
 puts $channel [format "delays_before_partition_pins %d" $link_delays]
@@ -650,14 +650,14 @@ foreach corner {slow fast} {
       $link $pin [expr {$pin + $view_min}] [expr {$pin + $view_max}] [llength $times] \
       [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }
-  set earliest [tcl::mathfunc::min {*}$top [expr {[tcl::mathfunc::min {*}$pins] + $view_min}]]
-  set latest   [tcl::mathfunc::max {*}$top [expr {[tcl::mathfunc::max {*}$pins] + $view_max}]]
   puts $channel [format "  pins          %6.1f .. %6.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
   foreach inst $sram_clocks {
     puts $channel [format "  %-13s %6.1f" [$inst getName] [late_arrival [get_pins [$inst getName]/clk] $corner]]
   }
   puts $channel [format "  top_registers %6.1f .. %6.1f  mean %6.1f" [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [mean $top]]
-  puts $channel [format "  both_levels   %6.1f .. %6.1f  skew %6.1f" $earliest $latest [expr {$latest - $earliest}]]
+  if {$corner eq "slow"} {
+    puts $channel [format "  partition_mean %6.1f" [expr {[tcl::mathfunc::max {*}$pins] + $partition_clock_latency}]]
+  }
 }
 close $channel
 
