@@ -81,3 +81,28 @@ At global route the timer reads -39.0 ps of setup (an ICG enable in
 repair. An incremental global route after repair ran for more than 20
 minutes without an end, so the flow leaves those misses to the timing ECO
 on the routed database.
+
+The detailed router (eight threads) took 33 minutes for its first
+iteration and 35 to 42 for each of the next two. The following table gives
+its violation counts.
+
+=========  ==========  ====  =====  =====  =====  ====  ====
+Iteration  Violations  M1    M2     M3     M4     M5    Cuts
+=========  ==========  ====  =====  =====  =====  ====  ====
+0          17,478      115   9,791  4,717  2,014  315   526
+1          2,542       45    1,121  812    409    33    122
+2          1,770       25    780    580    285    28    72
+=========  ==========  ====  =====  =====  =====  ====  ====
+
+Most of them are end-of-line keep-outs and spacing on M2 and M3 among the
+cells' pins. The run was still in its fourth iteration when the session's
+time ran out, so no routed database, GDS, extraction or ECO exists yet,
+and nothing downstream of detailed routing has been run on the partition.
+
+4. Next
+=======
+
+Give the detailed router more room where it spends its iterations: read
+where the M2 and M3 markers of iteration 2 lie, and judge a lower
+placement density or a larger adjustment on M2 at global route before
+the next full detailed route.

@@ -17,7 +17,8 @@ while the RTL was still changing. Runs 5 to 7 predate the APB crossing and
 throughput changes of commits f8c3a50 and b3694cd, and their flow scripts
 are those of commit 63c0da0. A dash marks a figure that the stage does
 not give. Every figure rests on the typical-only SRAM model and is an
-estimate until sign-off.
+estimate until sign-off. Runs 8 to 12 use the RTL of commit b3694cd, and
+the DRC column of run 10 gives the router's violation counts.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +103,96 @@ estimate until sign-off.
      - \-
      - \-
      - \-
+   * - 8
+     - tne_link, SRAMs staggered
+     - global route trial from global placement
+     - 32,477
+     - +31.0
+     - 0
+     - \-
+     - 17 after 20 iterations
+     - \-
+     - \-
+   * - 9a
+     - tne_link, run 8
+     - clock tree, global route trial
+     - 36,567
+     - +29.7
+     - 0
+     - +4.0
+     - 301 after 10 iterations
+     - \-
+     - \-
+   * - 9b
+     - tne_link, north pins moved west
+     - clock tree, global route trial
+     - \-
+     - \-
+     - \-
+     - \-
+     - 186 after 10 iterations
+     - \-
+     - \-
+   * - 9c
+     - tne_link, pin edge strips, level balancing
+     - clock tree, global route trial
+     - \-
+     - -68.6
+     - -97.5
+     - +3.7
+     - 431 after 10 iterations
+     - \-
+     - \-
+   * - 9d
+     - tne_link, run 9c placement, stock tree, SRAM clocks 4 up
+     - clock tree
+     - \-
+     - +25.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 9e
+     - tne_link, run 9c placement, small clusters, SRAM clocks 4 up
+     - clock tree, global route trial
+     - \-
+     - +27.8
+     - 0
+     - +3.8
+     - 0 after 10 iterations
+     - \-
+     - \-
+   * - 10
+     - tne_link, flow of commit 8ba9f37
+     - detailed route, stopped in its fourth iteration
+     - 36,504
+     - -39.0 at global route
+     - -128.9
+     - -12.0
+     - 0
+     - 17,478, 2,542 and 1,770 after iterations 0 to 2
+     - \-
+   * - 11
+     - tne_top, partition views after its tree
+     - placement
+     - 55,542
+     - -568.8
+     - -731,707.6
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 12
+     - tne_top, run 11
+     - clock tree with the trunk
+     - 64,589
+     - -670.0
+     - -828,293.1
+     - -0.3
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -113,3 +204,9 @@ their first timing views, from the placed partition with ideal clocks. Its
 worst paths are the partition input budgets of the far links and the APB
 read path across its crossing. The APB path has since been cut in the RTL
 (commit f8c3a50), which run 7 predates.
+
+The congestion, clock-tree and routing runs 8 to 10 are recorded in
+``link_route.rst``. Runs 11 and 12 start the top from the partition's
+views after its tree, before the partition is routed. Their worst paths
+are the half-bus paths to the far partitions and the enables of the hub's
+assembly-row clock gates, which miss by far more than repair can recover.

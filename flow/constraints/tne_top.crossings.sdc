@@ -19,5 +19,9 @@ set reset_inputs [get_ports {core_rst_n apb_rst_n phy*_rst_n}]
 set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from $reset_inputs
 
-# Each partition takes 200 ps of the 600 ps bound behind its own pin
-set_max_delay 400 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_link*/core_rst_n u_link*/phy_*_rst_n}]
+# Each partition takes 200 ps of the 600 ps bound behind its own pin. In a
+# netlist that holds the partitions' own logic those pins are hierarchical,
+# and the 600 ps bound to the synchronizers stands alone.
+if {![get_property [lindex [get_cells u_link*] 0] is_hierarchical]} {
+  set_max_delay 400 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_link*/core_rst_n u_link*/phy_*_rst_n}]
+}

@@ -48,8 +48,14 @@ for {set link 0} {$link < 8} {incr link} {
   lappend chain_clocks [expr {$base + 5}] [expr {$base + 11}] core_clk
 }
 
+# Each clock's reference is found once, since every search walks all the
+# registers of a flat netlist.
+set scan_references [dict create core_clk $core_reference apb_clk $apb_reference]
 foreach {first last clock} $chain_clocks {
-  set scan_reference [at_mean_arrival $clock]
+  if {![dict exists $scan_references $clock]} {
+    dict set scan_references $clock [at_mean_arrival $clock]
+  }
+  set scan_reference [dict get $scan_references $clock]
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay  {*}$scan_reference -max 2000 [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$scan_reference -min 0    [get_ports "scan_in\[$chain\]"]

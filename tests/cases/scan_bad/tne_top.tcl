@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # The scan flop whose SI a net feeds, through port buffers
 proc next_flop {net} {
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set buffer ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {

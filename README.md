@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![Placed tne_link partition, run 5](runs/tne_link_place.png)
+![Routing congestion of tne_link after its clock tree, run 10](runs/tne_link_congestion.png)
 
-The placed partition of run 5 in [runs/runs.rst](runs/runs.rst): PHY pins south, half-bus pins north, the two SRAMs either side of the link layer's column. The placed top is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The partition of run 10 in [runs/runs.rst](runs/runs.rst) after its clock tree, with the global router's congestion map: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow. The placed top is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -20,28 +20,42 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Neither level is signed off. This is the trial netlist of the full-size
-design: the whole RTL, the testbench and reference model, the protocol
-models, constraints of both levels and modes, and the flow through
-placement of both levels, with first clock-tree and routing runs of the
-partition. `signoff run` has been run with `--only lock,design,bench,mutants`
-and `--early` on both levels; every other check is open and listed in
-`signoff/pending` with its reason.
+Neither level is signed off, and the RTL is not frozen. Figures below are
+from the flow and scripts of commit 0c481d2 (RTL of commit b3694cd) unless
+the table says otherwise.
 
 Closed so far: all ten testbench runs pass on the RTL, with nothing retried
 or dropped in the sustained run, which holds 18.93 cycles a datagram, and a
-worst inbound latency of 23 cycles;
-the four-state reset simulation passes at both levels; scan shift passes
-through all 12 chains of the placed partition; the partition's six Gray
-buses meet their bounds at placement; the partition meets 1.0 GHz at SS
-after its clock tree in the flow's own timing.
+worst inbound latency of 23 cycles. Mutants are caught at both levels
+(tne_link 27 of 30, tne_top 28 of 30) and coverage is 98.8% of lines and
+98.4% of branches in tne_link, 99.4% and 98.7% in tne_top. The four-state
+reset simulation passes at both levels. Scan shift passes through all 12
+chains of the placed partition and all 106 chains (96,534 flip-flops) of the
+placed top. The partition's global route now ends with no overflow, and its
+clock trees meet setup by 27.8 ps and hold by 3.8 ps at SS with placement
+parasitics. The top's core clock trunk reaches all eight partition clock
+pins within 1.6 ps of each other, and every register of both levels within
+66.1 ps at SS.
 
-Open: the top misses timing at placement (partition input budgets against the first
-partition views, and paths across the die); the partition's global route
-has not cleared its overflow (1,438 edges after a two-iteration trial,
-at the SRAM pin edges and in the central column); clock-tree skew is over target on every tree;
-routing, GDS, hand-off views, IR drop, DRC and LVS are not done at either
-level. The RTL is not frozen.
+Open: the partition's detailed routing did not finish in this session (1,770
+router violations after three iterations of 33 to 42 minutes each), so
+neither level has GDS, hand-off views from a routed partition, extracted
+timing, IR drop, DRC or LVS, and `signoff run` has not judged a layout.
+The top misses setup by 670 ps on the half-bus paths to the far partitions
+(design review C2d), which needs register stages that the RTL does not
+have. The design review of the six post-review changes found one serious
+defect (C3b, `dma_tx_space` and a VC's permission) and four minor ones,
+not yet fixed. Every open item stands in `signoff/pending` with its figure.
+
+Known weaknesses of the bench: its host paces each VC only by the
+undelivered messages of the current epoch, so a VC whose first message
+starts before link-up could write its second at once (the credits run
+plans around it). Three partition mutants survive as equivalent at the
+pins for every stimulus that the mutant runs apply (`tne_eb` write hold,
+`tne_tx_fifo` reset stretch, `tne_rst_sync` of lane transmit 0), and two
+top mutants were judged equivalent by analysis only. With a random initial
+state, RTL assertions such as `tne_rq`'s overfill check fire before the
+reset synchronizers assert.
 
 ## Targets
 
@@ -50,42 +64,46 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +34.6 ps at placement, +23.0 ps setup and +3.2 ps hold after the tree (SS only); tne_top -714.7 ps at placement | runs 4, 5 and 7 (flow of commit 63c0da0) |
-| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in tne_link after the tree | run 4 |
-| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in tne_link after the tree; APB +2.3 ns at top placement | runs 4 and 7 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; one lane input -65 ps at top placement | run 7 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; not yet met at top placement | run 7 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | tne_link lane 0: 104 to 238 ps, 134 ps skew | run 4, not met |
-| Core tree | 600 ps insertion, 100 ps skew across levels | tne_link alone: 130 to 315 ps, 184 ps skew | run 4, not met |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of tne_link pass, standing for the 48 of the eight copies: longest 137 ps, skew 41 ps (global placement estimate) | `scripts/gray_report`, run 5 database, flow of commit 63c0da0 |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commits 0b82b58 and b3694cd |
-| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.93 (outbound 18.68 to 18.72, inbound 18.85 to 18.93) | bench `+test=workload`, commit b3694cd |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit b3694cd |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 22.9 to 24.5 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit b3694cd |
-| SLVT share | at most 32% of cells | 2.3% of the placed tne_link, 4.9% of tne_top at synthesis | runs 5 and 7 |
-| Partition utilization | 54% at start, M1 to M5 | 53.8% at start in a 103.248 x 143.100 um outline, held by `scripts/check_floorplan` | run 5 |
-| Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels under 12 um | run 7 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +27.8 ps setup and +3.8 ps hold after its tree, -39.0 ps and -12.0 ps at global route before repair; tne_top -670.0 ps after its tree | runs 9e, 10 and 12 |
+| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in tne_link at global route | run 10 |
+| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in tne_link at global route; APB met at top placement | runs 10 and 11 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in tne_link at global route | run 10 |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; not yet met after the top's tree | run 12 |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | tne_link: at most 224.7 ps, skew 11.3 to 46.7 ps at SS | `scripts/clock_trees`, run 9e database |
+| Core tree | 600 ps insertion, 100 ps skew across levels | at most 565.5 ps at SS, 66.1 ps across both levels (trunk stage, estimated); tne_link alone 144.7 ps counting its early-clocked SRAMs, 58.9 ps for its flip-flops | run 12; `scripts/clock_trees`, run 9e database |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of tne_link pass: longest 137 ps, skew 41 ps (global placement estimate) | `scripts/gray_report`, run 5 database, flow of commit 63c0da0 |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit afcc690 |
+| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.93 | bench `+test=workload`, commit afcc690 |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit afcc690 |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit afcc690 |
+| SLVT share | at most 32% of cells | 2.5% of tne_link after its tree, 3.9% of tne_top after its tree | runs 10 and 12 |
+| Partition utilization | 54% at start, M1 to M5 | 53.8% at start in a 103.248 x 143.100 um outline | `scripts/utilization`, run 10 floorplan |
+| Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels 4.32 um; not routed | run 11 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not run | open, listed in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 41,591 top | runs 5 and 7, runs/eb_depth.rst |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 44,089 top | run 10, run 11, runs/eb_depth.rst |
 
 ## Tools
 
 The project needs the machine's installed tools: `signoff` (the sign-off
 command, whose SIGNOFF PASS alone signs a level off), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, Rumur (for `make model`)
-and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `.ci/run`
+`read_slang`, OpenROAD with OpenSTA, KLayout (GDS, through the Python of
+`$PYTHON_EXE`), Verilator, Icarus Verilog, Rumur (for `make model`) and the
+ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `.ci/run`
 installs the Debian packages that it calls.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design and bench checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
-| `make place-link` | synthesis, floorplan, power grid, scan and placement of `tne_link` |
-| `make synth-top`, `make place-top` | the same for `tne_top` |
+| `bash .ci/run` | the test command: lock, design, bench and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
+| `make place-link`, `make route-link`, `make gds-link` | the partition's flow by stage: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed routing, the timing ECO, the hand-off database and GDS |
+| `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own scripts below |
 | `make model` | the Murphi models of the link protocol (outside CI) |
-| `scripts/scan_shift.sh LEVEL` | scan shift through every chain of a placed level |
+| `scripts/scan_shift.sh [LEVEL]` | scan shift through every chain of a level |
 | `scripts/xcheck.sh` | four-state reset simulation of both levels in Icarus |
+| `scripts/clock_trees`, `scripts/flat_timing` | clock-tree insertion and skew, and flat timing across both levels |
+| `scripts/utilization`, `scripts/slvt_share` | utilization and SLVT share of each level |
 | `scripts/gray_report LEVEL DB` | the per-bus Gray pointer report |
 
 Build output goes to `build/`, which is not tracked.
