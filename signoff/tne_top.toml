@@ -35,6 +35,32 @@ lef  = "build/tne_link/tne_link.lef"
 gds  = "build/tne_link/final.gds"
 lib  = { slow = "build/tne_link/tne_link_slow.lib", typical = "build/tne_link/tne_link_typical.lib", fast = "build/tne_link/tne_link_fast.lib" }
 
+# ---------------------------------------------------------------- power
+# The chip grid feeds the M7 straps from bumps, each rail's bumps 54 um
+# apart along the outline in two rows 86.4 um apart, with one source point
+# on the strap under each bump.
+[power]
+sources.VDD = [
+  ["M7", 26.400, 43.2], ["M7", 80.400, 43.2], ["M7", 134.400, 43.2], ["M7", 188.400, 43.2],
+  ["M7", 242.400, 43.2], ["M7", 296.400, 43.2], ["M7", 350.400, 43.2], ["M7", 404.400, 43.2],
+  ["M7", 458.400, 43.2], ["M7", 512.400, 43.2], ["M7", 566.400, 43.2], ["M7", 620.400, 43.2],
+  ["M7", 674.400, 43.2], ["M7", 728.400, 43.2], ["M7", 782.400, 43.2], ["M7", 836.400, 43.2],
+  ["M7", 26.400, 129.6], ["M7", 80.400, 129.6], ["M7", 134.400, 129.6], ["M7", 188.400, 129.6],
+  ["M7", 242.400, 129.6], ["M7", 296.400, 129.6], ["M7", 350.400, 129.6], ["M7", 404.400, 129.6],
+  ["M7", 458.400, 129.6], ["M7", 512.400, 129.6], ["M7", 566.400, 129.6], ["M7", 620.400, 129.6],
+  ["M7", 674.400, 129.6], ["M7", 728.400, 129.6], ["M7", 782.400, 129.6], ["M7", 836.400, 129.6],
+]
+sources.VSS = [
+  ["M7", 47.360, 43.2], ["M7", 101.360, 43.2], ["M7", 155.360, 43.2], ["M7", 209.360, 43.2],
+  ["M7", 263.360, 43.2], ["M7", 317.360, 43.2], ["M7", 371.360, 43.2], ["M7", 425.360, 43.2],
+  ["M7", 479.360, 43.2], ["M7", 533.360, 43.2], ["M7", 587.360, 43.2], ["M7", 641.360, 43.2],
+  ["M7", 695.360, 43.2], ["M7", 749.360, 43.2], ["M7", 803.360, 43.2], ["M7", 857.360, 43.2],
+  ["M7", 47.360, 129.6], ["M7", 101.360, 129.6], ["M7", 155.360, 129.6], ["M7", 209.360, 129.6],
+  ["M7", 263.360, 129.6], ["M7", 317.360, 129.6], ["M7", 371.360, 129.6], ["M7", 425.360, 129.6],
+  ["M7", 479.360, 129.6], ["M7", 533.360, 129.6], ["M7", 587.360, 129.6], ["M7", 641.360, 129.6],
+  ["M7", 695.360, 129.6], ["M7", 749.360, 129.6], ["M7", 803.360, 129.6], ["M7", 857.360, 129.6],
+]
+
 # ---------------------------------------------------------------- port budgets
 # The functional budgets of the specification also stand in the shift mode
 [[timing.port]]
