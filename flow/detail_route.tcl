@@ -16,9 +16,13 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
+# The partition's router left 11 markers from its sixth iteration on and
+# would go on to its 64th, so the run ends after the twelfth and saves
+# what it has. Markers left stand in the route report.
 detailed_route \
-  -output_drc $build_dir/reports/route_drc.rpt \
-  -verbose    1
+  -output_drc      $build_dir/reports/route_drc.rpt \
+  -droute_end_iter 12 \
+  -verbose         1
 
 set channel [open $build_dir/reports/route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]

@@ -92,17 +92,27 @@ Iteration  Violations  M1    M2     M3     M4     M5    Cuts
 0          17,478      115   9,791  4,717  2,014  315   526
 1          2,542       45    1,121  812    409    33    122
 2          1,770       25    780    580    285    28    72
+3          59          0     12     22     20     1     4
+4          16          0     1      5      5      1     4
+5, 6       11          0     1      0      5      1     4
 =========  ==========  ====  =====  =====  =====  ====  ====
 
 Most of them are end-of-line keep-outs and spacing on M2 and M3 among the
-cells' pins. The run was still in its fourth iteration when the session's
-time ran out, so no routed database, GDS, extraction or ECO exists yet,
-and nothing downstream of detailed routing has been run on the partition.
+cells' pins. Iterations 3 to 6 took 2 to 6 minutes each. From iteration 5
+on the same 11 markers stayed (four cut spacings on V3, three shorts on
+M2, M4 and M5, and four end-of-line rules on M4), and the router goes on
+to its 64th iteration unless the markers clear. The run was still
+iterating when the session's time ran out. It saves its database only at
+the end, so no routed database, GDS, extraction or ECO exists yet, and
+nothing downstream of detailed routing has been run on the partition. The
+detailed routing stage now ends after its twelfth iteration and saves its
+database with whatever markers remain.
 
 4. Next
 =======
 
-Give the detailed router more room where it spends its iterations: read
-where the M2 and M3 markers of iteration 2 lie, and judge a lower
-placement density or a larger adjustment on M2 at global route before
-the next full detailed route.
+Route the partition again with the bounded stage, clear the markers that
+remain in the ECO stage, then take the partition through extraction, GDS,
+views and signoff. The first three iterations, 33 to 42 minutes each, set
+the run time: read where their M2 and M3 markers lie, and judge a lower
+placement density or a larger adjustment on M2 at global route first.

@@ -165,13 +165,13 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 10
      - tne_link, flow of commit 8ba9f37
-     - detailed route, stopped in its fourth iteration
+     - detailed route, 11 markers from its sixth iteration, not ended
      - 36,504
      - -39.0 at global route
      - -128.9
      - -12.0
      - 0
-     - 17,478, 2,542 and 1,770 after iterations 0 to 2
+     - 17,478 after iteration 0, 11 after iterations 5 and 6
      - \-
    * - 11
      - tne_top, partition views after its tree

@@ -37,10 +37,12 @@ parasitics. The top's core clock trunk reaches all eight partition clock
 pins within 1.6 ps of each other, and every register of both levels within
 66.1 ps at SS.
 
-Open: the partition's detailed routing did not finish in this session (1,770
-router violations after three iterations of 33 to 42 minutes each), so
-neither level has GDS, hand-off views from a routed partition, extracted
-timing, IR drop, DRC or LVS, and `signoff run` has not judged a layout.
+Open: the partition's detailed routing had not ended when the session's
+time ran out. It came down from 17,478 markers after its first iteration to
+11 after its sixth, but it saves its database only at its end, and the
+stage is now bounded at twelve iterations for the next run. So neither
+level has GDS, hand-off views from a routed partition, extracted timing,
+IR drop, DRC or LVS, and `signoff run` has not judged a layout.
 The top misses setup by 670 ps on the half-bus paths to the far partitions
 (design review C2d), which needs register stages that the RTL does not
 have. The design review of the six post-review changes found one serious
