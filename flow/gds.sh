@@ -37,9 +37,9 @@ GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
   -rd in_def="$build/final.def" \
   -rd in_files="${gds[*]}" \
   -rd seal_file="" \
-  -rd out_file="$build/final.gds.partial" \
+  -rd out_file="$build/final.partial.gds" \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
 
-mv "$build/final.gds.partial" "$build/final.gds"
+mv "$build/final.partial.gds" "$build/final.gds"

@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![tne_link after its clock tree, at global route, run 10](runs/tne_link_global_route.png)
+![Routed tne_link partition, run 10](runs/tne_link_route.png)
 
-The partition of run 10 in [runs/runs.rst](runs/runs.rst) after its clock tree and global route: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow (runs/link_route.rst). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 10 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow (runs/link_route.rst). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
