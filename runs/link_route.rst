@@ -95,24 +95,42 @@ Iteration  Violations  M1    M2     M3     M4     M5    Cuts
 3          59          0     12     22     20     1     4
 4          16          0     1      5      5      1     4
 5, 6       11          0     1      0      5      1     4
+7          0           0     0      0      0      0     0
 =========  ==========  ====  =====  =====  =====  ====  ====
 
 Most of them are end-of-line keep-outs and spacing on M2 and M3 among the
-cells' pins. Iterations 3 to 6 took 2 to 6 minutes each. From iteration 5
-on the same 11 markers stayed (four cut spacings on V3, three shorts on
-M2, M4 and M5, and four end-of-line rules on M4), and the router goes on
-to its 64th iteration unless the markers clear. The run was still
-iterating when the session's time ran out. It saves its database only at
-the end, so no routed database, GDS, extraction or ECO exists yet, and
-nothing downstream of detailed routing has been run on the partition. The
-detailed routing stage now ends after its twelfth iteration and saves its
-database with whatever markers remain.
+cells' pins. Iterations 3 to 7 took 2 to 6 minutes each, and the router
+ended with no marker after 2 hours 28 minutes. The stage now also ends
+after its twelfth iteration, so that a run that keeps a few markers still
+saves its database.
+
+The final stage extracted the routed partition (no ECO yet) and the flow's
+timer, with both corners loaded, reads::
+
+    worst slack max -17.4
+    tns max -70.8
+    worst slack min -5.5
+    tns min -10.0
+
+The project's own scripts on the routed partition with its SPEF give the
+following figures.
+
+==============================  =====================================
+Script                          Result
+==============================  =====================================
+``scripts/clock_trees``         core at SS: 272.8 ps mean, 306.5 ps
+                                max, skew 149.2 ps (flip-flops alone
+                                63.1 ps), FAIL; local trees at most
+                                186.4 ps, skew at most 45.6 ps, PASS
+``scripts/gray_report``         6 buses, longest 409.0 ps, skew at
+                                most 28.6 ps, PASS
+``scripts/utilization``         53.81% at the start, 58.31% routed
+``scripts/slvt_share``          2.48% (906 of 36,504 cells)
+==============================  =====================================
 
 4. Next
 =======
 
-Route the partition again with the bounded stage, clear the markers that
-remain in the ECO stage, then take the partition through extraction, GDS,
-views and signoff. The first three iterations, 33 to 42 minutes each, set
-the run time: read where their M2 and M3 markers lie, and judge a lower
-placement density or a larger adjustment on M2 at global route first.
+Run the timing ECO stage on the routed partition for the last setup and
+hold misses, write its views again from the final database, and route
+the top against them.

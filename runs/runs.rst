@@ -165,14 +165,14 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 10
      - tne_link, flow of commit 8ba9f37
-     - detailed route, 11 markers from its sixth iteration, not ended
+     - detailed route and extraction, GDS
      - 36,504
-     - -39.0 at global route
-     - -128.9
-     - -12.0
+     - -17.4 (-39.0 at global route)
+     - -70.8
+     - -5.5
      - 0
-     - 17,478 after iteration 0, 11 after iterations 5 and 6
-     - \-
+     - 0 router markers at iteration 7 (17,478 at iteration 0)
+     - 6,493
    * - 11
      - tne_top, partition views after its tree
      - placement

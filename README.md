@@ -20,9 +20,9 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Neither level is signed off, and the RTL is not frozen. Figures below are
-from the flow and scripts of commit 0c481d2 (RTL of commit b3694cd) unless
-the table says otherwise.
+Neither level is signed off, and the RTL is not frozen. Figures below come
+from the flow and scripts of commits 8ba9f37 to 597b5bf on the RTL of
+commit b3694cd, and the table names each run.
 
 Closed so far: all ten testbench runs pass on the RTL, with nothing retried
 or dropped in the sustained run, which holds 18.93 cycles a datagram, and a
@@ -37,13 +37,13 @@ parasitics. The top's core clock trunk reaches all eight partition clock
 pins within 1.6 ps of each other, and every register of both levels within
 66.1 ps at SS.
 
-Open: the partition's detailed routing had not ended when the session's
-time ran out. It came down from 17,478 markers after its first iteration to
-11 after its sixth, but it saves its database only at its end, and the
-stage is now bounded at twelve iterations for the next run. So neither
-level has GDS, hand-off views from a routed partition, extracted timing,
-IR drop, DRC or LVS, and `signoff run` has not judged a layout.
-The top misses setup by 670 ps on the half-bus paths to the far partitions
+Open: the partition is routed to GDS (run 10) and the detailed router ended with
+no marker. `signoff run` on it has judged the layout (see the pending
+list for its misses, among them 17.4 ps of setup at SS on eight
+endpoints into the replay buffer and input slews over 0.32 ns on 111
+pins). The timing ECO stage has not yet run on it. The top is placed and
+has its clock trunk, but is not routed, so it has no GDS, IR drop, DRC or
+LVS, and flat timing has not run on routed levels. The top misses setup by 670 ps on the half-bus paths to the far partitions
 (design review C2d), which needs register stages that the RTL does not
 have. The design review of the six post-review changes found one serious
 defect (C3b, `dma_tx_space` and a VC's permission) and four minor ones,
@@ -66,20 +66,20 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +27.8 ps setup and +3.8 ps hold after its tree, -39.0 ps and -12.0 ps at global route before repair; tne_top -670.0 ps after its tree | runs 9e, 10 and 12 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: -17.4 ps setup at SS on 8 endpoints, -5.5 ps hold (flow's extraction, no ECO yet); tne_top -670.0 ps after its tree | runs 10 and 12 |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in tne_link at global route | run 10 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in tne_link at global route; APB met at top placement | runs 10 and 11 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in tne_link at global route | run 10 |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; not yet met after the top's tree | run 12 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | tne_link: at most 224.7 ps, skew 11.3 to 46.7 ps at SS | `scripts/clock_trees`, run 9e database |
-| Core tree | 600 ps insertion, 100 ps skew across levels | at most 565.5 ps at SS, 66.1 ps across both levels (trunk stage, estimated); tne_link alone 144.7 ps counting its early-clocked SRAMs, 58.9 ps for its flip-flops | run 12; `scripts/clock_trees`, run 9e database |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of tne_link pass: longest 137 ps, skew 41 ps (global placement estimate) | `scripts/gray_report`, run 5 database, flow of commit 63c0da0 |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 186.4 ps, skew at most 45.6 ps at SS | `scripts/clock_trees`, run 10 with its SPEF |
+| Core tree | 600 ps insertion, 100 ps skew across levels | at most 565.5 ps at SS and 66.1 ps across both levels (trunk stage, estimated); routed tne_link alone 149.2 ps counting its early-clocked SRAMs, 63.1 ps for its flip-flops | run 12; `scripts/clock_trees`, run 10 with its SPEF |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 409.0 ps, skew at most 28.6 ps | `scripts/gray_report`, run 10 with its SPEF |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit afcc690 |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.93 | bench `+test=workload`, commit afcc690 |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit afcc690 |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit afcc690 |
-| SLVT share | at most 32% of cells | 2.5% of tne_link after its tree, 3.9% of tne_top after its tree | runs 10 and 12 |
-| Partition utilization | 54% at start, M1 to M5 | 53.8% at start in a 103.248 x 143.100 um outline | `scripts/utilization`, run 10 floorplan |
+| SLVT share | at most 32% of cells | 2.48% of the routed tne_link, 3.9% of tne_top after its tree | `scripts/slvt_share`, runs 10 and 12 |
+| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.31% routed | `scripts/utilization`, run 10 |
 | Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels 4.32 um; not routed | run 11 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not run | open, listed in signoff/pending |
 | Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 44,089 top | run 10, run 11, runs/eb_depth.rst |
