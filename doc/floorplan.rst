@@ -92,6 +92,13 @@ edges, most on M3 and M5 along the pin edges). Staggered, each pin edge
 faces a region about 68 um wide, and global routing of the placed
 partition left 17 overflowed edges after 20 iterations (run 8).
 
+During global placement cells are held to half density in a strip
+4.32 um wide along each pin edge, beyond the halo, so that the bits can
+turn from M4 to M3 and M5 there. Each SRAM clock pin joins its tree four
+buffers above the nearest flip-flop of its own clock net, so that it
+samples ahead of the flip-flops that feed it and its 50 ps hold time needs
+no buffers at the pin edge (runs/link_route.rst, run 9e).
+
 Both SRAMs' heights are multiples of 2.16 um from the outline's origin.
 There rows (0.27 um) and M4 tracks (0.048 um) coincide, so every M4 pin
 lies on a track. Rows are cut 2.16 um around each SRAM, which keeps cells
