@@ -97,7 +97,7 @@ During global placement cells are held to half density in a strip
 turn from M4 to M3 and M5 there. Each SRAM clock pin joins its tree four
 buffers above the nearest flip-flop of its own clock net, so that it
 samples ahead of the flip-flops that feed it and its 50 ps hold time needs
-no buffers at the pin edge (runs/link_route.rst, run 9e).
+no buffers at the pin edge (run 9e in "Run record: routing of tne_link").
 
 Both SRAMs' heights are multiples of 2.16 um from the outline's origin.
 There rows (0.27 um) and M4 tracks (0.048 um) coincide, so every M4 pin

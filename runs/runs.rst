@@ -197,16 +197,18 @@ the DRC column of run 10 gives the router's violation counts.
 2. Records
 ==========
 
-The record of the depth choice is ``eb_depth.rst`` and that of the global
-route of the partition is ``link_route.rst``. Runs 1 and 4 differ in
+The depth choice is recorded in "Run record: elastic-deskew depth", the
+partition's routing in "Run record: routing of tne_link" and its first
+signoff run in "Run record: first signoff run of tne_link". Runs 1 and 4
+differ in
 ``EB_DEPTH`` and in the RTL of that day. Run 7 times the partitions by
 their first timing views, from the placed partition with ideal clocks. Its
 worst paths are the partition input budgets of the far links and the APB
 read path across its crossing. The APB path has since been cut in the RTL
 (commit f8c3a50), which run 7 predates.
 
-The congestion, clock-tree and routing runs 8 to 10 are recorded in
-``link_route.rst``. Runs 11 and 12 start the top from the partition's
+The congestion, clock-tree and routing runs 8 to 10 are recorded in the
+routing record. Runs 11 and 12 start the top from the partition's
 views after its tree, before the partition is routed. Their worst paths
 are the half-bus paths to the far partitions and the enables of the hub's
 assembly-row clock gates, which miss by far more than repair can recover.

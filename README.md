@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 10](runs/tne_link_route.png)
 
-The routed partition of run 10 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow (runs/link_route.rst). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 10 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -38,7 +38,7 @@ pins within 1.6 ps of each other, and every register of both levels within
 66.1 ps at SS.
 
 Open: the partition is routed to GDS (run 10) and the detailed router ended with
-no marker. A whole `signoff run` on it (runs/link_signoff.rst) passed
+no marker. A whole `signoff run` on it ([signoff record](runs/link_signoff.rst)) passed
 routing, DRC, LVS, equivalence, crossings, clocks, constraints, IR drop,
 power, bench, mutants and coverage, and missed setup by 17.4 ps at SS on
 eight endpoints into the replay buffer, with input slews over 0.32 ns on
