@@ -52,13 +52,29 @@ corners       FAIL      setup at SS -17.4 ps, 8 of 20,721 endpoints, worst into
                         the replay buffer's write data
 parasitics    FAIL      input slew over 0.32 ns on 111 pins at SS, 54 at TT and
                         120 at FF, worst 0.360 ns
+electrical    FAIL      the same slews
+slack         FAIL      setup -17.4 ps at SS, 41 of 42 items pass
+gatesim       FAIL      0 of 20: every run stops at start-up on the top RTL's
+                        assertion ``lookup_in_time`` (``tne_ib_half``), which
+                        fires from a random initial state before reset
+record        FAIL      no earlier record to compare
 ============  ========  =========================================================
 
-The checks gatesim, slack, electrical and record had not reported when the
-session's time ran out, and stand in the pending list as not yet judged.
+The run ended::
+
+    SIGNOFF FAIL tne_link (not signed off): 6 passed; failed: equiv, rtl,
+    structure, crossings, placement, macros, grid, routing, antenna, power,
+    ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions;
+    open: gatesim, slack, electrical, record
+
+Every check in its "failed" list failed only on its stale pending row,
+except corners and parasitics. With the pending list of this record the
+run would end open, on corners, parasitics, electrical, slack, gatesim and
+record.
 
 3. Next
 =======
 
 The ECO stage repairs setup and hold on the extracted partition, and
-needs a slew repair as well before the run is repeated whole.
+needs a slew repair as well. The RTL's assertions must wait for reset
+before gate-level simulation can run. The run is then repeated whole.

@@ -40,10 +40,10 @@ pins within 1.6 ps of each other, and every register of both levels within
 Open: the partition is routed to GDS (run 10) and the detailed router ended with
 no marker. A whole `signoff run` on it ([signoff record](runs/link_signoff.rst)) passed
 routing, DRC, LVS, equivalence, crossings, clocks, constraints, IR drop,
-power, bench, mutants and coverage, and missed setup by 17.4 ps at SS on
-eight endpoints into the replay buffer, with input slews over 0.32 ns on
-111 pins; gate-level simulation, slack, electrical and record had not
-reported when the session ended. The timing ECO stage has not yet run on it. The top is placed and
+power, bench, mutants, coverage and the RTL comparison. It missed setup by
+17.4 ps at SS on eight endpoints into the replay buffer and input slews
+of 0.32 ns on 111 pins, and every gate-level run stopped at start-up on an
+RTL assertion that fires from a random initial state before reset. The timing ECO stage has not yet run on it. The top is placed and
 has its clock trunk, but is not routed, so it has no GDS, IR drop, DRC or
 LVS, and flat timing has not run on routed levels. The top misses setup by 670 ps on the half-bus paths to the far partitions
 (design review C2d), which needs register stages that the RTL does not
