@@ -174,7 +174,7 @@ the DRC column of run 10 gives the router's violation counts.
      - 0 router markers at iteration 7 (17,478 at iteration 0)
      - 6,493
    * - 11
-     - tne_top, partition views after its tree
+     - tne_top, partition views after its tree, flow of commit 8ba9f37
      - placement
      - 55,542
      - -568.8

@@ -83,7 +83,7 @@ figure measured so far, and the run that gave it.
 | SLVT share | at most 32% of cells | 2.48% of the routed tne_link, 3.9% of tne_top after its tree | `scripts/slvt_share`, runs 10 and 12 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.31% routed | `scripts/utilization`, run 10 |
 | Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels 4.32 um; not routed | run 11 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not run | open, listed in signoff/pending |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 10, signoff record; top open in signoff/pending |
 | Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 44,089 top | run 10, run 11, runs/eb_depth.rst |
 
 ## Tools
