@@ -12,6 +12,11 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
 RTL      := rtl/tne_pkg.sv $(filter-out rtl/tne_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Units of the top level alone: the partition's netlist does not depend on
+# them, so a change there leaves the routed partition as it is.
+TOP_ONLY_RTL := rtl/tne_top.sv rtl/tne_apb.sv rtl/tne_ibc.sv rtl/tne_ib_half.sv \
+                rtl/tne_obc.sv rtl/tne_ob_half.sv rtl/tne_tap.sv
+LINK_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
@@ -42,7 +47,7 @@ LINK_FINAL_STAGE ?= eco
 LINK     := build/tne_link
 LINK_SDC := $(wildcard flow/constraints/tne_link.*.sdc)
 
-$(LINK)/synth.stamp: $(RTL) flow/synth.tcl $(SETTINGS) flow/tne_link.tcl FORCE
+$(LINK)/synth.stamp: $(LINK_RTL) flow/synth.tcl $(SETTINGS) flow/tne_link.tcl FORCE
 	$(stamp)
 $(LINK)/synth.v: $(LINK)/synth.stamp
 	$(call run,tne_link,synth,$(YOSYS) -c flow/synth.tcl)

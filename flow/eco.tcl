@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Slews first: signoff's extraction read up to 0.36 ns on long scan hops
+# against the library's 0.32 ns, so the ECO keeps a tenth below it.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
