@@ -24,7 +24,7 @@ estimate_parasitics -placement
 # lifted while they run.
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 improve_placement

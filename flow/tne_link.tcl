@@ -49,7 +49,12 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 # ---------------------------------------------------------------- placement
 set picture_width     1200
 set placement_density 0.64
-set setup_margin      20
+set setup_margin      40
+
+# Routed wires came out longer than placement's estimate, and signoff read
+# up to 0.36 ns against the 0.32 ns limit (run 10), so repair aims a fifth
+# below the limit.
+set slew_margin       20
 
 # ---------------------------------------------------------------- clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -42,6 +42,7 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 set picture_width     4000
 set placement_density 0.50
 set setup_margin      20
+set slew_margin       20
 
 # ---------------------------------------------------------------- clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
