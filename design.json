@@ -315,7 +315,8 @@
       "+test=replay",
       "+test=errors",
       "+test=credits",
-      "+test=axi"
+      "+test=axi",
+      "+test=pacing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -95,7 +95,8 @@
       "+test=replay",
       "+test=errors",
       "+test=credits",
-      "+test=axi"
+      "+test=axi",
+      "+test=pacing"
     ],
     "instance": "dut.u_link0"
   },

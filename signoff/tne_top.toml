@@ -153,3 +153,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops and stitches the top's own chains after placement"
+
+# Planted design faults that only the bench's newer checks catch
+[[fault]]
+patch = "tests/cases/tb_discard_later.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/tb_discard_second.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/tb_half_slot.patch"
+fails = "bench:run/test=pacing"
+
+[[fault]]
+patch = "tests/cases/tb_notify_total.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "tests/cases/tb_search_short.patch"
+fails = "bench:run/test=pacing"
+
+[[fault]]
+patch = "tests/cases/tb_space_gap.patch"
+fails = "bench"

@@ -714,22 +714,43 @@ module tne_tb;
   endtask
 
   // dma_tx_space never offers more than the slots and staging buffers left
-  // once the datagrams accepted on AXI are counted and those the neighbour
-  // has received are taken off. Runs in which a flush drops datagrams leave
-  // the check off.
+  // once the datagrams accepted on AXI are counted and those acknowledged are
+  // taken off. A slot cannot free before its ACK has reached the DUT's pins,
+  // so the bound is exact in every cycle with no ACK inside the DUT, which
+  // catches a datagram left out of the count for a single cycle. Runs in
+  // which a flush drops datagrams leave the check off.
+  int unsigned acked_at_pins [LINKS];
+  int unsigned space_exact_cycles [LINKS];
+
   always @(posedge core_clk) begin
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      longint cable_ps;
+      cable_ps = 999 * longint'((cable_to_dut_cycles[l][0] < cable_to_dut_cycles[l][1])
+                                ? cable_to_dut_cycles[l][0] : cable_to_dut_cycles[l][1]);
+      while (ack_fields[l].size() > 0 && real'(ack_fields[l][0].sent_ps + cable_ps) <= $realtime * 1000.0) begin
+        acked_at_pins[l] = ack_fields[l][0].accepted;
+        void'(ack_fields[l].pop_front());
+      end
+    end
     if (space_check && core_rst_n) begin
       /* verilator unroll_disable */
       for (int l = 0; l < LINKS; l++) begin
         int room;
-        room = SLOTS + STAGING - (int'(u_host.aw_datagrams[l]) - int'(out_delivered[l]));
-        room = (room < 0) ? 0 : ((room > 15) ? 15 : room);
+        bit exact;
+        room  = SLOTS + STAGING - (int'(u_host.aw_datagrams[l]) - int'(acked_at_pins[l]));
+        room  = (room < 0) ? 0 : ((room > 15) ? 15 : room);
+        exact = 1'b0;
         /* verilator unroll_disable */
         for (int v = 0; v < VCS; v++) begin
           if (int'(dma_tx_space[SPACE_W * (VCS * l + v) +: SPACE_W]) > room) begin
             fail($sformatf("link %0d vc %0d: dma_tx_space reads %0d with room for %0d", l, v,
                            dma_tx_space[SPACE_W * (VCS * l + v) +: SPACE_W], room));
           end
+          exact |= (room < 15) && (int'(dma_tx_space[SPACE_W * (VCS * l + v) +: SPACE_W]) == room);
+        end
+        if (exact) begin
+          space_exact_cycles[l]++;
         end
       end
     end
@@ -1600,6 +1621,18 @@ module tne_tb;
     slave_w_stall_percent  = 15;
     host_b_stall_percent   = 30;
 
+    // The memory answers links 1 and 7 late, so that responses of other links
+    // overtake theirs while their notifications wait
+    slave_b_late[1] = 40;
+    slave_b_late[7] = 24;
+
+    // Clear strobes in the first burst of three links: on the second beat of
+    // its first datagram, on the second beat of its third datagram, and on
+    // the first beat of its second datagram while the first is on the half-bus
+    host_strobe_fault[0].push_back('{datagram: 0, beat: 1});
+    host_strobe_fault[2].push_back('{datagram: 2, beat: 1});
+    host_strobe_fault[4].push_back('{datagram: 1, beat: 0});
+
     // Writes that must be consumed and answered with SLVERR
     bad.push_back('{address: datagram_window(0, 1, 0, 1'b1) | (40'h1 << 39), length: 8'd1,
                     size: 3'd6, burst: 2'b01, strobe: '1, response: 2'b10});
@@ -1635,9 +1668,21 @@ module tne_tb;
     wait_traffic(8000.0);
     read_counters();
     check_losses();
-    if (host_refused != bad.size()) begin
-      fail($sformatf("%0d writes refused, expected %0d", host_refused, bad.size()));
+    if (host_refused != bad.size() + 3) begin
+      fail($sformatf("%0d writes refused, expected %0d", host_refused, bad.size() + 3));
     end
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (host_strobe_fault[l].size() != 0) begin
+        fail($sformatf("link %0d: burst with a clear strobe never written", l));
+      end
+    end
+    if (slave_b_overtaken == 0 || notify_behind_late == 0) begin
+      fail($sformatf("%0d write responses overtaken and %0d notifications behind late responses",
+                     slave_b_overtaken, notify_behind_late));
+    end
+    note($sformatf("%0d write responses overtaken, %0d notifications of links answered late",
+                   slave_b_overtaken, notify_behind_late));
     expect_irq(17, 1'b1);
 
     // Six bursts of 16 datagrams for link 3 written at once, regardless of
@@ -1654,6 +1699,108 @@ module tne_tb;
     end
     wait_traffic(4000.0);
     check_losses();
+  endtask
+
+  // ==========================================================================
+  // Pacing: one half alone, then every datagram on dma_tx_space alone
+  // ==========================================================================
+
+  // The replay budget leaves the host 60 cycles from a slot freeing to a full
+  // staging buffer, AXI slave and half-bus included. A datagram written within
+  // dma_tx_space never waits for permission, so no datagram beat may wait
+  // longer than that for WREADY.
+  localparam int  W_STALL_BOUND = 60;
+  localparam real RATE_BOUND    = 19.0;
+
+  // Deskew search wait at the design's lane buffer depth of 18
+  localparam int  SEARCH_WAIT   = 26;
+  localparam int  SKEW_LINK     = 6;
+
+  task automatic run_pacing();
+    real         worst;
+    real         value;
+    int unsigned exact;
+
+    // Link 6 runs at the largest skew that the search aligns, lane 1 late
+    cable_to_dut_cycles[SKEW_LINK][1] = CABLE_TO_DUT;
+    cable_to_dut_cycles[SKEW_LINK][0] = CABLE_TO_DUT - SEARCH_WAIT;
+
+    // No traffic comes back, so the host posts no credits and the write data
+    // channel carries datagram beats alone
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      partner_quiet_check[l] = 1'b1;
+      /* verilator unroll_disable */
+      for (int v = 0; v < VCS; v++) begin
+        host_credit_target[l][v] = 0;
+        if (v >= VCS / 2) begin
+          partner_credit_target[l][v] = 1;
+        end
+      end
+    end
+
+    // West half alone: its four links at line rate on VCs 0 to 3
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS / 2; l++) begin
+      plan(DIR_OUT, l, 4, PAYLOAD_WORDS, 0);
+    end
+    bring_up();
+    wait_traffic(4000.0);
+    worst = 0.0;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS / 2; l++) begin
+      value = datagram_cycles(DIR_OUT, l);
+      note($sformatf("link %0d, west half alone: %0.2f cycles per datagram", l, value));
+      worst = (value > worst) ? value : worst;
+    end
+    if (worst > RATE_BOUND) begin
+      fail($sformatf("west half alone: %0.2f cycles per datagram, bound %0.1f", worst, RATE_BOUND));
+    end
+    figure("west_alone_datagram_cycles", worst);
+    figure_count("west_alone_w_stall_cycles", host_w_stall_max);
+
+    // Every datagram on dma_tx_space alone. The neighbour keeps one credit
+    // posted on VCs 4 to 7, so each message's last datagram uses up its VC's
+    // permission, and single-datagram messages follow one another at once.
+    host_space_only = 1'b1;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      repeat (6) begin
+        out_plan[l][4].push_back(1);
+        out_plan[l][5].push_back(1);
+      end
+      repeat (3) out_plan[l][6].push_back(3);
+      repeat (2) out_plan[l][7].push_back(5);
+    end
+    wait_traffic(8000.0);
+    read_counters();
+    check_losses();
+    if (host_unpermitted != 0) begin
+      fail($sformatf("%0d datagrams written on dma_tx_space before their credit was posted",
+                     host_unpermitted));
+    end
+    if (host_w_stall_max > W_STALL_BOUND) begin
+      fail($sformatf("a datagram beat waited %0d cycles for WREADY, bound %0d", host_w_stall_max,
+                     W_STALL_BOUND));
+    end
+    exact = 0;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      exact += space_exact_cycles[l];
+      if (dut_rx_errors[l][15:0] != 0 || dut_retried[l][15:0] != 0 || partner_rx_errors[l] != 0) begin
+        fail($sformatf("link %0d: %0d frames dropped and %0d sent again by the DUT, %0d dropped by the neighbour",
+                       l, dut_rx_errors[l][15:0], dut_retried[l][15:0], partner_rx_errors[l]));
+      end
+    end
+    if (lane_skew_ns[SKEW_LINK] < real'(SEARCH_WAIT) - 1.0) begin
+      fail($sformatf("link %0d: lane skew %0.2f ns, expected near %0d", SKEW_LINK,
+                     lane_skew_ns[SKEW_LINK], SEARCH_WAIT));
+    end
+    figure_count("w_stall_cycles", host_w_stall_max);
+    figure_count("unpermitted_datagrams", host_unpermitted);
+    figure_count("space_exact_cycles", exact);
+    figure("skew_link_lane_skew_ns", lane_skew_ns[SKEW_LINK]);
+    expect_links_up();
   endtask
 
   // Extremes of the DUT's block stream, for the margins of its checks
@@ -1689,6 +1836,7 @@ module tne_tb;
       "credits":       run_credits();
       "replay":        run_replay();
       "axi":           run_axi();
+      "pacing":        run_pacing();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     stream_summary();

@@ -67,7 +67,11 @@ module tne_tb_host
     logic [1:0]            burst;
     logic [1:0]            response;
     int                    link;        // -1 when not a datagram burst
+    int                    vc;
+    int                    msg;
     int                    datagrams;
+    int                    kept;        // datagrams before a clear strobe
+    logic                  closes;      // ends a message
     int unsigned           job;
   } write_t;
 
@@ -75,12 +79,16 @@ module tne_tb_host
     logic [AXI_DATA_W-1:0] data;
     logic [63:0]           strobe;
     logic                  last;
+    logic                  datagram;
     int unsigned           job;
   } beat_t;
 
   typedef struct packed {
     int          link;
+    int          vc;
     int          datagrams;
+    int          kept;
+    logic        closes;
     longint      release_cycle;
   } hold_t;
 
@@ -92,6 +100,8 @@ module tne_tb_host
   int unsigned aw_done;
   int          space_held [LINKS];
   int unsigned aw_datagrams [LINKS];   // datagrams of accepted bursts, once dma_tx_space counts them
+  bit          vc_closing [LINKS][VCS];
+  int unsigned w_wait;
   longint      cycle;
 
   // Message state per link and VC
@@ -111,22 +121,34 @@ module tne_tb_host
   endfunction
 
   function automatic void queue_write(write_t write, logic [AXI_DATA_W-1:0] data [$],
-                                      logic [63:0] strobe);
+                                      logic [63:0] strobe, int clear_beat);
     write.job = job_count;
     job_count++;
     aw_queue.push_back(write);
     foreach (data[i]) begin
-      w_queue.push_back({data[i], strobe, i == data.size() - 1, write.job});
+      w_queue.push_back({data[i], (i == clear_beat) ? strobe & ~64'h1 : strobe,
+                         i == data.size() - 1, write.link >= 0, write.job});
     end
   endfunction
 
-  // One burst of datagrams of the current message of a link and VC
+  // One burst of datagrams of the current message of a link and VC. A clear
+  // strobe discards its datagram and the rest of the burst, which the host
+  // writes again.
   function automatic void queue_datagrams(int link, int vc, int count);
     logic [AXI_DATA_W-1:0] data [$];
     write_t                write;
     bit                    last;
     int                    first;
+    int                    kept;
+    int                    clear_beat;
 
+    kept       = count;
+    clear_beat = -1;
+    if (host_strobe_fault[link].size() > 0 && host_strobe_fault[link][0].datagram < count) begin
+      kept       = host_strobe_fault[link][0].datagram;
+      clear_beat = 2 * kept + host_strobe_fault[link][0].beat;
+      void'(host_strobe_fault[link].pop_front());
+    end
     first = out_index[link][vc];
     last  = (first + count == out_length[link][vc]);
     // Loops are kept rolled and pure functions out of line, because unrolled
@@ -144,17 +166,22 @@ module tne_tb_host
         end
         data.push_back(word);
       end
-      expect_push(link, tag, out_epoch[link][vc]);
+      if (d < kept) begin
+        expect_push(link, tag, out_epoch[link][vc]);
+      end
     end
     write = '{id: AXI_ID_W'(link), address: datagram_window(link, vc, first, last),
-              length: 8'(2 * count - 1), size: 3'd6, burst: BURST_INCR, response: RESP_OKAY,
-              link: link, datagrams: count, job: 0};
-    queue_write(write, data, '1);
+              length: 8'(2 * count - 1), size: 3'd6, burst: BURST_INCR,
+              response: (kept < count) ? RESP_SLVERR : RESP_OKAY, link: link, vc: vc,
+              msg: out_msg[link][vc], datagrams: count, kept: kept, closes: last && kept == count,
+              job: 0};
+    queue_write(write, data, '1, clear_beat);
     space_held[link] += count;
-    out_index[link][vc] += count;
-    if (last) begin
+    out_index[link][vc] += kept;
+    if (last && kept == count) begin
       out_active[link][vc] = 1'b0;
       out_msg[link][vc]++;
+      vc_closing[link][vc] = 1'b1;
     end
   endfunction
 
@@ -169,8 +196,9 @@ module tne_tb_host
     credit_serial++;
     data.push_back(AXI_DATA_W'(credit_word(buffer, count, slot)));
     write = '{id: AXI_ID_W'(CREDIT_ID), address: credit_window(link, vc), length: 8'd0,
-              size: 3'd6, burst: BURST_INCR, response: RESP_OKAY, link: -1, datagrams: 0, job: 0};
-    queue_write(write, data, 64'hFF);
+              size: 3'd6, burst: BURST_INCR, response: RESP_OKAY, link: -1, vc: 0, msg: 0,
+              datagrams: 0, kept: 0, closes: 1'b0, job: 0};
+    queue_write(write, data, 64'hFF, -1);
     credits[link][vc].push_back(new_credit(buffer, count, slot));
   endfunction
 
@@ -192,8 +220,25 @@ module tne_tb_host
       data.push_back(word);
     end
     write = '{id: AXI_ID_W'(BAD_ID), address: address, length: length, size: size, burst: burst,
-              response: response, link: -1, datagrams: 0, job: 0};
-    queue_write(write, data, strobe);
+              response: response, link: -1, vc: 0, msg: 0, datagrams: 0, kept: 0, closes: 1'b0,
+              job: 0};
+    queue_write(write, data, strobe, -1);
+  endfunction
+
+  // A host that paces by dma_tx_space alone never writes a datagram before
+  // the neighbour has posted a credit for its message. The first such write
+  // of each link is reported, and the bench reports the total.
+  bit unpermitted_seen [LINKS];
+
+  function automatic void permission_check(write_t write);
+    if (host_space_only && int'(partner_posted_total[write.link][write.vc]) <= write.msg) begin
+      host_unpermitted += write.datagrams;
+      if (!unpermitted_seen[write.link]) begin
+        unpermitted_seen[write.link] = 1'b1;
+        fail($sformatf("link %0d vc %0d: message %0d written on dma_tx_space while the neighbour has posted %0d credits",
+                       write.link, write.vc, write.msg, partner_posted_total[write.link][write.vc]));
+      end
+    end
   endfunction
 
   // Cycles in which a link had a datagram ready and dma_tx_space no room for it
@@ -235,11 +280,10 @@ module tne_tb_host
       /* verilator unroll_disable */
       for (int j = 0; j < VCS; j++) begin
         vc = (vc_turn[link] + j) % VCS;
-        // dma_tx_space cannot tell when a message's last datagram has used up
-        // its VC's permission, so a VC starts a message only once the one
-        // before it has been delivered
+        // Unless pacing by dma_tx_space alone, a VC starts a message only once
+        // the one before it has been delivered
         if (!out_active[link][vc] && out_plan[link][vc].size() > 0
-            && out_pending(link, vc) == 0) begin
+            && (host_space_only || out_pending(link, vc) == 0)) begin
           out_length[link][vc] = out_plan[link][vc].pop_front();
           out_index[link][vc]  = 0;
           out_active[link][vc] = 1'b1;
@@ -250,8 +294,11 @@ module tne_tb_host
           if (count > host_burst[link]) begin
             count = host_burst[link];
           end
-          // A long burst needs the VC's permission, not room for all of it
-          if ((host_burst[link] > 1 && space(link, vc) > 0) || space(link, vc) > space_held[link]) begin
+          // A long burst needs the VC's permission, not room for all of it. A
+          // VC whose message has just ended is taken as closed until the
+          // register can show it.
+          if (!vc_closing[link][vc]
+              && ((host_burst[link] > 1 && space(link, vc) > 0) || space(link, vc) > space_held[link])) begin
             queue_datagrams(link, vc, count);
             vc_turn[link] = (vc + 1) % VCS;
             link_turn     = (turn + 1) % LINKS;
@@ -296,6 +343,7 @@ module tne_tb_host
       space_held[link] = 0;
       /* verilator unroll_disable */
       for (int vc = 0; vc < VCS; vc++) begin
+        vc_closing[link][vc] = 1'b0;
         if (out_active[link][vc]) begin
           out_active[link][vc] = 1'b0;
           out_msg[link][vc]++;
@@ -310,6 +358,7 @@ module tne_tb_host
   initial begin
     job_count     = 0;
     aw_done       = 0;
+    w_wait        = 0;
     cycle         = 0;
     link_turn     = 0;
     credit_serial = 0;
@@ -321,6 +370,7 @@ module tne_tb_host
       /* verilator unroll_disable */
       for (int vc = 0; vc < VCS; vc++) begin
         out_active[link][vc] = 1'b0;
+        vc_closing[link][vc] = 1'b0;
         out_msg[link][vc]    = 0;
       end
     end
@@ -340,11 +390,23 @@ module tne_tb_host
       // accepted, so the host holds it back for that long itself
       if (s_axi_awvalid && s_axi_awready) begin
         if (aw_queue[0].link >= 0) begin
-          holds.push_back('{link: aw_queue[0].link, datagrams: aw_queue[0].datagrams,
-                            release_cycle: cycle + SPACE_LAG});
+          holds.push_back('{link: aw_queue[0].link, vc: aw_queue[0].vc,
+                            datagrams: aw_queue[0].datagrams, kept: aw_queue[0].kept,
+                            closes: aw_queue[0].closes, release_cycle: cycle + SPACE_LAG});
+          permission_check(aw_queue[0]);
         end
         b_queue.push_back(aw_queue.pop_front());
         aw_done++;
+      end
+
+      // Longest run of cycles in which a datagram beat waited for WREADY
+      if (s_axi_wvalid && !s_axi_wready && w_queue.size() > 0 && w_queue[0].datagram) begin
+        w_wait++;
+        if (w_wait > host_w_stall_max) begin
+          host_w_stall_max = w_wait;
+        end
+      end else begin
+        w_wait = 0;
       end
       if (s_axi_wvalid && s_axi_wready) begin
         void'(w_queue.pop_front());
@@ -366,7 +428,10 @@ module tne_tb_host
       end
       while (holds.size() > 0 && holds[0].release_cycle <= cycle) begin
         space_held[holds[0].link]   -= holds[0].datagrams;
-        aw_datagrams[holds[0].link] += holds[0].datagrams;
+        aw_datagrams[holds[0].link] += holds[0].kept;
+        if (holds[0].closes) begin
+          vc_closing[holds[0].link][holds[0].vc] = 1'b0;
+        end
         void'(holds.pop_front());
       end
 
@@ -424,6 +489,8 @@ module tne_tb_host
 
   address_t    slave_aw [$];
   response_t   slave_b  [$];
+  response_t   b_current;                  // response offered on the B channel
+  bit          b_offered;
   logic [AXI_DATA_W+63:0] slave_w [$];     // strobes and data of each beat
   int          slave_bursts [$];           // beats of each burst received whole
   real         slave_first  [$];           // time of the first beat of each burst
@@ -481,6 +548,9 @@ module tne_tb_host
                        write.address, write.length, write.size));
       end else begin
         notify_write(int'(write.id), write.address, data[0][63:0]);
+        if (slave_b_late[int'(write.id) - LINKS] > 0) begin
+          notify_behind_late++;
+        end
         if (slave_error_next) begin
           slave_error_next = 1'b0;
           response         = RESP_SLVERR;
@@ -490,13 +560,14 @@ module tne_tb_host
       fail($sformatf("AXI master: write with ID %0d", write.id));
     end
     slave_b.push_back('{id: write.id, response: response, word0: data[0][63:0],
-                        due: cycle + longint'(slave_b_delay)});
+                        due: cycle + longint'(slave_b_delay + (datagram ? slave_b_late[write.id] : 0))});
   endfunction
 
   initial begin
     m_axi_awready = 1'b0;
     m_axi_wready  = 1'b0;
     m_axi_bvalid  = 1'b0;
+    b_offered     = 1'b0;
     aw_stall      = 0;
     w_stall       = 0;
     burst_beats   = 0;
@@ -506,6 +577,7 @@ module tne_tb_host
     if (rst) begin
       slave_aw.delete();
       slave_b.delete();
+      b_offered = 1'b0;
       slave_w.delete();
       slave_bursts.delete();
       slave_first.delete();
@@ -532,10 +604,9 @@ module tne_tb_host
         end
       end
       if (m_axi_bvalid && m_axi_bready) begin
-        response_t done;
-        done = slave_b.pop_front();
-        if (int'(done.id) < LINKS) begin
-          datagram_answered(int'(done.id), done.word0);
+        b_offered = 1'b0;
+        if (int'(b_current.id) < LINKS) begin
+          datagram_answered(int'(b_current.id), b_current.word0);
         end
       end
       while (slave_aw.size() > 0 && slave_bursts.size() > 0) begin
@@ -556,13 +627,30 @@ module tne_tb_host
       m_axi_awready <= (aw_stall == 0) && (slave_aw.size() < 8);
       m_axi_wready  <= (w_stall == 0) && (slave_bursts.size() < 8);
 
-      if (slave_b.size() > 0 && slave_b[0].due <= cycle) begin
-        m_axi_bvalid <= 1'b1;
-        m_axi_bid    <= slave_b[0].id;
-        m_axi_bresp  <= slave_b[0].response;
-      end else begin
-        m_axi_bvalid <= 1'b0;
+      // Responses of one ID in order, those of a late link overtaken by others
+      if (!b_offered) begin
+        /* verilator unroll_disable */
+        for (int i = 0; i < slave_b.size(); i++) begin
+          bit older;
+          older = 1'b0;
+          /* verilator unroll_disable */
+          for (int j = 0; j < i; j++) begin
+            older |= (slave_b[j].id == slave_b[i].id);
+          end
+          if (slave_b[i].due <= cycle && !older) begin
+            if (i > 0) begin
+              slave_b_overtaken++;
+            end
+            b_current = slave_b[i];
+            b_offered = 1'b1;
+            slave_b.delete(i);
+            break;
+          end
+        end
       end
+      m_axi_bvalid <= b_offered;
+      m_axi_bid    <= b_current.id;
+      m_axi_bresp  <= b_current.response;
     end
   end
 

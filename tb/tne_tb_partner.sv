@@ -154,6 +154,9 @@ module tne_tb_partner
             if (skew > lane_skew_max_ns) begin
               lane_skew_max_ns = skew;
             end
+            if (skew > lane_skew_ns[LINK]) begin
+              lane_skew_ns[LINK] = skew;
+            end
             marker_at[1-n].delete(entry.pair);
           end else begin
             marker_at[n][entry.pair] = arrive;
@@ -556,6 +559,9 @@ module tne_tb_partner
     lcf_vc        = lcf_vc + 3'd1;
     expected_sent = expected;
     idle_cycles   = 0;
+    if (!LOOPBACK) begin
+      ack_fields[LINK].push_back('{sent_ps: longint'($realtime * 1000.0), accepted: partner_accepted[LINK]});
+    end
     return lcf;
   endfunction
 
@@ -742,6 +748,7 @@ module tne_tb_partner
       if (seq == expected) begin
         deliver(rx_words);
         expected  = expected + 8'd1;
+        partner_accepted[LINK]++;
         nack_sent = 1'b0;
       end else if (behind >= 1 && behind <= 128) begin
         partner_rx_errors[LINK]++;
@@ -1271,6 +1278,7 @@ module tne_tb_partner
     for (int v = 0; v < VCS; v++) begin
       if (credits_posted[v] - credits_consumed[v] < partner_credit_target[LINK][v]) begin
         credits_posted[v]++;
+        partner_posted_total[LINK][v]++;
         permit_posted[v] = permit_posted[v] + 3'd1;
       end
       if (vc_queue[v].size() == 0 && in_plan[LINK][v].size() > 0) begin

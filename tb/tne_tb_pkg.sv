@@ -84,6 +84,15 @@ package tne_tb_pkg;
   int          inject_vc             [LINKS];
   int          inject_done           [LINKS];
 
+  // Fields sent toward the DUT, each with the count of frames it acknowledges
+  typedef struct packed {
+    longint      sent_ps;
+    int unsigned accepted;
+  } ack_field_t;
+
+  ack_field_t  ack_fields            [LINKS][$];
+  int unsigned partner_accepted      [LINKS];
+
   // Checks of the DUT's link state, switched by the bench
   bit          permit_check          [LINKS];          // permission within the credits posted
   real         dut_down_from         [LINKS];          // no frame or LCF from the DUT
@@ -104,8 +113,16 @@ package tne_tb_pkg;
     logic [1:0]  response;
   } bad_write_t;
 
+  // A beat with a strobe clear in the next burst of a link
+  typedef struct packed {
+    int          datagram;
+    int          beat;
+  } strobe_fault_t;
+
   bit          host_enable;
+  bit          host_space_only;                          // messages paced by dma_tx_space alone
   int          host_burst             [LINKS];           // datagrams per AXI burst
+  strobe_fault_t host_strobe_fault    [LINKS][$];
   int          host_credit_target     [LINKS][VCS];      // credits kept posted
   int          host_credit_count      [LINKS][VCS][$];   // counts of the next credits, else 16
   int          host_beyond_space      [LINKS][VCS];      // bursts to write without room
@@ -113,9 +130,14 @@ package tne_tb_pkg;
   int          host_b_stall_percent;                     // BREADY low at random
   int unsigned host_refused;
   int unsigned host_space_waits       [LINKS];
+  int unsigned host_w_stall_max;                         // datagram beat offered and not taken, cycles
+  int unsigned host_unpermitted;                         // datagrams written before their credit was posted
   int          slave_aw_stall_percent;
   int          slave_w_stall_percent;
   int          slave_b_delay          = 2;
+  int          slave_b_late           [LINKS];           // extra cycles before the responses of a link
+  int unsigned slave_b_overtaken;                        // responses returned ahead of an older one
+  int unsigned notify_behind_late;                       // notifications of a link whose responses were late
   bit          slave_error_next;
 
   // ==========================================================================
@@ -134,7 +156,9 @@ package tne_tb_pkg;
   bit          partner_up             [LINKS];
   logic [2:0]  partner_lock           [LINKS];   // aligned, lane 1 locked, lane 0 locked
   int unsigned partner_backlog        [LINKS];   // datagrams not yet taken into the replay buffer
+  int unsigned partner_posted_total   [LINKS][VCS];  // credits posted since the start of the run
   real         lane_skew_max_ns;
+  real         lane_skew_ns           [LINKS];
   real         ack_wait_sum_ns        [LINKS];   // frame end to the ACK that frees it
   int unsigned ack_wait_count         [LINKS];
   real         idle_ack_max_cycles    [LINKS];   // frame at the DUT's pins to its ACK, DUT idle
