@@ -285,7 +285,8 @@ following table gives the cases examined.
 ----------------------------
 
 Links 3 and 4 have no register stage to the controllers and the other links
-have one. The following table gives the cases examined.
+have one each way. The down sideband of links 0, 1, 6 and 7 has a second
+stage. The following table gives the cases examined.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +300,9 @@ have one. The following table gives the cases examined.
    * - C2a
      - A grant to a link without a stage reaches it before the verdict, or
        its response overlaps another on the OR bus.
-     - Handled. A grant to links 3 and 4 waits two cycles in the controller,
-       so every position answers six cycles after the decision.
+     - Handled. A grant waits in the controller for the stages that its
+       link does not cross, three cycles for links 3 and 4 and one for links
+       2 and 5, so every position answers seven cycles after the decision.
      - none needed
      - ``workload`` (no NOT_READY response on any link), ``errors`` (NOT_READY
        answered and repeated on all eight links, links 3 and 4 included)
@@ -321,9 +323,13 @@ have one. The following table gives the cases examined.
      - ``latency`` (links 0 and 7)
    * - C2d
      - A wire of two partition widths does not meet its cycle.
-     - Open. Run 7 of the top, at placement with the first partition views,
-       has the partition input budgets of the far links among its worst
-       paths, at -714.7 ps.
+     - Open. The down sideband of links 0, 1, 6 and 7 has a second stage,
+       the outbound row select no longer waits for the strobe check, and the
+       APB side takes the core reset from a register of its own. The placed
+       top still misses by 400 to 520 ps. Placement spreads the controllers
+       over the whole strip, so a tap stage can land two partitions from its
+       loads, and ``m_axi_wready`` enables 512 output registers spread along
+       the strip within its 500 ps port budget.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing)
@@ -374,18 +380,27 @@ examined.
      - Defect, serious. The testbench host starts a message of a VC only
        after the previous one has been delivered, a rule that the interface
        does not state and that a host cannot observe.
-     - Open. Proposed: the space of a VC reads zero from the address
-       handshake of a last datagram until the partition's figure has
-       counted that datagram in a slot.
-     - not covered (both staging buffers without permission in no run)
+     - Fixed. The space of a VC reads zero from the fourth cycle after the
+       address handshake of a burst that carries a message's last datagram,
+       until the partition frees the outbound buffer that held that datagram
+       or it is discarded (specification 4.8 and 5.1). The partition's
+       figure counts the permission used at least three cycles before the
+       buffer's credit reaches the controller. A fixed lag after the
+       datagram leaves the controller cannot serve, because the datagram
+       waits for a slot while the replay buffer is full. A host can start a
+       message on ``dma_tx_space`` alone.
+     - ``pacing`` (each message started on the space alone, no datagram
+       written before its credit, longest WREADY wait 12 cycles), and
+       ``credits`` (datagrams of other VCs pass one that has no permission)
    * - C3c
      - A host reads ``dma_tx_space`` in the cycles after its address
        handshake and counts its own burst twice or not at all.
      - Defect, minor, in the interface. The register includes a burst from
        the fourth cycle after its handshake. The testbench host relies on
        that figure, but the interface does not give it.
-     - Open. State the lag with the port in the interface.
-     - ``workload`` (bound on ``dma_tx_space``)
+     - Fixed in the interface. A burst counts from the fourth cycle after
+       its handshake, and the host subtracts its own burst before that.
+     - ``workload`` (bound on ``dma_tx_space``), test pending for the lag
    * - C3d
      - A flush meets datagrams in staging.
      - Handled. Full and held buffers are freed and counted in ``DROPPED``,
@@ -575,15 +590,12 @@ They stand in the pending list until each is fixed and covered by a run.
    * - Id
      - Severity
      - State
-   * - C3b
-     - serious
-     - open, the host's rule for starting a message is not specified
    * - C2d
      - open
-     - far-link half-bus paths not yet timed on routed partitions
+     - far-link half-bus and controller paths miss at placement
    * - C3c
      - minor
-     - open, interface text
+     - fixed in the interface, test pending
    * - C4e
      - minor
      - open, follows C5e

@@ -73,7 +73,24 @@ Port                       Dir    Width    Clock            Function
 =========================  =====  =======  ===============  ==========================================
 
 ``dma_tx_space[4(8L+v)+3 : 4(8L+v)]`` holds the space of link ``L`` and VC
-``v``. It is registered.
+``v`` in datagrams. It is registered. The space is the free replay slots of
+the link plus its two staging buffers, less the datagrams accepted on AXI and
+not yet in a slot, saturated at 15. It reads zero while the link is not up or
+the VC has no permission from the neighbour. It also reads zero while a
+message's last datagram of that VC is on its way to a slot, because that
+datagram can use up the VC's permission. This holds from the fourth cycle
+after the address handshake of the burst that carries it, until the
+partition has written the datagram into a replay slot and freed the
+outbound buffer that held it, or until the datagram is discarded for a bad
+strobe. The partition's own figure shows the permission used before that
+buffer is freed, so a host can start the next message of a VC whenever the
+VC's space is not zero. When a datagram written beyond the space of another
+VC of the link waits ahead of it in the partition, the zero can last until
+that datagram has also been taken into a slot.
+
+A burst counts against the space from the fourth cycle after its address
+handshake. A host that reads the space in the three cycles after its own
+handshake must subtract that burst itself.
 
 Every ``s_axi_``, ``m_axi_`` and ``dma_`` output comes from a register at the
 top's edge, and every input of these ports is captured in one. A ready input

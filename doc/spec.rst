@@ -343,13 +343,16 @@ its staging buffer, and a datagram of another VC in the other staging
 buffer may pass it.
 
 ``dma_tx_space`` for a link and VC is zero while the link is not up or the
-VC has no permission. Otherwise it is the free slots of the link plus its two
-staging buffers, less the datagrams accepted on AXI and not yet in a slot,
-saturated at 15. A staged datagram takes the next slot to free, so the host
-can refill the staging buffers while every slot is held (section 7.3). The
-VCs of a link share this space. A host that writes beyond it stalls the AXI
-write data channel until the partition takes the datagram, which holds up
-every link.
+VC has no permission. It is also zero while a message's last datagram of
+that VC is accepted on AXI and its outbound buffer in the partition is not
+yet freed, since that datagram can use up the permission and the partition
+shows this only once it holds a slot. Otherwise it is the free slots of the
+link plus its two staging buffers, less the datagrams accepted on AXI and
+not yet in a slot, saturated at 15. A staged datagram takes the next slot to
+free, so the host can refill the staging buffers while every slot is held
+(section 7.3). The VCs of a link share this space. A host that writes beyond
+it stalls the AXI write data channel until the partition takes the datagram,
+which holds up every link.
 
 4.9 Initialization
 ------------------
@@ -564,6 +567,42 @@ The controller counts a datagram against ``dma_tx_space`` from its address
 handshake until five cycles after its first row leaves the controller. The
 partition's ``sts_tx_space`` includes it at the controller from the sixth
 cycle for links 0 to 2 and 5 to 7 and from the fourth for links 3 and 4.
+The register shows a burst from the fourth cycle after its address
+handshake.
+
+The controller holds the space of a VC at zero while a message's last
+datagram of that VC is on its way to a slot, in two spans. The first runs
+from the burst's decode until the datagram's first row leaves the
+controller, with a count per link and VC. The second runs until the
+partition returns the outbound credit of the buffer that held the datagram.
+For it the controller keeps, per link, the two datagrams that the partition
+can hold, in the order sent, and retires one for each credit. A credit
+retires the older one, unless the two are of different VCs and the older
+one's VC has shown no space at the controller since it was sent. The younger
+one has then passed it, which the partition allows only when the older one
+has no permission. A datagram that is taken into a slot had a free slot and
+its VC's permission, so its VC shows space at the controller two cycles
+later, ahead of its credit, and the older one is never retired wrongly for a
+host that keeps within the space.
+
+The following table gives the timing of a last datagram taken into a slot
+in the first cycle that it can be, counted at the controller from the cycle
+in which its first row leaves.
+
+=============================================  =============  ===========
+Event                                          Links 3 and 4  Other links
+=============================================  =============  ===========
+taken into a slot                              5              6
+``sts_tx_space`` shows the permission used     8              10
+outbound credit, at the earliest               11             13
+=============================================  =============  ===========
+
+The credit leaves the partition at least three cycles after its figure
+counts the permission and climbs the same taps, so the figure already shows
+it when the zero ends. A datagram waits longer for its slot while the
+replay buffer is full, and the zero lasts as long. A datagram discarded for
+a bad strobe leaves the first count in the cycle after its second beat is
+checked.
 
 A credit write waits only for the credit write before it to be posted.
 Datagram beats behind it go on, and its write response keeps its place in
@@ -610,20 +649,26 @@ full.
 
 Each half-bus runs from the controllers through a tap above each of its four
 partitions, starting with links 3 and 4. The tap above the second partition
-from the controllers (links 2 and 5) holds the half's only register stage,
-so that no wire spans more than two partition widths in a cycle. Every
-signal between the controllers and a partition passes the same taps: rows
-both ways, grants, credits, announcements and status. Links 3 and 4 thus
-have no register stage between them and the controllers, and the other
-links one.
+from the controllers (links 2 and 5) holds the half's register stage, so
+that no wire spans more than two partition widths in a cycle. Every signal
+between the controllers and a partition passes the same taps: rows both
+ways, grants, credits, announcements and status. The tap above the third
+partition (links 1 and 6) registers the down sideband (grants, permits and
+the replay time-out) once more, because placement can leave the first stage
+up to two partition widths from links 0, 1, 6 and 7, and the grant then
+misses its cycle. The grant has time to spare before its verdict, so the
+extra stage costs no latency. Links 3
+and 4 thus have no register stage between them and the controllers, links 2
+and 5 one each way, and links 0, 1, 6 and 7 one up and two down.
 
 The inbound half-bus is an OR of the taps' outputs. A tap drives zeros while
 its partition's ``ib_valid`` is low, and the controller schedules the
-responses so that no two overlap. A grant is decided 17 cycles after its
+responses so that no two overlap. A grant is decided 16 cycles after its
 announcement arrives at the controller, so that it reaches the partition
-``ANNOUNCE_TO_VERDICT`` cycles after the announcement left it. A grant to
-links 3 and 4 waits two cycles in the controller, so that every response
-arrives six cycles after its decision. The bus is thus booked in slots of
+``ANNOUNCE_TO_VERDICT`` cycles after the announcement left it. A grant waits
+in the controller for the stages that its partition does not cross, three
+cycles for links 3 and 4 and one for links 2 and 5, so that every response
+arrives seven cycles after its decision. The bus is thus booked in slots of
 four cycles, and each half decides at most one grant in four cycles. A
 partition has at most one grant unanswered, which keeps its grants at least
 ``IB_GRANT_SPACING`` cycles apart.
@@ -657,7 +702,10 @@ copied into core registers in the first core cycle of the request, and the
 registers are decoded only from the copies. The read data is returned in a
 core register and taken into ``apb_prdata`` on the synchronized
 acknowledge. An access takes three core cycles from the synchronized
-request to the acknowledge.
+request to the acknowledge. The APB side learns the core reset from a core
+register of its own, next to its synchronizer, and not from the reset net,
+which spans the whole strip. It therefore sees the core reset one core cycle
+and two APB cycles after the synchronized core reset.
 
 6.2 Resets
 ----------

@@ -58,6 +58,7 @@ module tne_apb
   logic                  listed;
   logic                  ack_core_q;
   logic                  irq_core_q;
+  logic                  core_up_q;
 
   // ---------------------------------------------------------------- crossings in
   // The core reset is seen through a synchronizer, so that an access never waits
@@ -65,7 +66,7 @@ module tne_apb
   tne_sync u_core_up_sync (
     .clk (apb_clk),
     .rst (apb_rst),
-    .d   (!rst),
+    .d   (core_up_q),
     .q   (core_up)
   );
 
@@ -205,6 +206,13 @@ module tne_apb
     .d   (req_q),
     .q   (req_core)
   );
+
+  // ---------------------------------------------------------------- core state for the APB side
+  // The reset net fans out over the whole strip. A register of its own, placed
+  // by its synchronizer, keeps the crossing path short.
+  always_ff @(posedge clk) begin
+    core_up_q <= !rst;
+  end
 
   // ---------------------------------------------------------------- request and acknowledge
   // The APB address and data hold still from the request until the

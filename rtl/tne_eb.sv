@@ -312,13 +312,13 @@ module tne_eb
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) begin
-      assert ((wr_gray_step != '0) && ((wr_gray_step & (wr_gray_step - 1'b1)) == '0));
+      assert (wr_rst || !tne_link.phy_rx0_rst_n || !tne_link.phy_rx1_rst_n || ((wr_gray_step != '0) && ((wr_gray_step & (wr_gray_step - 1'b1)) == '0)));
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (rd_load) begin
-      assert ((rd_gray_step != '0) && ((rd_gray_step & (rd_gray_step - 1'b1)) == '0));
+      assert (rd_rst || !tne_link.core_rst_n || ((rd_gray_step != '0) && ((rd_gray_step & (rd_gray_step - 1'b1)) == '0)));
     end
   end
 

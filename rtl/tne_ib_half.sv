@@ -59,13 +59,15 @@ module tne_ib_half
 
   localparam int BUFFERS      = 3;
   localparam int ANN_DEPTH    = SLOTS;
-  localparam int FAR_STAGES   = 1;
+  localparam int UP_FAR       = 1;     // stages from the farthest positions to the hub
+  localparam int DOWN_FAR     = 2;     // stages from the hub to the farthest positions
+  localparam int FAR_STAGES   = UP_FAR + DOWN_FAR;
 
-  // Every position answers a fixed time after the decision. The grant to the
-  // nearer partition waits in the hub for the stage it does not cross, so the
+  // Every position answers a fixed time after the decision. The grant to a
+  // nearer partition waits in the hub for the stages it does not cross, so the
   // bus is booked in plain four-cycle slots.
-  localparam int DECIDE_DELAY = ANNOUNCE_TO_VERDICT - 2 - 2*FAR_STAGES;
-  localparam int ANSWER_DELAY = IB_RESPONSE_CYCLES + 1 + 2*FAR_STAGES;
+  localparam int DECIDE_DELAY = ANNOUNCE_TO_VERDICT - 2 - FAR_STAGES;
+  localparam int ANSWER_DELAY = IB_RESPONSE_CYCLES + 1 + FAR_STAGES;
   localparam int DELAY_LEN    = DECIDE_DELAY - 1;
   localparam int SCHED_LEN    = ANSWER_DELAY;
 
@@ -74,18 +76,23 @@ module tne_ib_half
   localparam logic [1:0] FILLING  = 2'd2;
   localparam logic [1:0] FULL     = 2'd3;
 
-  // Register stages between the hub and the partition at each position
+  // Register stages between the hub and the partition at each position. The
+  // down sideband has a second stage in front of the two farthest positions.
   function automatic int stages(input int pos);
     return (pos == 0) ? 0 : 1;
   endfunction
 
-  // Cycles a grant waits in the hub after its decision
-  function automatic int hold(input int pos);
-    return 2*(FAR_STAGES - stages(pos));
+  function automatic int down_stages(input int pos);
+    return (pos == 0) ? 0 : ((pos == 1) ? 1 : 2);
   endfunction
 
-  function automatic logic [2*FAR_STAGES-1:0] held_mask(input int pos);
-    return (2*FAR_STAGES)'((1 << hold(pos)) - 1);
+  // Cycles a grant waits in the hub after its decision
+  function automatic int hold(input int pos);
+    return FAR_STAGES - stages(pos) - down_stages(pos);
+  endfunction
+
+  function automatic logic [FAR_STAGES-1:0] held_mask(input int pos);
+    return FAR_STAGES'((1 << hold(pos)) - 1);
   endfunction
 
   // Grant leaving the hub to its first row arriving at the hub
@@ -146,7 +153,7 @@ module tne_ib_half
   logic [7:0]           pos_slot_q    [4];
 
   // grants waiting in the hub, and the bus schedule (index k meaning k cycles from now)
-  logic [2*FAR_STAGES-1:0] hold_q [4];
+  logic [FAR_STAGES-1:0] hold_q [4];
   logic [1:0]           busy_q;
   logic                 sched_valid_q [SCHED_LEN];
   logic                 sched_void_q  [SCHED_LEN];
@@ -355,7 +362,7 @@ module tne_ib_half
           fifo_cnt_q[p] <= fifo_cnt_q[p] + 5'(ann_q[p]) - 5'(ann_pop[p]);
           delay_q[p]    <= {delay_q[p][DELAY_LEN-2:0], ann_q[p]};
           ready_q[p]    <= ready_q[p] + 5'(ann_ripe[p]) - 5'(ann_pop[p]);
-          hold_q[p]     <= {hold_q[p][2*FAR_STAGES-2:0], decide && (decide_pos == 2'(p))};
+          hold_q[p]     <= {hold_q[p][FAR_STAGES-2:0], decide && (decide_pos == 2'(p))};
         end
 
         if (ev_init_q[p]) begin
@@ -646,8 +653,13 @@ module tne_ib_half
     end
   end
 
-  lookup_in_time : assert property (@(posedge clk) disable iff (rst) !lookup_late);
+  // Checks start after the first reset, since flip-flops power up at random
+  bit reset_seen = 1'b0;
 
-  queue_room : assert property (@(posedge clk) disable iff (rst) queue_full == '0);
+  reset_mark : assert property (@(posedge clk) 1'b1) reset_seen |= rst;
+
+  lookup_in_time : assert property (@(posedge clk) disable iff (rst || !reset_seen) !lookup_late);
+
+  queue_room : assert property (@(posedge clk) disable iff (rst || !reset_seen) queue_full == '0);
 
 endmodule

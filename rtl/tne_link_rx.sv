@@ -316,7 +316,7 @@ module tne_link_rx
   assign wb_data  = drain_row_q ? segment_q[7:4] : segment_q[3:0];
 
   // A payload word may enter a pending row only in the cycle that row drains
-  overflow_check : assert property (@(posedge clk) disable iff (rst)
+  overflow_check : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     !(buffer_write && row_pending_q[fill_row_q] && !(drain && drain_row_q == fill_row_q)));
 
   // ==========================================================================
@@ -395,6 +395,6 @@ module tne_link_rx
     end
   end
 
-  lcf_single : assert property (@(posedge clk) disable iff (rst) !(lcf0_fire && lcf_b_fire));
+  lcf_single : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n) !(lcf0_fire && lcf_b_fire));
 
 endmodule

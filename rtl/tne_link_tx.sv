@@ -724,13 +724,15 @@ module tne_link_tx
   // ==========================================================================
   // Checks
   // ==========================================================================
-  a_pair_room : assert property (@(posedge clk) disable iff (rst)
+  // Flip-flops power up at random and the synchronized reset follows only at
+  // the first clock edge, so the checks also hold off on the reset input.
+  a_pair_room : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     pair_push |-> ((pair_count_q < 2'(PAIR_DEPTH)) || pair_send));
 
-  a_send_window : assert property (@(posedge clk) disable iff (rst)
+  a_send_window : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     sel_frame |-> send_in_window);
 
-  a_row_order : assert property (@(posedge clk) disable iff (rst)
+  a_row_order : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     (item_q == ITEM_FRAME && emit && data_step && !abort) |-> (row_valid && row_seq == frame_seq_q));
 
 endmodule

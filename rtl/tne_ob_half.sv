@@ -66,6 +66,7 @@ module tne_ob_half
   logic                  discard;
   logic                  sel_valid;
   logic [1:0]            sel_row;
+  logic [1:0]            data_row;
   logic [ROW_W-1:0]      sel_data;
 
   // ---------------------------------------------------------------- room
@@ -126,10 +127,15 @@ module tne_ob_half
     sel_valid = start || (active_q && (row_q != 2'd3));
     sel_row   = start ? 2'd0 : row_q + 2'd1;
 
-    sel_data = ({ROW_W{sel_row == 2'd0}} & beat0_q[ROW_W-1:0])
-             | ({ROW_W{sel_row == 2'd1}} & beat0_q[2*ROW_W-1:ROW_W])
-             | ({ROW_W{sel_row == 2'd2}} & beat1_q[ROW_W-1:0])
-             | ({ROW_W{sel_row == 2'd3}} & beat1_q[2*ROW_W-1:ROW_W]);
+    // The data select leaves out start, which arrives late from the strobe
+    // check and would otherwise reach all 256 bits. Row 0 is selected whenever
+    // no datagram is under way, and the bus is invalid then unless one starts.
+    data_row = (active_q && (row_q != 2'd3)) ? row_q + 2'd1 : 2'd0;
+
+    sel_data = ({ROW_W{data_row == 2'd0}} & beat0_q[ROW_W-1:0])
+             | ({ROW_W{data_row == 2'd1}} & beat0_q[2*ROW_W-1:ROW_W])
+             | ({ROW_W{data_row == 2'd2}} & beat1_q[ROW_W-1:0])
+             | ({ROW_W{data_row == 2'd3}} & beat1_q[2*ROW_W-1:ROW_W]);
   end
 
   // ---------------------------------------------------------------- slot states

@@ -560,6 +560,10 @@ module tne_obc
   logic [6:0]                     pending_q [LINKS];
   logic [LINKS-1:0]               sent;
   logic [LINKS-1:0]               dropped;
+  logic                           drop_q;
+  logic [2:0]                     drop_link_q;
+  logic [2:0]                     drop_vc_q;
+  logic                           drop_last_q;
 
   function automatic logic [2:0] link_of(input logic half, input logic [1:0] pos);
     return half ? {1'b1, pos} : {1'b0, ~pos};
@@ -605,14 +609,33 @@ module tne_obc
     if (sent_e_q[SPACE_LAG-1]) begin
       sent[link_of(1'b1, sent_e_pos_q[SPACE_LAG-1])] = 1'b1;
     end
-    if (w_data_beat && w_in_odd_q && !dgram_keep) begin
-      dropped[w_in_link_q] = 1'b1;
+    if (drop_q) begin
+      dropped[drop_link_q] = 1'b1;
     end
+  end
+
+  // A datagram discarded for its strobes leaves the counts a cycle after its
+  // second beat is checked. The strobe check is too late for the counters in
+  // the same cycle, and the extra cycle only understates the space.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= w_data_beat && w_in_odd_q && !dgram_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_link_q <= w_in_link_q;
+    drop_vc_q   <= w_in_vc_q;
+    drop_last_q <= w_in_dgram_last_q;
   end
 
   // The decoded burst is added a cycle after it enters the queue
   logic       add_valid_q;
   logic [2:0] add_link_q;
+  logic [2:0] add_vc_q;
+  logic       add_last_q;
   logic [4:0] add_count_q;
 
   always_ff @(posedge clk) begin
@@ -625,6 +648,8 @@ module tne_obc
 
   always_ff @(posedge clk) begin
     add_link_q  <= dec_link;
+    add_vc_q    <= dec_vc;
+    add_last_q  <= aw_in_addr_q[11];
     add_count_q <= dec_count;
   end
 
@@ -643,6 +668,147 @@ module tne_obc
     end
   end
 
+  // ---------------------------------------------------------------- last datagrams in flight
+  // A message's last datagram may use up its VC's permission, and the
+  // partition's figure shows that only once the datagram holds a slot. Its VC
+  // therefore reads no space from the decode of its burst until the partition
+  // returns the outbound credit of the buffer that held it. That credit leaves
+  // the partition at least three cycles after the figure and climbs the same
+  // taps, so the figure at the hub already counts the permission.
+  logic [2:0]           last_count_q [LINKS*VCS];
+  logic [LINKS*VCS-1:0] last_add;
+  logic [LINKS*VCS-1:0] last_done;
+  logic [LINKS*VCS-1:0] last_held;
+  logic [LINKS-1:0]     send_valid;
+  logic [2:0]           send_vc   [LINKS];
+  logic                 send_last [LINKS];
+
+  always_comb begin
+    send_valid = '0;
+    if (ob_w_valid && ob_w_sop) begin
+      send_valid[link_of(1'b0, ob_w_dest)] = 1'b1;
+    end
+    if (ob_e_valid && ob_e_sop) begin
+      send_valid[link_of(1'b1, ob_e_dest)] = 1'b1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      send_vc[l]   = (l < LINKS/2) ? ob_w_vc : ob_e_vc;
+      send_last[l] = (l < LINKS/2) ? ob_w_last : ob_e_last;
+    end
+  end
+
+  always_comb begin
+    last_add  = '0;
+    last_done = '0;
+    if (add_valid_q && add_last_q) begin
+      last_add[{add_link_q, add_vc_q}] = 1'b1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      if (send_valid[l] && send_last[l]) begin
+        last_done[l*VCS + int'(send_vc[l])] = 1'b1;
+      end
+    end
+    if (drop_q && drop_last_q) begin
+      last_done[{drop_link_q, drop_vc_q}] = 1'b1;
+    end
+  end
+
+  // Accepted on AXI and not yet on the half-bus
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LINKS*VCS; i++) begin
+        last_count_q[i] <= 3'd0;
+      end
+    end else begin
+      for (int i = 0; i < LINKS*VCS; i++) begin
+        last_count_q[i] <= last_count_q[i] + 3'(last_add[i]) - 3'(last_done[i]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- datagrams held by a partition
+  // The two datagrams that a partition can hold are kept in the order sent,
+  // and each outbound credit retires one. A datagram may pass an older one of
+  // another VC that has no permission, so a credit retires the younger one
+  // when the older one's VC has shown no space at the hub since it was sent.
+  // A datagram accepted into a slot always shows space two cycles later,
+  // before its credit, because a slot was free and its VC had permission.
+  logic       held_valid_q [LINKS][2];
+  logic [2:0] held_vc_q    [LINKS][2];
+  logic       held_last_q  [LINKS][2];
+  logic       held_seen_q  [LINKS][2];
+  logic       held_valid_d [LINKS][2];
+  logic [2:0] held_vc_d    [LINKS][2];
+  logic       held_last_d  [LINKS][2];
+  logic       held_seen_d  [LINKS][2];
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      logic passed;
+
+      for (int e = 0; e < 2; e++) begin
+        held_valid_d[l][e] = held_valid_q[l][e];
+        held_vc_d[l][e]    = held_vc_q[l][e];
+        held_last_d[l][e]  = held_last_q[l][e];
+        held_seen_d[l][e]  = held_seen_q[l][e]
+                          || (sts_tx_space[(l*VCS + int'(held_vc_q[l][e]))*SPACE_W +: SPACE_W] != '0);
+      end
+
+      // retire on a credit
+      passed = held_valid_q[l][1] && (held_vc_q[l][1] != held_vc_q[l][0]) && !held_seen_q[l][0];
+      if (ob_credit[l] && passed) begin
+        held_valid_d[l][1] = 1'b0;
+      end else if (ob_credit[l]) begin
+        held_valid_d[l][0] = held_valid_q[l][1];
+        held_vc_d[l][0]    = held_vc_q[l][1];
+        held_last_d[l][0]  = held_last_q[l][1];
+        held_seen_d[l][0]  = held_seen_d[l][1];
+        held_valid_d[l][1] = 1'b0;
+      end
+
+      // add a datagram sent
+      if (send_valid[l] && held_valid_d[l][0]) begin
+        held_valid_d[l][1] = 1'b1;
+        held_vc_d[l][1]    = send_vc[l];
+        held_last_d[l][1]  = send_last[l];
+        held_seen_d[l][1]  = 1'b0;
+      end else if (send_valid[l]) begin
+        held_valid_d[l][0] = 1'b1;
+        held_vc_d[l][0]    = send_vc[l];
+        held_last_d[l][0]  = send_last[l];
+        held_seen_d[l][0]  = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LINKS; l++) begin
+        held_valid_q[l][0] <= 1'b0;
+        held_valid_q[l][1] <= 1'b0;
+      end
+    end else begin
+      held_valid_q <= held_valid_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_vc_q   <= held_vc_d;
+    held_last_q <= held_last_d;
+    held_seen_q <= held_seen_d;
+  end
+
+  always_comb begin
+    last_held = '0;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (held_valid_q[l][e] && held_last_q[l][e]) begin
+          last_held[l*VCS + int'(held_vc_q[l][e])] = 1'b1;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- space register
   logic [SPACE_W-1:0] pending_clip [LINKS];
 
@@ -655,8 +821,12 @@ module tne_obc
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINKS; l++) begin
       for (int v = 0; v < VCS; v++) begin
-        dma_tx_space[(l*VCS+v)*SPACE_W +: SPACE_W] <=
-          space_left(sts_tx_space[(l*VCS+v)*SPACE_W +: SPACE_W], pending_clip[l]);
+        if ((last_count_q[l*VCS+v] != 3'd0) || last_held[l*VCS+v]) begin
+          dma_tx_space[(l*VCS+v)*SPACE_W +: SPACE_W] <= '0;
+        end else begin
+          dma_tx_space[(l*VCS+v)*SPACE_W +: SPACE_W] <=
+            space_left(sts_tx_space[(l*VCS+v)*SPACE_W +: SPACE_W], pending_clip[l]);
+        end
       end
     end
   end

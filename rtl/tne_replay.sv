@@ -589,10 +589,12 @@ module tne_replay
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_sop_free : assert property (@(posedge clk) disable iff (rst)
+  // Flip-flops power up at random and the synchronized reset follows only at
+  // the first clock edge, so the checks also hold off on the reset input.
+  a_sop_free : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     sop_take |-> (stage_state_q[sop_buf] == STAGE_FREE));
 
-  a_slots : assert property (@(posedge clk) disable iff (rst)
+  a_slots : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     slots_held <= SEQ_W'(SLOTS));
 
 endmodule

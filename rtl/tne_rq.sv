@@ -253,15 +253,17 @@ module tne_rq
   // Checks
   // ==========================================================================
 
+  // Flip-flops power up at random and the synchronized reset follows only at
+  // the first clock edge, so the checks also hold off on the reset input.
   for (genvar distance = 1; distance < IB_GRANT_SPACING; distance++) begin : g_spacing
-    grant_spacing : assert property (@(posedge clk) disable iff (rst)
+    grant_spacing : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
       !(ib_grant && $past(ib_grant, distance)));
   end
 
-  no_overfill : assert property (@(posedge clk) disable iff (rst)
+  no_overfill : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     !(ann_valid && count_q[4]));
 
-  stored_before_read : assert property (@(posedge clk) disable iff (rst)
+  stored_before_read : assert property (@(posedge clk) disable iff (rst || !tne_link.core_rst_n)
     !(serve && wb_valid && wb_addr[5:2] == head_q));
 
 endmodule

@@ -6,6 +6,7 @@ module tne_tap
   import tne_pkg::*;
 #(
   parameter bit REGISTERED = 1'b0,
+  parameter bit DOWN_STAGE = 1'b0,  // register the down sideband alone
   parameter int POSITION   = 0,     // 0 next to the hub, 3 at the end of the row
   parameter int DOWN_W     = 1,
   parameter int UP_W       = 1
@@ -88,7 +89,6 @@ module tne_tap
 
     // The sideband needs no reset of its own, since both ends drive it low in reset
     always_ff @(posedge clk) begin
-      down_far       <= down_near;
       up_near        <= up_merge;
       ob_far_sop     <= ob_near_sop;
       ob_far_dest    <= ob_near_dest;
@@ -113,9 +113,21 @@ module tne_tap
       ib_near_valid  = ib_merge_valid;
       ib_near_status = ib_merge_status;
       ib_near_data   = ib_merge_data;
-      down_far       = down_near;
       up_near        = up_merge;
     end
+
+  end
+
+  // ---------------------------------------------------------------- down sideband stage
+  if (REGISTERED || DOWN_STAGE) begin : g_down_stage
+
+    always_ff @(posedge clk) begin
+      down_far <= down_near;
+    end
+
+  end else begin : g_down_wire
+
+    assign down_far = down_near;
 
   end
 

@@ -354,6 +354,7 @@ module tne_top
 
   tne_tap #(
     .REGISTERED (1'b0),
+    .DOWN_STAGE (1'b1),
     .POSITION   (2),
     .DOWN_W     (DOWN_W),
     .UP_W       (UP_W)
@@ -532,6 +533,7 @@ module tne_top
 
   tne_tap #(
     .REGISTERED (1'b0),
+    .DOWN_STAGE (1'b1),
     .POSITION   (2),
     .DOWN_W     (DOWN_W),
     .UP_W       (UP_W)

@@ -276,13 +276,13 @@ module tne_tx_fifo
 
   always_ff @(posedge wr_clk) begin
     if (wr_accept) begin
-      assert ((wr_gray_step != '0) && ((wr_gray_step & (wr_gray_step - 4'd1)) == '0));
+      assert (wr_rst || !tne_link.core_rst_n || ((wr_gray_step != '0) && ((wr_gray_step & (wr_gray_step - 4'd1)) == '0)));
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (load) begin
-      assert ((rd_gray_step != '0) && ((rd_gray_step & (rd_gray_step - 4'd1)) == '0));
+      assert (rd_rst || !tne_link.phy_tx_rst_n || ((rd_gray_step != '0) && ((rd_gray_step & (rd_gray_step - 4'd1)) == '0)));
     end
   end
 
