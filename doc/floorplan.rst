@@ -201,21 +201,33 @@ The top's outline follows from the partition's abstract::
 
     width  = 8 w + 7 c + 2 m
 
-    height = h + s + 2 m
+    height = width / 5 = h + s + 2 m
 
-with a channel ``c`` of 4.32 um between partitions, a margin ``m`` of
-2.16 um and a strip ``s`` of 24.3 um (90 rows) for the top logic. The
-channel is a multiple of 0.432 um, so that every partition sits on the M5
-track grid, and stays well under the specification's 12 um. The following
-table gives the result for the partition of section 2.1.
+with a channel ``c`` of 11.664 um between partitions and a margin ``m`` of
+2.16 um. The strip ``s`` for the top logic takes the rest of the 5:1
+outline, rounded to a pair of rows. The channel is a multiple of 0.432 um,
+so that every partition sits on the M5 track grid, and lies under the
+specification's 12 um.
+
+The channels were first 4.32 um wide, which left a strip of 24.3 um. Its
+horizontal layers could not carry the hub's row buses: a global route of
+the placed top with no extra iterations demanded 139.7% of M2 and 123.5%
+of M4, and at the busiest cut east of the hub 2,014 tracks against 1,132
+free. The credit SRAM takes 21.6 um of the strip's height at the middle,
+which left a gap of 2.7 um for M2 and M4. Widening the channels to the
+limit gives a strip of 35.1 um, and the same route then demanded 60.5% of
+M2 and 69.3% of M4, with 1,913 tracks against 1,634 at that cut, a third
+of the overflow.
+
+The following table gives the result for the partition of section 2.1.
 
 ===========================  ======================
 Quantity                     Value
 ===========================  ======================
-Outline                      860.544 x 172.260 um
+Outline                      911.952 x 182.520 um
 Aspect ratio                 5.00
-Partition pitch              107.568 um
-Strip                        24.3 um
+Partition pitch              114.912 um
+Strip                        35.1 um
 ===========================  ======================
 
 3.2 Partitions and credit SRAM
@@ -273,7 +285,7 @@ and reaches the eight partitions through a buffered binary H-tree, which the
 clock tree stage builds on the lowest row of the strip, directly above the
 partitions' ``core_clk`` pins. Each leaf lies over one of those pins and each
 branch point halfway between the leaves that it serves, so every pin is
-3.5 partition pitches (376.5 um) of horizontal wire and five buffers from
+3.5 partition pitches (402.2 um) of horizontal wire and five buffers from
 the port. The credit SRAM sits on the centre line, so the root is a pair of
 buffers just clear of it, one for each half of the row. A span longer than
 120 um gets a repeater, which puts one in each root span. The stage finds
@@ -288,11 +300,11 @@ half is its mirror image.
 Level          Cells                        Offset from the centre line (um)
 =============  ===========================  ==================================
 Root           ``clk_trunk_root_west``      11.8
-Repeater       ``clk_trunk_0_3_repeat1``    113.5
-Half           ``clk_trunk_0_3``            215.1
-Pair           ``clk_trunk_0_1``,           322.7, 107.6
+Repeater       ``clk_trunk_0_3_repeat1``    120.8
+Half           ``clk_trunk_0_3``            229.8
+Pair           ``clk_trunk_0_1``,           344.7, 114.9
                ``clk_trunk_2_3``
-Leaf           ``clk_trunk_linkL``,         376.5, 268.9, 161.4, 53.8
+Leaf           ``clk_trunk_linkL``,         402.2, 287.3, 172.4, 57.5
                ``clk_trunk_stripL``
 =============  ===========================  ==================================
 

@@ -21,6 +21,12 @@ set credit_ram_pattern *credit_ram*
 set macro_halo         1.080
 set macro_step         2.160
 
+# The partition is hardened, so the top alone widens its channels to the
+# specification's limit, on the 0.432 um grid. The strip then grows to keep
+# the outline at 5:1, since the strip's horizontal layers could not carry
+# the hub's row buses at 24.3 um.
+set top_channel        11.664
+
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
 set max_routing_layer    M7

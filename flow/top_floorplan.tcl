@@ -15,15 +15,18 @@ set scan_flops [insert_scan_flops]
 # ---------------------------------------------------------------- outline
 # The partitions sit side by side along the south edge and the strip of
 # top logic runs above them, so the outline follows from the partition's
-# abstract. Its sizing makes the outline five times as wide as it is tall.
+# abstract and the channels. The strip takes what the 5:1 aspect leaves,
+# in row pairs.
 set db        [ord::get_db]
 set block     [ord::get_db_block]
 set partition [$db findMaster tne_link]
 set partition_width  [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 
-set die_width  [expr {$row_links * $partition_width + ($row_links - 1) * $row_channel + 2 * $row_margin}]
-set die_height [expr {$partition_height + $top_strip + 2 * $row_margin}]
+set die_width  [expr {$row_links * $partition_width + ($row_links - 1) * $top_channel + 2 * $row_margin}]
+set row_pair   [expr {2 * $row_height}]
+set strip      [expr {$row_pair * round(($die_width / $top_aspect - $partition_height - 2 * $row_margin) / $row_pair)}]
+set die_height [expr {$partition_height + $strip + 2 * $row_margin}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -53,7 +56,7 @@ if {[dict size $partitions] != $row_links} {
   error "found [dict size $partitions] partitions, expected $row_links"
 }
 
-set pitch [expr {$partition_width + $row_channel}]
+set pitch [expr {$partition_width + $top_channel}]
 dict for {link inst} $partitions {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $link * $pitch}] $core_y0] -orientation R0
   $inst setPlacementStatus FIRM
@@ -130,7 +133,7 @@ tapcell \
   -distance       25 \
   -tapcell_master $tap_cell \
   -endcap_master  $tap_cell \
-  -halo_width_x   [expr {$row_channel / 2}] \
+  -halo_width_x   [expr {$top_channel / 2}] \
   -halo_width_y   $macro_halo
 
 # ---------------------------------------------------------------- report
@@ -141,6 +144,8 @@ set channel [open $build_dir/reports/floorplan.txt w]
 puts $channel [format "die_um          %.3f x %.3f" $die_width $die_height]
 puts $channel [format "aspect          %.2f" [expr {$die_width / $die_height}]]
 puts $channel [format "partition_um    %.3f x %.3f" $partition_width $partition_height]
+puts $channel [format "channel_um      %.3f" $top_channel]
+puts $channel [format "strip_um        %.3f" $strip]
 puts $channel [format "strip_area_um2  %.1f" [expr {[core_area] - $macro_area + $sram_area}]]
 puts $channel [format "cell_area_um2   %.1f" $std_area]
 puts $channel [format "strip_util_pct  %.1f" [expr {100.0 * $std_area / ([core_area] - $macro_area)}]]
