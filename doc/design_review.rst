@@ -255,9 +255,11 @@ following table gives the cases examined.
      - Handled. The discard clears only the state of the filling datagram,
        and its beats were admitted after the earlier rows had been read.
      - none needed
-     - not covered. The only clear strobe (``axi``) falls on the first beat
-       of a one-datagram burst with no datagram on the bus, and no run
-       clears a strobe on a second beat or in a later datagram of a burst.
+     - ``axi``: clear strobes on the second beat of a datagram and on the
+       first beat of a later datagram of a 16-datagram burst. The earliest
+       discard the design allows falls while the previous datagram's last
+       row is on the half-bus register, so a fault that harms the datagram
+       on the bus is not separated from a correct design.
    * - C1d
      - A datagram for a partition without an outbound credit.
      - Handled as specified. It stalls the half and, since beats are taken
@@ -279,7 +281,8 @@ following table gives the cases examined.
      - Handled. A half carries one datagram in four cycles, and its four
        links need one in 4.68 at line rate.
      - none needed
-     - not covered by a run. The host of every run alternates halves.
+     - ``pacing``, first phase: links 0 to 3 alone, 18.73 cycles a
+       datagram on each, against 19.0
 
 2.3 Half-bus register stages
 ----------------------------
@@ -314,8 +317,9 @@ stage. The following table gives the cases examined.
      - Handled. The far links are exact, and links 3 and 4 count the
        datagram twice for two cycles, which only understates the space.
      - none needed
-     - not covered at cycle level. The testbench bound on ``dma_tx_space``
-       would not see a one-cycle overstatement.
+     - every run with the space check: a slot counts as freed only once
+       its ACK can have reached the pins, and a planted one-cycle gap fails
+       ``pacing``, ``workload``, ``credits`` and ``axi``
    * - C2c
      - The far links exceed the latency bound.
      - Handled. One stage each way, 23 cycles against 24.
@@ -400,7 +404,8 @@ examined.
        that figure, but the interface does not give it.
      - Fixed in the interface. A burst counts from the fourth cycle after
        its handshake, and the host subtracts its own burst before that.
-     - ``workload`` (bound on ``dma_tx_space``), test pending for the lag
+     - ``workload`` (bound on ``dma_tx_space``); ``pacing``, whose host
+       relies on the lag of four cycles
    * - C3d
      - A flush meets datagrams in staging.
      - Handled. Full and held buffers are freed and counted in ``DROPPED``,
@@ -499,9 +504,9 @@ table gives the cases examined.
      - Handled. Each entry waits for the writes of its link in flight at its
        push, its own included, and responses of one ID return in order.
      - none needed
-     - partly. The testbench checks the order, but its memory answers every
-       write in order two cycles after its data, so no run delays the
-       responses of one link behind others.
+     - ``axi``: the memory answers links 1 and 7 late (40 and 24 cycles),
+       so other IDs overtake them (160 responses), and no notification
+       comes before all responses of its message
    * - C5c
      - The queue fills while a half's next datagram completes a message.
      - Handled. That half waits, and entries drain on write responses alone,
@@ -546,11 +551,9 @@ the INIT interval (32). The following table gives the cases examined.
        by the buffer, and the bound of 32 acts only from a depth of 22.
      - Handled. The RTL at depth 18 is the same with or without the change.
      - none needed
-     - not covered. The testbench runs at 22 ns of skew, and the search
-       timed out once on four of eight links at bring-up in ``workload``,
-       which covers ``W`` = 26 only. The depths at which the bound acts were
-       run only in the loopback sweep of the depth record, which is not part
-       of the repository.
+     - ``pacing``: link 6 at 26 cycles of lane skew comes up and delivers
+       with no error. The depths at which the bound acts (22 and above)
+       cannot be reached from the pins at ``EB_DEPTH`` 18.
    * - C6b
      - While the link is down, the late lane's marker pairs with the early
        lane's next marker.
@@ -593,9 +596,6 @@ They stand in the pending list until each is fixed and covered by a run.
    * - C2d
      - open
      - far-link half-bus and controller paths miss at placement
-   * - C3c
-     - minor
-     - fixed in the interface, test pending
    * - C4e
      - minor
      - open, follows C5e
@@ -605,6 +605,3 @@ They stand in the pending list until each is fixed and covered by a run.
    * - C6c
      - minor
      - open, marker pairs closer than 2 ``W``
-   * - C1c, C1f, C2b, C5b, C6a
-     - \-
-     - handled by the RTL, not covered by a run
