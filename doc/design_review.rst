@@ -332,8 +332,10 @@ stage. The following table gives the cases examined.
        APB side takes the core reset from a register of its own. The placed
        top still misses by 400 to 520 ps. Placement spreads the controllers
        over the whole strip, so a tap stage can land two partitions from its
-       loads, and ``m_axi_wready`` enables 512 output registers spread along
-       the strip within its 500 ps port budget.
+       loads. The inbound write path now chooses each write a cycle ahead
+       and the AXI master drives its ports from output buffers of two
+       entries, so ``m_axi_wready`` and ``m_axi_awready`` reach only a few
+       pointer and count registers.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing)
@@ -470,10 +472,12 @@ cases examined.
      - A post waits while a notification of the same link and VC is staged
        or its consumption is in flight. Under C5e that can last about 1,000
        cycles, and a second credit write then holds the write data channel.
-     - Defect, minor. The specification says that a credit write waits only
+     - Defect, minor. The specification said that a credit write waits only
        for the credit write before it. The wait ends with the notification.
-     - The fix of C5e bounds it, and the specification must name the wait.
-     - not covered (a post was blocked for 2 cycles, in ``apb`` only)
+     - Fixed with C5e. The wait is named in the specification (section 5.1)
+       and lasts at most 67 cycles while the AXI master's output buffers
+       have room.
+     - no run forces the bound
 
 2.6 Notifications
 -----------------
@@ -527,9 +531,15 @@ table gives the cases examined.
        writes passing it (``partner_reset``) and of 967 cycles with 127
        (``axi``), both with memory stalls. Nothing is lost, and the wait
        ends when writes pause or eight notifications queue.
-     - Open. Proposed: a notification staged for 64 cycles takes the next
-       turn.
-     - not covered. No run checks the time to a notification.
+     - Fixed. A notification staged for 64 cycles is chosen as the next
+       write, ahead of both halves, and enters the output buffers at most 66
+       cycles after it was staged (specification 5.2).
+     - ``axi`` and ``partner_reset`` reach the bound, as an instrumented
+       copy of the controller showed. With memory stalls, a notification
+       staged for 64 cycles went ahead of a ready half 3 and 6 times, and
+       the longest wait from staging to the write was 88 and 97 cycles, of
+       which at most 32 and 25 found room in the output buffers. No check of
+       the testbench times the wait.
 
 2.7 Deskew search bound
 -----------------------
@@ -598,10 +608,10 @@ They stand in the pending list until each is fixed and covered by a run.
      - far-link half-bus and controller paths miss at placement
    * - C4e
      - minor
-     - open, follows C5e
+     - fixed with C5e, no run forces the bound
    * - C5e
      - minor
-     - open, no bound on the wait of a notification
+     - fixed, no check of the testbench times the wait
    * - C6c
      - minor
      - open, marker pairs closer than 2 ``W``

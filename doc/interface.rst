@@ -92,9 +92,14 @@ A burst counts against the space from the fourth cycle after its address
 handshake. A host that reads the space in the three cycles after its own
 handshake must subtract that burst itself.
 
-Every ``s_axi_``, ``m_axi_`` and ``dma_`` output comes from a register at the
-top's edge, and every input of these ports is captured in one. A ready input
-only enables the output register of its own channel.
+Every ``s_axi_`` and ``dma_`` output comes from a register at the top's edge,
+and so do ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wstrb`` and
+``m_axi_bready``. The other ``m_axi_`` address and data outputs come from one
+of two registered entries, which a registered read pointer selects. Every
+input of these ports is captured in a register. A ready input of the slave
+only enables the output register of its own channel. A ready input of the
+master only moves the read pointer, entry count and valid flag of its own
+channel.
 
 Scan chains ``12L`` to ``12L+11`` are those of partition ``L``, and chains 96
 to 105 are the top level's own. Partition chains 0 and 1 hold the
@@ -228,8 +233,9 @@ are zero. The number written is the last datagram's index plus one, or the
 credit's datagram count if that is smaller. ``m_axi_bready`` is high outside
 reset. An error response sets ``IRQ_STATUS[18]``.
 
-The address of a write is presented in the same cycle as its first data
-beat, and either may be accepted first.
+The address and the first data beat of a write enter the master's output
+buffers in the same cycle. The two channels are presented independently, so
+the address can be presented and accepted before or after that beat.
 
 5. Registers
 ============

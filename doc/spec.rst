@@ -604,8 +604,12 @@ replay buffer is full, and the zero lasts as long. A datagram discarded for
 a bad strobe leaves the first count in the cycle after its second beat is
 checked.
 
-A credit write waits only for the credit write before it to be posted.
-Datagram beats behind it go on, and its write response keeps its place in
+A credit write waits for the credit write before it to be posted. It also
+waits while a notification of its own link and VC is staged or that
+notification's consumption is on its way, so that a credit freed by the
+consumption is counted before the post. Section 5.2 bounds that wait at 67
+cycles while the AXI master's output buffers have room. Datagram beats
+behind the credit write go on, and its write response keeps its place in
 address order.
 
 5.2 Inbound
@@ -631,18 +635,44 @@ the receive queue's single port has two free cycles in every six for link
 writes.
 
 Each granted datagram gets an assembly buffer, reserved at grant, three per
-half. The two halves take turns on the AXI write data channel. A datagram is
-written as one burst of two beats to ``credit address + 128 * index``. A
+half. The credit lookup of a grant reads the credit table two or three
+cycles after the decision. Its result, with the buffer address already
+added, is stored in the half five or six cycles after the decision, and the
+response that uses it is decoded eight cycles after the decision. A datagram
+is written as one burst of two beats to ``credit address + 128 * index``. A
 datagram whose index is not below its credit's datagram count is discarded
 and counted in ``DROPPED``. After all write responses of a message have
 returned, the notification is written and the credit is consumed.
 
+The write scheduler chooses each write one cycle before the write enters the
+output buffers. It chooses from registered state alone among the west half,
+the east half and the staged notification, and the choice is registered. A
+datagram can be chosen while its third row is written. Its address and
+first beat enter the output buffers in the next cycle, and its second beat
+in the cycle after that. The datagram leaves its half's order with the first
+beat, and its assembly buffer is freed with the second. A discarded
+datagram takes a cycle of the scheduler and no write. A half then waits a
+cycle before its next choice.
+
+The AXI write address and write data channels each have an output buffer of
+two entries. Each port is driven from the entry that the buffer's read
+pointer selects, and the ready input moves only that pointer, the entry
+count and the valid flag. A write enters a buffer only while the buffer held
+at most one entry at the start of the cycle, so a channel that accepts in
+every cycle takes one entry per cycle. The two channels run independently,
+so a write address can be presented before or after its first data beat.
+
 The notification slot is read with the credit at the lookup of the message's
 last datagram. Notifications wait in one queue of 16 entries for the write
-responses of their link. Datagram writes go ahead of notifications until the
-queue holds eight, and the two halves and the notifications then take turns.
-A half whose next datagram completes a message waits while the queue is
-full.
+responses of their link, and the oldest is staged for writing once its
+responses have returned. Datagram writes go ahead of the staged notification
+until the queue holds eight, and the two halves and the notification then
+take turns. A notification staged for 64 cycles is chosen as the next write,
+ahead of both halves. The write in progress finishes first, so the
+notification enters the output buffers at most 66 cycles after it was
+staged, plus any cycles in which the output buffers are full. Its credit is
+consumed in the cycle after that. A half whose next datagram completes a
+message waits while the queue is full.
 
 5.3 Half-buses
 --------------
@@ -782,7 +812,7 @@ merge of the trailer
 CRC verdict                                                                 1
 receive-queue read of four rows and output register                         2
 half-bus to the controller, far link                                        1
-assembly until two beats can go back to back, AXI output register           4
+assembly, choice of the write, AXI output buffer                            4
 Total                                                                       18
 ==========================================================================  ======
 

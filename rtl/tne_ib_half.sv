@@ -54,7 +54,8 @@ module tne_ib_half
   input  logic                  beat_sel,
   input  logic                  data_sel,
   output logic [AXI_DATA_W-1:0] head_data,
-  input  logic                  head_pop
+  input  logic                  head_pop,
+  input  logic                  tail_done
 );
 
   localparam int BUFFERS      = 3;
@@ -190,6 +191,7 @@ module tne_ib_half
   logic [1:0] free_first;
   logic [1:0] waiting;
   logic       lookup_free;
+  logic       any_request;
   logic       decide;
   logic [1:0] decide_pos;
   logic [7:0] head_entry [4];
@@ -217,17 +219,17 @@ module tne_ib_half
       request[p]    = (ready_q[p] != 5'd0) && !outstanding_q[p] && !ev_init_q[p];
     end
 
-    // Round robin, the position after the last grant first
-    decide     = 1'b0;
-    decide_pos = rr_q;
-    if ((busy_q == 2'd0) && (free_count > waiting) && lookup_free) begin
-      for (int k = 3; k >= 0; k--) begin
-        if (request[2'(rr_q + 2'(k))]) begin
-          decide     = 1'b1;
-          decide_pos = 2'(rr_q + 2'(k));
-        end
+    // Round robin, the position after the last grant first. The position is
+    // chosen from the requests alone, so that the room checks only gate it.
+    any_request = 1'b0;
+    decide_pos  = rr_q;
+    for (int k = 3; k >= 0; k--) begin
+      if (request[2'(rr_q + 2'(k))]) begin
+        any_request = 1'b1;
+        decide_pos  = 2'(rr_q + 2'(k));
       end
     end
+    decide = any_request && (busy_q == 2'd0) && (free_count > waiting) && lookup_free;
   end
 
   // ---------------------------------------------------------------- grants leaving the hub
@@ -481,6 +483,7 @@ module tne_ib_half
 
   logic               order_pop;
   logic [1:0]         head_buf;
+  logic [1:0]         tail_buf_q;
   logic [1:0]         order_rd_next;
   logic [BUFFERS-1:0] reserve;
 
@@ -507,7 +510,9 @@ module tne_ib_half
           state_q[b] <= RESERVED;
         end else if (resp_expected && (resp_buf == 2'(b))) begin
           state_q[b] <= resp_data ? FILLING : FREE;
-        end else if (order_pop && (head_buf == 2'(b))) begin
+        end else if (order_pop && head_discard && (head_buf == 2'(b))) begin
+          state_q[b] <= FREE;
+        end else if (tail_done && (tail_buf_q == 2'(b))) begin
           state_q[b] <= FREE;
         end else if (recv_active_q && (recv_buf_q == 2'(b)) && (recv_row_q == 2'd3)) begin
           state_q[b] <= FULL;
@@ -608,17 +613,27 @@ module tne_ib_half
     end
   end
 
+  // A datagram leaves the order with its first beat. Its buffer is held until
+  // the second beat has been taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_buf_q <= 2'd0;
+    end else if (order_pop) begin
+      tail_buf_q <= head_buf;
+    end
+  end
+
   // ================================================================ head of the order
 
   logic head_valid;
   logic head_rows;
 
-  // A job may start while the fourth row is written, since it reads that row a
-  // cycle later.
+  // A write may be chosen while the third row is written. Its first beat goes
+  // a cycle later and its second beat, which holds the fourth row, after that.
   always_comb begin
     head_valid   = (order_cnt_q != 2'd0);
     head_rows    = (state_q[head_buf] == FULL)
-                || (recv_active_q && (recv_buf_q == head_buf) && (recv_row_q == 2'd3));
+                || (recv_active_q && (recv_buf_q == head_buf));
     head_discard = buf_discard_q[head_buf];
     head_ready   = head_valid && (head_discard ? (state_q[head_buf] == FULL) : head_rows);
     head_pos     = buf_pos_q[head_buf];
@@ -634,8 +649,8 @@ module tne_ib_half
       head_data = head_data
                 | {{ROW_W{data_sel && (head_buf == 2'(b)) && !beat_sel}} & row_q[b][1],
                    {ROW_W{data_sel && (head_buf == 2'(b)) && !beat_sel}} & row_q[b][0]}
-                | {{ROW_W{data_sel && (head_buf == 2'(b)) && beat_sel}} & row_q[b][3],
-                   {ROW_W{data_sel && (head_buf == 2'(b)) && beat_sel}} & row_q[b][2]};
+                | {{ROW_W{data_sel && (tail_buf_q == 2'(b)) && beat_sel}} & row_q[b][3],
+                   {ROW_W{data_sel && (tail_buf_q == 2'(b)) && beat_sel}} & row_q[b][2]};
     end
   end
 

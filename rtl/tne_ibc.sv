@@ -59,9 +59,10 @@ module tne_ibc
   output logic                    m_axi_bready
 );
 
-  localparam int LVS        = LINKS * VCS;
-  localparam int NQ_DEPTH   = 16;
-  localparam int WRITES_MAX = 7;     // datagram writes in flight per link
+  localparam int LVS            = LINKS * VCS;
+  localparam int NQ_DEPTH       = 16;
+  localparam int WRITES_MAX     = 7;    // datagram writes in flight per link
+  localparam int NOTIFY_AGE_MAX = 64;   // cycles a staged notification yields to datagrams
 
   // West position p serves link 3-p, east position p serves link 4+p
   function automatic logic [2:0] link_of(input int half, input logic [1:0] pos);
@@ -103,6 +104,7 @@ module tne_ibc
   logic                  h_data_sel     [2];
   logic [AXI_DATA_W-1:0] h_head_data    [2];
   logic                  h_head_pop     [2];
+  logic                  h_tail_done    [2];
 
   logic [1:0]            result_pos;
   logic                  result_discard;
@@ -169,7 +171,8 @@ module tne_ibc
     .beat_sel         (h_beat_sel[0]),
     .data_sel         (h_data_sel[0]),
     .head_data        (h_head_data[0]),
-    .head_pop         (h_head_pop[0])
+    .head_pop         (h_head_pop[0]),
+    .tail_done        (h_tail_done[0])
   );
 
   tne_ib_half u_east (
@@ -214,7 +217,8 @@ module tne_ibc
     .beat_sel         (h_beat_sel[1]),
     .data_sel         (h_data_sel[1]),
     .head_data        (h_head_data[1]),
-    .head_pop         (h_head_pop[1])
+    .head_pop         (h_head_pop[1]),
+    .tail_done        (h_tail_done[1])
   );
 
   // ================================================================ credit state per link and VC
@@ -284,7 +288,9 @@ module tne_ibc
   logic        serve_w;
   logic        serve_e;
   logic        serve_half;
-  logic [5:0]  serve_lv;
+  logic [5:0]  lookup_lv    [2];
+  logic        lookup_slot  [2];
+  logic        lookup_avail [2];
 
   logic        post_valid_q;
   logic [5:0]  post_lv_q;
@@ -331,25 +337,33 @@ module tne_ibc
 
   // ---------------------------------------------------------------- port arbitration
   // Lookups come first, the halves taking turns, so each waits one cycle at most
-  // and finishes before its response can arrive.
+  // and finishes before its response can arrive. A notification of the link and
+  // VC of a post being served is staged a cycle later, so that the post is
+  // checked against the count before the consumption.
   always_comb begin
     serve_w    = h_lookup_valid[0] && (!h_lookup_valid[1] || !lk_turn_q);
     serve_e    = h_lookup_valid[1] && !serve_w;
     serve_half = serve_e;
-    serve_lv   = {link_of(int'(serve_half), h_lookup_pos[serve_half]), h_lookup_vc[serve_half]};
+
+    // Each half's credit is read out before the choice between them
+    for (int h = 0; h < 2; h++) begin
+      lookup_lv[h]    = {link_of(h, h_lookup_pos[h]), h_lookup_vc[h]};
+      lookup_slot[h]  = cr_head_q[lookup_lv[h]] ^ cr_done_q[lookup_lv[h]][0];
+      lookup_avail[h] = (cr_count_q[lookup_lv[h]] != cr_done_q[lookup_lv[h]]);
+    end
 
     h_lookup_taken[0] = serve_w;
     h_lookup_taken[1] = serve_e;
 
-    notify_serve = nq_head_ready && !notify_busy;
-    post_serve   = !serve_w && !serve_e && !notify_serve && post_valid_q && !post_blocked;
+    post_serve   = !serve_w && !serve_e && post_valid_q && !post_blocked;
+    notify_serve = nq_head_ready && !notify_busy && !(post_serve && (notify_lv == post_lv_q));
     post_accept  = post_serve && (cr_count_q[post_lv_q] != 2'd2);
 
     ram_ce    = serve_w || serve_e || post_accept;
     ram_we    = post_accept;
     ram_wdata = post_word_q;
     if (serve_w || serve_e) begin
-      ram_addr = {serve_lv, cr_head_q[serve_lv] ^ cr_done_q[serve_lv][0]};
+      ram_addr = {lookup_lv[serve_half], lookup_slot[serve_half]};
     end else begin
       ram_addr = {post_lv_q, cr_head_q[post_lv_q] ^ cr_count_q[post_lv_q][0]};
     end
@@ -389,16 +403,26 @@ module tne_ibc
   logic [3:0]  lk2_index_q;
   logic        lk2_avail_q;
   logic [44:0] lk2_word_q;
+  logic        lk3_valid_q;
+  logic        lk3_half_q;
+  logic [1:0]  lk3_pos_q;
+  logic        lk3_avail_q;
+  logic        lk3_discard_q;
+  logic [32:0] lk3_addr_q;
+  logic [4:0]  lk3_written_q;
+  logic [7:0]  lk3_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lk0_valid_q <= 1'b0;
       lk1_valid_q <= 1'b0;
       lk2_valid_q <= 1'b0;
+      lk3_valid_q <= 1'b0;
     end else begin
       lk0_valid_q <= serve_w || serve_e;
       lk1_valid_q <= lk0_valid_q;
       lk2_valid_q <= lk1_valid_q;
+      lk3_valid_q <= lk2_valid_q;
     end
   end
 
@@ -406,7 +430,7 @@ module tne_ibc
     lk0_half_q  <= serve_half;
     lk0_pos_q   <= h_lookup_pos[serve_half];
     lk0_index_q <= h_lookup_index[serve_half];
-    lk0_avail_q <= cr_count_q[serve_lv] != cr_done_q[serve_lv];
+    lk0_avail_q <= lookup_avail[serve_half];
     lk1_half_q  <= lk0_half_q;
     lk1_pos_q   <= lk0_pos_q;
     lk1_index_q <= lk0_index_q;
@@ -420,16 +444,28 @@ module tne_ibc
 
   // Buffer address bits [39:7] plus the index. A datagram beyond the count is
   // dropped, so a message has written its last index plus one, or the count.
+  // The result is registered once more, since the add and the wire to the
+  // halves do not fit one cycle together.
+  always_ff @(posedge clk) begin
+    lk3_half_q    <= lk2_half_q;
+    lk3_pos_q     <= lk2_pos_q;
+    lk3_avail_q   <= lk2_avail_q;
+    lk3_discard_q <= !lk2_avail_q || (lk2_index_q > lk2_word_q[36:33]);
+    lk3_addr_q    <= lk2_word_q[32:0] + 33'(lk2_index_q);
+    lk3_slot_q    <= lk2_word_q[44:37];
+    lk3_written_q <= (lk2_index_q > lk2_word_q[36:33]) ? {1'b0, lk2_word_q[36:33]} + 5'd1
+                                                       : {1'b0, lk2_index_q} + 5'd1;
+  end
+
   always_comb begin
-    h_result_valid[0] = lk2_valid_q && !lk2_half_q;
-    h_result_valid[1] = lk2_valid_q && lk2_half_q;
-    result_pos        = lk2_pos_q;
-    result_available  = lk2_avail_q;
-    result_discard    = !lk2_avail_q || (lk2_index_q > lk2_word_q[36:33]);
-    result_addr       = lk2_word_q[32:0] + 33'(lk2_index_q);
-    result_slot       = lk2_word_q[44:37];
-    result_written    = (lk2_index_q > lk2_word_q[36:33]) ? {1'b0, lk2_word_q[36:33]} + 5'd1
-                                                          : {1'b0, lk2_index_q} + 5'd1;
+    h_result_valid[0] = lk3_valid_q && !lk3_half_q;
+    h_result_valid[1] = lk3_valid_q && lk3_half_q;
+    result_pos        = lk3_pos_q;
+    result_available  = lk3_avail_q;
+    result_discard    = lk3_discard_q;
+    result_addr       = lk3_addr_q;
+    result_slot       = lk3_slot_q;
+    result_written    = lk3_written_q;
   end
 
   // ---------------------------------------------------------------- credit posting
@@ -514,6 +550,9 @@ module tne_ibc
     if (b_valid_q && !b_id_q[3]) begin
       b_done[b_id_q[2:0]] = 1'b1;
     end
+  end
+
+  always_comb begin
     for (int l = 0; l < LINKS; l++) begin
       writes_next[l] = writes_q[l] + 3'(write_start[l]) - 3'(b_done[l]);
     end
@@ -551,11 +590,8 @@ module tne_ibc
   logic [2:0]        nq_push_vc;
   logic [4:0]        nq_push_written;
   logic [7:0]        nq_push_slot;
-  logic              nq_room;
-  logic [2:0]        push_wait [2];
   logic [2:0]        nq_push_wait;
 
-  assign nq_room       = (nq_count_q < 5'(NQ_DEPTH));
   assign nq_head_ready = (nq_count_q != 5'd0) && (nq_wait_q[nq_rd_q] == 3'd0);
   assign notify_lv     = {nq_link_q[nq_rd_q], nq_vc_q[nq_rd_q]};
 
@@ -603,8 +639,31 @@ module tne_ibc
   logic [7:0]  n_slot_q;
   logic [4:0]  n_written_q;
   logic        notify_issue;
+  logic [33:0] notify_base_q;
+  logic [33:0] n_addr_q;
+  logic [5:0]  n_age_q;
+  logic        n_old;
 
   assign notify_busy = n_valid_q;
+  assign n_old       = (n_age_q == 6'(NOTIFY_AGE_MAX - 1));
+
+  // A notification is written no earlier than two cycles after it is staged,
+  // so its address is formed in the cycle between. The base is a static
+  // register and is copied here first.
+  always_ff @(posedge clk) begin
+    notify_base_q <= notify_base;
+    n_addr_q      <= notify_base_q + 34'(n_slot_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      n_age_q <= 6'd0;
+    end else if (notify_serve) begin
+      n_age_q <= 6'd0;
+    end else if (n_valid_q && !n_old) begin
+      n_age_q <= n_age_q + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -626,97 +685,185 @@ module tne_ibc
 
   // ================================================================ write scheduler
 
-  logic       job_active_q;
+  // A write is chosen a cycle before it is taken into the output buffers, so
+  // that every select of the wide data path comes from a register.
+  localparam logic [1:0] JOB_FIRST  = 2'd0;
+  localparam logic [1:0] JOB_SECOND = 2'd1;
+  localparam logic [1:0] JOB_NOTIFY = 2'd2;
+  localparam logic [1:0] JOB_MARKER = 2'd3;
+
+  logic [AXI_DATA_W-1:0] w_next;
+
+  logic [AXI_DATA_W-1:0] w_data_q [2];
+  logic                  w_last_q [2];
+  logic                  w_part_q [2];
+  logic [1:0]            w_count_q;
+  logic                  w_wr_q;
+  logic                  w_rd_q;
+  logic                  w_rd_next;
+  logic                  strb_part_q;
+  logic                  w_pop;
+  logic [1:0]            w_count_next;
+
+  logic [33:0]           aw_addr_q [2];
+  logic [3:0]            aw_id_q   [2];
+  logic                  aw_len_q  [2];
+  logic [1:0]            aw_count_q;
+  logic                  aw_wr_q;
+  logic                  aw_rd_q;
+  logic                  aw_pop;
+  logic [1:0]            aw_count_next;
+
+  logic [33:0]           aw_next_addr;
+  logic [3:0]            aw_next_id;
+
+  logic       job_valid_q;
+  logic [1:0] job_kind_q;
   logic       job_half_q;
   logic [1:0] turn_q;
-  logic       w_load;
+
+  logic       w_room;
+  logic       aw_room;
+  logic       job_go;
+  logic       job_free;
+  logic       w_push;
+  logic       aw_push;
+  logic       job_nq_push;
+
   logic [2:0] candidate;
   logic [1:0] pick;
   logic       pick_valid;
-  logic       start_data;
-  logic       start_marker;
-  logic       start_notify;
   logic [2:0] head_link [2];
+  logic       nq_room_pick;
 
   function automatic logic [1:0] rotate(input logic [1:0] first, input int step);
     return 2'((int'(first) + step) % 3);
   endfunction
 
-  // ---------------------------------------------------------------- candidates
+  // ---------------------------------------------------------------- job in hand
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       head_link[h] = link_of(h, h_head_pos[h]);
-      if (h_head_discard[h]) begin
-        candidate[h] = h_head_ready[h] && (!h_head_notify[h] || nq_room);
-      end else begin
-        candidate[h] = h_head_ready[h]
-                    && !m_axi_awvalid
-                    && write_room_q[head_link[h]]
-                    && (!h_head_notify[h] || nq_room);
-      end
+    end
+
+    w_room  = (w_count_q != 2'd2);
+    aw_room = (aw_count_q != 2'd2);
+
+    case (job_kind_q)
+      JOB_FIRST:  job_go = job_valid_q && w_room && aw_room;
+      JOB_SECOND: job_go = job_valid_q && w_room;
+      JOB_NOTIFY: job_go = job_valid_q && w_room && aw_room;
+      default:    job_go = job_valid_q;
+    endcase
+
+    job_free     = !job_valid_q || (job_go && (job_kind_q != JOB_FIRST));
+    w_push       = job_go && (job_kind_q != JOB_MARKER);
+    aw_push      = job_go && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_NOTIFY));
+    job_nq_push  = job_go && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_MARKER))
+                && h_head_notify[job_half_q];
+    notify_issue = job_go && (job_kind_q == JOB_NOTIFY);
+
+    // Selects and pops of the halves
+    h_data_sel[0]  = job_valid_q && !job_half_q
+                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_SECOND));
+    h_data_sel[1]  = job_valid_q && job_half_q
+                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_SECOND));
+    h_beat_sel[0]  = (job_kind_q == JOB_SECOND);
+    h_beat_sel[1]  = (job_kind_q == JOB_SECOND);
+    h_head_pop[0]  = job_go && !job_half_q
+                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_MARKER));
+    h_head_pop[1]  = job_go && job_half_q
+                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_MARKER));
+    h_tail_done[0] = job_go && !job_half_q && (job_kind_q == JOB_SECOND);
+    h_tail_done[1] = job_go && job_half_q && (job_kind_q == JOB_SECOND);
+
+    write_start = '0;
+    if (job_go && (job_kind_q == JOB_FIRST)) begin
+      write_start[head_link[job_half_q]] = 1'b1;
+    end
+
+    nq_push         = job_nq_push;
+    nq_push_link    = head_link[job_half_q];
+    nq_push_vc      = h_head_vc[job_half_q];
+    nq_push_written = h_head_written[job_half_q];
+    nq_push_slot    = h_head_slot[job_half_q];
+
+    // Writes of the link still to answer, this one included
+    nq_push_wait = writes_q[head_link[job_half_q]] + 3'(job_kind_q == JOB_FIRST)
+                 - 3'(b_done[head_link[job_half_q]]);
+  end
+
+  // ---------------------------------------------------------------- candidates
+  // A marker job pops its half in the cycle of the next choice, so that half
+  // waits a cycle. A notification staged for NOTIFY_AGE_MAX cycles goes first.
+  always_comb begin
+    nq_room_pick = (nq_count_q + 5'(job_nq_push)) < 5'(NQ_DEPTH);
+
+    for (int h = 0; h < 2; h++) begin
+      candidate[h] = h_head_ready[h]
+                  && !(job_valid_q && (job_kind_q == JOB_MARKER) && (job_half_q == h[0]))
+                  && (h_head_discard[h] || write_room_q[head_link[h]])
+                  && (!h_head_notify[h] || nq_room_pick);
     end
     // Datagram writes go first until half the notification queue is used, so
     // that a burst of completed messages does not hold up the assembly buffers
-    candidate[2] = n_valid_q && !m_axi_awvalid
-                && (!(candidate[0] || candidate[1]) || (nq_count_q >= 5'(NQ_DEPTH / 2)));
+    candidate[2] = n_valid_q
+                && !(job_valid_q && (job_kind_q == JOB_NOTIFY))
+                && (n_old || !(candidate[0] || candidate[1]) || (nq_count_q >= 5'(NQ_DEPTH / 2)));
 
     // Round robin over west, east and notification, from the one after the last
     pick_valid = 1'b0;
     pick       = 2'd0;
-    if (!job_active_q) begin
-      for (int k = 2; k >= 0; k--) begin
-        if (candidate[rotate(turn_q, k)]) begin
-          pick_valid = 1'b1;
-          pick       = rotate(turn_q, k);
-        end
+    for (int k = 2; k >= 0; k--) begin
+      if (candidate[rotate(turn_q, k)]) begin
+        pick_valid = 1'b1;
+        pick       = rotate(turn_q, k);
       end
     end
-
-    w_load       = !m_axi_wvalid || m_axi_wready;
-    start_data   = pick_valid && (pick != 2'd2) && !h_head_discard[pick[0]] && w_load;
-    start_marker = pick_valid && (pick != 2'd2) && h_head_discard[pick[0]];
-    start_notify = pick_valid && (pick == 2'd2) && w_load;
-    notify_issue = start_notify;
-
-    h_beat_sel[0] = job_active_q && !job_half_q;
-    h_beat_sel[1] = job_active_q && job_half_q;
-    h_data_sel[0] = job_active_q ? !job_half_q : (pick == 2'd0);
-    h_data_sel[1] = job_active_q ? job_half_q : (pick == 2'd1);
-    h_head_pop[0] = (job_active_q && !job_half_q && w_load) || (start_marker && (pick == 2'd0));
-    h_head_pop[1] = (job_active_q && job_half_q && w_load) || (start_marker && (pick == 2'd1));
-
-    write_start = '0;
-    if (start_data) begin
-      write_start[head_link[pick[0]]] = 1'b1;
+    if (n_old && candidate[2]) begin
+      pick = 2'd2;
     end
-
-    nq_push         = (start_data || start_marker) && h_head_notify[pick[0]];
-    nq_push_link    = head_link[pick[0]];
-    nq_push_vc      = h_head_vc[pick[0]];
-    nq_push_written = h_head_written[pick[0]];
-    nq_push_slot    = h_head_slot[pick[0]];
-
-    // Writes of the link still to answer, this one included, for each half
-    for (int h = 0; h < 2; h++) begin
-      push_wait[h] = writes_q[head_link[h]] + 3'(!h_head_discard[h]) - 3'(b_done[head_link[h]]);
-    end
-    nq_push_wait = push_wait[pick[0]];
-
   end
 
-  // The consumption lands a cycle after the notification is issued, so that the
-  // ready input reaches no more than the output registers. Posts to the same
-  // link and VC wait for it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_valid_q <= 1'b0;
+      job_kind_q  <= JOB_FIRST;
+      job_half_q  <= 1'b0;
+      turn_q      <= 2'd0;
+    end else if (job_valid_q && (job_kind_q == JOB_FIRST)) begin
+      if (job_go) begin
+        job_kind_q <= JOB_SECOND;
+      end
+    end else if (job_free) begin
+      job_valid_q <= pick_valid;
+      job_half_q  <= pick[0];
+      if (pick == 2'd2) begin
+        job_kind_q <= JOB_NOTIFY;
+      end else if (h_head_discard[pick[0]]) begin
+        job_kind_q <= JOB_MARKER;
+      end else begin
+        job_kind_q <= JOB_FIRST;
+      end
+      if (pick_valid) begin
+        turn_q <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
+      end
+    end
+  end
+
+  // The consumption lands a cycle after the notification enters its output
+  // buffer, from a register, since it reaches the counts of every link and VC.
+  // Posts to the same link and VC wait for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       consume_q <= 1'b0;
     end else begin
-      consume_q <= start_notify;
+      consume_q <= notify_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_notify) begin
+    if (notify_issue) begin
       consume_lv_q <= n_lv_q;
     end
   end
@@ -728,86 +875,104 @@ module tne_ibc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      job_active_q <= 1'b0;
-      job_half_q   <= 1'b0;
-      turn_q       <= 2'd0;
-    end else begin
-      if (job_active_q && w_load) begin
-        job_active_q <= 1'b0;
-      end else if (start_data) begin
-        job_active_q <= 1'b1;
-        job_half_q   <= pick[0];
-      end
-      if (start_data || start_marker || start_notify) begin
-        turn_q <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
-      end
-    end
-  end
+  // ================================================================ output buffers
 
-  // ---------------------------------------------------------------- output registers
-  // The ready inputs only enable these registers. Every choice that feeds their
-  // data is made from registered state.
-  logic [AXI_DATA_W-1:0] w_next;
-  logic                  strb_part_q;
-
+  // Two entries per channel. The ready inputs reach only the pointers, counts
+  // and valid flags, and each port is driven from the entry that the read
+  // pointer selects. The strobes fan out to 56 pins, so the head entry's
+  // strobe flag is kept in a register of its own. A write is taken only while its channel holds at most one
+  // entry, as counted at the start of the cycle.
+  // ---------------------------------------------------------------- entry contents
   always_comb begin
     w_next = h_head_data[0] | h_head_data[1];
-    if (!job_active_q && (pick == 2'd2)) begin
+    if (job_kind_q == JOB_NOTIFY) begin
       w_next[11:0] = {1'b1, n_written_q, n_lv_q[2:0], n_lv_q[5:3]};
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axi_awvalid <= 1'b0;
-      m_axi_wvalid  <= 1'b0;
-      m_axi_wlast   <= 1'b0;
-      strb_part_q   <= 1'b0;
+    if (job_kind_q == JOB_NOTIFY) begin
+      aw_next_addr = n_addr_q;
+      aw_next_id   = {1'b1, n_lv_q[5:3]};
     end else begin
-      if (start_data || start_notify) begin
-        m_axi_awvalid <= 1'b1;
-      end else if (m_axi_awready) begin
-        m_axi_awvalid <= 1'b0;
-      end
+      aw_next_addr = {h_head_addr[job_half_q], 1'b0};
+      aw_next_id   = {1'b0, head_link[job_half_q]};
+    end
+  end
 
-      if ((job_active_q && w_load) || start_data || start_notify) begin
-        m_axi_wvalid <= 1'b1;
-        m_axi_wlast  <= job_active_q || start_notify;
-        strb_part_q  <= start_notify;
-      end else if (m_axi_wready) begin
-        m_axi_wvalid <= 1'b0;
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (w_push && (w_wr_q == e[0])) begin
+        w_data_q[e] <= w_next;
+      end
+      if (aw_push && (aw_wr_q == e[0])) begin
+        aw_addr_q[e] <= aw_next_addr;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axi_awid  <= '0;
-      m_axi_awlen <= 8'd0;
-    end else if (start_data) begin
-      m_axi_awid  <= {1'b0, head_link[pick[0]]};
-      m_axi_awlen <= 8'd1;
-    end else if (start_notify) begin
-      m_axi_awid  <= {1'b1, n_lv_q[5:3]};
-      m_axi_awlen <= 8'd0;
+      for (int e = 0; e < 2; e++) begin
+        w_last_q[e] <= 1'b0;
+        w_part_q[e] <= 1'b0;
+        aw_id_q[e]  <= '0;
+        aw_len_q[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (w_push && (w_wr_q == e[0])) begin
+          w_last_q[e] <= (job_kind_q != JOB_FIRST);
+          w_part_q[e] <= (job_kind_q == JOB_NOTIFY);
+        end
+        if (aw_push && (aw_wr_q == e[0])) begin
+          aw_id_q[e]  <= aw_next_id;
+          aw_len_q[e] <= (job_kind_q == JOB_FIRST);
+        end
+      end
     end
+  end
+
+  // ---------------------------------------------------------------- pointers and valid flags
+  always_comb begin
+    w_pop         = m_axi_wvalid && m_axi_wready;
+    aw_pop        = m_axi_awvalid && m_axi_awready;
+    w_count_next  = w_count_q + 2'(w_push) - 2'(w_pop);
+    w_rd_next     = w_rd_q ^ w_pop;
+    aw_count_next = aw_count_q + 2'(aw_push) - 2'(aw_pop);
   end
 
   always_ff @(posedge clk) begin
-    if (start_data) begin
-      m_axi_awaddr <= {h_head_addr[pick[0]], 7'd0};
-    end else if (start_notify) begin
-      m_axi_awaddr <= {notify_base + 34'(n_slot_q), 6'd0};
-    end
-    if ((job_active_q && w_load) || start_data || start_notify) begin
-      m_axi_wdata <= w_next;
+    if (rst) begin
+      w_count_q     <= 2'd0;
+      w_wr_q        <= 1'b0;
+      w_rd_q        <= 1'b0;
+      strb_part_q   <= 1'b0;
+      m_axi_wvalid  <= 1'b0;
+      aw_count_q    <= 2'd0;
+      aw_wr_q       <= 1'b0;
+      aw_rd_q       <= 1'b0;
+      m_axi_awvalid <= 1'b0;
+    end else begin
+      w_count_q     <= w_count_next;
+      w_wr_q        <= w_wr_q ^ w_push;
+      w_rd_q        <= w_rd_next;
+      strb_part_q   <= (w_push && (w_wr_q == w_rd_next)) ? (job_kind_q == JOB_NOTIFY)
+                                                         : w_part_q[w_rd_next];
+      m_axi_wvalid  <= (w_count_next != 2'd0);
+      aw_count_q    <= aw_count_next;
+      aw_wr_q       <= aw_wr_q ^ aw_push;
+      aw_rd_q       <= aw_rd_q ^ aw_pop;
+      m_axi_awvalid <= (aw_count_next != 2'd0);
     end
   end
 
+  // ---------------------------------------------------------------- ports
+  assign m_axi_wdata   = w_data_q[w_rd_q];
+  assign m_axi_wlast   = w_last_q[w_rd_q];
+  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
+  assign m_axi_awaddr  = {aw_addr_q[aw_rd_q], 6'd0};
+  assign m_axi_awid    = aw_id_q[aw_rd_q];
+  assign m_axi_awlen   = {7'd0, aw_len_q[aw_rd_q]};
   assign m_axi_awsize  = 3'd6;
   assign m_axi_awburst = 2'b01;
-  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
 
 endmodule

@@ -558,8 +558,9 @@ module tne_obc
   // ================================================================ space per link and VC
 
   logic [6:0]                     pending_q [LINKS];
-  logic [LINKS-1:0]               sent;
-  logic [LINKS-1:0]               dropped;
+  logic [LINKS-1:0]               sent_q;
+  logic [LINKS-1:0]               dropped_q;
+  logic [LINKS-1:0]               added_q;
   logic                           drop_q;
   logic [2:0]                     drop_link_q;
   logic [2:0]                     drop_vc_q;
@@ -576,41 +577,43 @@ module tne_obc
   // 4 from the fourth.
   localparam int SPACE_LAG = 5;
 
-  logic [SPACE_LAG-1:0] sent_w_q;
-  logic [SPACE_LAG-1:0] sent_e_q;
-  logic [1:0]           sent_w_pos_q [SPACE_LAG];
-  logic [1:0]           sent_e_pos_q [SPACE_LAG];
+  logic [SPACE_LAG-2:0] sent_w_q;
+  logic [SPACE_LAG-2:0] sent_e_q;
+  logic [1:0]           sent_w_pos_q [SPACE_LAG-1];
+  logic [1:0]           sent_e_pos_q [SPACE_LAG-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_w_q <= '0;
       sent_e_q <= '0;
     end else begin
-      sent_w_q <= {sent_w_q[SPACE_LAG-2:0], ob_w_valid && ob_w_sop};
-      sent_e_q <= {sent_e_q[SPACE_LAG-2:0], ob_e_valid && ob_e_sop};
+      sent_w_q <= {sent_w_q[SPACE_LAG-3:0], ob_w_valid && ob_w_sop};
+      sent_e_q <= {sent_e_q[SPACE_LAG-3:0], ob_e_valid && ob_e_sop};
     end
   end
 
   always_ff @(posedge clk) begin
     sent_w_pos_q[0] <= ob_w_dest;
     sent_e_pos_q[0] <= ob_e_dest;
-    for (int k = 1; k < SPACE_LAG; k++) begin
+    for (int k = 1; k < SPACE_LAG - 1; k++) begin
       sent_w_pos_q[k] <= sent_w_pos_q[k-1];
       sent_e_pos_q[k] <= sent_e_pos_q[k-1];
     end
   end
 
-  always_comb begin
-    sent    = '0;
-    dropped = '0;
-    if (sent_w_q[SPACE_LAG-1]) begin
-      sent[link_of(1'b0, sent_w_pos_q[SPACE_LAG-1])] = 1'b1;
-    end
-    if (sent_e_q[SPACE_LAG-1]) begin
-      sent[link_of(1'b1, sent_e_pos_q[SPACE_LAG-1])] = 1'b1;
-    end
-    if (drop_q) begin
-      dropped[drop_link_q] = 1'b1;
+  // Each counter's terms are decoded by link a stage ahead, so that the
+  // counters see registers alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_q <= '0;
+    end else begin
+      sent_q <= '0;
+      if (sent_w_q[SPACE_LAG-2]) begin
+        sent_q[link_of(1'b0, sent_w_pos_q[SPACE_LAG-2])] <= 1'b1;
+      end
+      if (sent_e_q[SPACE_LAG-2]) begin
+        sent_q[link_of(1'b1, sent_e_pos_q[SPACE_LAG-2])] <= 1'b1;
+      end
     end
   end
 
@@ -619,9 +622,14 @@ module tne_obc
   // the same cycle, and the extra cycle only understates the space.
   always_ff @(posedge clk) begin
     if (rst) begin
-      drop_q <= 1'b0;
+      drop_q    <= 1'b0;
+      dropped_q <= '0;
     end else begin
-      drop_q <= w_data_beat && w_in_odd_q && !dgram_keep;
+      drop_q    <= w_data_beat && w_in_odd_q && !dgram_keep;
+      dropped_q <= '0;
+      if (w_data_beat && w_in_odd_q && !dgram_keep) begin
+        dropped_q[w_in_link_q] <= 1'b1;
+      end
     end
   end
 
@@ -641,8 +649,13 @@ module tne_obc
   always_ff @(posedge clk) begin
     if (rst) begin
       add_valid_q <= 1'b0;
+      added_q     <= '0;
     end else begin
       add_valid_q <= aw_in_valid_q && (dec_kind == KIND_DATA);
+      added_q     <= '0;
+      if (aw_in_valid_q && (dec_kind == KIND_DATA)) begin
+        added_q[dec_link] <= 1'b1;
+      end
     end
   end
 
@@ -661,9 +674,9 @@ module tne_obc
     end else begin
       for (int l = 0; l < LINKS; l++) begin
         pending_q[l] <= pending_q[l]
-                      + ((add_valid_q && (add_link_q == 3'(l))) ? 7'(add_count_q) : 7'd0)
-                      - 7'(sent[l])
-                      - 7'(dropped[l]);
+                      + (added_q[l] ? 7'(add_count_q) : 7'd0)
+                      - 7'(sent_q[l])
+                      - 7'(dropped_q[l]);
       end
     end
   end
@@ -788,14 +801,22 @@ module tne_obc
         held_valid_q[l][1] <= 1'b0;
       end
     end else begin
-      held_valid_q <= held_valid_d;
+      for (int l = 0; l < LINKS; l++) begin
+        held_valid_q[l][0] <= held_valid_d[l][0];
+        held_valid_q[l][1] <= held_valid_d[l][1];
+      end
     end
   end
 
+  // Element by element, since Icarus takes no whole-array assignment
   always_ff @(posedge clk) begin
-    held_vc_q   <= held_vc_d;
-    held_last_q <= held_last_d;
-    held_seen_q <= held_seen_d;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int e = 0; e < 2; e++) begin
+        held_vc_q[l][e]   <= held_vc_d[l][e];
+        held_last_q[l][e] <= held_last_d[l][e];
+        held_seen_q[l][e] <= held_seen_d[l][e];
+      end
+    end
   end
 
   always_comb begin

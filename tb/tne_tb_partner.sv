@@ -464,8 +464,11 @@ module tne_tb_partner
     partner_up[LINK] = 1'b0;
   endfunction
 
-  // A core reset loses what the replay buffer and the host's queues hold
+  // A core reset loses what the replay buffer and the host's queues hold.
+  // Blocks that arrive while the reset is held are read only after it, so
+  // the marker cadence starts afresh.
   function automatic void core_reset();
+    marker_seen = 1'b0;
     if (up || seq_next != seq_oldest) begin
       new_epoch();
       partner_dropped[LINK] += seq_next - seq_oldest;
