@@ -251,6 +251,19 @@ scan ports take the west end. The top routes signals on M2 to M7 and
 crosses the partitions on M6 and M7 only, since each partition's abstract
 blocks M1 to M5 over its whole area.
 
+The global router holds back about half of the layer above a macro's
+obstruction, so with the abstract as written it kept 5 of the 9 M6 tracks
+of every routing cell over a partition, though no net used them. The top
+therefore reads the abstract without its M5 obstruction and places a
+routing obstruction of its own on M5 over each partition, which both
+routers honour in full and which leaves M6 free. On the same database
+after the clock tree, the router's derated M6 resources rose from
+1,669,501 to 2,710,694 and the overflow before extra iterations fell from
+371,090 to 310,593. Only the trunk's nets carry a non-default rule. The
+strip trees' nets are short, and the 530 or so that had double spacing
+took tracks from the strip's horizontal layers (overflow 310,593 to
+301,944 without them).
+
 3.4 Power grid
 --------------
 

@@ -55,7 +55,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin       5
 set sram_clock_levels 4
-set clock_tree_options {-sink_clustering_enable}
+# Only the trunk carries a non-default rule. The strip trees' nets are
+# short, and doubling the spacing of some 530 of them took tracks from the
+# strip's crowded horizontal layers.
+set clock_tree_options {-sink_clustering_enable -apply_ndr none}
 
 # The core trunk's buffers, the longest span between them and the largest
 # offset of a core_clk pin from the row's pitch, in um

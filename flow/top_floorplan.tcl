@@ -4,6 +4,44 @@
 
 source flow/common.tcl
 
+# ---------------------------------------------------------------- abstract
+# The global router holds back about half of M6 wherever a macro carries an
+# obstruction on M5, although nothing at the top connects to the partition
+# from above. The top therefore reads the partition's abstract without its
+# M5 obstruction and blocks M5 over each partition by a routing obstruction
+# of its own, which both routers honour in full and which leaves M6 free.
+set abstract_layer M5
+set abstract_rects {}
+set lines {}
+set layer ""
+set in_obs 0
+set source [open [lindex $block_lefs 0]]
+foreach line [split [read $source] "\n"] {
+  set words [regexp -inline -all {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && [lindex $words 0] eq "END"} {
+    set in_obs 0
+  } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+    set layer [lindex $words 1]
+  }
+  if {$in_obs && $layer eq $abstract_layer} {
+    if {[lindex $words 0] eq "RECT"} {
+      lappend abstract_rects [lrange $words 1 4]
+    }
+    continue
+  }
+  lappend lines $line
+}
+close $source
+if {[llength $abstract_rects] == 0} {
+  error "the partition's abstract has no $abstract_layer obstruction"
+}
+set block_lefs [list $build_dir/tne_link_top.lef]
+set target [open [lindex $block_lefs 0] w]
+puts -nonewline $target [join $lines "\n"]
+close $target
+
 # ---------------------------------------------------------------- netlist
 read_physical
 read_libraries
@@ -57,9 +95,16 @@ if {[dict size $partitions] != $row_links} {
 }
 
 set pitch [expr {$partition_width + $top_channel}]
+set abstract_tech_layer [[ord::get_db_tech] findLayer $abstract_layer]
 dict for {link inst} $partitions {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $link * $pitch}] $core_y0] -orientation R0
   $inst setPlacementStatus FIRM
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach rect $abstract_rects {
+    lassign [lmap value $rect {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbObstruction_create $block $abstract_tech_layer \
+      [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
+  }
 }
 
 # ---------------------------------------------------------------- credit SRAM
