@@ -87,9 +87,10 @@ $(LINK)/route.stamp: $(LINK)/global_route.odb flow/detail_route.tcl $(COMMON) fl
 $(LINK)/route.odb: $(LINK)/route.stamp
 	$(call run,tne_link,route,$(OPENROAD) flow/detail_route.tcl)
 
-$(LINK)/eco.stamp: $(LINK)/route.odb flow/eco.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+$(LINK)/eco.stamp: $(LINK)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/eco.odb: $(LINK)/eco.stamp
+	$(call run,tne_link,extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call run,tne_link,eco,$(OPENROAD) flow/eco.tcl)
 
 $(LINK)/final.stamp: $(LINK)/$(LINK_FINAL_STAGE).odb flow/final.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE

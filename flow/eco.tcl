@@ -8,10 +8,9 @@ open_stage $build_dir/route.odb
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+# From a session of their own: extraction here would drop the router's
+# patches from the database that this stage writes.
+read_spef $build_dir/route.spef
 
 set report $build_dir/reports/eco_timing.txt
 set channel [open $report w]
@@ -31,6 +30,7 @@ set block [ord::get_db_block]
 set eco_setup_margin 5
 set eco_hold_margin  $hold_margin
 set faster {R L L SL}
+set slower {SL L L R}
 
 proc flavour {master} {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} {
@@ -39,14 +39,14 @@ proc flavour {master} {
   return ""
 }
 
-proc swap_faster {inst} {
-  global faster
+proc swap_flavour {inst order} {
+  upvar #0 $order next
   set master [[$inst getMaster] getName]
   set tag [flavour $master]
-  if {![dict exists $faster $tag]} {
+  if {![dict exists $next $tag]} {
     return 0
   }
-  regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_[dict get $faster $tag]" name
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_[dict get $next $tag]" name
   set other [[ord::get_db] findMaster $name]
   if {$other eq "NULL" || [sta::find_liberty_cell $name] eq "NULL"} {
     return 0
@@ -59,9 +59,22 @@ proc swap_back {inst master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-proc hold_ok {inst} {
+# Names with brackets are escaped in the database, so cells are found
+# through the timer's own objects.
+proc setup_ok {cell} {
+  global eco_setup_margin
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $eco_setup_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc hold_ok {cell} {
   global eco_hold_margin
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack < $eco_hold_margin} {
       return 0
@@ -79,11 +92,12 @@ foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew < $slew_limit} continue
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![[$inst getMaster] isCore]} continue
     set master [[$inst getMaster] getName]
-    if {[swap_faster $inst]} {
-      if {[hold_ok $inst]} {
+    if {[swap_flavour $inst faster]} {
+      if {[hold_ok $cell]} {
         incr slew_swaps
       } else {
         swap_back $inst $master
@@ -113,10 +127,10 @@ for {set pass 0} {$pass < 40} {incr pass} {
         set in_data 1
       }
       if {$in_data && [get_property $pin direction] eq "output"} {
-        set name [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -of_objects $pin]
         set delay [expr {$arrival - $previous}]
-        if {![dict exists $tried $name] && $delay > $best_delay} {
-          set best $name
+        if {![dict exists $tried [get_full_name $cell]] && $delay > $best_delay} {
+          set best $cell
           set best_delay $delay
         }
       }
@@ -128,13 +142,14 @@ for {set pass 0} {$pass < 40} {incr pass} {
   }
 
   set changed 0
-  foreach best [lsort -unique $candidates] {
-    dict set tried $best 1
-    set inst [$block findInst $best]
+  foreach cell $candidates {
+    if {[dict exists $tried [get_full_name $cell]]} continue
+    dict set tried [get_full_name $cell] 1
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || ![[$inst getMaster] isCore]} continue
     set master [[$inst getMaster] getName]
-    if {[swap_faster $inst]} {
-      if {[hold_ok $inst]} {
+    if {[swap_flavour $inst faster]} {
+      if {[hold_ok $cell]} {
         incr setup_swaps
         incr changed
       } else {
@@ -144,7 +159,50 @@ for {set pass 0} {$pass < 40} {incr pass} {
   }
   if {[llength $candidates] == 0} break
 }
-puts "ECO: $slew_swaps swaps for slew, $setup_swaps for setup"
+
+# Hold misses left by the tree's repair take a slower flavour on their
+# launching flop or data path, wherever setup keeps its margin.
+set hold_swaps 0
+set tried [dict create]
+for {set pass 0} {$pass < 20} {incr pass} {
+  set ends [find_timing_paths -path_delay min -slack_max 0 \
+              -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} break
+  set candidates {}
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set in_data 0
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $start} {
+        set in_data 1
+      }
+      if {$in_data && [get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $tried [get_full_name $cell]]} {
+          lappend candidates $cell
+          break
+        }
+      }
+    }
+  }
+  foreach cell $candidates {
+    if {[dict exists $tried [get_full_name $cell]]} continue
+    dict set tried [get_full_name $cell] 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![[$inst getMaster] isCore]} continue
+    set master [[$inst getMaster] getName]
+    if {[swap_flavour $inst slower]} {
+      if {[setup_ok $cell]} {
+        incr hold_swaps
+      } else {
+        swap_back $inst $master
+      }
+    }
+  }
+  if {[llength $candidates] == 0} break
+}
+puts "ECO: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold"
 
 # ---------------------------------------------------------------- reports
 # After swaps by odb, report_worst_slack kept a stale figure (-934.6 ps
@@ -161,7 +219,7 @@ proc worst_slack {side} {
 }
 
 set channel [open $report a]
-puts $channel "after ($slew_swaps swaps for slew, $setup_swaps for setup)"
+puts $channel "after ($slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold)"
 puts $channel [format "worst slack max %.1f" [worst_slack max]]
 puts $channel [format "worst slack min %.1f" [worst_slack min]]
 close $channel
