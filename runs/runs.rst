@@ -193,6 +193,56 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
      - \-
+   * - 13
+     - tne_link, flow of commit 39b2e7f
+     - detailed route, ECO of 11 flavour swaps, GDS
+     - 36,649
+     - +6.5 (-2.3 before the ECO, -11.9 at global route)
+     - 0
+     - +1.4 (-3.4 before the ECO)
+     - 0
+     - 0 router markers at iteration 5 (10,880 at iteration 0)
+     - 6,504
+   * - 14
+     - tne_top, first C3b fix and C2d changes (before commit 3b105a0), channels 4.32 um, run 10's partition views
+     - placement
+     - \-
+     - -516.1
+     - -672,998
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 15
+     - tne_top, RTL of commit b3694cd, channels 11.664 um (commit df58814), run 10's partition views
+     - clock tree with the trunk (placement -434.7 ps, -566,300 ps)
+     - 61,386
+     - -499.8
+     - -622,500
+     - +1.8
+     - 23,864 after 7 extra iterations, not converged
+     - \-
+     - \-
+   * - 16
+     - tne_top, run 14 with placement regions, channels 4.32 um
+     - global placement; detailed placement stalled
+     - \-
+     - -1,093.7 before repair (run 14: -5,396.8)
+     - -888,528
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 17
+     - tne_top, RTL of commit 3b105a0, flow of commit c2f2d9a (channels 11.664 um, M5 blocked at the top, NDR on the trunk only), run 10's partition views
+     - clock tree with the trunk (placement -227.5 ps, -282,660 ps); global route stopped at extra iteration 9
+     - \-
+     - -292.5
+     - -301,604
+     - +2.7
+     - not converged when stopped
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -212,3 +262,65 @@ routing record. Runs 11 and 12 start the top from the partition's
 views after its tree, before the partition is routed. Their worst paths
 are the half-bus paths to the far partitions and the enables of the hub's
 assembly-row clock gates, which miss by far more than repair can recover.
+
+Run 13 routes the partition again with two changes from its first signoff
+run: placement repairs slews and capacitance a fifth below the limit, and
+the tree's setup repair aims at 40 ps in place of 20. Global routing ended
+with no overflow and the detailed router with no marker after 2 h 15 min
+at 8 threads. An ECO stage then swaps cell flavours, which share one
+layout, so that no wire changes. A detailed route after an incremental
+ECO had been tried on run 10 first and was stopped, since it took up every
+net again (585,289 markers at 40% of its first pass). The ECO took setup
+from -2.3 to +6.5 ps with two swaps and hold from -3.4 to +1.4 ps with
+two more, and seven drivers of slow edges went to SLVT. Its first version
+extracted parasitics in the session that saved the database, which drops
+the router's patches: signoff then counted 14,513 M2 minimum-area misses,
+so extraction now has a session of its own. Slews over the limit remain on one net of 108 loads, which
+placement buffered with a single ``BUFx10`` (0.364 ns at SS).
+
+Run 14 carries the first RTL changes for C2d: a second register stage on
+the down sideband above links 1 and 6, a grant decided a cycle earlier, the
+half's row select off the strobe check, and the APB side's core reset from
+its own register. The grant, permit and APB paths then pass, but the worst
+path moves to a tap register two partitions from its loads
+(``u_tap2.ob_far_data[139]_reg`` to ``u_link0/ob_data[139]``, -516.1 ps)
+and to ``m_axi_wready`` into the inbound controller's write data registers
+(-479.1 ps). Placement had spread the controllers over the whole strip: the
+outbound control sat near x = 840 um and the west inbound control near
+x = 100 um.
+
+Run 15 widens the channels to the specification's 12 um limit (11.664 um on
+the 0.432 um grid) and so the strip to 35.1 um. A global route of the
+placed top with no extra iterations then demanded 60.5% of M2 and 69.3% of
+M4 in place of 139.7% and 123.5%, and the overflow fell from 1,149,319 to
+358,165. Extra iterations on the placed database went from 34,179 to
+23,864 overflow in seven rounds and were stopped. What remains lies over
+partitions 3 to 6 near their north edge on M6, and in the strip between
+x = 400 and 700 um. The router keeps back about 55% of M6 over the
+partition abstracts with no wire in it, for a reason not yet found, since
+the abstract blocks only M1 to M5.
+
+Run 16 puts each unit's registers in an exclusive region derived from the
+data flow (taps over their partitions, the controllers around the credit
+SRAM, APB at the west end), with combinational cells assigned by netlist
+distance. Global placement honoured them and its worst slack before repair
+improved from -5,396.8 to -1,093.7 ps, the worst paths now logic depth in
+the inbound controller's AXI address and write data. The legalizer then
+ran for over 20 minutes without output, where run 14 took a minute, and
+the run was stopped. The regions are not in the flow.
+
+Run 17 is the top on the new RTL from synthesis with three routing
+changes. The channels are at their limit as in run 15. The top reads the
+partition's abstract without its M5 obstruction and blocks M5 over each
+partition with a routing obstruction of its own, since the global router
+held back 5 of 9 M6 tracks in every routing cell above a macro's M5
+obstruction (the same on a test design with a single macro), although no
+net used them. Only the trunk keeps a non-default rule. On run 15's
+database after the tree, the M6 resources rose from 1,669,501 to 2,710,694
+and the overflow before extra iterations fell from 371,090 to 301,944.
+That database with the same changes went from 32,811 to 2,179 overflow
+in 14 extra iterations and then levelled off at about 2,200, all of it
+horizontal congestion in the strip between x = 400 and 740 um, the hub's
+local demand. Run 17's own global route was stopped with its session at
+extra iteration 9.
+
