@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![Routed tne_link partition, run 10](runs/tne_link_route.png)
+![Routed tne_link partition, run 13](runs/tne_link_route.png)
 
-The routed partition of run 10 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -21,35 +21,39 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Neither level is signed off, and the RTL is not frozen. Figures below come
-from the flow and scripts of commits 8ba9f37 to 597b5bf on the RTL of
-commit b3694cd, and the table names each run.
+from the flow and scripts of commits 39b2e7f to 79818ba on the RTL of
+commit 120105c (the partition's RTL is unchanged since b3694cd but for
+assertions, and its netlist was compared equal), and the table names each
+run.
 
-Closed so far: all ten testbench runs pass on the RTL, with nothing retried
-or dropped in the sustained run, which holds 18.93 cycles a datagram, and a
-worst inbound latency of 23 cycles. Mutants are caught at both levels
-(tne_link 27 of 30, tne_top 28 of 30) and coverage is 98.8% of lines and
-98.4% of branches in tne_link, 99.4% and 98.7% in tne_top. The four-state
-reset simulation passes at both levels. Scan shift passes through all 12
-chains of the placed partition and all 106 chains (96,534 flip-flops) of the
-placed top. The partition's global route now ends with no overflow, and its
-clock trees meet setup by 27.8 ps and hold by 3.8 ps at SS with placement
-parasitics. The top's core clock trunk reaches all eight partition clock
-pins within 1.6 ps of each other, and every register of both levels within
-66.1 ps at SS.
+Closed so far: all eleven testbench runs pass on the RTL, with nothing
+retried or dropped in the sustained run, which holds 18.89 cycles a
+datagram, and a worst inbound latency of 23 cycles. A host that starts
+every message on `dma_tx_space` alone now never writes a datagram without
+permission (design review C3b, fixed and covered by the `pacing` run).
+Mutants are caught at both levels (tne_link 27 of 30, tne_top 28 of 30)
+and coverage is 98.5% of lines and 98.2% of branches in tne_link, 99.5%
+and 98.8% in tne_top. Six planted design faults are each caught by the
+bench. The four-state reset simulation passes at both levels.
 
-Open: the partition is routed to GDS (run 10) and the detailed router ended with
-no marker. A whole `signoff run` on it ([signoff record](runs/link_signoff.rst)) passed
-routing, DRC, LVS, equivalence, crossings, clocks, constraints, IR drop,
-power, bench, mutants, coverage and the RTL comparison. It missed setup by
-17.4 ps at SS on eight endpoints into the replay buffer and input slews
-of 0.32 ns on 111 pins, and every gate-level run stopped at start-up on an
-RTL assertion that fires from a random initial state before reset. The timing ECO stage has not yet run on it. The top is placed and
-has its clock trunk, but is not routed, so it has no GDS, IR drop, DRC or
-LVS, and flat timing has not run on routed levels. The top misses setup by 670 ps on the half-bus paths to the far partitions
-(design review C2d), which needs register stages that the RTL does not
-have. The design review of the six post-review changes found one serious
-defect (C3b, `dma_tx_space` and a VC's permission) and four minor ones,
-not yet fixed. Every open item stands in `signoff/pending` with its figure.
+The partition is routed to GDS (run 13): the detailed router ended with no
+marker, and an ECO of flavour swaps, which needs no new wiring, took setup
+to +6.5 ps and hold to +1.4 ps in the flow. A whole `signoff run` on it
+([signoff record](runs/link_signoff.rst)) passed 22 checks, DRC, LVS, routing, equivalence, gate-level simulation, IR drop and timing at every corner and mode among them. With the pending list as it now stands it would end open, on one check: 133 input slews over 0.32 ns at SS (0.364 ns at worst), on the 108 loads of one net that placement buffered with a single cell. Its clock trees,
+Gray buses, scan chains, utilization and SLVT share pass the project's
+own scripts, except the core tree's skew when its early-clocked SRAM pins
+are counted.
+
+Open: the top is not routed, so it has no GDS, IR drop, DRC or LVS, and
+flat timing has not run on routed levels. Its global route now makes
+progress: with channels at the 12 um limit, M5 blocked at the top in
+place of the abstract's obstruction (which made the router hold back half
+of M6 over every partition) and non-default rules on the trunk only, the
+overflow fell from 32,811 to about 2,200 in 14 iterations and then
+levelled off in the hub's span of the strip. The top's placed setup at SS
+is -227.5 ps (run 17, before the inbound controller's write path was
+rebuilt), against the aim of about -50 ps. Every open item stands in
+`signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -57,9 +61,15 @@ starts before link-up could write its second at once (the credits run
 plans around it). Three partition mutants survive as equivalent at the
 pins for every stimulus that the mutant runs apply (`tne_eb` write hold,
 `tne_tx_fifo` reset stretch, `tne_rst_sync` of lane transmit 0), and two
-top mutants were judged equivalent by analysis only. With a random initial
-state, RTL assertions such as `tne_rq`'s overfill check fire before the
-reset synchronizers assert.
+top mutants were judged equivalent by analysis only. Control-logic
+mutants that survive without such an analysis yet: in tne_link the write
+reset stretch of `tne_tx_fifo`, the slip count of `tne_lane_rx` and the
+verdict write of `tne_rq`; in tne_top the bad-block count of `tne_lane_rx`. No bench check times
+a notification's wait, so the bound of design review C5e is not covered.
+The depths at which the deskew search's bound acts (C6a) cannot be reached
+from the pins at `EB_DEPTH` 18. The `lane_skew_ns` figure includes clock
+phase and the neighbour's idle insertion, and reads 1.4 to 1.9 ns above
+the cable skew that the bench sets.
 
 ## Targets
 
@@ -68,23 +78,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: -17.4 ps setup at SS on 8 endpoints, -5.5 ps hold (flow's extraction, no ECO yet); tne_top -670.0 ps after its tree | runs 10 and 12 |
-| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in tne_link at global route | run 10 |
-| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in tne_link at global route; APB met at top placement | runs 10 and 11 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in tne_link at global route | run 10 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; not yet met after the top's tree | run 12 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 186.4 ps, skew at most 45.6 ps at SS | `scripts/clock_trees`, run 10 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | at most 565.5 ps at SS and 66.1 ps across both levels (trunk stage, estimated); routed tne_link alone 149.2 ps counting its early-clocked SRAMs, 63.1 ps for its flip-flops | run 12; `scripts/clock_trees`, run 10 with its SPEF |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 409.0 ps, skew at most 28.6 ps | `scripts/gray_report`, run 10 with its SPEF |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit afcc690 |
-| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.93 | bench `+test=workload`, commit afcc690 |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit afcc690 |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit afcc690 |
-| SLVT share | at most 32% of cells | 2.48% of the routed tne_link, 3.9% of tne_top after its tree | `scripts/slvt_share`, runs 10 and 12 |
-| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.31% routed | `scripts/utilization`, run 10 |
-| Top routing, channels | to M7, channels at most 12 um | floorplan 860.5 x 172.3 um, 5:1, channels 4.32 um; not routed | run 11 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 10, signoff record; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 44,089 top | run 10, run 11, runs/eb_depth.rst |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top -292.5 ps after its tree (run 17) | runs 13 and 17, signoff record |
+| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 13 |
+| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link; APB met at top placement | runs 13 and 17 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link | run 13 |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; AXI write path now registered behind two-entry buffers, not yet placed | run 17, commit 120105c |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.6 ps, skew at most 16.0 ps at SS | `scripts/clock_trees`, run 13 with its SPEF |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels 66.1 ps with the trunk on the old floorplan (estimated) | `scripts/clock_trees`, run 13 with its SPEF; run 12 |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 417.9 ps, skew at most 39.8 ps | `scripts/gray_report`, run 13 with its SPEF |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 120105c |
+| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.89 | bench `+test=workload`, commit 120105c |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit 120105c |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit 120105c |
+| SLVT share | at most 32% of cells | 2.50% of the routed tne_link, 3.9% of tne_top after its tree | `scripts/slvt_share`, runs 13 and 12 |
+| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.41% routed | `scripts/utilization`, run 13 |
+| Top routing, channels | to M7, channels at most 12 um | floorplan 911.952 x 182.520 um, 5:1, channels 11.664 um; global route not converged | runs 15 and 17 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 13, signoff record; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 46,416 top at synthesis | run 13, commit 120105c, runs/eb_depth.rst |
 
 ## Tools
 
