@@ -243,6 +243,16 @@ the DRC column of run 10 gives the router's violation counts.
      - not converged when stopped
      - \-
      - \-
+   * - 18
+     - tne_top, RTL of commit 120105c, flow of commit 79818ba, run 13's partition views
+     - placement
+     - 67,108
+     - -410.1
+     - -432,478
+     - \-
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -323,4 +333,11 @@ in 14 extra iterations and then levelled off at about 2,200, all of it
 horizontal congestion in the strip between x = 400 and 740 um, the hub's
 local demand. Run 17's own global route was stopped with its session at
 extra iteration 9.
+
+Run 18 places the top on the RTL with the finished C3b fix and the rebuilt
+inbound write path, and with the routed partition's views of run 13. The
+inbound controller's write registers no longer appear among the worst
+paths, but the outbound controller's new per-VC counters of the C3b fix
+(``u_obc.last_count_q``, -410.1 ps) and its slave-error event (-399.5 ps)
+now lead. Placed setup is worse than run 17's -227.5 ps.
 

@@ -51,8 +51,9 @@ place of the abstract's obstruction (which made the router hold back half
 of M6 over every partition) and non-default rules on the trunk only, the
 overflow fell from 32,811 to about 2,200 in 14 iterations and then
 levelled off in the hub's span of the strip. The top's placed setup at SS
-is -227.5 ps (run 17, before the inbound controller's write path was
-rebuilt), against the aim of about -50 ps. Every open item stands in
+is -410.1 ps on the current RTL (run 18), led by the outbound
+controller's new counters of the C3b fix, against the aim of about
+-50 ps (design review C2d). Every open item stands in
 `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
