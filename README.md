@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 13](runs/tne_link_route.png)
 
-The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 11 is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 18, with channels at the 12 um limit and the strip above, is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
