@@ -245,11 +245,11 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 18
      - tne_top, RTL of commit 120105c, flow of commit 79818ba, run 13's partition views
-     - placement
-     - 67,108
-     - -410.1
-     - -432,478
-     - \-
+     - clock tree with the trunk (placement -410.1 ps, -432,478 ps, 67,108 cells)
+     - 76,021
+     - -439.7
+     - -412,021
+     - +0.1
      - \-
      - \-
      - \-
@@ -339,5 +339,8 @@ inbound write path, and with the routed partition's views of run 13. The
 inbound controller's write registers no longer appear among the worst
 paths, but the outbound controller's new per-VC counters of the C3b fix
 (``u_obc.last_count_q``, -410.1 ps) and its slave-error event (-399.5 ps)
-now lead. Placed setup is worse than run 17's -227.5 ps.
+now lead. Placed setup is worse than run 17's -227.5 ps. After the tree,
+the trunk reaches the eight partition clock pins at 251.8 to 253.4 ps at
+SS, and the strip's registers sit at 510.1 to 554.4 ps against the
+partitions' 396.4 to 548.3 ps (their SRAM pins clocked early included).
 
