@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
 .PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link final-link gds-link views-link \
-        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top final-top gds-top clean-link clean-top FORCE
+        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top final-top gds-top clean-link clean-top FORCE
 
 all: place-link floorplan-top
 
@@ -168,20 +168,29 @@ $(TOP)/cts.stamp: $(TOP)/place.odb $(LINK_VIEWS) flow/top_cts.tcl $(COMMON) flow
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run,tne_top,cts,$(OPENROAD) flow/top_cts.tcl)
 
-$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/global_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
-	$(call run,tne_top,global_route,$(OPENROAD) flow/global_route.tcl)
+	$(call run,tne_top,global_route,$(OPENROAD) flow/top_global_route.tcl)
 
 $(TOP)/route.stamp: $(TOP)/global_route.odb flow/detail_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,tne_top,route,$(OPENROAD) flow/detail_route.tcl)
 
-$(TOP)/final.stamp: $(TOP)/route.odb flow/final.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+# The top's last setup misses take the partition's flavour-swap ECO
+TOP_FINAL_STAGE ?= eco
+
+$(TOP)/eco.stamp: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run,tne_top,extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
+	$(call run,tne_top,eco,$(OPENROAD) flow/eco.tcl)
+
+$(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run,tne_top,final,env FINAL_STAGE=route $(OPENROAD) flow/final.tcl)
+	$(call run,tne_top,final,env FINAL_STAGE=$(TOP_FINAL_STAGE) $(OPENROAD) flow/final.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LINK)/final.gds flow/gds.sh
 	$(call run,tne_top,gds,env HARDENED_BLOCKS=tne_link flow/gds.sh)
@@ -194,6 +203,7 @@ place-top:        $(TOP)/place.odb
 cts-top:          $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top:        $(TOP)/route.odb
+eco-top:          $(TOP)/eco.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
 

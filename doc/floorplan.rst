@@ -199,15 +199,19 @@ of all cells.
 
 The top's outline follows from the partition's abstract::
 
-    width  = 8 w + 7 c + 2 m
+    row    = 8 w + 7 c
 
-    height = width / 5 = h + s + 2 m
+    height = b + k + h + s + 2 m
 
-with a channel ``c`` of 11.664 um between partitions and a margin ``m`` of
-2.16 um. The strip ``s`` for the top logic takes the rest of the 5:1
-outline, rounded to a pair of rows. The channel is a multiple of 0.432 um,
-so that every partition sits on the M5 track grid, and lies under the
-specification's 12 um.
+    width  = row + 2 e,   e = 0.432 ceil((5 height - row) / 0.864)
+
+with a channel ``c`` of 11.664 um between partitions, a margin ``m`` of
+2.16 um, a band ``b`` of 5.4 um of rows under the partitions for the PHY
+ports' buffers, the halo ``k`` of 1.08 um and a strip ``s`` of 48.6 um for
+the top logic. The end margins ``e`` bring the outline to 5:1 and centre
+the row of partitions on the centre line. The channel is a multiple of
+0.432 um, so that every partition sits on the M5 track grid, and lies
+under the specification's 12 um.
 
 The channels were first 4.32 um wide, which left a strip of 24.3 um. Its
 horizontal layers could not carry the hub's row buses: a global route of
@@ -215,30 +219,40 @@ the placed top with no extra iterations demanded 139.7% of M2 and 123.5%
 of M4, and at the busiest cut east of the hub 2,014 tracks against 1,132
 free. The credit SRAM takes 21.6 um of the strip's height at the middle,
 which left a gap of 2.7 um for M2 and M4. Widening the channels to the
-limit gives a strip of 35.1 um, and the same route then demanded 60.5% of
+limit gave a strip of 35.1 um, and the same route then demanded 60.5% of
 M2 and 69.3% of M4, with 1,913 tracks against 1,634 at that cut, a third
-of the overflow.
+of the overflow. With extra iterations it still levelled off at about
+2,200 overflowed edges over the hub (run 17), so the strip is now set on
+its own at 48.6 um and the end margins keep the aspect ratio.
+
+The channels hold no rows, so the PHY ports' buffers once sat in the
+strip, about 140 um from their pins, and each PHY data path carried some
+230 ps of wire at the top (run 18: -203 ps on receive inputs, -96 ps on
+transmit outputs after the clock tree). The band under the partitions
+puts each buffer between its port and its partition pin.
 
 The following table gives the result for the partition of section 2.1.
 
 ===========================  ======================
 Quantity                     Value
 ===========================  ======================
-Outline                      911.952 x 182.520 um
+Outline                      1013.040 x 202.500 um
 Aspect ratio                 5.00
 Partition pitch              114.912 um
-Strip                        35.1 um
+Strip                        48.6 um
+PHY band                     5.4 um
+End margins                  52.704 um
 ===========================  ======================
 
 3.2 Partitions and credit SRAM
 ------------------------------
 
-Partition ``u_linkL`` sits at the core's south-west corner plus ``L``
+Partition ``u_linkL`` sits at the end margin and the band plus ``L``
 pitches, at R0. The credit table ``u_credit_ram`` (``fakeram7_128x64``,
 16.72 x 21.6 um) sits at the middle of the strip under the AXI pins, with
 the hub's logic on either side of it. Rows are cut half a channel on either
-side of each partition, so the channels hold no cells and every top cell
-sits in the strip.
+side of each partition, so the channels hold no cells. The top's cells sit
+in the strip, in the end margins and, for the PHY ports, in the band.
 
 3.3 Pins
 --------
@@ -264,6 +278,10 @@ strip trees' nets are short, and the 530 or so that had double spacing
 took tracks from the strip's horizontal layers (overflow 310,593 to
 301,944 without them).
 
+M2 to M5 keep the platform's global-routing adjustment of 0.25 for the
+detailed router's pin access. M6 and M7 hold back 0.10, since no cell pin
+lies on them and they carry the strip's long wires across the partitions.
+
 3.4 Power grid
 --------------
 
@@ -272,8 +290,8 @@ The following table gives the top's grid.
 =======  ===========  ======================  ===========================================
 Layer    Direction    Width, spacing, pitch   Use
 =======  ===========  ======================  ===========================================
-M1, M2   along rows   0.018, -, 0.54          rails in the strip
-M5       vertical     0.120, 0.072, 5.40      straps in the strip and over the SRAM
+M1, M2   along rows   0.018, -, 0.54          rails in every row
+M5       vertical     0.120, 0.072, 5.40      straps off the partitions and over the SRAM
 M6       horizontal   0.288, 0.096, 5.40      straps over the whole outline, joining
                                               each partition's M5 pins
 M7       vertical     0.544, 0.096, 10.80     straps over the whole outline, fed by the
@@ -281,7 +299,13 @@ M7       vertical     0.544, 0.096, 10.80     straps over the whole outline, fed
 =======  ===========  ======================  ===========================================
 
 The vias between M6 and M7 are spread to a cut pitch of 0.078 um, as the
-deck's V6 spacing requires.
+deck's V6 spacing requires. The band's rails reach M6 through its own M5
+straps, since the band holds one pair of M6 straps.
+
+Sign-off feeds the grid at one point on the M7 strap under each bump. Each
+rail's bumps stand 54 um apart in two rows, at 57.6 and 144.0 um, with the
+ground bumps 20.96 um east of the supply bumps (19 supply and 18 ground
+points a row).
 
 3.5 Scan chains
 ---------------

@@ -22,10 +22,17 @@ set macro_halo         1.080
 set macro_step         2.160
 
 # The partition is hardened, so the top alone widens its channels to the
-# specification's limit, on the 0.432 um grid. The strip then grows to keep
-# the outline at 5:1, since the strip's horizontal layers could not carry
-# the hub's row buses at 24.3 um.
+# specification's limit, on the 0.432 um grid. The strip is set by the
+# hub's horizontal wiring: at 35.1 um, global routing levelled off at some
+# 2,200 overflowed edges over the hub. The outline stays at 5:1 through
+# its end margins.
 set top_channel        11.664
+set strip_height       48.600
+
+# The PHY ports' buffers sit in a band of rows under the partitions, since
+# the channels hold no rows and a buffer in the strip added 230 ps of wire
+# to every PHY data path.
+set phy_band           5.400
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2

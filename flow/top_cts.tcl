@@ -106,12 +106,14 @@ if {abs($port_x - $middle) > $trunk_tolerance * $dbu} {
 }
 
 # The trunk takes the lowest row of the strip, right above the partition
-# pins, and the strip taps the row above it.
+# pins, and the strip taps the row above it. Rows of the end margins run
+# the full height, so only rows over the pins count.
 set row_pitch [expr {round($row_height * $dbu)}]
 set trunk_y ""
 foreach row [$block getRows] {
-  set y [lindex [$row getOrigin] 1]
-  if {$y >= $pin_top && ($trunk_y eq "" || $y < $trunk_y)} {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {$y >= $pin_top && [$box xMin] < $first_x && [$box xMax] > $first_x && ($trunk_y eq "" || $y < $trunk_y)} {
     set trunk_y $y
   }
 }
@@ -149,7 +151,8 @@ proc add_buffer {name x y input} {
   set origin [expr {$site_width * round(($x - $trunk_width / 2.0) / $site_width)}]
   $inst setLocation $origin $y
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A net named as its driver would clash with the driver's pins in SPEF
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -51,20 +51,21 @@ link_design $design
 set scan_flops [insert_scan_flops]
 
 # ---------------------------------------------------------------- outline
-# The partitions sit side by side along the south edge and the strip of
-# top logic runs above them, so the outline follows from the partition's
-# abstract and the channels. The strip takes what the 5:1 aspect leaves,
-# in row pairs.
+# The partitions sit side by side above a band of rows along the south
+# edge, which holds the PHY ports' buffers right at their pins, and the
+# strip of top logic runs above them. The outline is five times as wide as
+# it is tall, so the row of partitions is centred between end margins on
+# the 0.432 um grid.
 set db        [ord::get_db]
 set block     [ord::get_db_block]
 set partition [$db findMaster tne_link]
 set partition_width  [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 
-set die_width  [expr {$row_links * $partition_width + ($row_links - 1) * $top_channel + 2 * $row_margin}]
-set row_pair   [expr {2 * $row_height}]
-set strip      [expr {$row_pair * round(($die_width / $top_aspect - $partition_height - 2 * $row_margin) / $row_pair)}]
-set die_height [expr {$partition_height + $strip + 2 * $row_margin}]
+set row_span   [expr {$row_links * $partition_width + ($row_links - 1) * $top_channel}]
+set die_height [expr {$phy_band + $macro_halo + $partition_height + $strip_height + 2 * $row_margin}]
+set end_margin [expr {$partition_step * ceil(($top_aspect * $die_height - $row_span) / 2 / $partition_step)}]
+set die_width  [expr {$row_span + 2 * $end_margin}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -77,6 +78,8 @@ set core    [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
+set row_x0  $end_margin
+set row_y0  [expr {$core_y0 + $phy_band + $macro_halo}]
 
 # ---------------------------------------------------------------- partitions
 # Link L sits L pitches from the west edge, all at R0, so that the PHY pins
@@ -97,7 +100,7 @@ if {[dict size $partitions] != $row_links} {
 set pitch [expr {$partition_width + $top_channel}]
 set abstract_tech_layer [[ord::get_db_tech] findLayer $abstract_layer]
 dict for {link inst} $partitions {
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_x0 + $link * $pitch}] $core_y0] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list [expr {$row_x0 + $link * $pitch}] $row_y0] -orientation R0
   $inst setPlacementStatus FIRM
   lassign [$inst getOrigin] origin_x origin_y
   foreach rect $abstract_rects {
@@ -110,7 +113,7 @@ dict for {link inst} $partitions {
 # ---------------------------------------------------------------- credit SRAM
 # The credit table sits in the hub at the middle of the strip, with its
 # pins to the west like the partition's replay buffer.
-set strip_y0 [expr {$core_y0 + $partition_height}]
+set strip_y0 [expr {$row_y0 + $partition_height}]
 set credit_ram ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match $credit_ram_pattern [$inst getName]]} {
@@ -173,7 +176,7 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2
 
 # ---------------------------------------------------------------- taps
 # The halo across each channel is half its width, so the channels hold no
-# rows and the top's cells all sit in the strip.
+# rows. The top's cells sit in the strip, the end margins and the PHY band.
 tapcell \
   -distance       25 \
   -tapcell_master $tap_cell \
@@ -190,7 +193,9 @@ puts $channel [format "die_um          %.3f x %.3f" $die_width $die_height]
 puts $channel [format "aspect          %.2f" [expr {$die_width / $die_height}]]
 puts $channel [format "partition_um    %.3f x %.3f" $partition_width $partition_height]
 puts $channel [format "channel_um      %.3f" $top_channel]
-puts $channel [format "strip_um        %.3f" $strip]
+puts $channel [format "strip_um        %.3f" $strip_height]
+puts $channel [format "phy_band_um     %.3f" $phy_band]
+puts $channel [format "end_margin_um   %.3f" $end_margin]
 puts $channel [format "strip_area_um2  %.1f" [expr {[core_area] - $macro_area + $sram_area}]]
 puts $channel [format "cell_area_um2   %.1f" $std_area]
 puts $channel [format "strip_util_pct  %.1f" [expr {100.0 * $std_area / ([core_area] - $macro_area)}]]

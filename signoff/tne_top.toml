@@ -41,24 +41,27 @@ lib  = { slow = "build/tne_link/tne_link_slow.lib", typical = "build/tne_link/tn
 # on the strap under each bump.
 [power]
 sources.VDD = [
-  ["M7", 26.400, 43.2], ["M7", 80.400, 43.2], ["M7", 134.400, 43.2], ["M7", 188.400, 43.2],
-  ["M7", 242.400, 43.2], ["M7", 296.400, 43.2], ["M7", 350.400, 43.2], ["M7", 404.400, 43.2],
-  ["M7", 458.400, 43.2], ["M7", 512.400, 43.2], ["M7", 566.400, 43.2], ["M7", 620.400, 43.2],
-  ["M7", 674.400, 43.2], ["M7", 728.400, 43.2], ["M7", 782.400, 43.2], ["M7", 836.400, 43.2],
-  ["M7", 26.400, 129.6], ["M7", 80.400, 129.6], ["M7", 134.400, 129.6], ["M7", 188.400, 129.6],
-  ["M7", 242.400, 129.6], ["M7", 296.400, 129.6], ["M7", 350.400, 129.6], ["M7", 404.400, 129.6],
-  ["M7", 458.400, 129.6], ["M7", 512.400, 129.6], ["M7", 566.400, 129.6], ["M7", 620.400, 129.6],
-  ["M7", 674.400, 129.6], ["M7", 728.400, 129.6], ["M7", 782.400, 129.6], ["M7", 836.400, 129.6],
+  ["M7", 26.400, 57.6], ["M7", 80.400, 57.6], ["M7", 134.400, 57.6], ["M7", 188.400, 57.6],
+  ["M7", 242.400, 57.6], ["M7", 296.400, 57.6], ["M7", 350.400, 57.6], ["M7", 404.400, 57.6],
+  ["M7", 458.400, 57.6], ["M7", 512.400, 57.6], ["M7", 566.400, 57.6], ["M7", 620.400, 57.6],
+  ["M7", 674.400, 57.6], ["M7", 728.400, 57.6], ["M7", 782.400, 57.6], ["M7", 836.400, 57.6],
+  ["M7", 890.400, 57.6], ["M7", 944.400, 57.6], ["M7", 998.400, 57.6], ["M7", 26.400, 144.0],
+  ["M7", 80.400, 144.0], ["M7", 134.400, 144.0], ["M7", 188.400, 144.0], ["M7", 242.400, 144.0],
+  ["M7", 296.400, 144.0], ["M7", 350.400, 144.0], ["M7", 404.400, 144.0], ["M7", 458.400, 144.0],
+  ["M7", 512.400, 144.0], ["M7", 566.400, 144.0], ["M7", 620.400, 144.0], ["M7", 674.400, 144.0],
+  ["M7", 728.400, 144.0], ["M7", 782.400, 144.0], ["M7", 836.400, 144.0], ["M7", 890.400, 144.0],
+  ["M7", 944.400, 144.0], ["M7", 998.400, 144.0],
 ]
 sources.VSS = [
-  ["M7", 47.360, 43.2], ["M7", 101.360, 43.2], ["M7", 155.360, 43.2], ["M7", 209.360, 43.2],
-  ["M7", 263.360, 43.2], ["M7", 317.360, 43.2], ["M7", 371.360, 43.2], ["M7", 425.360, 43.2],
-  ["M7", 479.360, 43.2], ["M7", 533.360, 43.2], ["M7", 587.360, 43.2], ["M7", 641.360, 43.2],
-  ["M7", 695.360, 43.2], ["M7", 749.360, 43.2], ["M7", 803.360, 43.2], ["M7", 857.360, 43.2],
-  ["M7", 47.360, 129.6], ["M7", 101.360, 129.6], ["M7", 155.360, 129.6], ["M7", 209.360, 129.6],
-  ["M7", 263.360, 129.6], ["M7", 317.360, 129.6], ["M7", 371.360, 129.6], ["M7", 425.360, 129.6],
-  ["M7", 479.360, 129.6], ["M7", 533.360, 129.6], ["M7", 587.360, 129.6], ["M7", 641.360, 129.6],
-  ["M7", 695.360, 129.6], ["M7", 749.360, 129.6], ["M7", 803.360, 129.6], ["M7", 857.360, 129.6],
+  ["M7", 47.360, 57.6], ["M7", 101.360, 57.6], ["M7", 155.360, 57.6], ["M7", 209.360, 57.6],
+  ["M7", 263.360, 57.6], ["M7", 317.360, 57.6], ["M7", 371.360, 57.6], ["M7", 425.360, 57.6],
+  ["M7", 479.360, 57.6], ["M7", 533.360, 57.6], ["M7", 587.360, 57.6], ["M7", 641.360, 57.6],
+  ["M7", 695.360, 57.6], ["M7", 749.360, 57.6], ["M7", 803.360, 57.6], ["M7", 857.360, 57.6],
+  ["M7", 911.360, 57.6], ["M7", 965.360, 57.6], ["M7", 47.360, 144.0], ["M7", 101.360, 144.0],
+  ["M7", 155.360, 144.0], ["M7", 209.360, 144.0], ["M7", 263.360, 144.0], ["M7", 317.360, 144.0],
+  ["M7", 371.360, 144.0], ["M7", 425.360, 144.0], ["M7", 479.360, 144.0], ["M7", 533.360, 144.0],
+  ["M7", 587.360, 144.0], ["M7", 641.360, 144.0], ["M7", 695.360, 144.0], ["M7", 749.360, 144.0],
+  ["M7", 803.360, 144.0], ["M7", 857.360, 144.0], ["M7", 911.360, 144.0], ["M7", 965.360, 144.0],
 ]
 
 # ---------------------------------------------------------------- port budgets
