@@ -303,9 +303,10 @@ stage. The following table gives the cases examined.
    * - C2a
      - A grant to a link without a stage reaches it before the verdict, or
        its response overlaps another on the OR bus.
-     - Handled. A grant waits in the controller for the stages that its
-       link does not cross, three cycles for links 3 and 4 and one for links
-       2 and 5, so every position answers seven cycles after the decision.
+     - Handled. A grant waits in the controller for one cycle and for the
+       stages that its link does not cross, four cycles for links 3 and 4,
+       two for links 2 and 5 and one for the others, so every position
+       answers eight cycles after the decision.
      - none needed
      - ``workload`` (no NOT_READY response on any link), ``errors`` (NOT_READY
        answered and repeated on all eight links, links 3 and 4 included)
@@ -335,10 +336,23 @@ stage. The following table gives the cases examined.
        loads. The inbound write path now chooses each write a cycle ahead
        and the AXI master drives its ports from output buffers of two
        entries, so ``m_axi_wready`` and ``m_axi_awready`` reach only a few
-       pointer and count registers.
+       pointer and count registers. Run 18 then missed by 410.1 ps at
+       placement, on wires across the strip rather than logic depth. The
+       outbound controller now keeps the strobes as eight groups, takes the
+       beat fields and the credit word without an enable, forms the burst
+       queue's count for both outcomes of a pop, decodes a discarded last
+       datagram by link and VC in a register before the per-VC counters,
+       and passes the slave-error event through a second register. Each
+       outbound half selects its bus row from a one-hot register of its own.
+       Every inbound grant waits at least one cycle in the controller, so the
+       grant registers and buffer states see no round-robin logic. The
+       inbound halves take each assembly-row gate enable from a register and
+       pick a response's lookup result a cycle ahead, and the write
+       scheduler's data selects are registers decoded from the next job.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
-       list, top timing)
+       list, top timing). On this RTL and the 48.6 um strip the top's
+       core paths met setup at placement with +16.7 ps (run 20)
    * - C2e
      - Single-cycle pulses (grants, ``cfg_permit``, ``ob_credit``) are lost
        or doubled at a stage.

@@ -601,8 +601,9 @@ The credit leaves the partition at least three cycles after its figure
 counts the permission and climbs the same taps, so the figure already shows
 it when the zero ends. A datagram waits longer for its slot while the
 replay buffer is full, and the zero lasts as long. A datagram discarded for
-a bad strobe leaves the first count in the cycle after its second beat is
-checked.
+a bad strobe leaves the first count two cycles after its second beat is
+checked, because the discard is decoded by link and VC in a register of its
+own first.
 
 A credit write waits for the credit write before it to be posted. It also
 waits while a notification of its own link and VC is staged or that
@@ -638,7 +639,7 @@ Each granted datagram gets an assembly buffer, reserved at grant, three per
 half. The credit lookup of a grant reads the credit table two or three
 cycles after the decision. Its result, with the buffer address already
 added, is stored in the half five or six cycles after the decision, and the
-response that uses it is decoded eight cycles after the decision. A datagram
+response that uses it is decoded nine cycles after the decision. A datagram
 is written as one burst of two beats to ``credit address + 128 * index``. A
 datagram whose index is not below its credit's datagram count is discarded
 and counted in ``DROPPED``. After all write responses of a message have
@@ -693,15 +694,17 @@ and 5 one each way, and links 0, 1, 6 and 7 one up and two down.
 
 The inbound half-bus is an OR of the taps' outputs. A tap drives zeros while
 its partition's ``ib_valid`` is low, and the controller schedules the
-responses so that no two overlap. A grant is decided 16 cycles after its
+responses so that no two overlap. A grant is decided 15 cycles after its
 announcement arrives at the controller, so that it reaches the partition
 ``ANNOUNCE_TO_VERDICT`` cycles after the announcement left it. A grant waits
-in the controller for the stages that its partition does not cross, three
-cycles for links 3 and 4 and one for links 2 and 5, so that every response
-arrives seven cycles after its decision. The bus is thus booked in slots of
-four cycles, and each half decides at most one grant in four cycles. A
-partition has at most one grant unanswered, which keeps its grants at least
-``IB_GRANT_SPACING`` cycles apart.
+in the controller for one cycle and for the stages that its partition does
+not cross, four cycles for links 3 and 4, two for links 2 and 5 and one for
+the others, so that every response arrives eight cycles after its decision.
+Every grant therefore leaves the controller from a register rather than
+from the round robin. The bus is booked in slots of four cycles, and each
+half decides at most one grant in four cycles. A partition has at most one
+grant unanswered, which keeps its grants at least ``IB_GRANT_SPACING``
+cycles apart.
 
 6. Clocks and resets
 ====================

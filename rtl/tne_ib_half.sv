@@ -62,11 +62,14 @@ module tne_ib_half
   localparam int ANN_DEPTH    = SLOTS;
   localparam int UP_FAR       = 1;     // stages from the farthest positions to the hub
   localparam int DOWN_FAR     = 2;     // stages from the hub to the farthest positions
-  localparam int FAR_STAGES   = UP_FAR + DOWN_FAR;
+  localparam int HUB_WAIT     = 1;     // least cycles a grant waits in the hub
+  localparam int FAR_STAGES   = UP_FAR + DOWN_FAR + HUB_WAIT;
 
   // Every position answers a fixed time after the decision. The grant to a
   // nearer partition waits in the hub for the stages it does not cross, so the
-  // bus is booked in plain four-cycle slots.
+  // bus is booked in plain four-cycle slots. Every grant waits at least one
+  // cycle, so that the grant registers and the buffer states take no path from
+  // the round robin, and the decision is made a cycle earlier to match.
   localparam int DECIDE_DELAY = ANNOUNCE_TO_VERDICT - 2 - FAR_STAGES;
   localparam int ANSWER_DELAY = IB_RESPONSE_CYCLES + 1 + FAR_STAGES;
   localparam int DELAY_LEN    = DECIDE_DELAY - 1;
@@ -233,38 +236,38 @@ module tne_ib_half
   end
 
   // ---------------------------------------------------------------- grants leaving the hub
-  // Decisions are a bus slot apart and a grant waits less than that, so at most
-  // one grant leaves in a cycle.
+  // Decisions are a bus slot apart and the waits of two positions differ by
+  // less than that, so at most one grant leaves in a cycle.
   logic [3:0] leave;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (hold(p) == 0) begin
-        leave[p] = decide && (decide_pos == 2'(p));
-      end else begin
-        leave[p] = hold_q[p][hold(p) - 1];
-      end
+      leave[p] = hold_q[p][hold(p) - 1];
     end
   end
 
   // ================================================================ response decode
 
-  // The first row is written into the reserved buffer as it arrives, whatever the
-  // response, and the registered status is decoded in the next cycle.
-  logic       resp_expected;
-  logic       resp_void;
-  logic [1:0] resp_pos;
-  logic [1:0] resp_buf;
-  logic       resp_data;
-  logic       resp_dropped;
-  logic       resp_answered;
-  logic       first_row;
-  logic       resp_valid_q;
-  logic       resp_void_q;
-  logic [1:0] resp_pos_q;
-  logic [1:0] resp_buf_q;
-
-  assign first_row = sched_valid_q[0] && !sched_void_q[0];
+  // The first two rows are written into the reserved buffer as they arrive,
+  // whatever the response, and the registered status is decoded with the second.
+  logic        resp_expected;
+  logic        resp_void;
+  logic [1:0]  resp_pos;
+  logic [1:0]  resp_buf;
+  logic        resp_data;
+  logic        resp_dropped;
+  logic        resp_answered;
+  logic        resp_valid_q;
+  logic        resp_void_q;
+  logic [1:0]  resp_pos_q;
+  logic [1:0]  resp_buf_q;
+  logic [2:0]  resp_vc_q;
+  logic        resp_last_q;
+  logic        resp_discard_q;
+  logic        resp_avail_q;
+  logic [32:0] resp_addr_q;
+  logic [4:0]  resp_written_q;
+  logic [7:0]  resp_slot_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,10 +277,19 @@ module tne_ib_half
     end
   end
 
+  // The position's lookup result is picked a cycle ahead. It was stored at
+  // least two cycles before, and no grant to that position can change it.
   always_ff @(posedge clk) begin
-    resp_void_q <= sched_void_q[0] || ev_init_q[sched_pos_q[0]];
-    resp_pos_q  <= sched_pos_q[0];
-    resp_buf_q  <= sched_buf_q[0];
+    resp_void_q    <= sched_void_q[0] || ev_init_q[sched_pos_q[0]];
+    resp_pos_q     <= sched_pos_q[0];
+    resp_buf_q     <= sched_buf_q[0];
+    resp_vc_q      <= pos_vc_q[sched_pos_q[0]];
+    resp_last_q    <= pos_last_q[sched_pos_q[0]];
+    resp_discard_q <= pos_discard_q[sched_pos_q[0]];
+    resp_avail_q   <= pos_avail_q[sched_pos_q[0]];
+    resp_addr_q    <= pos_addr_q[sched_pos_q[0]];
+    resp_written_q <= pos_written_q[sched_pos_q[0]];
+    resp_slot_q    <= pos_slot_q[sched_pos_q[0]];
   end
 
   always_comb begin
@@ -291,10 +303,10 @@ module tne_ib_half
 
     acct_valid     = resp_data;
     acct_pos       = resp_pos;
-    acct_vc        = pos_vc_q[resp_pos];
-    acct_discard   = pos_discard_q[resp_pos];
-    acct_last      = pos_last_q[resp_pos];
-    acct_available = pos_avail_q[resp_pos];
+    acct_vc        = resp_vc_q;
+    acct_discard   = resp_discard_q;
+    acct_last      = resp_last_q;
+    acct_available = resp_avail_q;
   end
 
   // ================================================================ announcements
@@ -534,34 +546,45 @@ module tne_ib_half
     for (int b = 0; b < BUFFERS; b++) begin
       if (resp_data && (resp_buf == 2'(b))) begin
         buf_pos_q[b]     <= resp_pos;
-        buf_vc_q[b]      <= pos_vc_q[resp_pos];
-        buf_last_q[b]    <= pos_last_q[resp_pos];
-        buf_discard_q[b] <= pos_discard_q[resp_pos];
-        buf_avail_q[b]   <= pos_avail_q[resp_pos];
-        buf_addr_q[b]    <= pos_addr_q[resp_pos];
-        buf_written_q[b] <= pos_written_q[resp_pos];
-        buf_slot_q[b]    <= pos_slot_q[resp_pos];
+        buf_vc_q[b]      <= resp_vc_q;
+        buf_last_q[b]    <= resp_last_q;
+        buf_discard_q[b] <= resp_discard_q;
+        buf_avail_q[b]   <= resp_avail_q;
+        buf_addr_q[b]    <= resp_addr_q;
+        buf_written_q[b] <= resp_written_q;
+        buf_slot_q[b]    <= resp_slot_q;
       end
     end
   end
 
   // ---------------------------------------------------------------- row storage
+  // The row gates span the strip, so each enable is a register of its own,
+  // decoded a cycle ahead. The first two rows are written into the reserved
+  // buffer whatever the response, since a buffer not filled is freed unread.
+  logic [ROWS-1:0] row_en_q [BUFFERS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        row_en_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        row_en_q[b][0] <= sched_valid_q[1] && (sched_buf_q[1] == 2'(b));
+        row_en_q[b][1] <= sched_valid_q[0] && (sched_buf_q[0] == 2'(b));
+        row_en_q[b][2] <= resp_data && (resp_buf == 2'(b));
+        row_en_q[b][3] <= row_en_q[b][2];
+      end
+    end
+  end
+
   for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      logic row_en;
       logic gclk;
-
-      if (r == 0) begin : g_first
-        assign row_en = first_row && (sched_buf_q[0] == 2'(b));
-      end else if (r == 1) begin : g_second
-        assign row_en = resp_data && (resp_buf == 2'(b));
-      end else begin : g_rest
-        assign row_en = recv_active_q && (recv_buf_q == 2'(b)) && (recv_row_q == 2'(r));
-      end
 
       tne_cg u_cg (
         .clk     (clk),
-        .en      (row_en),
+        .en      (row_en_q[b][r]),
         .test_en (test_en),
         .gclk    (gclk)
       );

@@ -721,6 +721,12 @@ module tne_ibc
   logic [1:0] job_kind_q;
   logic       job_half_q;
   logic [1:0] turn_q;
+  logic       job_valid_d;
+  logic [1:0] job_kind_d;
+  logic       job_half_d;
+  logic [1:0] turn_d;
+  logic [1:0] data_sel_q;
+  logic       beat_sel_q;
 
   logic       w_room;
   logic       aw_room;
@@ -764,12 +770,10 @@ module tne_ibc
     notify_issue = job_go && (job_kind_q == JOB_NOTIFY);
 
     // Selects and pops of the halves
-    h_data_sel[0]  = job_valid_q && !job_half_q
-                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_SECOND));
-    h_data_sel[1]  = job_valid_q && job_half_q
-                  && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_SECOND));
-    h_beat_sel[0]  = (job_kind_q == JOB_SECOND);
-    h_beat_sel[1]  = (job_kind_q == JOB_SECOND);
+    h_data_sel[0]  = data_sel_q[0];
+    h_data_sel[1]  = data_sel_q[1];
+    h_beat_sel[0]  = beat_sel_q;
+    h_beat_sel[1]  = beat_sel_q;
     h_head_pop[0]  = job_go && !job_half_q
                   && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_MARKER));
     h_head_pop[1]  = job_go && job_half_q
@@ -825,29 +829,49 @@ module tne_ibc
     end
   end
 
+  always_comb begin
+    job_valid_d = job_valid_q;
+    job_kind_d  = job_kind_q;
+    job_half_d  = job_half_q;
+    turn_d      = turn_q;
+    if (job_valid_q && (job_kind_q == JOB_FIRST)) begin
+      if (job_go) begin
+        job_kind_d = JOB_SECOND;
+      end
+    end else if (job_free) begin
+      job_valid_d = pick_valid;
+      job_half_d  = pick[0];
+      if (pick == 2'd2) begin
+        job_kind_d = JOB_NOTIFY;
+      end else if (h_head_discard[pick[0]]) begin
+        job_kind_d = JOB_MARKER;
+      end else begin
+        job_kind_d = JOB_FIRST;
+      end
+      if (pick_valid) begin
+        turn_d = (pick == 2'd2) ? 2'd0 : pick + 2'd1;
+      end
+    end
+  end
+
+  // The data selects of the halves are registers of their own, decoded from
+  // the next job, since they reach every bit of the three assembly buffers.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_valid_q <= 1'b0;
       job_kind_q  <= JOB_FIRST;
       job_half_q  <= 1'b0;
       turn_q      <= 2'd0;
-    end else if (job_valid_q && (job_kind_q == JOB_FIRST)) begin
-      if (job_go) begin
-        job_kind_q <= JOB_SECOND;
-      end
-    end else if (job_free) begin
-      job_valid_q <= pick_valid;
-      job_half_q  <= pick[0];
-      if (pick == 2'd2) begin
-        job_kind_q <= JOB_NOTIFY;
-      end else if (h_head_discard[pick[0]]) begin
-        job_kind_q <= JOB_MARKER;
-      end else begin
-        job_kind_q <= JOB_FIRST;
-      end
-      if (pick_valid) begin
-        turn_q <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
-      end
+      data_sel_q  <= 2'b00;
+      beat_sel_q  <= 1'b0;
+    end else begin
+      job_valid_q <= job_valid_d;
+      job_kind_q  <= job_kind_d;
+      job_half_q  <= job_half_d;
+      turn_q      <= turn_d;
+      data_sel_q  <= {2{job_valid_d && ((job_kind_d == JOB_FIRST) || (job_kind_d == JOB_SECOND))}}
+                   & {job_half_d, !job_half_d};
+      beat_sel_q  <= (job_kind_d == JOB_SECOND);
     end
   end
 

@@ -66,7 +66,8 @@ module tne_ob_half
   logic                  discard;
   logic                  sel_valid;
   logic [1:0]            sel_row;
-  logic [1:0]            data_row;
+  logic [3:0]            pick_next;
+  logic [3:0]            pick_q;
   logic [ROW_W-1:0]      sel_data;
 
   // ---------------------------------------------------------------- room
@@ -127,15 +128,17 @@ module tne_ob_half
     sel_valid = start || (active_q && (row_q != 2'd3));
     sel_row   = start ? 2'd0 : row_q + 2'd1;
 
-    // The data select leaves out start, which arrives late from the strobe
-    // check and would otherwise reach all 256 bits. Row 0 is selected whenever
-    // no datagram is under way, and the bus is invalid then unless one starts.
-    data_row = (active_q && (row_q != 2'd3)) ? row_q + 2'd1 : 2'd0;
+    // Row 0 is selected whenever no datagram is under way, and the bus is
+    // invalid then unless one starts.
+    pick_next = 4'b0001;
+    if (sel_valid && (sel_row != 2'd3)) begin
+      pick_next = 4'b0001 << (sel_row + 2'd1);
+    end
 
-    sel_data = ({ROW_W{data_row == 2'd0}} & beat0_q[ROW_W-1:0])
-             | ({ROW_W{data_row == 2'd1}} & beat0_q[2*ROW_W-1:ROW_W])
-             | ({ROW_W{data_row == 2'd2}} & beat1_q[ROW_W-1:0])
-             | ({ROW_W{data_row == 2'd3}} & beat1_q[2*ROW_W-1:ROW_W]);
+    sel_data = ({ROW_W{pick_q[0]}} & beat0_q[ROW_W-1:0])
+             | ({ROW_W{pick_q[1]}} & beat0_q[2*ROW_W-1:ROW_W])
+             | ({ROW_W{pick_q[2]}} & beat1_q[ROW_W-1:0])
+             | ({ROW_W{pick_q[3]}} & beat1_q[2*ROW_W-1:ROW_W]);
   end
 
   // ---------------------------------------------------------------- slot states
@@ -195,13 +198,18 @@ module tne_ob_half
   end
 
   // ---------------------------------------------------------------- row sequence
+  // The row select of the data is a one-hot register of its own, formed a
+  // cycle ahead, so that the 256 multiplexers take no logic after a register
+  // and share no register with the bus valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
       row_q    <= 2'd0;
+      pick_q   <= 4'b0001;
     end else begin
       active_q <= sel_valid;
       row_q    <= sel_row;
+      pick_q   <= pick_next;
     end
   end
 

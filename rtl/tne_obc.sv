@@ -159,7 +159,10 @@ module tne_obc
   logic [2:0]          q_count_q;
   logic [1:0]          q_rd_next;
   logic                q_pop;
-  logic [2:0]          q_count_base;
+  logic [2:0]          q_count_stay;
+  logic [2:0]          q_count_less;
+  logic                awready_stay;
+  logic                awready_less;
 
   assign q_rd_next = q_rd_q + 2'd1;
 
@@ -175,8 +178,14 @@ module tne_obc
     end
   end
 
-  // Ready is registered, so it must leave room for a burst taken this cycle
-  assign q_count_base = q_count_q + 3'(aw_in_valid_q) - 3'(q_pop);
+  // Ready is registered, so it must leave room for a burst taken this cycle.
+  // Both outcomes of a pop are formed first, since the pop follows wvalid.
+  always_comb begin
+    q_count_stay = q_count_q + 3'(aw_in_valid_q);
+    q_count_less = q_count_stay - 3'd1;
+    awready_stay = aw_hs ? (q_count_stay < 3'(AW_DEPTH - 1)) : (q_count_stay < 3'(AW_DEPTH));
+    awready_less = aw_hs ? (q_count_less < 3'(AW_DEPTH - 1)) : (q_count_less < 3'(AW_DEPTH));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,8 +200,8 @@ module tne_obc
       if (q_pop) begin
         q_rd_q <= q_rd_next;
       end
-      q_count_q <= q_count_base;
-      awready_q <= aw_hs ? (q_count_base < 3'(AW_DEPTH - 1)) : (q_count_base < 3'(AW_DEPTH));
+      q_count_q <= q_pop ? q_count_less : q_count_stay;
+      awready_q <= q_pop ? awready_less : awready_stay;
     end
   end
 
@@ -211,7 +220,7 @@ module tne_obc
 
   logic                    w_in_valid_q;
   logic [AXI_DATA_W-1:0]   w_in_data_q;
-  logic [AXI_DATA_W/8-1:0] w_in_strb_q;
+  logic [7:0]              w_in_strb_full_q;
   logic [1:0]              w_in_kind_q;
   logic                    w_in_odd_q;
   logic [2:0]              w_in_link_q;
@@ -323,7 +332,7 @@ module tne_obc
       if (w_hs && (q_kind[q_rd_q] == KIND_CREDIT)) begin
         credit_busy_q <= 1'b1;
       end else if (credit_done
-                || (w_in_valid_q && (w_in_kind_q == KIND_CREDIT) && (w_in_strb_q[7:0] != 8'hFF))) begin
+                || (w_in_valid_q && (w_in_kind_q == KIND_CREDIT) && !w_in_strb_full_q[0])) begin
         credit_busy_q <= 1'b0;
       end
     end
@@ -347,22 +356,26 @@ module tne_obc
     end
   end
 
+  // The strobes are kept as eight groups, each set when all of its strobes are.
+  // Group 0 holds the strobes of a credit word.
   always_ff @(posedge clk) begin
     w_in_data_q <= s_axi_wdata;
-    w_in_strb_q <= s_axi_wstrb;
+    for (int g = 0; g < 8; g++) begin
+      w_in_strb_full_q[g] <= &s_axi_wstrb[8*g +: 8];
+    end
   end
 
+  // The beat's fields are taken every cycle and used only with w_in_valid_q,
+  // so that wvalid reaches as few registers as possible.
   always_ff @(posedge clk) begin
-    if (w_hs) begin
-      w_in_kind_q       <= q_kind[q_rd_q];
-      w_in_odd_q        <= beat_q[0];
-      w_in_link_q       <= q_link[q_rd_q];
-      w_in_vc_q         <= q_vc[q_rd_q];
-      w_in_index_q      <= q_index[q_rd_q] + beat_q[4:1];
-      w_in_dgram_last_q <= q_last[q_rd_q] && (beat_q[7:1] == q_len[q_rd_q][7:1]);
-      w_in_burst_end_q  <= head_end;
-      w_in_id_q         <= q_id[q_rd_q];
-    end
+    w_in_kind_q       <= q_kind[q_rd_q];
+    w_in_odd_q        <= beat_q[0];
+    w_in_link_q       <= q_link[q_rd_q];
+    w_in_vc_q         <= q_vc[q_rd_q];
+    w_in_index_q      <= q_index[q_rd_q] + beat_q[4:1];
+    w_in_dgram_last_q <= q_last[q_rd_q] && (beat_q[7:1] == q_len[q_rd_q][7:1]);
+    w_in_burst_end_q  <= head_end;
+    w_in_id_q         <= q_id[q_rd_q];
   end
 
   // ---------------------------------------------------------------- beat processing
@@ -372,7 +385,7 @@ module tne_obc
 
   always_comb begin
     w_data_beat = w_in_valid_q && (w_in_kind_q == KIND_DATA);
-    strb_bad    = (w_in_strb_q != '1);
+    strb_bad    = (w_in_strb_full_q != '1);
     dgram_keep  = !burst_bad_q && !strb_bad;
 
     // A posted credit's response waits in the queue for the table's answer
@@ -388,8 +401,8 @@ module tne_obc
       b_push_err = 1'b1;
     end else if (w_in_valid_q && (w_in_kind_q == KIND_CREDIT)) begin
       b_push      = 1'b1;
-      b_push_err  = (w_in_strb_q[7:0] != 8'hFF);
-      b_push_wait = (w_in_strb_q[7:0] == 8'hFF);
+      b_push_err  = !w_in_strb_full_q[0];
+      b_push_wait = w_in_strb_full_q[0];
     end
   end
 
@@ -401,12 +414,18 @@ module tne_obc
     end
   end
 
-  // A refused third credit raises its own interrupt bit in the inbound controller
+  // A refused third credit raises its own interrupt bit in the inbound controller.
+  // The event passes a second register, because its status bit sits with the
+  // APB registers at the far end of the strip.
+  logic slave_error_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      slave_error_q  <= 1'b0;
       ev_slave_error <= 1'b0;
     end else begin
-      ev_slave_error <= b_push && b_push_err;
+      slave_error_q  <= b_push && b_push_err;
+      ev_slave_error <= slave_error_q;
     end
   end
 
@@ -415,15 +434,14 @@ module tne_obc
     if (rst) begin
       credit_req <= 1'b0;
     end else begin
-      credit_req <= w_in_valid_q && (w_in_kind_q == KIND_CREDIT) && (w_in_strb_q[7:0] == 8'hFF);
+      credit_req <= w_in_valid_q && (w_in_kind_q == KIND_CREDIT) && w_in_strb_full_q[0];
     end
   end
 
+  // The inbound controller reads these only with credit_req
   always_ff @(posedge clk) begin
-    if (w_in_valid_q && (w_in_kind_q == KIND_CREDIT)) begin
-      credit_lv   <= {w_in_link_q, w_in_vc_q};
-      credit_word <= w_in_data_q[63:0];
-    end
+    credit_lv   <= {w_in_link_q, w_in_vc_q};
+    credit_word <= w_in_data_q[63:0];
   end
 
   // ---------------------------------------------------------------- staging halves
@@ -691,6 +709,7 @@ module tne_obc
   logic [2:0]           last_count_q [LINKS*VCS];
   logic [LINKS*VCS-1:0] last_add;
   logic [LINKS*VCS-1:0] last_done;
+  logic [LINKS*VCS-1:0] last_drop_q;
   logic [LINKS*VCS-1:0] last_held;
   logic [LINKS-1:0]     send_valid;
   logic [2:0]           send_vc   [LINKS];
@@ -710,9 +729,23 @@ module tne_obc
     end
   end
 
+  // A discarded last datagram is decoded by link and VC a cycle after the
+  // strobe check, so that the counters see registers alone. Its VC reads no
+  // space for that cycle more.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_drop_q <= '0;
+    end else begin
+      last_drop_q <= '0;
+      if (drop_q && drop_last_q) begin
+        last_drop_q[{drop_link_q, drop_vc_q}] <= 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     last_add  = '0;
-    last_done = '0;
+    last_done = last_drop_q;
     if (add_valid_q && add_last_q) begin
       last_add[{add_link_q, add_vc_q}] = 1'b1;
     end
@@ -720,9 +753,6 @@ module tne_obc
       if (send_valid[l] && send_last[l]) begin
         last_done[l*VCS + int'(send_vc[l])] = 1'b1;
       end
-    end
-    if (drop_q && drop_last_q) begin
-      last_done[{drop_link_q, drop_vc_q}] = 1'b1;
     end
   end
 
