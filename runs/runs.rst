@@ -253,6 +253,26 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
      - \-
+   * - 19
+     - tne_top, RTL of commit 120105c, flow of commit cdcdeba before its hold repair at global route, run 13's partition views
+     - global route, no overflow (placement -95.9 ps, 57,149 cells; tree -150.9 ps, hold +0.6 ps)
+     - 65,703
+     - -264.7
+     - -26,616
+     - -42.1
+     - 0
+     - \-
+     - \-
+   * - 20
+     - tne_top, RTL and flow of commit cb2068f, run 13's partition views
+     - placement (4-thread trial of the same netlist and flow)
+     - 57,100
+     - +16.7 (core), -16.2 (PHY receive, ideal clocks)
+     - -633
+     - \-
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -344,3 +364,40 @@ the trunk reaches the eight partition clock pins at 251.8 to 253.4 ps at
 SS, and the strip's registers sit at 510.1 to 554.4 ps against the
 partitions' 396.4 to 548.3 ps (their SRAM pins clocked early included).
 
+Run 19 is the top with a strip of 48.6 um in place of 35.1, set on its
+own with end margins of 52.7 um keeping the 5:1 outline, and a band of
+rows under the partitions for the PHY ports' buffers. In run 18 those
+buffers sat in the strip about 140 um from their pins, since the channels
+hold no rows (``input37851``: 25.9 fF on the port net, 216.6 ps of slew
+at the partition pin). The same RTL placed at -95.9 ps against -410.1 ps,
+with the PHY receive inputs at +2.0 ps and the transmit outputs at +349 ps
+(ideal clocks). The outbound controller's counters left the worst paths,
+which now start in the east inbound half (``u_ibc.u_east.sched_buf_q``).
+The clock stage first stopped with no room for the root buffers, since
+the end margins' rows run the full height and the trunk row was taken
+from them. Global routing, with M6 and M7 holding back a tenth of their
+tracks, ended with no overflow in 32 minutes:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2387101        543068           22.75%             0 /  0 /  0
+    M4             2325095        608064           26.15%             0 /  0 /  0
+    M6             4325495        706845           16.34%             0 /  0 /  0
+    Total         18686113       2626792           14.06%             0 /  0 /  0
+
+On the routed estimate, setup read -264.7 ps and hold -42.1 ps on 648
+endpoints, at the outbound half's ``ob_data`` registers and the inbound
+write data's scan inputs. A trial on that database repaired hold with an
+incremental global route: 1,907 buffers in 11 minutes, hold -2.5 ps on
+five endpoints, setup -160.0 ps. That repair is now part of the top's
+global-route stage.
+
+Run 20 is the RTL of commit cb2068f for C2d on run 19's floorplan. A trial
+placement of the same netlist and flow at 4 threads met the core paths
+with +16.7 ps (``m_axi_wdata`` outputs and ``u_ibc.lk0_avail_q``), and only
+the PHY receive inputs of lane 1 missed, by up to 16.2 ps with ideal
+clocks, which the clock tree gives back (run 19: +187 ps after global
+route). Placement repeats exactly at 4 and 8 threads on this flow: run 18's
+netlist placed at 4 threads gave run 18's -410.1 ps and TNS to the last
+digit.
