@@ -265,11 +265,11 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 20
      - tne_top, RTL and flow of commit cb2068f, run 13's partition views
-     - placement (4-thread trial of the same netlist and flow)
-     - 57,100
-     - +16.7 (core), -16.2 (PHY receive, ideal clocks)
-     - -633
-     - \-
+     - clock tree (4-thread trial of the same netlist and flow; placement +16.7 ps on the core paths, 57,100 cells)
+     - 65,502
+     - +13.7
+     - 0
+     - +2.1
      - \-
      - \-
      - \-
@@ -398,6 +398,9 @@ placement of the same netlist and flow at 4 threads met the core paths
 with +16.7 ps (``m_axi_wdata`` outputs and ``u_ibc.lk0_avail_q``), and only
 the PHY receive inputs of lane 1 missed, by up to 16.2 ps with ideal
 clocks, which the clock tree gives back (run 19: +187 ps after global
-route). Placement repeats exactly at 4 and 8 threads on this flow: run 18's
+route). After the tree the whole top met setup with +13.7 ps and hold with
++2.1 ps at SS (``u_ibc.strb_part_q``, then ``m_axi_wdata`` outputs), with no
+negative slack left in any group. Placement repeats exactly at 4 and 8
+threads on this flow: run 18's
 netlist placed at 4 threads gave run 18's -410.1 ps and TNS to the last
 digit.
