@@ -435,6 +435,16 @@ examined.
        bursts (80), and the partition's sum cannot go below zero.
      - none needed
      - ``axi``
+   * - C3f
+     - In one cycle the outbound controller discards a message's last
+       datagram and sends another last datagram of the same link and VC.
+     - Defect, minor, found by reading the RTL and not shown by a run. The
+       per-VC count of last datagrams in flight took one decrement for the
+       two, so that VC's space would read zero until the next reset. A
+       discard needs a burst with bad strobes or beyond the VC's space, so
+       only a host that breaks the interface can cause it.
+     - Fixed. The discard and the send each take their own decrement.
+     - not covered: no run discards and sends on one VC in the same cycle
 
 2.5 Credit writes
 -----------------
@@ -619,7 +629,11 @@ They stand in the pending list until each is fixed and covered by a run.
      - State
    * - C2d
      - open
-     - far-link half-bus and controller paths miss at placement
+     - met at placement (+16.7 ps) and after the tree (+13.7 ps) on the
+       RTL of section 2.3, not yet on a routed top
+   * - C3f
+     - minor
+     - fixed, no run forces a discard and a send in one cycle
    * - C4e
      - minor
      - fixed with C5e, no run forces the bound

@@ -708,7 +708,7 @@ module tne_obc
   // taps, so the figure at the hub already counts the permission.
   logic [2:0]           last_count_q [LINKS*VCS];
   logic [LINKS*VCS-1:0] last_add;
-  logic [LINKS*VCS-1:0] last_done;
+  logic [LINKS*VCS-1:0] last_sent;
   logic [LINKS*VCS-1:0] last_drop_q;
   logic [LINKS*VCS-1:0] last_held;
   logic [LINKS-1:0]     send_valid;
@@ -743,15 +743,17 @@ module tne_obc
     end
   end
 
+  // A discard and a send of the same VC can fall in one cycle, so each
+  // takes its own decrement.
   always_comb begin
     last_add  = '0;
-    last_done = last_drop_q;
+    last_sent = '0;
     if (add_valid_q && add_last_q) begin
       last_add[{add_link_q, add_vc_q}] = 1'b1;
     end
     for (int l = 0; l < LINKS; l++) begin
       if (send_valid[l] && send_last[l]) begin
-        last_done[l*VCS + int'(send_vc[l])] = 1'b1;
+        last_sent[l*VCS + int'(send_vc[l])] = 1'b1;
       end
     end
   end
@@ -764,7 +766,7 @@ module tne_obc
       end
     end else begin
       for (int i = 0; i < LINKS*VCS; i++) begin
-        last_count_q[i] <= last_count_q[i] + 3'(last_add[i]) - 3'(last_done[i]);
+        last_count_q[i] <= last_count_q[i] + 3'(last_add[i]) - 3'(last_sent[i]) - 3'(last_drop_q[i]);
       end
     end
   end
