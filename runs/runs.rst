@@ -273,6 +273,16 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
      - \-
+   * - 21
+     - tne_link, run 13's routed database, ECO trial at 4 threads
+     - detailed route of the ECO, stopped after its first iteration
+     - 37,040 nets
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,760
+     - \-
 
 2. Records
 ==========
@@ -404,3 +414,19 @@ negative slack left in any group. Placement repeats exactly at 4 and 8
 threads on this flow: run 18's
 netlist placed at 4 threads gave run 18's -410.1 ps and TNS to the last
 digit.
+
+Run 21 tries to clear the partition's last signoff miss, the input slews,
+by an ECO on run 13's routed database. The 133 slow pins sit on two mux
+selects of the replay unit (``net2510``, 108 loads, and ``net2794``, 118
+loads, each from one buffer of placement), on one 54 um scan hop and on
+one driver pin. The trial split every net with an edge over 280 ps by
+location (29 buffers on 10 nets), legalized with the routed cells locked,
+removed the wires of the changed nets and routed them again with an
+incremental global route. The first attempt stopped with ``DRT-1231`` on an
+untouched flip-flop beside a new buffer. With the neighbours' wires and
+the held nets' guides cleared, only 13,071 guides remained, but the
+detailed router still swept the whole partition: its first iteration took
+57 minutes at 4 threads and left 2,760 markers (974 shorts, mostly M2 and
+M3), and the second ran at the same pace, so the trial was stopped. The
+ECO is not in the flow. A fanout limit at placement and a new detailed
+route remain the fix.
