@@ -264,12 +264,12 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
    * - 20
-     - tne_top, RTL and flow of commit cb2068f, run 13's partition views
-     - clock tree (4-thread trial of the same netlist and flow; placement +16.7 ps on the core paths, 57,100 cells)
-     - 65,502
-     - +13.7
+     - tne_top, RTL and flow of commit 5f37c00, run 13's partition views
+     - clock tree (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells)
+     - 65,834
+     - +9.4
      - 0
-     - +2.1
+     - +1.6
      - \-
      - \-
      - \-
@@ -403,15 +403,15 @@ incremental global route: 1,907 buffers in 11 minutes, hold -2.5 ps on
 five endpoints, setup -160.0 ps. That repair is now part of the top's
 global-route stage.
 
-Run 20 is the RTL of commit cb2068f for C2d on run 19's floorplan. A trial
-placement of the same netlist and flow at 4 threads met the core paths
-with +16.7 ps (``m_axi_wdata`` outputs and ``u_ibc.lk0_avail_q``), and only
-the PHY receive inputs of lane 1 missed, by up to 16.2 ps with ideal
-clocks, which the clock tree gives back (run 19: +187 ps after global
-route). After the tree the whole top met setup with +13.7 ps and hold with
-+2.1 ps at SS (``u_ibc.strb_part_q``, then ``m_axi_wdata`` outputs), with no
-negative slack left in any group. Placement repeats exactly at 4 and 8
-threads on this flow: run 18's
+Run 20 is the RTL for C2d (commit cb2068f, with the C3f fix of 5f37c00) on
+run 19's floorplan. At placement the core paths met setup with +6.7 ps
+(``m_axi_wdata`` outputs) and only the PHY receive inputs of lane 1 missed,
+by up to 17.1 ps with ideal clocks. After the tree the whole top met setup
+with +9.4 ps and hold with +1.6 ps at SS, no group with negative slack;
+the strip's registers sit at 509.3 to 586.8 ps (mean 548.7) against the
+partitions' mean of 545.5 ps. A trial of commit cb2068f's netlist at 4
+threads had given +16.7 ps at placement and +13.7 ps and +2.1 ps after the
+tree. Placement repeats exactly at 4 and 8 threads on this flow: run 18's
 netlist placed at 4 threads gave run 18's -410.1 ps and TNS to the last
 digit.
 
