@@ -352,7 +352,8 @@ stage. The following table gives the cases examined.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing). On this RTL and the 48.6 um strip the top's
-       core paths met setup at placement with +16.7 ps (run 20)
+       core paths met setup at placement with +6.7 ps, and after the tree
+       the whole top met setup with +9.4 ps and hold with +1.6 ps (run 20)
    * - C2e
      - Single-cycle pulses (grants, ``cfg_permit``, ``ob_credit``) are lost
        or doubled at a stage.
@@ -629,8 +630,8 @@ They stand in the pending list until each is fixed and covered by a run.
      - State
    * - C2d
      - open
-     - met at placement (+16.7 ps) and after the tree (+13.7 ps) on the
-       RTL of section 2.3, not yet on a routed top
+     - met at placement (+6.7 ps) and after the tree (+9.4 ps) on the
+       RTL of section 2.3 (run 20), not yet on a routed top
    * - C3f
      - minor
      - fixed, no run forces a discard and a send in one cycle
