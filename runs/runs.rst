@@ -265,12 +265,12 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 20
      - tne_top, RTL and flow of commit 5f37c00, run 13's partition views
-     - clock tree (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells)
-     - 65,834
-     - +9.4
+     - global route, no overflow (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells; tree +9.4 ps, 0 TNS, hold +1.6 ps, 65,834 cells)
+     - 66,248
+     - -184.1
+     - -54,214
+     - -17.0
      - 0
-     - +1.6
-     - \-
      - \-
      - \-
    * - 21
@@ -414,6 +414,18 @@ threads had given +16.7 ps at placement and +13.7 ps and +2.1 ps after the
 tree. Placement repeats exactly at 4 and 8 threads on this flow: run 18's
 netlist placed at 4 threads gave run 18's -410.1 ps and TNS to the last
 digit.
+
+Run 20's global route ended with no overflow in 15 minutes (M2 22.2%, M4
+25.8%, M6 15.7% of their resources). Its hold repair then found 388
+endpoints and added 301 buffers by an incremental route, which left 17.0 ps
+of hold at the scan inputs of the inbound assembly rows behind their clock
+gates. On the routed estimate setup reads -184.1 ps, on the
+``m_axi_wdata`` outputs: one read-pointer register in the strip tree above
+link 3 drives the 512 output selects through five buffers, two of which
+carry 110.7 and 167.4 ps of long wire. The detailed route was not started,
+because run 19's first pass showed that it could not end within the
+session. The project's scan shift passes on this database (106 chains,
+97,738 flip-flops, through eight copies of the routed partition).
 
 Run 21 tries to clear the partition's last signoff miss, the input slews,
 by an ECO on run 13's routed database. The 133 slow pins sit on two mux

@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 13](runs/tne_link_route.png)
 
-The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 18, with channels at the 12 um limit and the strip above, is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 20, with channels at the 12 um limit, the 48.6 um strip above the partitions and the PHY port buffers in the band below them, is in [runs/tne_top_place.png](runs/tne_top_place.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -21,39 +21,50 @@ in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 Neither level is signed off, and the RTL is not frozen. Figures below come
-from the flow and scripts of commits 39b2e7f to 79818ba on the RTL of
-commit 120105c (the partition's RTL is unchanged since b3694cd but for
-assertions, and its netlist was compared equal), and the table names each
-run.
+from the flow and scripts of commits 39b2e7f to 5f37c00. The partition's
+figures are from its RTL of commit 120105c (unchanged since b3694cd but for
+assertions, its netlist compared equal since), the top's from the RTL of
+commit 5f37c00, and the table names each run.
 
 Closed so far: all eleven testbench runs pass on the RTL, with nothing
-retried or dropped in the sustained run, which holds 18.89 cycles a
+retried or dropped in the sustained run, which holds 18.77 cycles a
 datagram, and a worst inbound latency of 23 cycles. A host that starts
-every message on `dma_tx_space` alone now never writes a datagram without
+every message on `dma_tx_space` alone never writes a datagram without
 permission (design review C3b, fixed and covered by the `pacing` run).
 Mutants are caught at both levels (tne_link 27 of 30, tne_top 28 of 30)
 and coverage is 98.5% of lines and 98.2% of branches in tne_link, 99.5%
-and 98.8% in tne_top. Six planted design faults are each caught by the
+and 98.9% in tne_top. Six planted design faults are each caught by the
 bench. The four-state reset simulation passes at both levels.
+
+The top meets timing through its clock tree (run 20): the core paths meet
+setup at placement with +6.7 ps (only lane 1's PHY receive inputs miss, by
+17.1 ps with ideal clocks), and after the tree the whole top meets setup
+with +9.4 ps and hold with +1.6 ps at SS. Two changes got it there. The
+strip is now 48.6 um tall with end margins keeping the 5:1 outline, and a
+band of rows under the partitions holds the PHY ports' buffers (run 19).
+The RTL takes wide fan-ins and enables off the controllers' port and
+round-robin paths (design review C2d). The top's global route ends with
+no overflow (runs 19 and 20).
 
 The partition is routed to GDS (run 13): the detailed router ended with no
 marker, and an ECO of flavour swaps, which needs no new wiring, took setup
 to +6.5 ps and hold to +1.4 ps in the flow. A whole `signoff run` on it
-([signoff record](runs/link_signoff.rst)) passed 22 checks, DRC, LVS, routing, equivalence, gate-level simulation, IR drop and timing at every corner and mode among them. With the pending list as it now stands it would end open, on one check: 133 input slews over 0.32 ns at SS (0.364 ns at worst), on the 108 loads of one net that placement buffered with a single cell. Its clock trees,
-Gray buses, scan chains, utilization and SLVT share pass the project's
-own scripts, except the core tree's skew when its early-clocked SRAM pins
-are counted.
+([signoff record](runs/link_signoff.rst)) passed 22 checks, DRC, LVS,
+routing, equivalence, gate-level simulation, IR drop and timing at every
+corner and mode among them. With the pending list as it now stands it
+would end open, on one check: 133 input slews over 0.32 ns at SS (0.364 ns
+at worst), on two mux selects of the replay unit that placement buffered
+with a single cell each. An ECO that split them was tried and stopped,
+since the detailed router swept the whole partition on every iteration
+(run 21). Its clock trees, Gray buses, scan chains, utilization and SLVT
+share pass the project's own scripts, except the core tree's skew when its
+early-clocked SRAM pins are counted.
 
-Open: the top is not routed, so it has no GDS, IR drop, DRC or LVS, and
-flat timing has not run on routed levels. Its global route now makes
-progress: with channels at the 12 um limit, M5 blocked at the top in
-place of the abstract's obstruction (which made the router hold back half
-of M6 over every partition) and non-default rules on the trunk only, the
-overflow fell from 32,811 to about 2,200 in 14 iterations and then
-levelled off in the hub's span of the strip. The top's placed setup at SS
-is -410.1 ps on the current RTL (run 18), led by the outbound
-controller's new counters of the C3b fix, against the aim of about
--50 ps (design review C2d). Every open item stands in
+Open: the top is not routed in detail, so it has no GDS, IR drop, DRC or
+LVS, and no whole signoff run. A detailed route of run 19 (the previous
+RTL) left 42,984 markers after its first pass of 71 minutes and was
+stopped, since it could not end within the session; the partition's first
+pass had left 16,928 and took 2 h 15 min in all. Every open item stands in
 `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
@@ -79,11 +90,11 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top -292.5 ps after its tree (run 17) | runs 13 and 17, signoff record |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top +6.7 ps placed on its core paths, +9.4 ps setup and +1.6 ps hold after its tree at SS | runs 13 and 20, signoff record |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 13 |
-| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link; APB met at top placement | runs 13 and 17 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link | run 13 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; AXI write path now registered behind two-entry buffers, not yet placed | run 17, commit 120105c |
+| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 13 and 20 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps) | run 20 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.6 ps, skew at most 16.0 ps at SS | `scripts/clock_trees`, run 13 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels 66.1 ps with the trunk on the old floorplan (estimated) | `scripts/clock_trees`, run 13 with its SPEF; run 12 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 417.9 ps, skew at most 39.8 ps | `scripts/gray_report`, run 13 with its SPEF |
@@ -91,11 +102,11 @@ figure measured so far, and the run that gave it.
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.89 | bench `+test=workload`, commit 120105c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit 120105c |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit 120105c |
-| SLVT share | at most 32% of cells | 2.50% of the routed tne_link, 3.9% of tne_top after its tree | `scripts/slvt_share`, runs 13 and 12 |
+| SLVT share | at most 32% of cells | 2.50% of the routed tne_link, 3.0% of tne_top after its tree | `scripts/slvt_share` on run 13, flow report of run 20 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.41% routed | `scripts/utilization`, run 13 |
-| Top routing, channels | to M7, channels at most 12 um | floorplan 911.952 x 182.520 um, 5:1, channels 11.664 um; global route not converged | runs 15 and 17 |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow; detailed route not finished | runs 19 and 20 |
 | Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 13, signoff record; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 46,416 top at synthesis | run 13, commit 120105c, runs/eb_depth.rst |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 50,828 top at synthesis | run 13, run 20, runs/eb_depth.rst |
 
 ## Tools
 
