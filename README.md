@@ -90,7 +90,7 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top +6.7 ps placed on its core paths, +9.4 ps setup and +1.6 ps hold after its tree at SS | runs 13 and 20, signoff record |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +40.6 ps placed, and routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top +6.7 ps placed on its core paths (-17.1 ps on lane 1's PHY inputs with ideal clocks), +9.4 ps setup and +1.6 ps hold after its tree at SS | runs 13 and 20, signoff record |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 13 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 13 and 20 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
