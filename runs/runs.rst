@@ -195,7 +195,7 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 13
      - tne_link, flow of commit 39b2e7f
-     - detailed route, ECO of 11 flavour swaps, GDS
+     - detailed route, ECO of 11 flavour swaps, GDS (placement +40.6 ps)
      - 36,649
      - +6.5 (-2.3 before the ECO, -11.9 at global route)
      - 0
