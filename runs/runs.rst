@@ -427,6 +427,27 @@ because run 19's first pass showed that it could not end within the
 session. The project's scan shift passes on this database (106 chains,
 97,738 flip-flops, through eight copies of the routed partition).
 
+Flat timing across both levels ran on run 20's database with the top's
+parasitics estimated from placement and the partition's extracted from run
+13. It found what the partition's views hide: the APB block's
+``cfg_replay_timeout`` registers at the west end reach link 0's registers
+67.9 ps late at SS, and the 600 ps reset bound into link 0's reset
+synchroniser misses by 52.5 ps, both on wire along the strip. The core
+tree reaches every sink within 587.5 ps at SS, under the 600 ps cap, but
+with 114.1 ps of skew among flip-flops against the 100 ps target (the
+strip's registers at 509 to 587 ps, the partitions' at 404 to 555 ps). The
+24 local trees pass (skew at most 16.0 ps). In the shift mode OpenSTA
+passes no clock edge through a clock gate whose SE input is held at 1, so
+65,496 endpoints behind gates are untimed there and the script's
+check_setup fails.
+
+.. code-block:: text
+
+    FAIL func/slow/setup     WNS -67.9 ps, TNS -1677.0 ps, 176 endpoints below zero
+    FAIL func/fast/hold      WNS -7.7 ps, TNS -126.4 ps, 49 endpoints below zero
+    FAIL slow/core_clk       68417 sinks  mean 515.1  max 587.5  skew 202.9 ps (flops alone 114.1)
+    flat_timing: 74 passed, 14 failed
+
 Run 21 tries to clear the partition's last signoff miss, the input slews,
 by an ECO on run 13's routed database. The 133 slow pins sit on two mux
 selects of the replay unit (``net2510``, 108 loads, and ``net2794``, 118

@@ -96,7 +96,7 @@ figure measured so far, and the run that gave it.
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps) | run 20 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.6 ps, skew at most 16.0 ps at SS | `scripts/clock_trees`, run 13 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels 66.1 ps with the trunk on the old floorplan (estimated) | `scripts/clock_trees`, run 13 with its SPEF; run 12 |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 13 with its SPEF; `scripts/flat_timing` on run 20 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 417.9 ps, skew at most 39.8 ps | `scripts/gray_report`, run 13 with its SPEF |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 120105c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.89 | bench `+test=workload`, commit 120105c |
