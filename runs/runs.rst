@@ -283,6 +283,16 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - 2,760
      - \-
+   * - 22
+     - tne_link, fanout limit of 64 at placement (a trial on the flow of commit dd9ffcf, not committed)
+     - detailed route, stopped at the session's end in its second pass (placement +41.4 ps; tree +42.9 ps, hold +3.6 ps)
+     - 37,062
+     - +42.9
+     - 0
+     - +3.6
+     - 0
+     - 17,010 markers after the first pass
+     - \-
 
 2. Records
 ==========
@@ -463,3 +473,12 @@ detailed router still swept the whole partition: its first iteration took
 M3), and the second ran at the same pace, so the trial was stopped. The
 ECO is not in the flow. A fanout limit at placement and a new detailed
 route remain the fix.
+
+Run 22 gives the partition a fanout limit of 64 at placement, the fix
+that run 21 left. Repair found 48 fanout violations and added 620 buffers
+on 49 nets, among them the two replay selects and the scan enables.
+Placement ended at +41.4 ps, the tree at +42.9 ps setup and +3.6 ps hold,
+and global routing with no overflow. The detailed router's first pass left
+17,010 markers (run 13: 16,928) and its second pass was under way at the
+end of the session, which stopped the run. The change is not in the flow
+until a run of it is routed and signed off.
