@@ -56,7 +56,9 @@ would end open, on one check: 133 input slews over 0.32 ns at SS (0.364 ns
 at worst), on two mux selects of the replay unit that placement buffered
 with a single cell each. An ECO that split them was tried and stopped,
 since the detailed router swept the whole partition on every iteration
-(run 21). Its clock trees, Gray buses, scan chains, utilization and SLVT
+(run 21). A fanout limit at placement routed globally with no overflow,
+but its detailed route could not end within the session (run 22). Its
+clock trees, Gray buses, scan chains, utilization and SLVT
 share pass the project's own scripts, except the core tree's skew when its
 early-clocked SRAM pins are counted.
 
@@ -64,8 +66,13 @@ Open: the top is not routed in detail, so it has no GDS, IR drop, DRC or
 LVS, and no whole signoff run. A detailed route of run 19 (the previous
 RTL) left 42,984 markers after its first pass of 71 minutes and was
 stopped, since it could not end within the session; the partition's first
-pass had left 16,928 and took 2 h 15 min in all. Every open item stands in
-`signoff/pending` with its figure.
+pass had left 16,928 and took 2 h 15 min in all. On run 20's global route
+the top reads -184.1 ps of setup on the `m_axi_wdata` outputs, whose 512
+selects hang on one read-pointer register, and -17.0 ps of hold at gated
+scan inputs. Flat timing across both levels (run 20, top estimated) adds
+the APB configuration and reset wires from the west end to link 0 (-67.9
+and -52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
+item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
