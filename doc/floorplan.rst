@@ -323,21 +323,23 @@ clock tree stage builds on the lowest row of the strip, directly above the
 partitions' ``core_clk`` pins. Each leaf lies over one of those pins and each
 branch point halfway between the leaves that it serves, so every pin is
 3.5 partition pitches (402.2 um) of horizontal wire and five buffers from
-the port. The credit SRAM sits on the centre line, so the root is a pair of
-buffers just clear of it, one for each half of the row. A span longer than
+the port. The root is a pair of buffers on either side of the centre line,
+one for each half of the row, which step outwards until the row has room
+for them (the credit SRAM, once on the trunk row, now sits above it in the
+48.6 um strip). A span longer than
 120 um gets a repeater, which puts one in each root span. The stage finds
 the partitions, their pins and the port by query, computes the points, and
 stops when a pin is more than 1 um off the row's pitch or the port off the
 centre line.
 
-The following table gives the trunk's levels for the west half. The east
-half is its mirror image.
+The following table gives the trunk's levels for the west half in run 20.
+The east half is its mirror image.
 
 =============  ===========================  ==================================
 Level          Cells                        Offset from the centre line (um)
 =============  ===========================  ==================================
-Root           ``clk_trunk_root_west``      11.8
-Repeater       ``clk_trunk_0_3_repeat1``    120.8
+Root           ``clk_trunk_root_west``      1.2
+Repeater       ``clk_trunk_0_3_repeat1``    115.5
 Half           ``clk_trunk_0_3``            229.8
 Pair           ``clk_trunk_0_1``,           344.7, 114.9
                ``clk_trunk_2_3``
