@@ -434,7 +434,10 @@ gates. On the routed estimate setup reads -184.1 ps, on the
 link 3 drives the 512 output selects through five buffers, two of which
 carry 110.7 and 167.4 ps of long wire. The detailed route was not started,
 because run 19's first pass showed that it could not end within the
-session. The project's scan shift passes on this database (106 chains,
+session. A trial of setup repair inside an incremental global route on
+this database stopped with ``GRT-0228`` (an edge usage of 65,535 against a
+limit of 3,300) after 24 minutes, so setup is not repaired at global
+route. The project's scan shift passes on this database (106 chains,
 97,738 flip-flops, through eight copies of the routed partition).
 
 Flat timing across both levels ran on run 20's database with the top's
