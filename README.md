@@ -31,10 +31,13 @@ retried or dropped in the sustained run, which holds 18.77 cycles a
 datagram, and a worst inbound latency of 23 cycles. A host that starts
 every message on `dma_tx_space` alone never writes a datagram without
 permission (design review C3b, fixed and covered by the `pacing` run).
-Mutants are caught at both levels (tne_link 27 of 30, tne_top 28 of 30)
-and coverage is 98.5% of lines and 98.2% of branches in tne_link, 99.5%
-and 98.9% in tne_top. Six planted design faults are each caught by the
-bench. The four-state reset simulation passes at both levels.
+Mutants are caught at both levels (tne_link 27 of 30 on commit 120105c,
+tne_top 28 of 30 on commit cb2068f) and coverage is 98.5% of lines and
+98.2% of branches in tne_link, 99.5% and 98.9% in tne_top (same commits).
+Six planted design faults are each caught by the bench (commit cb2068f).
+The bench figures of the table are from commit 5f37c00, whose C3f fix came
+after the mutant and coverage runs. The four-state reset simulation passes
+at both levels (commit 120105c).
 
 The top meets timing through its clock tree (run 20): the core paths meet
 setup at placement with +6.7 ps (only lane 1's PHY receive inputs miss, by
@@ -105,10 +108,10 @@ figure measured so far, and the run that gave it.
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.6 ps, skew at most 16.0 ps at SS | `scripts/clock_trees`, run 13 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 13 with its SPEF; `scripts/flat_timing` on run 20 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 417.9 ps, skew at most 39.8 ps | `scripts/gray_report`, run 13 with its SPEF |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 120105c |
-| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.89 | bench `+test=workload`, commit 120105c |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit 120105c |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit 120105c |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 5f37c00 |
+| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit 5f37c00 |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit 5f37c00 |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit 5f37c00 |
 | SLVT share | at most 32% of cells | 2.50% of the routed tne_link, 3.0% of tne_top after its tree | `scripts/slvt_share` on run 13, flow report of run 20 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.41% routed | `scripts/utilization`, run 13 |
 | Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow; detailed route not finished | runs 19 and 20 |
