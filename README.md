@@ -37,7 +37,7 @@ tne_top 28 of 30 on commit cb2068f) and coverage is 98.5% of lines and
 Six planted design faults are each caught by the bench (commit cb2068f).
 The bench figures of the table are from commit 5f37c00, whose C3f fix came
 after the mutant and coverage runs. The four-state reset simulation passes
-at both levels (commit 120105c).
+at both levels (commit dd9ffcf, whose RTL is that of 5f37c00).
 
 The top meets timing through its clock tree (run 20): the core paths meet
 setup at placement with +6.7 ps (only lane 1's PHY receive inputs miss, by
