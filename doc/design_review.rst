@@ -349,6 +349,10 @@ stage. The following table gives the cases examined.
        inbound halves take each assembly-row gate enable from a register and
        pick a response's lookup result a cycle ahead, and the write
        scheduler's data selects are registers decoded from the next job.
+       The write outputs of the AXI master now leave registers directly,
+       since on the global route's estimate of run 20 the read pointer's
+       select missed the output budget by 184.1 ps, and no run has timed
+       this change yet.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing). On this RTL and the 48.6 um strip the top's

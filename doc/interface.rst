@@ -94,13 +94,13 @@ handshake must subtract that burst itself.
 
 Every ``s_axi_`` and ``dma_`` output comes from a register at the top's edge,
 and so do ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wstrb`` and
-``m_axi_bready``. The other ``m_axi_`` address and data outputs come from one
-of two registered entries, which a registered read pointer selects. Every
+``m_axi_bready``. The other ``m_axi_`` address and data outputs come from the
+head entry of a two-entry buffer, which is their output register. Every
 input of these ports is captured in a register, ``s_axi_wstrb`` after an
 AND of each group of eight strobes. A ready input of the slave
 only enables the output register of its own channel. A ready input of the
-master only moves the read pointer, entry count and valid flag of its own
-channel.
+master steers which entry loads the head, the entry count and the valid
+flag of its own channel.
 
 Scan chains ``12L`` to ``12L+11`` are those of partition ``L``, and chains 96
 to 105 are the top level's own. Partition chains 0 and 1 hold the

@@ -656,12 +656,16 @@ datagram takes a cycle of the scheduler and no write. A half then waits a
 cycle before its next choice.
 
 The AXI write address and write data channels each have an output buffer of
-two entries. Each port is driven from the entry that the buffer's read
-pointer selects, and the ready input moves only that pointer, the entry
-count and the valid flag. A write enters a buffer only while the buffer held
-at most one entry at the start of the cycle, so a channel that accepts in
-every cycle takes one entry per cycle. The two channels run independently,
-so a write address can be presented before or after its first data beat.
+two entries. The head entry is the output register, so every port is driven
+by a flip-flop. A write enters the head when the buffer is empty or its head
+is accepted in the same cycle, and waits in the second entry otherwise. When
+the head of a full buffer is accepted, the second entry moves into the head.
+The ready input steers which entry loads the head, the entry count and the
+valid flag, and reaches no port. A write enters a buffer only while the
+buffer held at most one entry at the start of the cycle, so a channel that
+accepts in every cycle takes one entry per cycle. The two channels run
+independently, so a write address can be presented before or after its
+first data beat.
 
 The notification slot is read with the credit at the lookup of the message's
 last datagram. Notifications wait in one queue of 16 entries for the write

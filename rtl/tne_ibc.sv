@@ -694,24 +694,28 @@ module tne_ibc
 
   logic [AXI_DATA_W-1:0] w_next;
 
-  logic [AXI_DATA_W-1:0] w_data_q [2];
-  logic                  w_last_q [2];
-  logic                  w_part_q [2];
-  logic [1:0]            w_count_q;
-  logic                  w_wr_q;
-  logic                  w_rd_q;
-  logic                  w_rd_next;
+  logic [AXI_DATA_W-1:0] w_head_data_q;
+  logic                  w_head_last_q;
   logic                  strb_part_q;
+  logic [AXI_DATA_W-1:0] w_tail_data_q;
+  logic                  w_tail_last_q;
+  logic                  w_tail_part_q;
+  logic [1:0]            w_count_q;
   logic                  w_pop;
+  logic                  w_head_new;
+  logic                  w_head_tail;
   logic [1:0]            w_count_next;
 
-  logic [33:0]           aw_addr_q [2];
-  logic [3:0]            aw_id_q   [2];
-  logic                  aw_len_q  [2];
+  logic [33:0]           aw_head_addr_q;
+  logic [3:0]            aw_head_id_q;
+  logic                  aw_head_len_q;
+  logic [33:0]           aw_tail_addr_q;
+  logic [3:0]            aw_tail_id_q;
+  logic                  aw_tail_len_q;
   logic [1:0]            aw_count_q;
-  logic                  aw_wr_q;
-  logic                  aw_rd_q;
   logic                  aw_pop;
+  logic                  aw_head_new;
+  logic                  aw_head_tail;
   logic [1:0]            aw_count_next;
 
   logic [33:0]           aw_next_addr;
@@ -901,11 +905,11 @@ module tne_ibc
 
   // ================================================================ output buffers
 
-  // Two entries per channel. The ready inputs reach only the pointers, counts
-  // and valid flags, and each port is driven from the entry that the read
-  // pointer selects. The strobes fan out to 56 pins, so the head entry's
-  // strobe flag is kept in a register of its own. A write is taken only while its channel holds at most one
-  // entry, as counted at the start of the cycle.
+  // Two entries per channel. The head entry is the output register, so every
+  // port leaves a flop directly, and strb_part_q is its part flag. The tail
+  // entry takes every write and is the second entry while the channel holds
+  // two. A write is taken only while its channel holds at most one entry, as
+  // counted at the start of the cycle.
   // ---------------------------------------------------------------- entry contents
   always_comb begin
     w_next = h_head_data[0] | h_head_data[1];
@@ -922,80 +926,102 @@ module tne_ibc
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (w_push && (w_wr_q == e[0])) begin
-        w_data_q[e] <= w_next;
-      end
-      if (aw_push && (aw_wr_q == e[0])) begin
-        aw_addr_q[e] <= aw_next_addr;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int e = 0; e < 2; e++) begin
-        w_last_q[e] <= 1'b0;
-        w_part_q[e] <= 1'b0;
-        aw_id_q[e]  <= '0;
-        aw_len_q[e] <= 1'b0;
-      end
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (w_push && (w_wr_q == e[0])) begin
-          w_last_q[e] <= (job_kind_q != JOB_FIRST);
-          w_part_q[e] <= (job_kind_q == JOB_NOTIFY);
-        end
-        if (aw_push && (aw_wr_q == e[0])) begin
-          aw_id_q[e]  <= aw_next_id;
-          aw_len_q[e] <= (job_kind_q == JOB_FIRST);
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------- pointers and valid flags
+  // ---------------------------------------------------------------- head loads, counts
+  // The ready inputs steer the head's load but reach no port. The head takes
+  // the write when it is empty or accepted in this cycle, and the tail's entry
+  // when a full channel's head is accepted.
   always_comb begin
     w_pop         = m_axi_wvalid && m_axi_wready;
-    aw_pop        = m_axi_awvalid && m_axi_awready;
+    w_head_new    = w_push && (!m_axi_wvalid || m_axi_wready);
+    w_head_tail   = !w_room && m_axi_wready;
     w_count_next  = w_count_q + 2'(w_push) - 2'(w_pop);
-    w_rd_next     = w_rd_q ^ w_pop;
+    aw_pop        = m_axi_awvalid && m_axi_awready;
+    aw_head_new   = aw_push && (!m_axi_awvalid || m_axi_awready);
+    aw_head_tail  = !aw_room && m_axi_awready;
     aw_count_next = aw_count_q + 2'(aw_push) - 2'(aw_pop);
   end
 
+  // ---------------------------------------------------------------- data and address entries
+  always_ff @(posedge clk) begin
+    if (w_push) begin
+      w_tail_data_q <= w_next;
+    end
+    if (w_head_new) begin
+      w_head_data_q <= w_next;
+    end else if (w_head_tail) begin
+      w_head_data_q <= w_tail_data_q;
+    end
+
+    if (aw_push) begin
+      aw_tail_addr_q <= aw_next_addr;
+    end
+    if (aw_head_new) begin
+      aw_head_addr_q <= aw_next_addr;
+    end else if (aw_head_tail) begin
+      aw_head_addr_q <= aw_tail_addr_q;
+    end
+  end
+
+  // ---------------------------------------------------------------- control entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_tail_last_q <= 1'b0;
+      w_tail_part_q <= 1'b0;
+      w_head_last_q <= 1'b0;
+      strb_part_q   <= 1'b0;
+      aw_tail_id_q  <= '0;
+      aw_tail_len_q <= 1'b0;
+      aw_head_id_q  <= '0;
+      aw_head_len_q <= 1'b0;
+    end else begin
+      if (w_push) begin
+        w_tail_last_q <= (job_kind_q != JOB_FIRST);
+        w_tail_part_q <= (job_kind_q == JOB_NOTIFY);
+      end
+      if (w_head_new) begin
+        w_head_last_q <= (job_kind_q != JOB_FIRST);
+        strb_part_q   <= (job_kind_q == JOB_NOTIFY);
+      end else if (w_head_tail) begin
+        w_head_last_q <= w_tail_last_q;
+        strb_part_q   <= w_tail_part_q;
+      end
+
+      if (aw_push) begin
+        aw_tail_id_q  <= aw_next_id;
+        aw_tail_len_q <= (job_kind_q == JOB_FIRST);
+      end
+      if (aw_head_new) begin
+        aw_head_id_q  <= aw_next_id;
+        aw_head_len_q <= (job_kind_q == JOB_FIRST);
+      end else if (aw_head_tail) begin
+        aw_head_id_q  <= aw_tail_id_q;
+        aw_head_len_q <= aw_tail_len_q;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- valid flags
   always_ff @(posedge clk) begin
     if (rst) begin
       w_count_q     <= 2'd0;
-      w_wr_q        <= 1'b0;
-      w_rd_q        <= 1'b0;
-      strb_part_q   <= 1'b0;
       m_axi_wvalid  <= 1'b0;
       aw_count_q    <= 2'd0;
-      aw_wr_q       <= 1'b0;
-      aw_rd_q       <= 1'b0;
       m_axi_awvalid <= 1'b0;
     end else begin
       w_count_q     <= w_count_next;
-      w_wr_q        <= w_wr_q ^ w_push;
-      w_rd_q        <= w_rd_next;
-      strb_part_q   <= (w_push && (w_wr_q == w_rd_next)) ? (job_kind_q == JOB_NOTIFY)
-                                                         : w_part_q[w_rd_next];
       m_axi_wvalid  <= (w_count_next != 2'd0);
       aw_count_q    <= aw_count_next;
-      aw_wr_q       <= aw_wr_q ^ aw_push;
-      aw_rd_q       <= aw_rd_q ^ aw_pop;
       m_axi_awvalid <= (aw_count_next != 2'd0);
     end
   end
 
   // ---------------------------------------------------------------- ports
-  assign m_axi_wdata   = w_data_q[w_rd_q];
-  assign m_axi_wlast   = w_last_q[w_rd_q];
+  assign m_axi_wdata   = w_head_data_q;
+  assign m_axi_wlast   = w_head_last_q;
   assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
-  assign m_axi_awaddr  = {aw_addr_q[aw_rd_q], 6'd0};
-  assign m_axi_awid    = aw_id_q[aw_rd_q];
-  assign m_axi_awlen   = {7'd0, aw_len_q[aw_rd_q]};
+  assign m_axi_awaddr  = {aw_head_addr_q, 6'd0};
+  assign m_axi_awid    = aw_head_id_q;
+  assign m_axi_awlen   = {7'd0, aw_head_len_q};
   assign m_axi_awsize  = 3'd6;
   assign m_axi_awburst = 2'b01;
 
