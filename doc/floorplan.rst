@@ -22,8 +22,8 @@ registers sit in a band along the north edge under their pins.
 
 Both outlines are computed by the floorplan scripts from the synthesized
 netlist, so they follow the RTL. The figures in this document come from
-one synthesis of the partition (33,197 cells, 10,069 flip-flops,
-``EB_DEPTH`` = 18) and are estimates until the RTL is frozen.
+the frozen RTL's synthesis of the partition (33,179 cells, 10,069
+flip-flops, ``EB_DEPTH`` = 18), as floorplanned in run 13.
 
 2. Link partition
 =================
@@ -56,12 +56,13 @@ The following table gives the inputs and the result.
 =============================  ======================
 Quantity                       Value
 =============================  ======================
-Standard-cell area, scan       5,996 um²
+Standard-cell area, scan       5,992 um²
 SRAM area, two 64x256          3,112 um²
 Core margin ``k``              1.08 um
-Core area needed               14,215 um²
-Outline ``w`` x ``h``          103.248 x 143.640 um
-Starting utilization           53.6%
+Core area needed               14,209 um²
+Outline ``w`` x ``h``          103.248 x 143.100 um
+Core area                      14,247 um²
+Starting utilization           53.8%
 =============================  ======================
 
 The plan expected 25,000 cells and an outline of about 86 x 118 um. The

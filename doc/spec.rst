@@ -51,6 +51,13 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper
 ``tne_rst_sync``). The ports, registers and address windows are specified in
 the interface document.
 
+The RTL of both levels is frozen. The top level's outline is 1013.040 x
+202.500 um, a die area of 0.2051 mm², and each partition's is 103.248 x
+143.100 um, which holds the partition's scan netlist at 53.81% of its free
+core area against the starting utilization of 54%. A later change to the
+RTL needs a reason from a timing or sign-off report, a design review
+finding or a failing test, and is entered in the design review.
+
 2. Operation
 ============
 

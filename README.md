@@ -20,7 +20,11 @@ in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Neither level is signed off, and the RTL is not frozen. Figures below come
+Neither level is signed off. The RTL is frozen from commit ac4227c
+(specification, section 1): the top's outline is 1013.040 x 202.500 um
+and each partition's 103.248 x 143.100 um at 53.81% starting utilization,
+and a later RTL change needs a reason from a report, a review finding or a
+failing test. Figures below come
 from the flow and scripts of commits 39b2e7f to 5f37c00. The partition's
 figures are from its RTL of commit 120105c (unchanged since b3694cd but for
 assertions, its netlist compared equal since), the top's from the RTL of
