@@ -23,6 +23,9 @@ estimate_parasitics -placement
 # would leave the scan_en pin driving every scan flop. The analysis is
 # lifted while they run.
 unset_case_analysis [get_ports scan_en]
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]

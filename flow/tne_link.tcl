@@ -56,6 +56,11 @@ set setup_margin      40
 # below the limit.
 set slew_margin       20
 
+# Two mux selects of the replay unit each left placement on one buffer
+# with over 100 loads, whose routed slews missed the limit (run 13), so
+# repair also bounds fanout.
+set max_fanout        64
+
 # ---------------------------------------------------------------- clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -2,6 +2,11 @@
 # tne_top.tcl : settings of the top level
 # ============================================================================
 
+# ---------------------------------------------------------------- threads
+# The top's detailed route ran over four hours on eight threads (run 20),
+# longer than a working session allows, so the top takes fourteen.
+set threads 14
+
 # ---------------------------------------------------------------- synthesis
 set hardened_blocks {tne_link}
 set abc_delay_ps    850

@@ -20,19 +20,26 @@ global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
 
-# ---------------------------------------------------------------- hold
-# The routed clock trees and data wires moved hold by up to 42 ps from the
-# placement estimate (run 19, 648 endpoints). The buffers go in by an
-# incremental route, which took 11 minutes for 1,907 of them there.
+# ---------------------------------------------------------------- repair
+# The placement estimate reads the strip's wires short. Run 20 met setup
+# after its tree and missed it at 1,117 endpoints on the routed estimate
+# (-184.1 ps), and its hold moved by up to 42 ps (run 19). Each repair
+# routes its own changes incrementally, so the legalization that follows
+# gets a bracket of its own. Setup repair inside that bracket stopped with
+# GRT-0228 (run 20).
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
 
 # ---------------------------------------------------------------- reports
-# As in the partition, the last setup misses are left to an ECO on the
-# routed database.
 estimate_parasitics -global_routing
 set report $build_dir/reports/global_route_timing.txt
 file delete $report
