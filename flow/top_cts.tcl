@@ -312,6 +312,21 @@ foreach iterm $sinks {
   $iterm connect [dict get $strip_net [nearest_link [center_x [$inst getBBox]]]]
 }
 
+# A strip segment with no clock sink in reach keeps no tap
+foreach link $links {
+  set net [dict get $strip_net $link]
+  if {[llength [$net getITerms]] > 1} {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+  set trunk_nets  [lsearch -all -inline -not -exact $trunk_nets $net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  dict unset strip_net $link
+}
+set strip_links [dict keys $strip_net]
+
 # ---------------------------------------------------------------- trunk rule
 # The trunk nets take double width and spacing. Their cells are legalized
 # once and then held where they are.
@@ -478,7 +493,7 @@ foreach pin [sta::all_registers -clock_pins] {
     dict lappend strip_pins $link $pin
   }
 }
-foreach link $links {
+foreach link $strip_links {
   if {![dict exists $strip_pins $link]} {
     error "the strip tap over partition $link reaches no register"
   }
@@ -498,7 +513,7 @@ proc hold_back {buffer name} {
 }
 
 set link_delays 0
-while {[tcl::mathfunc::max {*}[lmap link $links {mean [strip_arrivals $link slow]}]] \
+while {[tcl::mathfunc::max {*}[lmap link $strip_links {mean [strip_arrivals $link slow]}]] \
     > [tcl::mathfunc::max {*}[pin_arrivals slow]] + $partition_clock_latency + $balance_tolerance} {
   incr link_delays
   if {$link_delays > $balance_limit} {
@@ -532,13 +547,13 @@ proc take_out {buffer} {
 set target [expr {[tcl::mathfunc::max {*}[pin_arrivals slow]] + $partition_clock_latency}]
 set strip_delays [dict create]
 set step [dict create]
-foreach link $links {
+foreach link $strip_links {
   dict set strip_delays $link 0
   dict set step $link 0.0
 }
 for {set round 1} {1} {incr round} {
   set change [dict create]
-  foreach link $links {
+  foreach link $strip_links {
     set arrival [mean [strip_arrivals $link slow]]
     if {[dict get $step $link] == 0.0 && [dict get $strip_delays $link] > 0} {
       dict set step $link [expr {($arrival - $start_arrival($link)) / [dict get $strip_delays $link]}]
@@ -638,7 +653,7 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 set channel [open $build_dir/reports/cts_clock_arrival.txt w]
 puts $channel [format "clock_gate_copies            %d" $gate_copies]
 puts $channel [format "delays_before_partition_pins %d" $link_delays]
-foreach link $links {
+foreach link $strip_links {
   puts $channel [format "delays_before_strip%d          %d" $link [dict get $strip_delays $link]]
 }
 foreach corner {slow fast} {
@@ -647,8 +662,16 @@ foreach corner {slow fast} {
   set top {}
   puts $channel "\n$corner"
   foreach link $links pin $pins {
-    set times [strip_arrivals $link $corner]
+    set times {}
+    if {$link in $strip_links} {
+      set times [strip_arrivals $link $corner]
+    }
     lappend top {*}$times
+    if {[llength $times] == 0} {
+      puts $channel [format "  link%d  pin %6.1f  partition %6.1f .. %6.1f  strip     0" \
+        $link $pin [expr {$pin + $view_min}] [expr {$pin + $view_max}]]
+      continue
+    }
     puts $channel [format "  link%d  pin %6.1f  partition %6.1f .. %6.1f  strip %5d  min %6.1f  mean %6.1f  max %6.1f" \
       $link $pin [expr {$pin + $view_min}] [expr {$pin + $view_max}] [llength $times] \
       [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
