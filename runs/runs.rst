@@ -265,13 +265,13 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 20
      - tne_top, RTL and flow of commit 5f37c00, run 13's partition views
-     - global route, no overflow (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells; tree +9.4 ps, 0 TNS, hold +1.6 ps, 65,834 cells)
+     - detailed route, ECO stopped at the session's end (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells; tree +9.4 ps, 0 TNS, hold +1.6 ps, 65,834 cells; global route -184.1 ps, TNS -54,214 ps, hold -17.0 ps)
      - 66,248
-     - -184.1
-     - -54,214
-     - -17.0
+     - -195.7 extracted
+     - -78,018
+     - -24.5 extracted
      - 0
-     - \-
+     - 281 router markers at iteration 11 (44,503 at iteration 0)
      - \-
    * - 21
      - tne_link, run 13's routed database, ECO trial at 4 threads
@@ -284,14 +284,24 @@ the DRC column of run 10 gives the router's violation counts.
      - 2,760
      - \-
    * - 22
-     - tne_link, fanout limit of 64 at placement (a trial on the flow of commit dd9ffcf, not committed)
-     - detailed route, stopped at the session's end in its second pass (placement +41.4 ps; tree +42.9 ps, hold +3.6 ps)
+     - tne_link, fanout limit of 64 at placement (flow of commit f05eeba)
+     - detailed route, ECO of 36 flavour swaps, GDS (placement +41.4 ps; tree +42.9 ps, hold +3.6 ps; global route -147.9 ps)
      - 37,062
-     - +42.9
+     - +11.4 (-128.0 before the ECO)
      - 0
-     - +3.6
+     - 0.0 (-2.0 before the ECO)
      - 0
-     - 17,010 markers after the first pass
+     - 0 router markers at iteration 6 (17,010 at iteration 0)
+     - \-
+   * - 23
+     - tne_top, RTL of commit ac4227c, flow of commit f05eeba and its clock-tree fix, run 22's partition views
+     - global route, setup repair stopped at the session's end (placement core +14.2 ps, lane-1 PHY receive inputs -50.9 ps with ideal clocks, 55,720 cells; tree -3.5 ps, hold +2.2 ps)
+     - 55,720 (placement)
+     - -154.5 before repair
+     - -15,659 before repair
+     - \-
+     - 0 (first route)
+     - \-
      - \-
 
 2. Records
@@ -481,7 +491,67 @@ Run 22 gives the partition a fanout limit of 64 at placement, the fix
 that run 21 left. Repair found 48 fanout violations and added 620 buffers
 on 49 nets, among them the two replay selects and the scan enables.
 Placement ended at +41.4 ps, the tree at +42.9 ps setup and +3.6 ps hold,
-and global routing with no overflow. The detailed router's first pass left
-17,010 markers (run 13: 16,928) and its second pass was under way at the
-end of the session, which stopped the run. The change is not in the flow
-until a run of it is routed and signed off.
+and global routing with no overflow. The detailed router ended with no
+marker at its sixth iteration after 3 h 09 min at 8 threads, beside the
+top's detailed route on the same machine (17,010, 2,698, 1,983, 79, 24, 24
+and 0 markers). Setup read -128.0 ps on the extracted database and the
+ECO's 36 flavour swaps (22 for slew, 10 for setup, 4 for hold) took it to
++11.4 ps, with hold at 0.0 ps.
+
+A whole ``signoff run`` judged run 22 with the partition's pending list
+updated for it. Twenty-six checks passed, among them DRC, LVS, routing,
+equivalence, gate-level simulation, IR drop, the corners and slack at every
+corner and mode, bench, coverage and mutants. The slews of the replay
+selects are gone, but 13 pins stay over 0.32 ns at SS, on three nets that
+placement repaired on its own estimate and that global routing does not
+repair in the partition.
+
+.. code-block:: text
+
+    OPEN  electrical   1 of 13 items passed
+          slew/func/SS: 13 pins over; worst u_link_rx.row_addr_q[6]_reg/SI 0.8919 ns
+          capacitance/func/SS: u_eb0.u_wr_busy_sync.stage2_q_reg/QN 47.21 fF (at most 46.08)
+    FAIL  record       56 of 62 items passed
+    SIGNOFF FAIL tne_link (not signed off): 26 passed; failed: record; open: electrical
+
+The record check failed on figures that this run moved on purpose: the
+bench's wait for space on five links (the top's RTL has changed since the
+last record) and the wire length (272,020 um against 259,930 um, from the
+fanout buffers). A run of the bench and routing checks with ``--record``
+renewed them in runs/signoff.csv.
+
+Run 20's detailed route ran for 4 h 51 min at 8 threads, beside run 22's,
+and ended at its twelfth iteration with 281 markers (44,503, 11,154, 9,077,
+2,222, 1,261, 952, 839, 746, 629, 517, 296 and 281). Most of them lie where
+top wires meet the partitions' pins: 171 along the partitions' north edge
+(y 130 to 160 um) and 61 along the PHY pins at the south edge, as M4 and
+M5 rect-only markers (213), M5 shorts (32) and M5 spacing and end-of-line
+markers (33). The iterations after the ninth removed only a few each, so
+more iterations will not clear them; the pin access of the partition's
+abstract needs a look before the next route. Extracted, run 20 misses
+setup by 195.7 ps (TNS -78,018 ps) and hold by 24.5 ps, against +9.4 and
++1.6 ps after its tree: its repair had seen only the placement estimate.
+Its ECO, final database and GDS did not finish within the session.
+
+.. code-block:: text
+
+    Viol/Layer          M2     M3     M4     M5
+    Metal Spacing        0      1      0     22
+    Rect Only           27      0     99     87
+    Short                0      2      0     32
+    eolKeepOut           0      0      0     11
+
+Run 23 starts the top again on the frozen RTL (commit ac4227c, whose AXI
+write outputs leave registers) and run 22's partition, on 14 threads. Its
+placement left no register above partition 7, so that strip tap drove
+nothing and stopped the tree's balancing; such a tap is now removed. After
+its tree, setup read -3.5 ps on one endpoint and hold +2.2 ps, with the
+strip's registers clocked at 527.2 to 570.9 ps against the partitions'
+mean of 545.2 ps. Its global route repairs slew, setup and hold on the
+routed estimate in the platform flow's order. The first route ended with
+no overflow, and repair then fixed 681 slew violations with 313 resizes
+and 402 buffers and started on 944 setup endpoints (-154.5 ps, TNS
+-15,659 ps against run 20's -54,214 ps).
+The repair had not finished when the session ended, so run 23 resumes at
+global route.
+

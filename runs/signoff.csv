@@ -1,42 +1,42 @@
 name,figure,value
-tne_link,bench_busy_from_ns,1923.5
+tne_link,bench_busy_from_ns,1924.5
 tne_link,bench_busy_to_ns,3173.5
 tne_link,bench_cable_round_trip_ns,200.98
-tne_link,bench_datagram_cycles,18.89
+tne_link,bench_datagram_cycles,18.77
 tne_link,bench_dropped_datagrams,0
 tne_link,bench_lane_skew_ns,23.9
 tne_link,bench_link0_ack_wait_ns,231.86
 tne_link,bench_link0_dropped,0
 tne_link,bench_link0_retried,0
-tne_link,bench_link0_space_wait_cycles,912
+tne_link,bench_link0_space_wait_cycles,994
 tne_link,bench_link1_ack_wait_ns,233.8
 tne_link,bench_link1_dropped,0
 tne_link,bench_link1_retried,0
-tne_link,bench_link1_space_wait_cycles,1145
+tne_link,bench_link1_space_wait_cycles,1113
 tne_link,bench_link2_ack_wait_ns,232.9
 tne_link,bench_link2_dropped,0
 tne_link,bench_link2_retried,0
-tne_link,bench_link2_space_wait_cycles,1216
+tne_link,bench_link2_space_wait_cycles,1227
 tne_link,bench_link3_ack_wait_ns,242.42
 tne_link,bench_link3_dropped,0
 tne_link,bench_link3_retried,0
-tne_link,bench_link3_space_wait_cycles,1002
+tne_link,bench_link3_space_wait_cycles,1014
 tne_link,bench_link4_ack_wait_ns,234.7
 tne_link,bench_link4_dropped,0
 tne_link,bench_link4_retried,0
-tne_link,bench_link4_space_wait_cycles,1315
+tne_link,bench_link4_space_wait_cycles,1241
 tne_link,bench_link5_ack_wait_ns,238.54
 tne_link,bench_link5_dropped,0
 tne_link,bench_link5_retried,0
-tne_link,bench_link5_space_wait_cycles,1269
+tne_link,bench_link5_space_wait_cycles,1303
 tne_link,bench_link6_ack_wait_ns,242.42
 tne_link,bench_link6_dropped,0
 tne_link,bench_link6_retried,0
-tne_link,bench_link6_space_wait_cycles,1009
+tne_link,bench_link6_space_wait_cycles,1037
 tne_link,bench_link7_ack_wait_ns,236.4
 tne_link,bench_link7_dropped,0
 tne_link,bench_link7_retried,0
-tne_link,bench_link7_space_wait_cycles,1314
+tne_link,bench_link7_space_wait_cycles,1300
 tne_link,bench_ppm_spread,400
 tne_link,bench_retried_datagrams,0
 tne_link,bench_rx_latency_cycles,23
@@ -58,4 +58,4 @@ tne_link,power_mw,26.8597
 tne_link,setup_slack_ns,0.006505
 tne_link,synth_cells,33179
 tne_link,timed_endpoints,42228
-tne_link,wire_length_um,259933
+tne_link,wire_length_um,272023

@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![Routed tne_link partition, run 13](runs/tne_link_route.png)
+![Routed tne_link partition, run 22](runs/tne_link_route.png)
 
-The routed partition of run 13 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 20, with channels at the 12 um limit, the 48.6 um strip above the partitions and the PHY port buffers in the band below them, is in [runs/tne_top_place.png](runs/tne_top_place.png).
+The routed partition of run 22 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 20, with channels at the 12 um limit, the 48.6 um strip above the partitions and the PHY port buffers in the band below them, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 20 after its detailed route is in [runs/tne_top_route.png](runs/tne_top_route.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -25,23 +25,24 @@ Neither level is signed off. The RTL is frozen from commit ac4227c
 and each partition's 103.248 x 143.100 um at 53.81% starting utilization,
 and a later RTL change needs a reason from a report, a review finding or a
 failing test. Figures below come
-from the flow and scripts of commits 39b2e7f to 5f37c00. The partition's
+from the flow and scripts of commits 39b2e7f to 9a4a8db. The partition's
 figures are from its RTL of commit 120105c (unchanged since b3694cd but for
 assertions, its netlist compared equal since), the top's from the RTL of
-commit 5f37c00, and the table names each run.
+commit 5f37c00 (runs 19 and 20) or ac4227c (run 23), and the table names
+each run.
 
 Closed so far: all eleven testbench runs pass on the RTL, with nothing
 retried or dropped in the sustained run, which holds 18.77 cycles a
 datagram, and a worst inbound latency of 23 cycles. A host that starts
 every message on `dma_tx_space` alone never writes a datagram without
 permission (design review C3b, fixed and covered by the `pacing` run).
-Mutants are caught at both levels (tne_link 27 of 30 on commit 120105c,
-tne_top 28 of 30 on commit cb2068f) and coverage is 98.5% of lines and
-98.2% of branches in tne_link, 99.5% and 98.9% in tne_top (same commits).
-Six planted design faults are each caught by the bench (commit cb2068f).
-The bench figures of the table are from commit 5f37c00, whose C3f fix came
-after the mutant and coverage runs. The four-state reset simulation passes
-at both levels (commit dd9ffcf, whose RTL is that of 5f37c00).
+Mutants are caught at both levels (tne_link 27 of 30 on commit f05eeba,
+tne_top 28 of 30 on the RTL of commit ac4227c) and coverage is 99.1% of
+lines and 98.6% of branches in tne_link, 99.5% and 98.9% in tne_top (same
+commits). Six planted design faults are each caught by the bench, and the
+four-state reset simulation passes at both levels (RTL of commit ac4227c).
+The AXI write outputs of the inbound controller now leave registers
+directly (commit ac4227c), with the bench's figures unchanged.
 
 The top meets timing through its clock tree (run 20): the core paths meet
 setup at placement with +6.7 ps (only lane 1's PHY receive inputs miss, by
@@ -53,32 +54,36 @@ The RTL takes wide fan-ins and enables off the controllers' port and
 round-robin paths (design review C2d). The top's global route ends with
 no overflow (runs 19 and 20).
 
-The partition is routed to GDS (run 13): the detailed router ended with no
-marker, and an ECO of flavour swaps, which needs no new wiring, took setup
-to +6.5 ps and hold to +1.4 ps in the flow. A whole `signoff run` on it
-([signoff record](runs/link_signoff.rst)) passed 22 checks, DRC, LVS,
-routing, equivalence, gate-level simulation, IR drop and timing at every
-corner and mode among them. With the pending list as it now stands it
-would end open, on one check: 133 input slews over 0.32 ns at SS (0.364 ns
-at worst), on two mux selects of the replay unit that placement buffered
-with a single cell each. An ECO that split them was tried and stopped,
-since the detailed router swept the whole partition on every iteration
-(run 21). A fanout limit at placement routed globally with no overflow,
-but its detailed route could not end within the session (run 22). Its
-clock trees, Gray buses, scan chains, utilization and SLVT
-share pass the project's own scripts, except the core tree's skew when its
-early-clocked SRAM pins are counted.
+The partition is routed to GDS with a fanout limit at placement (run 22):
+the detailed router ended with no marker, and an ECO of flavour swaps,
+which needs no new wiring, took setup from -128.0 to +11.4 ps and hold to
+0.0 ps in the flow. A whole `signoff run` on it (runs/runs.rst, run 22)
+passed 26 checks, DRC, LVS, routing, equivalence, gate-level simulation,
+IR drop, bench, coverage, mutants and timing at every corner and mode
+among them. It is open on one check: 13 input slews over 0.32 ns at SS
+(0.892 ns at worst, on a scan hop from a synchronizer), down from 133 in
+run 13, on nets that placement repaired on its own estimate and global
+routing does not repair. Its record check failed on figures that the run
+moved on purpose and was renewed. Its clock trees, Gray buses, scan
+chains, utilization (59.08% routed) and SLVT share (2.64%) pass the
+project's own scripts, except the core tree's skew when its early-clocked
+SRAM pins are counted (153.1 ps, 68.2 ps for flip-flops alone).
 
-Open: the top is not routed in detail, so it has no GDS, IR drop, DRC or
-LVS, and no whole signoff run. A detailed route of run 19 (the previous
-RTL) left 42,984 markers after its first pass of 71 minutes and was
-stopped, since it could not end within the session; the partition's first
-pass had left 16,928 and took 2 h 15 min in all. On run 20's global route
-the top reads -184.1 ps of setup on the `m_axi_wdata` outputs, whose 512
-selects hang on one read-pointer register, and -17.0 ps of hold at gated
-scan inputs. Flat timing across both levels (run 20, top estimated) adds
-the APB configuration and reset wires from the west end to link 0 (-67.9
-and -52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
+Open: the top is not signed off and has no GDS, IR drop, DRC or LVS yet.
+Run 20 (RTL of commit 5f37c00) was routed in detail in 4 h 51 min at 8
+threads and left 281 router markers, most of them M4 and M5 markers where
+top wires meet the partitions' pins. Extracted, it misses setup by 195.7
+ps and hold by 24.5 ps, since its repair had seen only the placement
+estimate, and its ECO and GDS did not finish within the session.
+Run 23 starts the top again on the frozen RTL and run 22's partition, on
+14 threads, with slew, setup and hold repaired on the global route's
+estimate. Its tree met hold (+2.2 ps) and
+missed setup by 3.5 ps on one endpoint, and its first global route ended
+with no overflow; the repair on that route's estimate (944 setup endpoints
+at -154.5 ps) had not finished when the session ended.
+Flat timing across both levels (run 20, top estimated) found the APB
+configuration and reset wires from the west end to link 0 (-67.9 and
+-52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
 item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
@@ -104,23 +109,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link +40.6 ps placed, and routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +6.5 ps setup, +1.4 ps hold after the ECO); tne_top +6.7 ps placed on its core paths (-17.1 ps on lane 1's PHY inputs with ideal clocks), +9.4 ps setup and +1.6 ps hold after its tree at SS | runs 13 and 20, signoff record |
-| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 13 |
-| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 13 and 20 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +11.4 ps setup, 0.0 ps hold after the ECO); tne_top +9.4 ps setup and +1.6 ps hold after its tree at SS (run 20), run 23 -3.5 ps setup and +2.2 ps hold after its tree | run 22 and its signoff run, runs 20 and 23 |
+| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 22 |
+| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20 and 22 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps) | run 20 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.6 ps, skew at most 16.0 ps at SS | `scripts/clock_trees`, run 13 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 309.6 ps at SS, skew 152.3 ps counting its early-clocked SRAMs, 64.2 ps for its flip-flops (92.8 and 46.7 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 13 with its SPEF; `scripts/flat_timing` on run 20 |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 417.9 ps, skew at most 39.8 ps | `scripts/gray_report`, run 13 with its SPEF |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit 5f37c00 |
-| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit 5f37c00 |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit 5f37c00 |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit 5f37c00 |
-| SLVT share | at most 32% of cells | 2.50% of the routed tne_link, 3.0% of tne_top after its tree | `scripts/slvt_share` on run 13, flow report of run 20 |
-| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 58.41% routed | `scripts/utilization`, run 13 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow; detailed route not finished | runs 19 and 20 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 13, signoff record; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 50,828 top at synthesis | run 13, run 20, runs/eb_depth.rst |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.5 ps, skew at most 16.9 ps at SS | `scripts/clock_trees`, run 22 with its SPEF |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 310.5 ps at SS, skew 153.1 ps counting its early-clocked SRAMs, 68.2 ps for its flip-flops (91.2 and 48.5 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 22 with its SPEF; `scripts/flat_timing` on run 20 |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 407.2 ps, skew at most 32.7 ps | `scripts/gray_report`, run 22 with its SPEF |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
+| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit ac4227c |
+| SLVT share | at most 32% of cells | 2.64% of the routed tne_link, 3.0% of tne_top after its tree | `scripts/slvt_share` on run 22, flow report of run 20 |
+| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.08% routed | `scripts/utilization`, run 22 |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow (runs 19, 20, 23); detailed route of run 20 left 281 markers at the partitions' pin edges | runs 19, 20 and 23 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 22, signoff run; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 49,943 top at synthesis | runs 22 and 23, runs/eb_depth.rst |
 
 ## Tools
 
