@@ -30,6 +30,10 @@ done
   --lef-files "${lefs[@]}" \
   --reference-dir "$build"
 
+# KLayout would also read every LEF beside the DEF, and the top's floorplan
+# leaves its copy of the partition's abstract there, a second tne_link.
+sed -i 's|<lefdef>|<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>|' "$build/klayout.lyt"
+
 # ---------------------------------------------------------------- stream
 # The SRAM models have no layout of their own, so their cells stay empty.
 GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
