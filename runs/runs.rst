@@ -265,7 +265,7 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 20
      - tne_top, RTL and flow of commit 5f37c00, run 13's partition views
-     - detailed route, ECO stopped at the session's end (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells; tree +9.4 ps, 0 TNS, hold +1.6 ps, 65,834 cells; global route -184.1 ps, TNS -54,214 ps, hold -17.0 ps)
+     - detailed route and ECO of 3,414 flavour swaps to -178.5 ps setup and -17.0 ps hold (placement: core +6.7 ps, PHY receive -17.1 ps with ideal clocks, 57,176 cells; tree +9.4 ps, 0 TNS, hold +1.6 ps, 65,834 cells; global route -184.1 ps, TNS -54,214 ps, hold -17.0 ps)
      - 66,248
      - -195.7 extracted
      - -78,018
@@ -531,7 +531,14 @@ more iterations will not clear them; the pin access of the partition's
 abstract needs a look before the next route. Extracted, run 20 misses
 setup by 195.7 ps (TNS -78,018 ps) and hold by 24.5 ps, against +9.4 and
 +1.6 ps after its tree: its repair had seen only the placement estimate.
-Its ECO, final database and GDS did not finish within the session.
+The flavour-swap ECO (1,385 swaps for slew, 1,880 for setup, 149 for hold)
+took setup to -178.5 ps and hold to -17.0 ps, which no swap can close. The
+final database then streamed to GDS (205 MB) once KLayout was kept from
+reading the LEFs beside the DEF, among them the top floorplan's own copy
+of the partition's abstract, which it had taken for a second tne_link. Of
+signoff's checks only placement, grid and structure have judged run 20,
+and they pass: structure once ``apb_penable`` is listed as an unread input
+with its reason, since the APB block takes an access in its setup phase.
 
 .. code-block:: text
 

@@ -150,6 +150,11 @@ what   = "unread_input"
 names  = ["m_axi_bresp[0]", "s_axi_wlast"]
 reason = "SLVERR and DECERR both set bresp[1], which alone marks an error, and the outbound controller counts each burst's beats from awlen"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB block takes an access in its setup phase, when PSEL rises with the address, direction and write data valid, and ends it with PREADY, so PENABLE carries nothing that it needs"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

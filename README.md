@@ -74,7 +74,9 @@ Run 20 (RTL of commit 5f37c00) was routed in detail in 4 h 51 min at 8
 threads and left 281 router markers, most of them M4 and M5 markers where
 top wires meet the partitions' pins. Extracted, it misses setup by 195.7
 ps and hold by 24.5 ps, since its repair had seen only the placement
-estimate, and its ECO and GDS did not finish within the session.
+estimate. Its ECO (-178.5 ps setup, -17.0 ps hold), final database and
+GDS were built at the session's end, but no whole signoff run has judged
+them.
 Run 23 starts the top again on the frozen RTL and run 22's partition, on
 14 threads, with slew, setup and hold repaired on the global route's
 estimate. Its tree met hold (+2.2 ps) and
