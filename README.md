@@ -69,7 +69,7 @@ chains, utilization (59.08% routed) and SLVT share (2.64%) pass the
 project's own scripts, except the core tree's skew when its early-clocked
 SRAM pins are counted (153.1 ps, 68.2 ps for flip-flops alone).
 
-Open: the top is not signed off and has no GDS, IR drop, DRC or LVS yet.
+Open: the top is not signed off and has no IR drop, DRC or LVS result yet; of signoff's checks, placement, grid and structure pass on run 20.
 Run 20 (RTL of commit 5f37c00) was routed in detail in 4 h 51 min at 8
 threads and left 281 router markers, most of them M4 and M5 markers where
 top wires meet the partitions' pins. Extracted, it misses setup by 195.7
