@@ -295,10 +295,10 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
    * - 23
      - tne_top, RTL of commit ac4227c, flow of commit f05eeba and its clock-tree fix, run 22's partition views
-     - global route, setup repair stopped at the session's end (placement core +14.2 ps, lane-1 PHY receive inputs -50.9 ps with ideal clocks, 55,720 cells; tree -3.5 ps, hold +2.2 ps)
-     - 55,720 (placement)
-     - -154.5 before repair
-     - -15,659 before repair
+     - global route with slew, setup and hold repair, no overflow (placement core +14.2 ps, lane-1 PHY receive inputs -50.9 ps with ideal clocks, 55,720 cells; tree -3.5 ps, hold +2.2 ps)
+     - 64,849
+     - -187.0 (-154.5 before repair)
+     - -24,221 (-15,659 before repair)
      - \-
      - 0 (first route)
      - \-
@@ -559,6 +559,10 @@ routed estimate in the platform flow's order. The first route ended with
 no overflow, and repair then fixed 681 slew violations with 313 resizes
 and 402 buffers and started on 944 setup endpoints (-154.5 ps, TNS
 -15,659 ps against run 20's -54,214 ps).
-The repair had not finished when the session ended, so run 23 resumes at
-global route.
+Repair ended at +9.8 ps setup and +5.0 ps hold on its own estimate, after
+534 resizes, 56 buffers, 7 clones and 17 pin swaps. Once the changed nets
+were routed again, the stage's report read -187.0 ps (TNS -24,221 ps) on
+the D inputs of the inbound controller's new AXI write-data head
+registers, whose load ``m_axi_wready`` now steers, and hold +5.0 ps. That
+path is the next to examine, before run 23's detailed route.
 

@@ -80,9 +80,10 @@ them.
 Run 23 starts the top again on the frozen RTL and run 22's partition, on
 14 threads, with slew, setup and hold repaired on the global route's
 estimate. Its tree met hold (+2.2 ps) and
-missed setup by 3.5 ps on one endpoint, and its first global route ended
-with no overflow; the repair on that route's estimate (944 setup endpoints
-at -154.5 ps) had not finished when the session ended.
+missed setup by 3.5 ps on one endpoint, and its global route ended with
+no overflow. After repair on that route's estimate it reads -187.0 ps of
+setup at the D inputs of the AXI write-data head registers, whose load
+`m_axi_wready` now steers, and +5.0 ps of hold.
 Flat timing across both levels (run 20, top estimated) found the APB
 configuration and reset wires from the west end to link 0 (-67.9 and
 -52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
@@ -111,7 +112,7 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +11.4 ps setup, 0.0 ps hold after the ECO); tne_top +9.4 ps setup and +1.6 ps hold after its tree at SS (run 20), run 23 -3.5 ps setup and +2.2 ps hold after its tree | run 22 and its signoff run, runs 20 and 23 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +11.4 ps setup, 0.0 ps hold after the ECO); tne_top +9.4 ps setup and +1.6 ps hold after its tree at SS (run 20), run 23 -3.5 ps setup and +2.2 ps hold after its tree, -187.0 ps and +5.0 ps at global route | run 22 and its signoff run, runs 20 and 23 |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 22 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20 and 22 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
