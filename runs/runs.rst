@@ -563,6 +563,10 @@ Repair ended at +9.8 ps setup and +5.0 ps hold on its own estimate, after
 534 resizes, 56 buffers, 7 clones and 17 pin swaps. Once the changed nets
 were routed again, the stage's report read -187.0 ps (TNS -24,221 ps) on
 the D inputs of the inbound controller's new AXI write-data head
-registers, whose load ``m_axi_wready`` now steers, and hold +5.0 ps. That
-path is the next to examine, before run 23's detailed route.
+registers, whose load ``m_axi_wready`` now steers, and hold +5.0 ps. The
+worst path starts at ``m_axi_wready`` (500 ps of input delay) and reaches
+53 of the registers through one ``BUFx10`` with 313.9 ps of wire. Taking
+ready into clock-gate enables of the head registers, whose data select
+then follows the registered entry count alone, would leave it a few dozen
+loads; that change comes before run 23's detailed route.
 
