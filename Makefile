@@ -173,10 +173,10 @@ $(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl $(COMMON) fl
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run,tne_top,global_route,$(OPENROAD) flow/top_global_route.tcl)
 
-$(TOP)/route.stamp: $(TOP)/global_route.odb flow/detail_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_route_prep.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
-	$(call run,tne_top,route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,tne_top,route,$(OPENROAD) flow/top_detail_route.tcl)
 
 # The top's last setup misses take the partition's flavour-swap ECO
 TOP_FINAL_STAGE ?= eco

@@ -1,0 +1,42 @@
+# ============================================================================
+# top_detail_route.tcl : the top's fill and detailed routing
+# ============================================================================
+# As detail_route.tcl, with the top's own changes of top_route_prep.tcl
+# made on the global route first.
+
+source flow/common.tcl
+source flow/top_route_prep.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/global_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# ---------------------------------------------------------------- the top's changes
+set channel [open $build_dir/reports/route_prep.txt w]
+puts $channel [format "trunk_nets_respaced %d" [prep_trunk_rule]]
+foreach net {VDD VSS} {
+  puts $channel [format "band_straps_trimmed_%s %d" $net [prep_band_straps $net]]
+}
+close $channel
+
+# ---------------------------------------------------------------- fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- detailed route
+# Twelve iterations at most, as for the partition; markers left stand in
+# the route report.
+detailed_route \
+  -output_drc      $build_dir/reports/route_drc.rpt \
+  -droute_end_iter 12 \
+  -verbose         1
+
+set channel [open $build_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set channel [open $build_dir/reports/route.txt w]
+puts $channel [format "router_violations %d" $markers]
+close $channel
+
+save_stage route
