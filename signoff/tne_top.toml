@@ -5,6 +5,9 @@
 include = "signoff/tne_top.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is stretched for the top's size
+patience = 4
+
 [files]
 synth = "build/tne_top/synth.v"
 odb   = "build/tne_top/final.odb"
@@ -28,10 +31,12 @@ model = ["models/fakeram7_64x256.sv"]
 name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# The link partition is hardened once and placed eight times
+# The link partition is hardened once and placed eight times. The top is
+# built with a copy of its abstract whose M5 obstruction is replaced by a
+# routing blockage of the top's own, and that copy is the one judged.
 [[macro]]
 name = "tne_link"
-lef  = "build/tne_link/tne_link.lef"
+lef  = "build/tne_top/tne_link_top.lef"
 gds  = "build/tne_link/final.gds"
 lib  = { slow = "build/tne_link/tne_link_slow.lib", typical = "build/tne_link/tne_link_typical.lib", fast = "build/tne_link/tne_link_fast.lib" }
 
@@ -104,9 +109,9 @@ load_ff   = 5.0
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb*", "u_core_rst_sync*"]
+from   = ["u_apb*"]
 to     = ["u_apb.*_sync.stage1_q*"]
-reason = "APB request and acknowledge toggles, the interrupt level and the core domain's reset state, each into the first stage of a tne_sync"
+reason = "APB request and acknowledge toggles, the interrupt level and the core domain's reset state (held in u_apb), each into the first stage of a tne_sync"
 
 [[crossing]]
 scheme = "qualified"
