@@ -352,7 +352,10 @@ stage. The following table gives the cases examined.
        The write outputs of the AXI master now leave registers directly,
        since on the global route's estimate of run 20 the read pointer's
        select missed the output budget by 184.1 ps, and no run has timed
-       this change yet.
+       this change yet. On run 23's global-route estimate ``m_axi_wready``
+       fanned out to the 514 head selects of the write-data buffer and
+       missed by 187.0 ps, so the head now loads through clock gates whose
+       enables take the ready input.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing). On this RTL and the 48.6 um strip the top's

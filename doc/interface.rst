@@ -99,8 +99,8 @@ head entry of a two-entry buffer, which is their output register. Every
 input of these ports is captured in a register, ``s_axi_wstrb`` after an
 AND of each group of eight strobes. A ready input of the slave
 only enables the output register of its own channel. A ready input of the
-master steers which entry loads the head, the entry count and the valid
-flag of its own channel.
+master reaches the clock-gate enables of its own channel's head, the load
+enables of its control flops, the entry count and the valid flag.
 
 Scan chains ``12L`` to ``12L+11`` are those of partition ``L``, and chains 96
 to 105 are the top level's own. Partition chains 0 and 1 hold the

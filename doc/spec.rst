@@ -667,12 +667,14 @@ two entries. The head entry is the output register, so every port is driven
 by a flip-flop. A write enters the head when the buffer is empty or its head
 is accepted in the same cycle, and waits in the second entry otherwise. When
 the head of a full buffer is accepted, the second entry moves into the head.
-The ready input steers which entry loads the head, the entry count and the
-valid flag, and reaches no port. A write enters a buffer only while the
-buffer held at most one entry at the start of the cycle, so a channel that
-accepts in every cycle takes one entry per cycle. The two channels run
-independently, so a write address can be presented before or after its
-first data beat.
+Which entry loads the head follows the registered entry count alone. The
+ready input reaches only the enables of the head's clock gates (one per
+64-bit word of write data, one for the address) and of its control
+flip-flops, the entry count and the valid flag, and no port. A write enters
+a buffer only while the buffer held at most one entry at the start of the
+cycle, so a channel that accepts in every cycle takes one entry per cycle.
+The two channels run independently, so a write address can be presented
+before or after its first data beat.
 
 The notification slot is read with the credit at the lookup of the message's
 last datagram. Notifications wait in one queue of 16 entries for the write

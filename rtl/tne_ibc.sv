@@ -694,7 +694,8 @@ module tne_ibc
 
   logic [AXI_DATA_W-1:0] w_next;
 
-  logic [AXI_DATA_W-1:0] w_head_data_q;
+  logic [AXI_DATA_W-1:0] w_head_data;
+  logic [AXI_DATA_W-1:0] w_head_entry;
   logic                  w_head_last_q;
   logic                  strb_part_q;
   logic [AXI_DATA_W-1:0] w_tail_data_q;
@@ -702,11 +703,11 @@ module tne_ibc
   logic                  w_tail_part_q;
   logic [1:0]            w_count_q;
   logic                  w_pop;
-  logic                  w_head_new;
-  logic                  w_head_tail;
+  logic                  w_head_load;
   logic [1:0]            w_count_next;
 
   logic [33:0]           aw_head_addr_q;
+  logic [33:0]           aw_head_entry;
   logic [3:0]            aw_head_id_q;
   logic                  aw_head_len_q;
   logic [33:0]           aw_tail_addr_q;
@@ -714,8 +715,7 @@ module tne_ibc
   logic                  aw_tail_len_q;
   logic [1:0]            aw_count_q;
   logic                  aw_pop;
-  logic                  aw_head_new;
-  logic                  aw_head_tail;
+  logic                  aw_head_load;
   logic [1:0]            aw_count_next;
 
   logic [33:0]           aw_next_addr;
@@ -927,42 +927,69 @@ module tne_ibc
   end
 
   // ---------------------------------------------------------------- head loads, counts
-  // The ready inputs steer the head's load but reach no port. The head takes
-  // the write when it is empty or accepted in this cycle, and the tail's entry
-  // when a full channel's head is accepted.
+  // A full channel's head takes the tail entry and any other head the new
+  // write, chosen from the count alone. The ready inputs only decide whether
+  // the head loads, through its clock gate enables and the enables of the
+  // control flops, since a select that they drive would reach every bit.
   always_comb begin
     w_pop         = m_axi_wvalid && m_axi_wready;
-    w_head_new    = w_push && (!m_axi_wvalid || m_axi_wready);
-    w_head_tail   = !w_room && m_axi_wready;
+    w_head_load   = (w_push && !m_axi_wvalid) || (m_axi_wready && (w_push || !w_room));
     w_count_next  = w_count_q + 2'(w_push) - 2'(w_pop);
     aw_pop        = m_axi_awvalid && m_axi_awready;
-    aw_head_new   = aw_push && (!m_axi_awvalid || m_axi_awready);
-    aw_head_tail  = !aw_room && m_axi_awready;
+    aw_head_load  = (aw_push && !m_axi_awvalid) || (m_axi_awready && (aw_push || !aw_room));
     aw_count_next = aw_count_q + 2'(aw_push) - 2'(aw_pop);
+
+    w_head_entry  = w_room ? w_next : w_tail_data_q;
+    aw_head_entry = aw_room ? aw_next_addr : aw_tail_addr_q;
   end
 
-  // ---------------------------------------------------------------- data and address entries
+  // ---------------------------------------------------------------- tail entries
   always_ff @(posedge clk) begin
     if (w_push) begin
       w_tail_data_q <= w_next;
     end
-    if (w_head_new) begin
-      w_head_data_q <= w_next;
-    end else if (w_head_tail) begin
-      w_head_data_q <= w_tail_data_q;
-    end
-
     if (aw_push) begin
       aw_tail_addr_q <= aw_next_addr;
     end
-    if (aw_head_new) begin
-      aw_head_addr_q <= aw_next_addr;
-    end else if (aw_head_tail) begin
-      aw_head_addr_q <= aw_tail_addr_q;
+  end
+
+  // ---------------------------------------------------------------- head data
+  // One clock gate per 64-bit word, so that the ready input reaches eight
+  // enables and each gated tree stays small.
+  for (genvar g = 0; g < AXI_DATA_W / 64; g++) begin : g_w_head
+    logic        gclk;
+    logic [63:0] data_q;
+
+    tne_cg u_cg (
+      .clk     (clk),
+      .en      (w_head_load),
+      .test_en (test_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data_q <= w_head_entry[64*g +: 64];
     end
+
+    assign w_head_data[64*g +: 64] = data_q;
+  end
+
+  // ---------------------------------------------------------------- head address
+  logic aw_head_clk;
+
+  tne_cg u_aw_head_cg (
+    .clk     (clk),
+    .en      (aw_head_load),
+    .test_en (test_en),
+    .gclk    (aw_head_clk)
+  );
+
+  always_ff @(posedge aw_head_clk) begin
+    aw_head_addr_q <= aw_head_entry;
   end
 
   // ---------------------------------------------------------------- control entries
+  // These keep the free-running clock, so that reset reaches them.
   always_ff @(posedge clk) begin
     if (rst) begin
       w_tail_last_q <= 1'b0;
@@ -978,24 +1005,18 @@ module tne_ibc
         w_tail_last_q <= (job_kind_q != JOB_FIRST);
         w_tail_part_q <= (job_kind_q == JOB_NOTIFY);
       end
-      if (w_head_new) begin
-        w_head_last_q <= (job_kind_q != JOB_FIRST);
-        strb_part_q   <= (job_kind_q == JOB_NOTIFY);
-      end else if (w_head_tail) begin
-        w_head_last_q <= w_tail_last_q;
-        strb_part_q   <= w_tail_part_q;
+      if (w_head_load) begin
+        w_head_last_q <= w_room ? (job_kind_q != JOB_FIRST) : w_tail_last_q;
+        strb_part_q   <= w_room ? (job_kind_q == JOB_NOTIFY) : w_tail_part_q;
       end
 
       if (aw_push) begin
         aw_tail_id_q  <= aw_next_id;
         aw_tail_len_q <= (job_kind_q == JOB_FIRST);
       end
-      if (aw_head_new) begin
-        aw_head_id_q  <= aw_next_id;
-        aw_head_len_q <= (job_kind_q == JOB_FIRST);
-      end else if (aw_head_tail) begin
-        aw_head_id_q  <= aw_tail_id_q;
-        aw_head_len_q <= aw_tail_len_q;
+      if (aw_head_load) begin
+        aw_head_id_q  <= aw_room ? aw_next_id : aw_tail_id_q;
+        aw_head_len_q <= aw_room ? (job_kind_q == JOB_FIRST) : aw_tail_len_q;
       end
     end
   end
@@ -1016,7 +1037,7 @@ module tne_ibc
   end
 
   // ---------------------------------------------------------------- ports
-  assign m_axi_wdata   = w_head_data_q;
+  assign m_axi_wdata   = w_head_data;
   assign m_axi_wlast   = w_head_last_q;
   assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
   assign m_axi_awaddr  = {aw_head_addr_q, 6'd0};
