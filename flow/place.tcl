@@ -16,6 +16,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- ties
+# Synthesis leaves one tie cell of each kind for the whole level. At the top
+# those two drove 17 and 20 pins from one end of the strip to the other
+# (6.6 ns of slew at the reset synchronizers on run 23's routed estimate),
+# so every constant pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 $tie_lo_cell/L
+repair_tie_fanout -separation 0.5 $tie_hi_cell/H
+
 # ---------------------------------------------------------------- repair
 # Every port that switches gets its own buffer, then slew, capacitance and
 # fanout are repaired before the setup paths. Both commands skip constant
