@@ -33,7 +33,10 @@ source [file join [file dirname [info script]] tne_top.ports.sdc]
 # The chains only move data in the shift mode, which times these ports.
 # Here scan_in reaches only deselected scan inputs and scan_out has no
 # listener, and a budget at 1 GHz would cost buffers along the whole die.
-set_false_path -from [get_ports scan_in]
-set_false_path -to   [get_ports scan_out]
+# Hold from scan_in stays checked, since the shift mode's tester budget
+# (0 ns at least) meets the same pins, and the flow repairs this mode only.
+# Run 20 missed it by 104.2 ps at u_link0's scan_in pins in shift mode.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -to      [get_ports scan_out]
 
 source [file join [file dirname [info script]] tne_top.crossings.sdc]
