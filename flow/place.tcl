@@ -14,7 +14,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------- ties
 # Synthesis leaves one tie cell of each kind for the whole level. At the top
@@ -23,6 +22,7 @@ estimate_parasitics -placement
 # so every constant pin gets a tie cell of its own beside it.
 repair_tie_fanout -separation 0.5 $tie_lo_cell/L
 repair_tie_fanout -separation 0.5 $tie_hi_cell/H
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 # Every port that switches gets its own buffer, then slew, capacitance and

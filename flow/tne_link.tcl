@@ -2,6 +2,11 @@
 # tne_link.tcl : settings of the link partition
 # ============================================================================
 
+# ---------------------------------------------------------------- threads
+# Twelve threads take the partition to GDS within a working session and
+# leave cores for the top beside it.
+set threads 12
+
 # ---------------------------------------------------------------- synthesis
 set hardened_blocks {}
 set abc_delay_ps    850
