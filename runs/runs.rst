@@ -301,7 +301,7 @@ the DRC column of run 10 gives the router's violation counts.
      - -24,221 (-15,659 before repair)
      - \-
      - 0 (first route)
-     - \-
+     - detailed route stopped in its second iteration (44,029 markers at iteration 0)
      - \-
 
 2. Records
@@ -569,4 +569,37 @@ worst path starts at ``m_axi_wready`` (500 ps of input delay) and reaches
 ready into clock-gate enables of the head registers, whose data select
 then follows the registered entry count alone, would leave it a few dozen
 loads; that change comes before run 23's detailed route.
+
+Signoff's checks were run on run 20's final database and GDS, with the
+configuration of commit a2167cf, group by group, and the run of the
+layout group was stopped when memory ran short. Antenna, structure,
+placement, equivalence, grid, parasitics, corners, size, design and lock
+passed. The crossings check had failed on a synchronizer source that
+matched no cell (``u_core_rst_sync*``) and passed once the entry named
+the APB block alone. The macros check had compared the partition's own
+abstract with the copy that the top is built with, which differ in their
+M5 obstruction, and now names that copy. Power and IR drop stopped with
+an error before any analysis, because the locked limits give
+``fakeram7_64x256`` a power of its own at the top, where that SRAM lies
+only inside the partition. The other checks found the following.
+
+.. code-block:: text
+
+    electrical  549 slews over 0.32 ns at SS, worst 2.67 ns at u_apb_rst_sync D and SETN
+                (one TIEHI cell driving 17 pins along the strip)
+    slack       func SS setup -88 ps (u_obc.burst_bad_q to slave_error_q),
+                output setup -157 ps (m_axi_wdata), hold at FF -16.8 ps,
+                shift hold -104 ps (scan_in to u_link0 scan_in)
+
+Routing, RTL, clocks, SDC, constraint, exception, levels, DRC, LVS and
+gate-level checks did not run on it. The tie cells now get split at
+placement, each constant pin having its own cell within 0.5 um, and hold
+from ``scan_in`` is timed in the functional SDC, so the flow repairs it.
+
+Run 23's detailed route started on 14 threads with the trunk's nets at
+single width and double spacing and with the VDD straps of the PHY band
+trimmed clear of the partitions' south pins (80 trunk nets and 19 straps).
+Its first iteration left 44,029 markers (run 20: 44,503). The machine was
+replaced during the second iteration, which ended the run and removed
+every database, so the top starts again as run 24.
 
