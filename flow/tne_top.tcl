@@ -60,6 +60,12 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 set picture_width     4000
 set placement_density 0.50
 set setup_margin      20
+
+# The timing-driven placer's own repair buffered 1,720 long wires between
+# the partitions, with buffers over the partitions that density could not
+# move out: overflow stalled at 0.11 and the placer diverged (run 24). Its
+# changes now only weight the nets, and placement repairs on legal cells.
+set global_place_args {-keep_resize_below_overflow 0.0}
 set slew_margin       20
 
 # ---------------------------------------------------------------- clock tree
