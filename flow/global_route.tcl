@@ -18,20 +18,11 @@ global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
 
-# ---------------------------------------------------------------- repair
-# Placement repaired slew and capacitance on its own estimate, and 13 pins
-# stayed over the limits once routed (run 22, worst 0.892 ns on a scan
-# hop). Those nets are repaired on the routed estimate and rerouted
-# incrementally. Setup is left to the ECO on the routed database, since an
-# incremental route after setup repair ran for over 20 minutes without an
-# end on the partition.
-estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt
-
 # ---------------------------------------------------------------- reports
+# Nothing is repaired here. The partition's first route needs extra
+# iterations to clear its overflow, and a route after repair then stops
+# with GRT-0232 or leaves overflow (run 24: 28 edges after 43 buffers on
+# 24 slew nets). The last misses are left to the ECO on the routed database.
 estimate_parasitics -global_routing
 set report $build_dir/reports/global_route_timing.txt
 report_worst_slack -max -digits 1 > $report
