@@ -63,7 +63,7 @@ set setup_margin      20
 
 # The timing-driven placer's own repair buffered 1,720 long wires between
 # the partitions, with buffers over the partitions that density could not
-# move out: overflow stalled at 0.11 and the placer diverged (run 24). Its
+# move out: overflow stalled at 0.11 and the placer diverged (run 25). Its
 # changes now only weight the nets, and placement repairs on legal cells.
 set global_place_args {-keep_resize_below_overflow 0.0}
 set slew_margin       20
