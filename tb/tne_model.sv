@@ -310,9 +310,10 @@ package tne_model;
     return -1;
   endfunction
 
-  // Inbound datagram write seen on the AXI master
-  function automatic void datagram_write(int link, logic [39:0] address, payload_t data,
-                                         real first_beat_ns);
+  // Inbound datagram write seen on the AXI master. Returns 1 when the write
+  // completes its message with the message's last datagram.
+  function automatic bit datagram_write(int link, logic [39:0] address, payload_t data,
+                                        real first_beat_ns);
     tag_t    tag;
     int      vc;
     int      index;
@@ -325,22 +326,22 @@ package tne_model;
     if (!payload_ok(tag, data)) begin
       fail($sformatf("AXI master: link %0d write to %h carries a bad payload (word 0 %h)",
                      link, address, data[0]));
-      return;
+      return 1'b0;
     end
     if (tag.dir != 4'(DIR_IN) || tag.link != 4'(link)) begin
       fail($sformatf("AXI master: write with ID %0d carries datagram %s", link, tag_text(tag)));
-      return;
+      return 1'b0;
     end
     vc    = tag.vc;
     index = tag.index;
     if (!expect_pop(DIR_IN, link, link, tag)) begin
-      return;
+      return 1'b0;
     end
 
     slot = credit_for(link, vc, tag.msg);
     if (slot < 0) begin
       fail($sformatf("AXI master: datagram %s written without a credit", tag_text(tag)));
-      return;
+      return 1'b0;
     end
     credit = credits[link][vc][slot];
     length = in_msg_length[link][vc].exists(tag.msg) ? in_msg_length[link][vc][tag.msg] : 16;
@@ -389,6 +390,7 @@ package tne_model;
       end
       term_ns.delete(tag);
     end
+    return credit.finished && index == length - 1;
   endfunction
 
   // B response given for an inbound datagram write

@@ -1249,6 +1249,7 @@ module tne_tb;
     if (!apb_irq) begin
       fail("apb_irq low after a flush with IRQ_ENABLE set for it");
     end
+    expect_notify_aged();
     clear_irq(8 + 3);
     clear_irq(8 + 6);
     expect_links_up();
@@ -1683,6 +1684,7 @@ module tne_tb;
     end
     note($sformatf("%0d write responses overtaken, %0d notifications of links answered late",
                    slave_b_overtaken, notify_behind_late));
+    expect_notify_aged();
     expect_irq(17, 1'b1);
 
     // Six bursts of 16 datagrams for link 3 written at once, regardless of
@@ -1803,6 +1805,23 @@ module tne_tb;
     expect_links_up();
   endtask
 
+  // The memory slave times every notification's wait, but the bound only
+  // matters once a notification has been held back past the age limit, which
+  // takes memory stalls
+  function automatic void expect_notify_aged();
+    if (notify_aged == 0) begin
+      fail($sformatf("no notification reached the pins %0d cycles after it was staged, so the wait bound went unchecked",
+                     u_host.NOTIFY_AGE));
+    end
+  endfunction
+
+  // Notification waits, bounded at the pins by the host's memory slave
+  function automatic void notify_summary();
+    note($sformatf("notifications: %0d timed, %0d untimed, %0d at the pins %0d cycles or more after staging, longest wait %0d cycles with room in the output buffers, %0d in all",
+                   notify_timed, notify_untimed, notify_aged, u_host.NOTIFY_AGE, notify_wait_max,
+                   notify_wait_wall_max));
+  endfunction
+
   // Extremes of the DUT's block stream, for the margins of its checks
   function automatic void stream_summary();
     /* verilator unroll_disable */
@@ -1840,6 +1859,7 @@ module tne_tb;
       default:         fail($sformatf("unknown test %s", test));
     endcase
     stream_summary();
+    notify_summary();
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -478,6 +478,7 @@ module tne_tb_host
     logic [7:0]            length;
     logic [2:0]            size;
     logic [1:0]            burst;
+    longint                head_cycle;     // first cycle at the head of its output buffer
   } address_t;
 
   typedef struct packed {
@@ -497,6 +498,86 @@ module tne_tb_host
   int          burst_beats;
   int          aw_stall;
   int          w_stall;
+
+  // ==========================================================================
+  // Notification wait
+  // ==========================================================================
+
+  // A staged notification enters the output buffers within NOTIFY_WAIT
+  // cycles, not counting cycles in which they are full. Neither event shows
+  // at the pins, so the wait is bounded from outside. A buffer is full only
+  // in a cycle after its head was refused, and a write in the second entry
+  // reaches the pins only through such cycles, so every cycle in which either
+  // head is refused is taken off. Staging comes at the latest STAGE_LAG
+  // cycles after the response to the message's last datagram (the input
+  // register, the queue entry's count, and a credit post of the same link and
+  // VC), and a cycle after the previous notification's address.
+  localparam int NOTIFY_WAIT = 66;
+  localparam int NOTIFY_AGE  = 64;
+  localparam int STAGE_LAG   = 3;
+
+  longint      slave_cycle;
+  longint      refused_sum [$];                  // cycles with a refused head, up to each cycle
+  longint      aw_head_cycle;
+  bit          aw_head_left;                     // no address at the head, or it was taken
+  logic [63:0] closing       [LINKS][$];         // word 0 of each write that completes a message
+  longint      last_response [LINKS][VCS][$];    // cycle of the response to each such write
+  longint      notify_prev;                      // cycle of the previous notification's address
+
+  function automatic longint refused_between(longint first, longint last);
+    longint earlier;
+    earlier = (first > 0) ? refused_sum[first - 1] : 0;
+    return refused_sum[last] - earlier;
+  endfunction
+
+  function automatic void closing_answered(int link, logic [63:0] word0);
+    tag_t tag;
+    if (closing[link].size() > 0 && closing[link][0] == word0) begin
+      tag = word_tag(word0);
+      last_response[link][tag.vc].push_back(slave_cycle);
+      void'(closing[link].pop_front());
+    end
+  endfunction
+
+  // A message completed by a datagram discarded beyond its credit's count is
+  // queued at the discard, which the pins do not show, so its wait is counted
+  // as untimed.
+  function automatic void notify_wait(int link, int vc, longint head_cycle);
+    longint staged;
+    longint wall;
+    longint room;
+
+    if (last_response[link][vc].size() == 0) begin
+      notify_untimed++;
+      notify_prev = head_cycle;
+      return;
+    end
+    staged = last_response[link][vc].pop_front() + STAGE_LAG;
+    if (notify_prev + 1 > staged) begin
+      staged = notify_prev + 1;
+    end
+    notify_prev = head_cycle;
+    notify_timed++;
+
+    wall = head_cycle - 1 - staged;
+    if (wall <= 0) begin
+      return;
+    end
+    room = wall - refused_between(staged - 1, head_cycle - 2);
+    if (wall >= NOTIFY_AGE) begin
+      notify_aged++;
+    end
+    if (int'(wall) > notify_wait_wall_max) begin
+      notify_wait_wall_max = int'(wall);
+    end
+    if (int'(room) > notify_wait_max) begin
+      notify_wait_max = int'(room);
+    end
+    if (room > NOTIFY_WAIT) begin
+      fail($sformatf("AXI master: notification for link %0d vc %0d waited %0d cycles with room in the output buffers (%0d in all) after it was staged, bound %0d",
+                     link, vc, room, wall, NOTIFY_WAIT));
+    end
+  endfunction
 
   function automatic int stall_length(int percent, int longest);
     if (percent > 0 && ($urandom % 100) < percent) begin
@@ -540,7 +621,9 @@ module tne_tb_host
         for (int k = 0; k < PAYLOAD_WORDS; k++) begin
           payload[k] = data[k / 8][64 * (k % 8) +: 64];
         end
-        datagram_write(int'(write.id), write.address, payload, first_beat_ns);
+        if (datagram_write(int'(write.id), write.address, payload, first_beat_ns)) begin
+          closing[int'(write.id)].push_back(data[0][63:0]);
+        end
       end
     end else if (int'(write.id) < 2 * LINKS) begin
       if (write.length != 8'd0 || write.size != 3'd6 || count != 1) begin
@@ -548,6 +631,7 @@ module tne_tb_host
                        write.address, write.length, write.size));
       end else begin
         notify_write(int'(write.id), write.address, data[0][63:0]);
+        notify_wait(int'(write.id) - LINKS, int'(data[0][5:3]), write.head_cycle);
         if (slave_b_late[int'(write.id) - LINKS] > 0) begin
           notify_behind_late++;
         end
@@ -571,10 +655,26 @@ module tne_tb_host
     aw_stall      = 0;
     w_stall       = 0;
     burst_beats   = 0;
+    aw_head_left  = 1'b1;
+    notify_prev   = 0;
   end
 
   always @(posedge clk) begin
+    refused_sum.push_back(((refused_sum.size() > 0) ? refused_sum[$] : 0)
+                          + longint'(!rst && ((m_axi_awvalid && !m_axi_awready)
+                                              || (m_axi_wvalid && !m_axi_wready))));
+    slave_cycle = longint'(refused_sum.size()) - 1;
     if (rst) begin
+      aw_head_left = 1'b1;
+      notify_prev  = 0;
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        closing[l].delete();
+        /* verilator unroll_disable */
+        for (int v = 0; v < VCS; v++) begin
+          last_response[l][v].delete();
+        end
+      end
       slave_aw.delete();
       slave_b.delete();
       b_offered = 1'b0;
@@ -588,9 +688,13 @@ module tne_tb_host
     end else begin
 
       // Handshakes of the cycle that ends here
+      if (m_axi_awvalid && aw_head_left) begin
+        aw_head_cycle = slave_cycle;
+      end
+      aw_head_left = !m_axi_awvalid || m_axi_awready;
       if (m_axi_awvalid && m_axi_awready) begin
         slave_aw.push_back('{id: m_axi_awid, address: m_axi_awaddr, length: m_axi_awlen,
-                             size: m_axi_awsize, burst: m_axi_awburst});
+                             size: m_axi_awsize, burst: m_axi_awburst, head_cycle: aw_head_cycle});
       end
       if (m_axi_wvalid && m_axi_wready) begin
         if (burst_beats == 0) begin
@@ -607,6 +711,7 @@ module tne_tb_host
         b_offered = 1'b0;
         if (int'(b_current.id) < LINKS) begin
           datagram_answered(int'(b_current.id), b_current.word0);
+          closing_answered(int'(b_current.id), b_current.word0);
         end
       end
       while (slave_aw.size() > 0 && slave_bursts.size() > 0) begin

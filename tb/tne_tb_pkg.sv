@@ -138,6 +138,11 @@ package tne_tb_pkg;
   int          slave_b_late           [LINKS];           // extra cycles before the responses of a link
   int unsigned slave_b_overtaken;                        // responses returned ahead of an older one
   int unsigned notify_behind_late;                       // notifications of a link whose responses were late
+  int unsigned notify_timed;                             // notifications whose wait was bounded from the pins
+  int unsigned notify_untimed;                           // completed by a discard, which the pins do not show
+  int unsigned notify_aged;                              // at the pins a full age limit after staging
+  int          notify_wait_max;                          // cycles with room in the output buffers
+  int          notify_wait_wall_max;                     // all cycles
   bit          slave_error_next;
 
   // ==========================================================================
