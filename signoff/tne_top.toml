@@ -181,6 +181,10 @@ patch = "tests/cases/tb_half_slot.patch"
 fails = "bench:run/test=pacing"
 
 [[fault]]
+patch = "tests/cases/tb_notify_age.patch"
+fails = "bench:run/test=partner_reset"
+
+[[fault]]
 patch = "tests/cases/tb_notify_total.patch"
 fails = "bench:run/test=axi"
 
