@@ -509,7 +509,10 @@ cases examined.
      - Fixed with C5e. The wait is named in the specification (section 5.1)
        and lasts at most 67 cycles while the AXI master's output buffers
        have room.
-     - no run forces the bound
+     - the notification's wait, which bounds the post's, is timed in
+       ``partner_reset`` and ``axi`` (C5e). An instrumented copy of the
+       controller saw a post held behind a staged notification once in all
+       runs, for one cycle (``apb``), so no run times the post's own wait.
 
 2.6 Notifications
 -----------------
@@ -570,8 +573,14 @@ table gives the cases examined.
        copy of the controller showed. With memory stalls, a notification
        staged for 64 cycles went ahead of a ready half 3 and 6 times, and
        the longest wait from staging to the write was 88 and 97 cycles, of
-       which at most 32 and 25 found room in the output buffers. No check of
-       the testbench times the wait.
+       which at most 32 and 25 found room in the output buffers. The
+       testbench's memory slave now times every notification's wait at the
+       pins against the 66 cycles, with every cycle in which the head of an
+       output buffer was refused taken off, and each of the two runs must
+       hold a notification back for 64 cycles or more. The longest waits
+       with room were 21 cycles in ``partner_reset`` and 27 in ``axi`` (78
+       in all in both). An age count one bit short, planted as a fault,
+       fails ``partner_reset`` with 102 cycles.
 
 2.7 Deskew search bound
 -----------------------
@@ -644,10 +653,8 @@ They stand in the pending list until each is fixed and covered by a run.
      - fixed, no run forces a discard and a send in one cycle
    * - C4e
      - minor
-     - fixed with C5e, no run forces the bound
-   * - C5e
-     - minor
-     - fixed, no check of the testbench times the wait
+     - fixed with C5e, whose wait is timed, but no run holds a post behind
+       a staged notification for more than a cycle
    * - C6c
      - minor
      - open, marker pairs closer than 2 ``W``

@@ -39,7 +39,7 @@ permission (design review C3b, fixed and covered by the `pacing` run).
 Mutants are caught at both levels (tne_link 27 of 30 on commit f05eeba,
 tne_top 28 of 30 on the RTL of commit ac4227c) and coverage is 99.1% of
 lines and 98.6% of branches in tne_link, 99.5% and 98.9% in tne_top (same
-commits). Six planted design faults are each caught by the bench, and the
+commits). Seven planted design faults are each caught by the bench, and the
 four-state reset simulation passes at both levels (RTL of commit ac4227c).
 The AXI write outputs of the inbound controller now leave registers
 directly (commit ac4227c), with the bench's figures unchanged.
@@ -98,8 +98,13 @@ pins for every stimulus that the mutant runs apply (`tne_eb` write hold,
 top mutants were judged equivalent by analysis only. Control-logic
 mutants that survive without such an analysis yet: in tne_link the write
 reset stretch of `tne_tx_fifo`, the slip count of `tne_lane_rx` and the
-verdict write of `tne_rq`; in tne_top the bad-block count of `tne_lane_rx`. No bench check times
-a notification's wait, so the bound of design review C5e is not covered.
+verdict write of `tne_rq`; in tne_top the bad-block count of `tne_lane_rx`.
+The memory slave times every notification's wait against the bound of
+design review C5e, counting only cycles in which no output buffer refused
+its head. The halves stay ready only behind memory stalls, which fill the
+buffers, so an age limit of 128 cycles, twice the specified one, still
+passes. No run holds a credit post behind a staged notification for more
+than a cycle, so the post's own wait (C4e) is not timed.
 The depths at which the deskew search's bound acts (C6a) cannot be reached
 from the pins at `EB_DEPTH` 18. The `lane_skew_ns` figure includes clock
 phase and the neighbour's idle insertion, and reads 1.4 to 1.9 ns above
