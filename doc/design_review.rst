@@ -452,7 +452,14 @@ examined.
        discard needs a burst with bad strobes or beyond the VC's space, so
        only a host that breaks the interface can cause it.
      - Fixed. The discard and the send each take their own decrement.
-     - not covered: no run discards and sends on one VC in the same cycle
+     - not coverable at the pins. A discard leaves the count three cycles
+       after the second beat is taken, and the half takes the next
+       datagram's first beat in that cycle at the earliest, so that datagram
+       is sent three cycles after the discard. A datagram sent before it
+       left the half at least five cycles earlier. ``axi`` discards a
+       message's last datagram and writes it again at once beyond the space,
+       which brought the two within three cycles in an instrumented copy of
+       the controller. With the two decrements merged, every run passes.
 
 2.5 Credit writes
 -----------------
@@ -650,7 +657,8 @@ They stand in the pending list until each is fixed and covered by a run.
        RTL of section 2.3 (run 20), not yet on a routed top
    * - C3f
      - minor
-     - fixed, no run forces a discard and a send in one cycle
+     - fixed, but a discard and a send of one VC fall three cycles apart at
+       the nearest, so no run at the pins can put them in one cycle
    * - C4e
      - minor
      - fixed with C5e, whose wait is timed, but no run holds a post behind

@@ -1701,6 +1701,18 @@ module tne_tb;
     end
     wait_traffic(4000.0);
     check_losses();
+
+    // A message's last datagram discarded for a clear strobe and written
+    // again at once, beyond dma_tx_space. The datagram written again is sent
+    // three cycles after the discard leaves the VC's count, which is as close
+    // as one staging buffer per half allows.
+    host_burst[5] = 1;
+    host_strobe_fault[5].push_back('{datagram: 0, beat: 1});
+    out_plan[5][6].push_back(1);
+    out_plan[5][6].push_back(1);
+    host_beyond_space[5][6] = 1;
+    wait_traffic(2000.0);
+    check_losses();
   endtask
 
   // ==========================================================================

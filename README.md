@@ -104,7 +104,10 @@ design review C5e, counting only cycles in which no output buffer refused
 its head. The halves stay ready only behind memory stalls, which fill the
 buffers, so an age limit of 128 cycles, twice the specified one, still
 passes. No run holds a credit post behind a staged notification for more
-than a cycle, so the post's own wait (C4e) is not timed.
+than a cycle, so the post's own wait (C4e) is not timed. A discard and a
+send of one VC in the same cycle (C3f) cannot be forced from the pins,
+since one staging buffer per half keeps them three cycles apart at the
+nearest.
 The depths at which the deskew search's bound acts (C6a) cannot be reached
 from the pins at `EB_DEPTH` 18. The `lane_skew_ns` figure includes clock
 phase and the neighbour's idle insertion, and reads 1.4 to 1.9 ns above
