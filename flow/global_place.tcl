@@ -11,9 +11,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 # ---------------------------------------------------------------- placement
 remove_buffers
 if {![info exists global_place_args]} {
-  set global_place_args {}
+  set global_place_args {-routability_driven}
 }
-global_placement -density $placement_density -timing_driven -routability_driven {*}$global_place_args
+global_placement -density $placement_density -timing_driven {*}$global_place_args
 save_picture $build_dir/global_place.png
 
 # ---------------------------------------------------------------- scan chains

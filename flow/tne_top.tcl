@@ -61,10 +61,13 @@ set picture_width     4000
 set placement_density 0.50
 set setup_margin      20
 
-# The timing-driven placer's own repair buffered 1,720 long wires between
-# the partitions, with buffers over the partitions that density could not
-# move out: overflow stalled at 0.11 and the placer diverged (run 25). Its
-# changes now only weight the nets, and placement repairs on legal cells.
+# Global placement is timing-driven only. With routability on, the loop
+# never reached its target, the inflated cells could not spread, overflow
+# stalled at 0.11 and the placer diverged (run 25, also with the timing
+# repair's buffers dropped and inflation capped at 1.5). Without it the
+# placement converged in 404 iterations and its global route had no
+# overflow at 11% usage. The timing-driven repair only weights the nets,
+# since placement repairs on legal cells.
 set global_place_args {-keep_resize_below_overflow 0.0}
 set slew_margin       20
 

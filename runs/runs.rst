@@ -603,3 +603,25 @@ Its first iteration left 44,029 markers (run 20: 44,503). The machine was
 replaced during the second iteration, which ended the run and removed
 every database, so the top starts again as run 24.
 
+Run 24 routes the partition again on 12 threads from the same RTL, with
+each constant pin given a tie cell of its own at placement. Repair of
+slew and capacitance on the global route's estimate was tried first, for
+the 13 pins that run 22 left over the limit. The estimate did show them
+(``u_link_rx.row_addr_q[6]`` SI at 544.5 ps, 17 pins in all), and repair
+added 43 buffers on 24 nets, but every route after it failed. The
+partition's first route clears its overflow only in extra iterations (11
+here), and the route of the repaired nets stopped with ``GRT-0232``, both
+incrementally and when the whole partition was routed again in the same
+session, which ended with 28 overflowed edges after 50 extra iterations.
+An incremental route after a first route that allows congestion was still
+rerouting 13,185 nets after ten minutes and was stopped. The partition
+therefore routes without repair, as in run 22, and its slews are left to
+the ECO.
+
+Run 25 starts the top from the partition's views after its tree (run 24),
+so that the top can be judged while the partition routes. Its global
+placement diverged (``GPL-0305``) after the routability loop ended
+without reaching its target (31 iterations). The placer's timing-driven
+repair had kept 3,915 buffers on 1,720 long wires, overflow then stalled
+at 0.11 and wire length tripled before the step length became invalid.
+
