@@ -60,6 +60,13 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 set picture_width     4000
 set placement_density 0.50
 set setup_margin      20
+set slew_margin       20
+
+# The head-data selects of the inbound controller reach 512 loads spread
+# along the strip, and repair buffered them as chains of 60 BUFx12f with
+# one load each (run 25: -968.3 ps at placement), so fanout is bounded
+# first and repair then buffers a tree.
+set max_fanout        64
 
 # Global placement is timing-driven only. With routability on, the loop
 # never reached its target, the inflated cells could not spread, overflow
@@ -69,7 +76,6 @@ set setup_margin      20
 # overflow at 11% usage. The timing-driven repair only weights the nets,
 # since placement repairs on legal cells.
 set global_place_args {-keep_resize_below_overflow 0.0}
-set slew_margin       20
 
 # ---------------------------------------------------------------- clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
