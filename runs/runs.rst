@@ -303,6 +303,26 @@ the DRC column of run 10 gives the router's violation counts.
      - 0 (first route)
      - detailed route stopped in its second iteration (44,029 markers at iteration 0)
      - \-
+   * - 24
+     - tne_link, RTL of commit 120105c, tie cell per constant pin, 12 threads (flow of commit 95752e8)
+     - detailed route, ECO of 16 flavour swaps, GDS, views (placement +45.9 ps; tree +46.9 ps, hold +4.1 ps; global route -63.8 ps, hold -4.8 ps)
+     - 37,087
+     - +14.0 (-29.5 before the ECO)
+     - 0
+     - +0.4 (-0.4 before the ECO)
+     - 0
+     - 0 router markers at iteration 6 (17,012 at iteration 0)
+     - 6,580
+   * - 25
+     - tne_top, RTL of commit eb50996, run 24's partition views after its tree
+     - placement (global placement without routability driving, fanout bound of 64)
+     - \-
+     - -57.0 (core -35.4)
+     - -954.6
+     - \-
+     - \-
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -624,4 +644,57 @@ placement diverged (``GPL-0305``) after the routability loop ended
 without reaching its target (31 iterations). The placer's timing-driven
 repair had kept 3,915 buffers on 1,720 long wires, overflow then stalled
 at 0.11 and wire length tripled before the step length became invalid.
+Two trials of global placement alone then separated the causes. With the
+timing repair's buffers dropped and routability inflation capped at 1.5,
+overflow again stalled near 0.105 and the placer diverged. With
+routability driving off, placement converged in 404 iterations, and a
+global route of that placement ended with no overflow at 11% usage (M4
+22.9%, M6 15.7%). The top now places without routability driving.
+
+Placement of run 25 then read -968.3 ps at the inbound controller's tail
+registers. Repair had buffered the head-data selects, whose 512 loads lie
+along the strip, as chains of about 60 ``BUFx12f`` with one load each, at
+16 ps a stage. With a fanout bound of 64, as the partition has had since
+run 22, repair found 53 fanout violations and placement ended at -57.0 ps
+on the PHY receive inputs of link 0's lane 1 (ideal clocks), with the core
+paths at -35.4 ps (``u_ibc.u_east.lookup_vc``).
+
+.. code-block:: text
+
+    worst slack max -57.0
+    tns max -954.6
+    u_ibc.u_east.lookup_vc[0]_reg/D      941.48  976.83  -35.35 (VIOLATED)
+    u_link0/phy_rx1_data[4] (tne_link)   368.74  425.76  -57.01 (VIOLATED)
+
+Run 24's partition routed in 58 minutes on 12 threads (17,012, 2,503,
+1,977, 93, 10, 10 and 0 markers) and its ECO took setup from -29.5 to
++14.0 ps with 16 swaps. The global placement stamp was renewed by hand
+after global_place.tcl had changed only in how the same flags reach the
+partition. A whole signoff run on it gave the following.
+
+.. code-block:: text
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 9 pins over; worst u_link_rx.row_addr_q[6]_reg/SI 0.4774 ns (at most 0.32),
+               u_eb0.rd_select_q[8]_reg/SI 0.4257 ns (at most 0.32)
+          fail slew/func/TT: 2 pins over; fail slew/func/FF: 1 pins over (and the same in shift)
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       62 of 62 items passed
+    SIGNOFF OPEN tne_link (not signed off): 27 passed; open: electrical
+
+Setup holds +14.0 ps at SS and hold +0.3 ps at FF, IR drop is 0.36%,
+power 26.9 mW, and capacitance now passes. The two worst slews are scan
+hops of 54 and 58 um. The stitching keeps the flops of one clock net
+together, so a chain can jump from a synchronizer in the elastic buffer to
+the row registers of the link layer, and the synchronizer's output also
+drives logic. Placement's estimate read those nets under the 20% margin.
+The fix is a bound on the hop length in the stitching, or a buffer ECO on
+the routed database. The project's own scripts on run 24 give 59.10%
+utilization, 2.63% SLVT, all six Gray buses within bounds (longest 413.9
+ps, skew at most 36.9 ps), the three local trees within bounds (skew at
+most 18.4 ps at SS) and the core tree at 150.4 ps of skew counting the two
+SRAM clock pins (61.5 ps for the flip-flops alone), and the shift
+simulation passes through all 12 chains (10,061 flops).
 

@@ -24,66 +24,51 @@ Neither level is signed off. The RTL is frozen from commit ac4227c
 (specification, section 1): the top's outline is 1013.040 x 202.500 um
 and each partition's 103.248 x 143.100 um at 53.81% starting utilization,
 and a later RTL change needs a reason from a report, a review finding or a
-failing test. Figures below come
-from the flow and scripts of commits 39b2e7f to 9a4a8db. The partition's
-figures are from its RTL of commit 120105c (unchanged since b3694cd but for
-assertions, its netlist compared equal since), the top's from the RTL of
-commit 5f37c00 (runs 19 and 20) or ac4227c (run 23), and the table names
-each run.
+failing test. The one change since, at commit eb50996, takes the AXI ready
+inputs off the inbound controller's head-data selects and into its clock
+gate enables, for the -187.0 ps that run 23 read at global route; an
+induction proof shows the controller unchanged at its pins. Figures below
+come from the flow and scripts of commit b7d1c77 (runs 24 to 26) unless
+the table names an earlier run. The partition's RTL is unchanged since
+commit 120105c but for assertions.
 
 Closed so far: all eleven testbench runs pass on the RTL, with nothing
 retried or dropped in the sustained run, which holds 18.77 cycles a
 datagram, and a worst inbound latency of 23 cycles. A host that starts
 every message on `dma_tx_space` alone never writes a datagram without
 permission (design review C3b, fixed and covered by the `pacing` run).
-Mutants are caught at both levels (tne_link 27 of 30 on commit f05eeba,
-tne_top 28 of 30 on the RTL of commit ac4227c) and coverage is 99.1% of
-lines and 98.6% of branches in tne_link, 99.5% and 98.9% in tne_top (same
-commits). Seven planted design faults are each caught by the bench, and the
-four-state reset simulation passes at both levels (RTL of commit ac4227c).
-The AXI write outputs of the inbound controller now leave registers
-directly (commit ac4227c), with the bench's figures unchanged.
+Mutants are caught at both levels (tne_link 27 of 30 in run 24's signoff
+run, tne_top 28 of 30 on the RTL of commit eb50996) and coverage is 99.1%
+of lines and 98.6% of branches in tne_link, 99.5% and 98.9% in tne_top.
+Seven planted design faults are each caught by the bench, and the
+four-state reset simulation passes at both levels.
 
-The top meets timing through its clock tree (run 20): the core paths meet
-setup at placement with +6.7 ps (only lane 1's PHY receive inputs miss, by
-17.1 ps with ideal clocks), and after the tree the whole top meets setup
-with +9.4 ps and hold with +1.6 ps at SS. Two changes got it there. The
-strip is now 48.6 um tall with end margins keeping the 5:1 outline, and a
-band of rows under the partitions holds the PHY ports' buffers (run 19).
-The RTL takes wide fan-ins and enables off the controllers' port and
-round-robin paths (design review C2d). The top's global route ends with
-no overflow (runs 19 and 20).
+The partition is routed to GDS again as run 24, on 12 threads in 58
+minutes of detailed routing, with no router marker. Its ECO of flavour
+swaps took setup from -29.5 to +14.0 ps. A whole `signoff run` on it gave
+SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, equivalence,
+gate-level simulation, IR drop (0.36%), bench, coverage, mutants, record
+and timing at every corner and mode among them (setup +14.0 ps at SS, hold
++0.3 ps at FF). It is open on one check: 9 input slews over 0.32 ns at SS
+(0.477 ns at worst), on scan hops of 54 and 58 um that the stitching makes
+between clock nets. Repair at global route was tried and dropped, since
+the partition's route after it stops with GRT-0232. Its clock trees, Gray
+buses, 12 scan chains, utilization (59.10% routed) and SLVT share (2.63%)
+pass the project's own scripts, except the core tree's skew when its
+early-clocked SRAM pins are counted (150.4 ps, 61.5 ps for flip-flops
+alone).
 
-The partition is routed to GDS with a fanout limit at placement (run 22):
-the detailed router ended with no marker, and an ECO of flavour swaps,
-which needs no new wiring, took setup from -128.0 to +11.4 ps and hold to
-0.0 ps in the flow. A whole `signoff run` on it (runs/runs.rst, run 22)
-passed 26 checks, DRC, LVS, routing, equivalence, gate-level simulation,
-IR drop, bench, coverage, mutants and timing at every corner and mode
-among them. It is open on one check: 13 input slews over 0.32 ns at SS
-(0.892 ns at worst, on a scan hop from a synchronizer), down from 133 in
-run 13, on nets that placement repaired on its own estimate and global
-routing does not repair. Its record check failed on figures that the run
-moved on purpose and was renewed. Its clock trees, Gray buses, scan
-chains, utilization (59.08% routed) and SLVT share (2.64%) pass the
-project's own scripts, except the core tree's skew when its early-clocked
-SRAM pins are counted (153.1 ps, 68.2 ps for flip-flops alone).
-
-Open: the top is not signed off and has no IR drop, DRC or LVS result yet; of signoff's checks, placement, grid and structure pass on run 20.
-Run 20 (RTL of commit 5f37c00) was routed in detail in 4 h 51 min at 8
-threads and left 281 router markers, most of them M4 and M5 markers where
-top wires meet the partitions' pins. Extracted, it misses setup by 195.7
-ps and hold by 24.5 ps, since its repair had seen only the placement
-estimate. Its ECO (-178.5 ps setup, -17.0 ps hold), final database and
-GDS were built at the session's end, but no whole signoff run has judged
-them.
-Run 23 starts the top again on the frozen RTL and run 22's partition, on
-14 threads, with slew, setup and hold repaired on the global route's
-estimate. Its tree met hold (+2.2 ps) and
-missed setup by 3.5 ps on one endpoint, and its global route ended with
-no overflow. After repair on that route's estimate it reads -187.0 ps of
-setup at the D inputs of the AXI write-data head registers, whose load
-`m_axi_wready` now steers, and +5.0 ps of hold.
+Open: the top is not signed off and has no final database in this build.
+Run 20's GDS (RTL of commit 5f37c00) was judged in part by signoff before
+its machine was replaced: antenna, structure, placement, equivalence,
+grid, parasitics and corners passed, crossings and macros passed once the
+configuration was corrected, and power and IR drop stopped on the locked
+limits, which give `fakeram7_64x256` a power of its own at the top, where
+it lies only inside the partition. Run 23's detailed route was lost with
+that machine. Run 26 starts the top again from run 24's views. Its global
+placement no longer drives routability, which diverged in run 25, and its
+placement bounds fanout at 64, after repair had buffered the head-data
+selects as chains of 60 buffers (-968.3 ps). TOP26_STATUS
 Flat timing across both levels (run 20, top estimated) found the APB
 configuration and reset wires from the west end to link 0 (-67.9 and
 -52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
