@@ -323,6 +323,16 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
      - \-
+   * - 26
+     - tne_top, RTL of commit eb50996, flow of commit b7d1c77, run 24's partition views
+     - global route with slew, setup and hold repair, no overflow (placement -68.5 ps on PHY receive inputs, core -0.1 ps, 57,329 cells; tree -134.8 ps at u_link0's replay time-out pins, hold +1.9 ps)
+     - 66,717
+     - -288.3 (-189.4 before repair)
+     - -56,709.5
+     - -7.0
+     - 0
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -697,4 +707,31 @@ ps, skew at most 36.9 ps), the three local trees within bounds (skew at
 most 18.4 ps at SS) and the core tree at 150.4 ps of skew counting the two
 SRAM clock pins (61.5 ps for the flip-flops alone), and the shift
 simulation passes through all 12 chains (10,061 flops).
+
+Run 26 builds the top from run 24's final views with both placement
+changes of run 25. Placement ended at -68.5 ps on link 0's lane-1 PHY
+receive inputs (ideal clocks), with the core paths at -0.1 ps. After the
+tree, setup read -134.8 ps on the replay time-out pins of link 0, which
+the APB block drives from the west end through the taps, and hold +1.9
+ps. Global routing ended with no overflow (M4 25.1%, M6 16.1%, M7 2.4%).
+Repair on its estimate started at -189.4 ps and stopped at -107.2 ps, and
+once its changes were routed the stage read -288.3 ps (TNS -56,709.5 ps)
+and hold -7.0 ps.
+
+.. code-block:: text
+
+    u_ibc.g_w_head[6].u_cg.u_icg/ENA (ICGx1_ASAP7_75t_R)       1308.49 1596.82 -288.33 (VIOLATED)
+    u_ibc.g_w_head[2].u_cg.u_icg_link2/ENA (ICGx1_ASAP7_75t_R) 1383.31 1663.22 -279.91 (VIOLATED)
+    u_ibc.g_w_head[6].data_q[25]_reg/SI (SDFHx1_ASAP7_75t_L)    405.62  398.65   -6.96 (VIOLATED)
+
+The change of commit eb50996 moved the worst path rather than removing
+it. ``m_axi_wready`` arrives with 500 ps of its budget spent and now
+reaches the enables of the head registers' clock gates, which the tree
+clocks ahead of the registers, so the gates' setup leaves less time than
+the registers' D inputs did in run 23 (-187.0 ps). The ready input should
+reach only a few flops, for example the pointer of two entries whose
+output select is registered, a change of the AXI master's RTL that design
+review C2d keeps open. The top's
+detailed route was not started in this session, since it takes about four
+hours on 14 threads.
 

@@ -68,7 +68,12 @@ it lies only inside the partition. Run 23's detailed route was lost with
 that machine. Run 26 starts the top again from run 24's views. Its global
 placement no longer drives routability, which diverged in run 25, and its
 placement bounds fanout at 64, after repair had buffered the head-data
-selects as chains of 60 buffers (-968.3 ps). TOP26_STATUS
+selects as chains of 60 buffers (-968.3 ps). After its tree it reads -134.8 ps at link 0's replay time-out pins and +1.9 ps
+of hold, and its global route ends with no overflow. On that route's
+estimate it reads -288.3 ps of setup at the enables of the head-data clock
+gates, which `m_axi_wready` now reaches (design review C2d stays open), and
+-7.0 ps of hold. Its detailed route, about four hours on 14 threads, has
+not started.
 Flat timing across both levels (run 20, top estimated) found the APB
 configuration and reset wires from the west end to link 0 (-67.9 and
 -52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
@@ -105,23 +110,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (flow: +11.4 ps setup, 0.0 ps hold after the ECO); tne_top +9.4 ps setup and +1.6 ps hold after its tree at SS (run 20), run 23 -3.5 ps setup and +2.2 ps hold after its tree, -187.0 ps and +5.0 ps at global route | run 22 and its signoff run, runs 20 and 23 |
-| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 22 |
-| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20 and 22 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 26 -134.8 ps after its tree (link 0's replay time-out pins) and -288.3 ps at global route (head-data clock-gate enables), hold -7.0 ps | run 24 and its signoff run, run 26 |
+| Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
+| Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps) | run 20 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 216.5 ps, skew at most 16.9 ps at SS | `scripts/clock_trees`, run 22 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 310.5 ps at SS, skew 153.1 ps counting its early-clocked SRAMs, 68.2 ps for its flip-flops (91.2 and 48.5 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 22 with its SPEF; `scripts/flat_timing` on run 20 |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 407.2 ps, skew at most 32.7 ps | `scripts/gray_report`, run 22 with its SPEF |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps, run 20); run 26 misses the `m_axi_wready` paths to the head-data clock gates by 288.3 ps at global route | runs 20 and 26 |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on run 20 |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit ac4227c |
-| SLVT share | at most 32% of cells | 2.64% of the routed tne_link, 3.0% of tne_top after its tree | `scripts/slvt_share` on run 22, flow report of run 20 |
-| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.08% routed | `scripts/utilization`, run 22 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow (runs 19, 20, 23); detailed route of run 20 left 281 markers at the partitions' pin edges | runs 19, 20 and 23 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link passes signoff's IR check (fed over its M5 pins); top not run | run 22, signoff run; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 49,943 top at synthesis | runs 22 and 23, runs/eb_depth.rst |
+| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 5.3% of tne_top at global route | `scripts/slvt_share` on run 24, flow report of run 26 |
+| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.10% routed | `scripts/utilization`, run 24 |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow (runs 19, 20, 23, 26); detailed route of run 20 left 281 markers at the partitions' pin edges | runs 19, 20, 23 and 26 |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not run, and the locked limits stop signoff's power check there | run 24, signoff run; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 49,556 top at synthesis | runs 24 and 26, runs/eb_depth.rst |
 
 ## Tools
 
