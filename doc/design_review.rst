@@ -355,7 +355,10 @@ stage. The following table gives the cases examined.
        this change yet. On run 23's global-route estimate ``m_axi_wready``
        fanned out to the 514 head selects of the write-data buffer and
        missed by 187.0 ps, so the head now loads through clock gates whose
-       enables take the ready input.
+       enables take the ready input. On run 26's global-route estimate those
+       enables missed by 288.3 ps, since the tree clocks the gates ahead of
+       the registers. The ready input should reach only a few flops, such as
+       the pointer of two entries whose output select is registered.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing). On this RTL and the 48.6 um strip the top's
@@ -654,7 +657,8 @@ They stand in the pending list until each is fixed and covered by a run.
    * - C2d
      - open
      - met at placement (+6.7 ps) and after the tree (+9.4 ps) on the
-       RTL of section 2.3 (run 20), not yet on a routed top
+       RTL of section 2.3 (run 20), not yet on a routed top; run 26 misses
+       by 288.3 ps at global route at the head-data clock-gate enables
    * - C3f
      - minor
      - fixed, but a discard and a send of one VC fall three cycles apart at
