@@ -735,3 +735,16 @@ review C2d keeps open. The top's
 detailed route was not started in this session, since it takes about four
 hours on 14 threads.
 
+Flat timing across both levels on run 26 (top estimated from its
+placement, partition extracted from run 24) passes 82 items and fails 6.
+Setup at SS misses by 495.4 ps on 12 endpoints, the replay time-out
+registers inside links 0 and 1, which the APB block feeds from the west
+end through the taps, and hold at FF by 8.8 ps on 117 AXI input registers
+of the outbound controller. The shift mode meets setup and hold, and its
+setup check reports 66,588 endpoints behind clock gates that OpenSTA does
+not time while the gates' SE is held. The core tree reaches its 68,410
+sinks at 565.6 ps at most, with 91.7 ps of skew among flip-flops and 181.0
+ps counting the early-clocked SRAM pins. The head-data clock-gate
+enables, the worst paths of the flow's own global-route estimate, meet in
+this estimate from placement.
+

@@ -74,10 +74,11 @@ estimate it reads -288.3 ps of setup at the enables of the head-data clock
 gates, which `m_axi_wready` now reaches (design review C2d stays open), and
 -7.0 ps of hold. Its detailed route, about four hours on 14 threads, has
 not started.
-Flat timing across both levels (run 20, top estimated) found the APB
-configuration and reset wires from the west end to link 0 (-67.9 and
--52.5 ps) and 114.1 ps of core-tree skew among flip-flops. Every open
-item stands in `signoff/pending` with its figure.
+Flat timing across both levels (run 26, top estimated from its
+placement) finds the replay time-out wires from the APB block at the west
+end to links 0 and 1 (-495.4 ps at SS) and 117 AXI input registers short
+of hold at FF (-8.8 ps), and 91.7 ps of core-tree skew among flip-flops.
+Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -116,7 +117,7 @@ figure measured so far, and the run that gave it.
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps, run 20); run 26 misses the `m_axi_wready` paths to the head-data clock gates by 288.3 ps at global route | runs 20 and 26 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across levels at most 587.5 ps, skew 114.1 ps for flip-flops (run 20 after global route, top estimated) | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on run 20 |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across levels at most 565.6 ps, skew 91.7 ps for flip-flops and 181.0 ps with the SRAM pins (run 26 after global route, top estimated) | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on run 26 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
