@@ -20,7 +20,7 @@ LINK_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
-.PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link final-link gds-link views-link \
+.PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link slew-eco-link final-link gds-link views-link \
         synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top final-top gds-top clean-link clean-top FORCE
 
 all: place-link floorplan-top
@@ -93,6 +93,14 @@ $(LINK)/eco.odb: $(LINK)/eco.stamp
 	$(call run,tne_link,extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call run,tne_link,eco,$(OPENROAD) flow/eco.tcl)
 
+# A buffer ECO for the slews that the swaps cannot mend, under trial and
+# not yet in the hand-off: make final-link LINK_FINAL_STAGE=slew_eco. Its
+# log is line-buffered, since the stage reads it back for DRT-1231.
+$(LINK)/slew_eco.stamp: $(LINK)/eco.odb flow/slew_eco.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
+	$(stamp)
+$(LINK)/slew_eco.odb: $(LINK)/slew_eco.stamp
+	$(call run,tne_link,slew_eco,stdbuf -oL -eL $(OPENROAD) flow/slew_eco.tcl)
+
 $(LINK)/final.stamp: $(LINK)/$(LINK_FINAL_STAGE).odb flow/final.tcl $(COMMON) flow/tne_link.tcl $(LINK_SDC) FORCE
 	$(stamp)
 $(LINK)/final.odb: $(LINK)/final.stamp
@@ -126,6 +134,7 @@ cts-link:          $(LINK)/cts.odb
 global-route-link: $(LINK)/global_route.odb
 route-link:        $(LINK)/route.odb
 eco-link:          $(LINK)/eco.odb
+slew-eco-link:     $(LINK)/slew_eco.odb
 final-link:        $(LINK)/final.odb
 gds-link:          $(LINK)/final.gds
 

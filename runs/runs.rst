@@ -748,3 +748,16 @@ ps counting the early-clocked SRAM pins. The head-data clock-gate
 enables, the worst paths of the flow's own global-route estimate, meet in
 this estimate from placement.
 
+A buffer ECO for run 24's slews was tried on a copy of its routed
+database (flow/slew_eco.tcl, outside the hand-off). From the routed
+extraction it found 4 drivers with 11 loads at or over 288 ps and put a
+``BUFx4`` beside each driver for those loads. The four buffers legalized
+within 1.1 um with every other cell locked. The first detailed route kept
+the other wires and stopped in its second iteration with ``DRT-1231`` at
+``u_lane_rx0.state_q[11]_reg/D``, a pin of an untouched net (511 and 424
+markers). The second attempt also routed again the 585 nets of the cells
+within 3 um of a buffer, and stopped at the same pin in its second
+iteration (2,194 and 473 markers). The stage now removes such a net's
+wires and routes again. A third attempt was still routing when the session
+ended, so the partition's hand-off stays that of the swap ECO.
+

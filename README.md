@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![Routed tne_link partition, run 22](runs/tne_link_route.png)
+![Routed tne_link partition, run 24](runs/tne_link_route.png)
 
-The routed partition of run 22 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. Global routing ends with no overflow ([routing record](runs/link_route.rst)). The placed top of run 20, with channels at the 12 um limit, the 48.6 um strip above the partitions and the PHY port buffers in the band below them, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 20 after its detailed route is in [runs/tne_top_route.png](runs/tne_top_route.png).
+The routed partition of run 24 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The top of run 26 at global route, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png). The placed top of run 20 is in [runs/tne_top_place.png](runs/tne_top_place.png), and its detailed route in [runs/tne_top_route.png](runs/tne_top_route.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
