@@ -754,10 +754,15 @@ extraction it found 4 drivers with 11 loads at or over 288 ps and put a
 ``BUFx4`` beside each driver for those loads. The four buffers legalized
 within 1.1 um with every other cell locked. The first detailed route kept
 the other wires and stopped in its second iteration with ``DRT-1231`` at
-``u_lane_rx0.state_q[11]_reg/D``, a pin of an untouched net (511 and 424
+``u_lane_rx0.state_q[11]_reg/D``, a pin of an untouched net (527 and 424
 markers). The second attempt also routed again the 585 nets of the cells
 within 3 um of a buffer, and stopped at the same pin in its second
-iteration (2,194 and 473 markers). The stage now removes such a net's
-wires and routes again. A third attempt was still routing when the session
-ended, so the partition's hand-off stays that of the swap ECO.
+iteration (2,194 and 473 markers). The stage then removed that net's
+wires and routed again (2,660 and 936 markers), and stopped with
+``DRT-1231`` at another untouched pin,
+``u_replay.g_stage[0].g_row[3].data_q[41]_reg/D``. The trial was stopped
+there, so the partition's hand-off stays that of the swap ECO. Each retry
+costs a full detailed route of 15 to 20 minutes, and the pins that lose
+access lie away from the buffers, so the next attempt should find the
+cause of the lost access points before routing again.
 

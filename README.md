@@ -28,7 +28,7 @@ failing test. The one change since, at commit eb50996, takes the AXI ready
 inputs off the inbound controller's head-data selects and into its clock
 gate enables, for the -187.0 ps that run 23 read at global route; an
 induction proof shows the controller unchanged at its pins. Figures below
-come from the flow and scripts of commit b7d1c77 (runs 24 to 26) unless
+come from the flow and scripts of commit b7d1c77 (runs 24 and 26) unless
 the table names an earlier run. The partition's RTL is unchanged since
 commit 120105c but for assertions.
 
