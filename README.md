@@ -78,7 +78,9 @@ Flat timing across both levels (run 26, top estimated from its
 placement) finds the replay time-out wires from the APB block at the west
 end to links 0 and 1 (-495.4 ps at SS) and 117 AXI input registers short
 of hold at FF (-8.8 ps), and 91.7 ps of core-tree skew among flip-flops.
-Every open item stands in `signoff/pending` with its figure.
+The project's utilization, SLVT, clock-tree and flat-timing scripts have
+not run on a routed top, and no top IR drop has been analysed. Every open
+item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
