@@ -24,6 +24,15 @@ foreach module $hardened_blocks {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Each stage register of the strip's tap chains stands at its own tap.
+# Equal bits of the west and east chains (the replay time-out that both
+# carry down) would otherwise merge into one flop, which then drove links
+# at both ends of the strip: run 26's flat timing missed by 495.4 ps on
+# link 0's time-out from a flop of the east chain's tap 6.
+if {$design eq "tne_top"} {
+  setattr -set keep 1 {t:$dff} {n:$driver$u_tap*} %i
+}
+
 # ---------------------------------------------------------------- generic
 synth -flatten -top $design -run :fine
 synth -top $design -run fine:check -noabc

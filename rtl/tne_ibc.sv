@@ -694,28 +694,26 @@ module tne_ibc
 
   logic [AXI_DATA_W-1:0] w_next;
 
-  logic [AXI_DATA_W-1:0] w_head_data;
-  logic [AXI_DATA_W-1:0] w_head_entry;
-  logic                  w_head_last_q;
-  logic                  strb_part_q;
-  logic [AXI_DATA_W-1:0] w_tail_data_q;
-  logic                  w_tail_last_q;
-  logic                  w_tail_part_q;
+  localparam int W_WORDS   = AXI_DATA_W / 64;
+  localparam int W_SELECTS = AXI_DATA_W / 32;
+
+  logic [AXI_DATA_W-1:0] w_entry_data    [2];
+  logic [1:0]            w_entry_last_q;
+  logic [1:0]            w_entry_part_q;
+  logic                  w_write_q;
+  logic [W_SELECTS-1:0]  w_read_q;
+  logic                  w_flags_read_q;
   logic [1:0]            w_count_q;
   logic                  w_pop;
-  logic                  w_head_load;
   logic [1:0]            w_count_next;
 
-  logic [33:0]           aw_head_addr_q;
-  logic [33:0]           aw_head_entry;
-  logic [3:0]            aw_head_id_q;
-  logic                  aw_head_len_q;
-  logic [33:0]           aw_tail_addr_q;
-  logic [3:0]            aw_tail_id_q;
-  logic                  aw_tail_len_q;
+  logic [33:0]           aw_entry_addr_q [2];
+  logic [3:0]            aw_entry_id_q   [2];
+  logic [1:0]            aw_entry_len_q;
+  logic                  aw_write_q;
+  logic [1:0]            aw_read_q;
   logic [1:0]            aw_count_q;
   logic                  aw_pop;
-  logic                  aw_head_load;
   logic [1:0]            aw_count_next;
 
   logic [33:0]           aw_next_addr;
@@ -905,11 +903,12 @@ module tne_ibc
 
   // ================================================================ output buffers
 
-  // Two entries per channel. The head entry is the output register, so every
-  // port leaves a flop directly, and strb_part_q is its part flag. The tail
-  // entry takes every write and is the second entry while the channel holds
-  // two. A write is taken only while its channel holds at most one entry, as
-  // counted at the start of the cycle.
+  // Two entries per channel, written in turn and read in turn. A write is
+  // taken only while its channel holds at most one entry, as counted at the
+  // start of the cycle, so writes never depend on the ready inputs. The
+  // ready inputs reach only the counts and the read pointers, which are kept
+  // as several copies that each select a slice of the port. Each copy
+  // toggles on its own value, so synthesis cannot merge them.
   // ---------------------------------------------------------------- entry contents
   always_comb begin
     w_next = h_head_data[0] | h_head_data[1];
@@ -926,123 +925,111 @@ module tne_ibc
     end
   end
 
-  // ---------------------------------------------------------------- head loads, counts
-  // A full channel's head takes the tail entry and any other head the new
-  // write, chosen from the count alone. The ready inputs only decide whether
-  // the head loads, through its clock gate enables and the enables of the
-  // control flops, since a select that they drive would reach every bit.
+  // ---------------------------------------------------------------- counts
   always_comb begin
     w_pop         = m_axi_wvalid && m_axi_wready;
-    w_head_load   = (w_push && !m_axi_wvalid) || (m_axi_wready && (w_push || !w_room));
     w_count_next  = w_count_q + 2'(w_push) - 2'(w_pop);
     aw_pop        = m_axi_awvalid && m_axi_awready;
-    aw_head_load  = (aw_push && !m_axi_awvalid) || (m_axi_awready && (aw_push || !aw_room));
     aw_count_next = aw_count_q + 2'(aw_push) - 2'(aw_pop);
-
-    w_head_entry  = w_room ? w_next : w_tail_data_q;
-    aw_head_entry = aw_room ? aw_next_addr : aw_tail_addr_q;
   end
 
-  // ---------------------------------------------------------------- tail entries
-  always_ff @(posedge clk) begin
-    if (w_push) begin
-      w_tail_data_q <= w_next;
-    end
-    if (aw_push) begin
-      aw_tail_addr_q <= aw_next_addr;
+  // ---------------------------------------------------------------- write data entries
+  // One clock gate per entry and 64-bit word, enabled by the push alone
+  for (genvar e = 0; e < 2; e++) begin : g_w_entry
+    for (genvar g = 0; g < W_WORDS; g++) begin : g_word
+      logic        gclk;
+      logic [63:0] data_q;
+
+      tne_cg u_cg (
+        .clk     (clk),
+        .en      (w_push && (w_write_q == 1'(e))),
+        .test_en (test_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        data_q <= w_next[64*g +: 64];
+      end
+
+      assign w_entry_data[e][64*g +: 64] = data_q;
     end
   end
 
-  // ---------------------------------------------------------------- head data
-  // One clock gate per 64-bit word, so that the ready input reaches eight
-  // enables and each gated tree stays small.
-  for (genvar g = 0; g < AXI_DATA_W / 64; g++) begin : g_w_head
-    logic        gclk;
-    logic [63:0] data_q;
+  // ---------------------------------------------------------------- address entries
+  for (genvar e = 0; e < 2; e++) begin : g_aw_entry
+    logic gclk;
 
     tne_cg u_cg (
       .clk     (clk),
-      .en      (w_head_load),
+      .en      (aw_push && (aw_write_q == 1'(e))),
       .test_en (test_en),
       .gclk    (gclk)
     );
 
     always_ff @(posedge gclk) begin
-      data_q <= w_head_entry[64*g +: 64];
+      aw_entry_addr_q[e] <= aw_next_addr;
     end
-
-    assign w_head_data[64*g +: 64] = data_q;
-  end
-
-  // ---------------------------------------------------------------- head address
-  logic aw_head_clk;
-
-  tne_cg u_aw_head_cg (
-    .clk     (clk),
-    .en      (aw_head_load),
-    .test_en (test_en),
-    .gclk    (aw_head_clk)
-  );
-
-  always_ff @(posedge aw_head_clk) begin
-    aw_head_addr_q <= aw_head_entry;
   end
 
   // ---------------------------------------------------------------- control entries
   // These keep the free-running clock, so that reset reaches them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_tail_last_q <= 1'b0;
-      w_tail_part_q <= 1'b0;
-      w_head_last_q <= 1'b0;
-      strb_part_q   <= 1'b0;
-      aw_tail_id_q  <= '0;
-      aw_tail_len_q <= 1'b0;
-      aw_head_id_q  <= '0;
-      aw_head_len_q <= 1'b0;
+      w_entry_last_q <= '0;
+      w_entry_part_q <= '0;
+      aw_entry_id_q  <= '{default: '0};
+      aw_entry_len_q <= '0;
     end else begin
       if (w_push) begin
-        w_tail_last_q <= (job_kind_q != JOB_FIRST);
-        w_tail_part_q <= (job_kind_q == JOB_NOTIFY);
+        w_entry_last_q[w_write_q] <= (job_kind_q != JOB_FIRST);
+        w_entry_part_q[w_write_q] <= (job_kind_q == JOB_NOTIFY);
       end
-      if (w_head_load) begin
-        w_head_last_q <= w_room ? (job_kind_q != JOB_FIRST) : w_tail_last_q;
-        strb_part_q   <= w_room ? (job_kind_q == JOB_NOTIFY) : w_tail_part_q;
-      end
-
       if (aw_push) begin
-        aw_tail_id_q  <= aw_next_id;
-        aw_tail_len_q <= (job_kind_q == JOB_FIRST);
-      end
-      if (aw_head_load) begin
-        aw_head_id_q  <= aw_room ? aw_next_id : aw_tail_id_q;
-        aw_head_len_q <= aw_room ? (job_kind_q == JOB_FIRST) : aw_tail_len_q;
+        aw_entry_id_q[aw_write_q]  <= aw_next_id;
+        aw_entry_len_q[aw_write_q] <= (job_kind_q == JOB_FIRST);
       end
     end
   end
 
-  // ---------------------------------------------------------------- valid flags
+  // ---------------------------------------------------------------- pointers and valid flags
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_count_q     <= 2'd0;
-      m_axi_wvalid  <= 1'b0;
-      aw_count_q    <= 2'd0;
-      m_axi_awvalid <= 1'b0;
+      w_write_q      <= 1'b0;
+      w_read_q       <= '0;
+      w_flags_read_q <= 1'b0;
+      w_count_q      <= 2'd0;
+      m_axi_wvalid   <= 1'b0;
+      aw_write_q     <= 1'b0;
+      aw_read_q      <= '0;
+      aw_count_q     <= 2'd0;
+      m_axi_awvalid  <= 1'b0;
     end else begin
-      w_count_q     <= w_count_next;
-      m_axi_wvalid  <= (w_count_next != 2'd0);
-      aw_count_q    <= aw_count_next;
-      m_axi_awvalid <= (aw_count_next != 2'd0);
+      w_write_q      <= w_write_q ^ w_push;
+      w_read_q       <= w_read_q ^ {W_SELECTS{w_pop}};
+      w_flags_read_q <= w_flags_read_q ^ w_pop;
+      w_count_q      <= w_count_next;
+      m_axi_wvalid   <= (w_count_next != 2'd0);
+      aw_write_q     <= aw_write_q ^ aw_push;
+      aw_read_q      <= aw_read_q ^ {2{aw_pop}};
+      aw_count_q     <= aw_count_next;
+      m_axi_awvalid  <= (aw_count_next != 2'd0);
     end
   end
 
   // ---------------------------------------------------------------- ports
-  assign m_axi_wdata   = w_head_data;
-  assign m_axi_wlast   = w_head_last_q;
-  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!strb_part_q}}, 8'hFF};
-  assign m_axi_awaddr  = {aw_head_addr_q, 6'd0};
-  assign m_axi_awid    = aw_head_id_q;
-  assign m_axi_awlen   = {7'd0, aw_head_len_q};
+  always_comb begin
+    for (int slice = 0; slice < W_SELECTS; slice++) begin
+      m_axi_wdata[32*slice +: 32] = w_entry_data[w_read_q[slice]][32*slice +: 32];
+    end
+    m_axi_awaddr[39:23] = {aw_entry_addr_q[aw_read_q[1]][33:17]};
+    m_axi_awaddr[22:6]  = {aw_entry_addr_q[aw_read_q[0]][16:0]};
+    m_axi_awaddr[5:0]   = 6'd0;
+  end
+
+  assign m_axi_wlast   = w_entry_last_q[w_flags_read_q];
+  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!w_entry_part_q[w_flags_read_q]}}, 8'hFF};
+  assign m_axi_awid    = aw_entry_id_q[aw_read_q[0]];
+  assign m_axi_awlen   = {7'd0, aw_entry_len_q[aw_read_q[1]]};
   assign m_axi_awsize  = 3'd6;
   assign m_axi_awburst = 2'b01;
 
