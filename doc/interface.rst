@@ -93,14 +93,14 @@ handshake. A host that reads the space in the three cycles after its own
 handshake must subtract that burst itself.
 
 Every ``s_axi_`` and ``dma_`` output comes from a register at the top's edge,
-and so do ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wstrb`` and
-``m_axi_bready``. The other ``m_axi_`` address and data outputs come from the
-head entry of a two-entry buffer, which is their output register. Every
-input of these ports is captured in a register, ``s_axi_wstrb`` after an
-AND of each group of eight strobes. A ready input of the slave
-only enables the output register of its own channel. A ready input of the
-master reaches the clock-gate enables of its own channel's head, the load
-enables of its control flops, the entry count and the valid flag.
+and so do ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``. The other
+``m_axi_`` address, data, last and strobe outputs leave a 2:1 multiplexer
+between the two entries of their channel's output buffer, selected by a
+copy of its read pointer. Every input of these ports is captured in a
+register, ``s_axi_wstrb`` after an AND of each group of eight strobes. A
+ready input of the slave only enables the output register of its own
+channel. A ready input of the master reaches only its own channel's entry
+count, valid flag and read pointer copies.
 
 Scan chains ``12L`` to ``12L+11`` are those of partition ``L``, and chains 96
 to 105 are the top level's own. Partition chains 0 and 1 hold the

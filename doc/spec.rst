@@ -663,16 +663,16 @@ datagram takes a cycle of the scheduler and no write. A half then waits a
 cycle before its next choice.
 
 The AXI write address and write data channels each have an output buffer of
-two entries. The head entry is the output register, so every port is driven
-by a flip-flop. A write enters the head when the buffer is empty or its head
-is accepted in the same cycle, and waits in the second entry otherwise. When
-the head of a full buffer is accepted, the second entry moves into the head.
-Which entry loads the head follows the registered entry count alone. The
-ready input reaches only the enables of the head's clock gates (one per
-64-bit word of write data, one for the address) and of its control
-flip-flops, the entry count and the valid flag, and no port. A write enters
-a buffer only while the buffer held at most one entry at the start of the
-cycle, so a channel that accepts in every cycle takes one entry per cycle.
+two entries, written in turn and read in turn. A write enters a buffer only
+while the buffer held at most one entry at the start of the cycle, so the
+writes never wait for a ready input, and a channel that accepts in every
+cycle takes one entry per cycle. Each port bit leaves a 2:1 multiplexer
+between the two entries. The multiplexers' select is the read pointer, kept
+in several copies: sixteen for the write data (32 bits each), one for
+``m_axi_wlast`` and ``m_axi_wstrb``, and two for the address, ID and
+length. A ready input reaches only these copies, the entry count and the
+valid flag of its channel, and no clock-gate enable and no port.
+
 The two channels run independently, so a write address can be presented
 before or after its first data beat.
 

@@ -30,6 +30,10 @@ hierarchy -check -top $design
 # at both ends of the strip: run 26's flat timing missed by 495.4 ps on
 # link 0's time-out from a flop of the east chain's tap 6.
 if {$design eq "tne_top"} {
+  set stage_registers [tee -q -s result.string select -list {t:$dff} {n:$driver$u_tap*} %i]
+  if {[llength $stage_registers] == 0} {
+    error "no stage registers of the taps found to keep"
+  }
   setattr -set keep 1 {t:$dff} {n:$driver$u_tap*} %i
 }
 
