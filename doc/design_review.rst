@@ -356,9 +356,19 @@ stage. The following table gives the cases examined.
        fanned out to the 514 head selects of the write-data buffer and
        missed by 187.0 ps, so the head now loads through clock gates whose
        enables take the ready input. On run 26's global-route estimate those
-       enables missed by 288.3 ps, since the tree clocks the gates ahead of
-       the registers. The ready input should reach only a few flops, such as
-       the pointer of two entries whose output select is registered.
+       enables missed by 288.3 ps, since the tree clocks the gates 187 ps
+       ahead of the registers and a gate's enable needs 82 ps of setup. The
+       two entries of each output buffer are now written in turn from
+       registered state alone and read through a 2:1 multiplexer, whose
+       select is one of sixteen copies of the read pointer (two for the
+       address). The ready inputs reach only these copies, the counts and
+       the valid flags. On run 26's placement estimate the write-data
+       outputs had 152.5 ps to spare, which the multiplexer and the
+       pointer's fanout of 32 are expected to halve. No run has timed this
+       change yet. Flat timing of run 26 missed by 495.4 ps on link 0's
+       replay time-out, driven from a stage register of the east chain's
+       tap 6, because synthesis had merged the equal bits of the two chains'
+       stage registers. Synthesis now keeps every tap stage register.
      - timing closure of the top
      - not covered until the top is timed on routed partitions (pending
        list, top timing). On this RTL and the 48.6 um strip the top's
@@ -657,8 +667,9 @@ They stand in the pending list until each is fixed and covered by a run.
    * - C2d
      - open
      - met at placement (+6.7 ps) and after the tree (+9.4 ps) on the
-       RTL of section 2.3 (run 20), not yet on a routed top; run 26 misses
-       by 288.3 ps at global route at the head-data clock-gate enables
+       RTL of section 2.3 (run 20), not yet on a routed top; run 26 missed
+       by 288.3 ps at global route at the head-data clock-gate enables,
+       which the read-pointer copies of the output buffers replace
    * - C3f
      - minor
      - fixed, but a discard and a send of one VC fall three cycles apart at

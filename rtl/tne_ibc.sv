@@ -975,10 +975,11 @@ module tne_ibc
   // These keep the free-running clock, so that reset reaches them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_entry_last_q <= '0;
-      w_entry_part_q <= '0;
-      aw_entry_id_q  <= '{default: '0};
-      aw_entry_len_q <= '0;
+      w_entry_last_q   <= '0;
+      w_entry_part_q   <= '0;
+      aw_entry_id_q[0] <= '0;
+      aw_entry_id_q[1] <= '0;
+      aw_entry_len_q   <= '0;
     end else begin
       if (w_push) begin
         w_entry_last_q[w_write_q] <= (job_kind_q != JOB_FIRST);
