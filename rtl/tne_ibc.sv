@@ -697,24 +697,24 @@ module tne_ibc
   localparam int W_WORDS   = AXI_DATA_W / 64;
   localparam int W_SELECTS = AXI_DATA_W / 32;
 
-  logic [AXI_DATA_W-1:0] w_entry_data    [2];
-  logic [1:0]            w_entry_last_q;
-  logic [1:0]            w_entry_part_q;
-  logic                  w_write_q;
-  logic [W_SELECTS-1:0]  w_read_q;
-  logic                  w_flags_read_q;
-  logic [1:0]            w_count_q;
-  logic                  w_pop;
-  logic [1:0]            w_count_next;
+  logic [1:0][AXI_DATA_W-1:0]  w_entry_data;
+  logic [1:0]                  w_entry_last_q;
+  logic [1:0]                  w_entry_part_q;
+  logic                        w_write_q;
+  logic [W_SELECTS-1:0]        w_read_q;
+  logic                        w_flags_read_q;
+  logic [1:0]                  w_count_q;
+  logic                        w_pop;
+  logic [1:0]                  w_count_next;
 
-  logic [33:0]           aw_entry_addr_q [2];
-  logic [3:0]            aw_entry_id_q   [2];
-  logic [1:0]            aw_entry_len_q;
-  logic                  aw_write_q;
-  logic [1:0]            aw_read_q;
-  logic [1:0]            aw_count_q;
-  logic                  aw_pop;
-  logic [1:0]            aw_count_next;
+  logic [1:0][33:0]            aw_entry_addr;
+  logic [1:0][3:0]             aw_entry_id_q;
+  logic [1:0]                  aw_entry_len_q;
+  logic                        aw_write_q;
+  logic [1:0]                  aw_read_q;
+  logic [1:0]                  aw_count_q;
+  logic                        aw_pop;
+  logic [1:0]                  aw_count_next;
 
   logic [33:0]           aw_next_addr;
   logic [3:0]            aw_next_id;
@@ -957,7 +957,8 @@ module tne_ibc
 
   // ---------------------------------------------------------------- address entries
   for (genvar e = 0; e < 2; e++) begin : g_aw_entry
-    logic gclk;
+    logic        gclk;
+    logic [33:0] addr_q;
 
     tne_cg u_cg (
       .clk     (clk),
@@ -967,8 +968,10 @@ module tne_ibc
     );
 
     always_ff @(posedge gclk) begin
-      aw_entry_addr_q[e] <= aw_next_addr;
+      addr_q <= aw_next_addr;
     end
+
+    assign aw_entry_addr[e] = addr_q;
   end
 
   // ---------------------------------------------------------------- control entries
@@ -977,8 +980,7 @@ module tne_ibc
     if (rst) begin
       w_entry_last_q   <= '0;
       w_entry_part_q   <= '0;
-      aw_entry_id_q[0] <= '0;
-      aw_entry_id_q[1] <= '0;
+      aw_entry_id_q    <= '0;
       aw_entry_len_q   <= '0;
     end else begin
       if (w_push) begin
@@ -1022,8 +1024,8 @@ module tne_ibc
     for (int slice = 0; slice < W_SELECTS; slice++) begin
       m_axi_wdata[32*slice +: 32] = w_entry_data[w_read_q[slice]][32*slice +: 32];
     end
-    m_axi_awaddr[39:23] = {aw_entry_addr_q[aw_read_q[1]][33:17]};
-    m_axi_awaddr[22:6]  = {aw_entry_addr_q[aw_read_q[0]][16:0]};
+    m_axi_awaddr[39:23] = {aw_entry_addr[aw_read_q[1]][33:17]};
+    m_axi_awaddr[22:6]  = {aw_entry_addr[aw_read_q[0]][16:0]};
     m_axi_awaddr[5:0]   = 6'd0;
   end
 
