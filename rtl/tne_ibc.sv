@@ -1020,19 +1020,18 @@ module tne_ibc
   end
 
   // ---------------------------------------------------------------- ports
-  always_comb begin
-    for (int slice = 0; slice < W_SELECTS; slice++) begin
-      m_axi_wdata[32*slice +: 32] = w_entry_data[w_read_q[slice]][32*slice +: 32];
-    end
-    m_axi_awaddr[39:23] = {aw_entry_addr[aw_read_q[1]][33:17]};
-    m_axi_awaddr[22:6]  = {aw_entry_addr[aw_read_q[0]][16:0]};
-    m_axi_awaddr[5:0]   = 6'd0;
+  for (genvar slice = 0; slice < W_SELECTS; slice++) begin : g_w_port
+    assign m_axi_wdata[32*slice +: 32] = w_read_q[slice] ? w_entry_data[1][32*slice +: 32]
+                                                         : w_entry_data[0][32*slice +: 32];
   end
 
-  assign m_axi_wlast   = w_entry_last_q[w_flags_read_q];
-  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!w_entry_part_q[w_flags_read_q]}}, 8'hFF};
-  assign m_axi_awid    = aw_entry_id_q[aw_read_q[0]];
-  assign m_axi_awlen   = {7'd0, aw_entry_len_q[aw_read_q[1]]};
+  assign m_axi_awaddr  = {aw_read_q[1] ? aw_entry_addr[1][33:17] : aw_entry_addr[0][33:17],
+                          aw_read_q[0] ? aw_entry_addr[1][16:0]  : aw_entry_addr[0][16:0],
+                          6'd0};
+  assign m_axi_wlast   = w_flags_read_q ? w_entry_last_q[1] : w_entry_last_q[0];
+  assign m_axi_wstrb   = {{(AXI_DATA_W/8-8){!(w_flags_read_q ? w_entry_part_q[1] : w_entry_part_q[0])}}, 8'hFF};
+  assign m_axi_awid    = aw_read_q[0] ? aw_entry_id_q[1] : aw_entry_id_q[0];
+  assign m_axi_awlen   = {7'd0, aw_read_q[1] ? aw_entry_len_q[1] : aw_entry_len_q[0]};
   assign m_axi_awsize  = 3'd6;
   assign m_axi_awburst = 2'b01;
 
