@@ -111,12 +111,15 @@ proc prep_band_straps {net_name} {
         set x0 [$sbox xMin]
         set x1 [$sbox xMax]
         set y0 [$sbox yMin]
-        # The strap keeps its via on the top rail, then ends
+        set y2 [$sbox yMax]
+        # The strap keeps its via on the top rail, then ends. Only the vias
+        # on the cut part go: the same column holds the strip's via stacks,
+        # whose loss cut 1,000 shapes off the grid in run 26.
         set y1 [expr {$rail_top + $gap}]
         foreach via [$swire getWires] {
           if {![$via isVia]} continue
           if {[$via xMin] < $x0 || [$via xMax] > $x1} continue
-          if {[$via yMin] < $y1} continue
+          if {[$via yMin] < $y1 || [$via yMax] > $y2} continue
           odb::dbSBox_destroy $via
         }
         odb::dbSBox_destroy $sbox
