@@ -121,16 +121,17 @@ for {set attempt 0} {1} {incr attempt} {
   set channel [open $log]
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$attempt >= 4 || [llength $pins] == 0} {
+  if {$attempt >= 10 || [llength $pins] == 0} {
     error "slew ECO: $message"
   }
-  set pin [lindex $pins end]
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
-  set net [$iterm getNet]
-  puts "slew ECO: $pin has no access point, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach {match pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      puts "slew ECO: $pin has no access point, net [$net getName] routed again"
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 

@@ -324,15 +324,15 @@ the DRC column of run 10 gives the router's violation counts.
      - \-
      - \-
    * - 26
-     - tne_top, RTL of commit eb50996, flow of commit b7d1c77, run 24's partition views
-     - global route with slew, setup and hold repair, no overflow (placement -68.5 ps on PHY receive inputs, core -0.1 ps, 57,329 cells; tree -134.8 ps at u_link0's replay time-out pins, hold +1.9 ps)
+     - tne_top, RTL of commit eb50996, flow of commit 4459d01, run 24's partition views
+     - detailed route (64 min on 14 threads), ECO of 2,668 flavour swaps, GDS (placement -68.5 ps on PHY receive inputs, core -0.1 ps; tree -134.8 ps, hold +1.9 ps; global route -288.3 ps, TNS -56,709.5 ps, hold -7.0 ps, no overflow)
      - 66,717
-     - -288.3 (-189.4 before repair)
-     - -56,709.5
-     - -7.0
+     - -312.3 (-327.8 before the ECO)
+     - -34,847.2
+     - -46.3
      - 0
-     - \-
-     - \-
+     - 0 router markers at iteration 12 (46,690 at iteration 0)
+     - 12,390
 
 2. Records
 ==========
