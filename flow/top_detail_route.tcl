@@ -11,6 +11,26 @@ open_stage $build_dir/global_route.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
+# ---------------------------------------------------------------- guides
+# The global route's stage ends with the incremental routes of its
+# repairs, whose detours the detailed route follows. Run 27's stage read
+# -543.6 ps on them and -139.7 ps once the same placement was routed
+# again from scratch, so the guides are made again here.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route \
+  -congestion_report_file $build_dir/reports/congestion_guides.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+set report $build_dir/reports/route_guides_timing.txt
+file delete $report
+foreach check {max min} {
+  report_worst_slack -$check -digits 1 >> $report
+  report_tns -$check -digits 1 >> $report
+}
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+
 # ---------------------------------------------------------------- the top's changes
 set channel [open $build_dir/reports/route_prep.txt w]
 puts $channel [format "trunk_nets_respaced %d" [prep_trunk_rule]]

@@ -333,6 +333,16 @@ the DRC column of run 10 gives the router's violation counts.
      - 0
      - 0 router markers at iteration 12 (46,690 at iteration 0)
      - 12,390
+   * - 27
+     - tne_top, RTL and flow of commit 227132b, run 24's partition views
+     - global route with slew, setup and hold repair, no overflow after 14 extra iterations (placement -68.5 ps on PHY receive inputs, core +5.5 ps, 56,413 cells; tree -19.0 ps, hold +2.5 ps)
+     - 66,932
+     - -543.6 (-171.4 before repair)
+     - -144,551.5
+     - -2.6
+     - 0
+     - \-
+     - \-
 
 2. Records
 ==========
@@ -766,3 +776,70 @@ costs a full detailed route of 15 to 20 minutes, and the pins that lose
 access lie away from the buffers, so the next attempt should find the
 cause of the lost access points before routing again.
 
+
+Run 26's detailed route on 14 threads took 64 minutes and ended with no
+router marker at its twelfth iteration (46,690 at iteration 0). Route
+preparation respaced the 81 nets of the core trunk and trimmed 19 VDD
+straps of the PHY band. After extraction the top read -327.8 ps of setup
+and -46.3 ps of hold. Its ECO made 1,337 flavour swaps for slews, 1,217
+for setup and 114 for hold, and ended at -312.3 ps (TNS -34,847.2 ps) and
+-46.3 ps. The GDS was written with the partition's run 24 GDS.
+
+.. code-block:: text
+
+    u_ibc.g_w_head[6].u_cg.u_icg/ENA (ICGx1_ASAP7_75t_R)    1336.45 1648.77 -312.32 (VIOLATED)
+    u_ibc.w_tail_data_q[329]_reg/D (SDFHx1_ASAP7_75t_L)     1536.19 1784.96 -248.78 (VIOLATED)
+    u_link1/scan_in[2] (tne_link)                            163.99  117.69  -46.30 (VIOLATED)
+
+A whole signoff run on run 26's GDS (without ``--record``) gave SIGNOFF
+FAIL. Most failed checks failed only on their pending rows, which still
+said that the top had no final database: antenna, equivalence, RTL,
+crossings, macros, gate-level simulation, routing, LVS, DRC, corners,
+parasitics, clocks, SDC, constraints and exceptions pass on this database. DRC ran its deck on 429
+of the die's 2,142 windows and left 236,924 markers in the 17 rules that
+stock blocks break too. The checks that fail in substance are listed
+below.
+
+.. code-block:: text
+
+    grid        connected/VDD: 1000 pins and shapes are cut off, M3 (101.007, 153.073) - (101.097, 153.107) and 999 more
+    electrical  slew/func/SS: 119 pins over, worst _44907_/A 0.7353 ns
+    slack       setup/func/SS -0.31232 ns, u_ibc.w_count_q[0]_reg/QN to u_ibc.g_w_head[6].u_cg.u_icg/ENA, 370 endpoints
+                output_setup/func/SS -0.075653 ns to m_axi_wdata[402]
+                hold/func/SS -0.046298 ns, scan_in[14] to u_link1/scan_in[2]
+                hold/func/FF -0.014671 ns, s_axi_wdata[137] to u_obc.w_in_data_q[137]_reg/D, 203 endpoints
+    power, ir   power.macro_mw: fakeram7_64x256 must be a macro of the layout
+    levels      tne_link: no run of its own has judged this GDS
+    record      runs/signoff.csv has no row for tne_top
+
+The grid's cut-off shapes are the strip's M2 to M5 via stacks in the
+columns of the trimmed band straps. The trimming removed every via of a
+trimmed strap's column above the band, not only those on the strap's cut
+part. The route preparation of commit 95883da removes only the vias on the
+cut part.
+
+Flat timing across both levels on the routed top (both netlists and both
+SPEFs) passes 79 items and fails 9. At SS, setup misses by 397.7 ps at
+``u_link0/cfg_replay_timeout_q[11]``, and hold by 17.5 ps on 55 endpoints.
+At FF, hold misses by 39.8 ps on 841 endpoints, the AXI write-data input
+registers of the outbound controller. The core tree reaches its 68,410
+sinks at 611.3 ps mean and 705.9 ps at most at SS, with 264.6 ps of skew
+(175.3 ps among flip-flops, the latest the head-data registers behind
+their clock gates). At global route the same script had read 514.7 ps
+mean, 565.6 ps at most and 91.7 ps among flip-flops. The routed trunk
+lies mostly on M4 (1,002 um) and M5 (715 um), with 563 um on M6 and 95
+um on M7, all at single width since the route preparation takes the
+trunk's double width away. The shift mode passes at SS and misses hold
+by 27.0 ps at FF. The project's other scripts pass on the routed top:
+utilization 15.23% of the top's free core area, SLVT 6.53% of the top's
+cells and 3.35% of the chip's, and the shift simulation through all 106
+chains (97,731 flip-flops).
+
+Flat timing found the cause of the replay time-out misses, which the
+record of run 26 above put down to the wires from the APB block. The
+west and east tap chains carry the same time-out bits, and synthesis
+merged their equal stage registers, so ``u_link0`` took its time-out from
+``u_tap6.down_far``, a register of the east chain (a single buffer drove
+150.8 fF across six partitions). Synthesis now keeps every tap stage
+register (commit 4b036f0), and the top netlist holds 36 stage registers
+in each of the four staged taps, where it held 10, 15, 31 and 26.

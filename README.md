@@ -24,63 +24,77 @@ Neither level is signed off. The RTL is frozen from commit ac4227c
 (specification, section 1): the top's outline is 1013.040 x 202.500 um
 and each partition's 103.248 x 143.100 um at 53.81% starting utilization,
 and a later RTL change needs a reason from a report, a review finding or a
-failing test. The one change since, at commit eb50996, takes the AXI ready
-inputs off the inbound controller's head-data selects and into its clock
-gate enables, for the -187.0 ps that run 23 read at global route; an
-induction proof shows the controller unchanged at its pins. Figures below
-come from the flow and scripts of commit b7d1c77 (runs 24 and 26) unless
-the table names an earlier run. The partition's RTL is unchanged since
-commit 120105c but for assertions.
+failing test. Two changes since then concern the inbound controller's AXI
+master (design review C2d). Commit eb50996 took the ready inputs off the
+head-data selects and into clock-gate enables, for the -187.0 ps that run
+23 read at global route. Commits 4b036f0 to 227132b take them off the
+clock-gate enables again, for the -312.3 ps that routed run 26 reads
+there: each output buffer's two entries are written in turn and read
+through 2:1 multiplexers whose selects are copies of the read pointer. The
+same commits make synthesis keep every tap stage register, after flat
+timing of run 26 traced the replay time-out misses of links 0 and 1 to
+stage registers of the west and east chains that synthesis had merged.
+The partition's RTL is unchanged since commit 120105c but for assertions.
+Figures below come from run 24 (partition, flow of commit b7d1c77) and run
+26 (top, RTL of commit eb50996, flow of commit 4459d01) unless the table
+names another run.
 
-Closed so far: all eleven testbench runs pass on the RTL, with nothing
-retried or dropped in the sustained run, which holds 18.77 cycles a
-datagram, and a worst inbound latency of 23 cycles. A host that starts
-every message on `dma_tx_space` alone never writes a datagram without
-permission (design review C3b, fixed and covered by the `pacing` run).
-Mutants are caught at both levels (tne_link 27 of 30 in run 24's signoff
-run, tne_top 28 of 30 on the RTL of commit eb50996) and coverage is 99.1%
-of lines and 98.6% of branches in tne_link, 99.5% and 98.9% in tne_top.
-Seven planted design faults are each caught by the bench, and the
-four-state reset simulation passes at both levels.
+Closed so far: all eleven testbench runs pass on the RTL of commit
+227132b, with nothing retried or dropped in the sustained run, which holds
+18.77 cycles a datagram, and a worst inbound latency of 23 cycles. A host
+that starts every message on `dma_tx_space` alone never writes a datagram
+without permission (design review C3b, fixed and covered by the `pacing`
+run). Mutants are caught at both levels (tne_link 27 of 30 in run 24's
+signoff run, tne_top 28 of 30 on the RTL of commit 44e5e3b, whose output
+multiplexers differ from 227132b only in how they are written) and
+coverage is 99.1% of lines and 98.6% of branches in tne_link, 99.5% and
+98.8% in tne_top (commit 44e5e3b). Seven planted design faults are each
+caught by the bench, and the four-state reset simulation passes at both
+levels on the RTL of commit 227132b.
 
-The partition is routed to GDS again as run 24, on 12 threads in 58
-minutes of detailed routing, with no router marker. Its ECO of flavour
-swaps took setup from -29.5 to +14.0 ps. A whole `signoff run` on it gave
-SIGNOFF OPEN with 27 checks passed, DRC, LVS, routing, equivalence,
-gate-level simulation, IR drop (0.36%), bench, coverage, mutants, record
-and timing at every corner and mode among them (setup +14.0 ps at SS, hold
-+0.3 ps at FF). It is open on one check: 9 input slews over 0.32 ns at SS
-(0.477 ns at worst), on scan hops of 54 and 58 um that the stitching makes
-between clock nets. Repair at global route was tried and dropped, since
-the partition's route after it stops with GRT-0232. Its clock trees, Gray
-buses, 12 scan chains, utilization (59.10% routed) and SLVT share (2.63%)
-pass the project's own scripts, except the core tree's skew when its
-early-clocked SRAM pins are counted (150.4 ps, 61.5 ps for flip-flops
-alone).
+The partition is routed to GDS as run 24, on 12 threads in 58 minutes of
+detailed routing, with no router marker. Its ECO of flavour swaps took
+setup from -29.5 to +14.0 ps. A whole `signoff run` on it gave SIGNOFF
+OPEN with 27 checks passed, DRC, LVS, routing, equivalence, gate-level
+simulation, IR drop (0.36%), bench, coverage, mutants, record and timing
+at every corner and mode among them (setup +14.0 ps at SS, hold +0.3 ps at
+FF). It is open on one check: 9 input slews over 0.32 ns at SS (0.477 ns
+at worst), on scan hops of 54 and 58 um that the stitching makes between
+clock nets. A buffer ECO for them (`make slew-eco-link`, outside the
+hand-off) has not yet routed clean. Its clock trees, Gray buses, 12 scan
+chains, utilization (59.10% routed) and SLVT share (2.63%) pass the
+project's own scripts, except the core tree's skew when its early-clocked
+SRAM pins are counted (150.4 ps, 61.5 ps for flip-flops alone).
 
-Open: the top is not signed off and has no final database in this build.
-Run 20's GDS (RTL of commit 5f37c00) was judged in part by signoff before
-its machine was replaced: antenna, structure, placement, equivalence,
-grid, parasitics and corners passed, crossings and macros passed once the
-configuration was corrected, and power and IR drop stopped on the locked
-limits, which give `fakeram7_64x256` a power of its own at the top, where
-it lies only inside the partition. Run 23's detailed route was lost with
-that machine. Run 26 starts the top again from run 24's views. Its global
-placement no longer drives routability, which diverged in run 25, and its
-placement bounds fanout at 64, after repair had buffered the head-data
-selects as chains of 60 buffers (-968.3 ps). After its tree it reads -134.8 ps at link 0's replay time-out pins and +1.9 ps
-of hold, and its global route ends with no overflow. On that route's
-estimate it reads -288.3 ps of setup at the enables of the head-data clock
-gates, which `m_axi_wready` now reaches (design review C2d stays open), and
--7.0 ps of hold. Its detailed route, about four hours on 14 threads, has
-not started.
-Flat timing across both levels (run 26, top estimated from its
-placement) finds the replay time-out wires from the APB block at the west
-end to links 0 and 1 (-495.4 ps at SS) and 117 AXI input registers short
-of hold at FF (-8.8 ps), and 91.7 ps of core-tree skew among flip-flops.
-The project's utilization, SLVT, clock-tree and flat-timing scripts have
-not run on a routed top, and no top IR drop has been analysed. Every open
-item stands in `signoff/pending` with its figure.
+The top is routed to GDS as run 26. Its detailed route took 64 minutes on
+14 threads and left no router marker, and its swap ECO ended at -312.3 ps
+of setup and -46.3 ps of hold. A whole `signoff run` on its GDS gave
+SIGNOFF FAIL. DRC, LVS, antenna, equivalence, gate-level simulation,
+crossings, macros, routing, corners, clocks and the constraint checks pass
+on it, and failed only on pending rows that still said that the top had
+no final database. The misses that stand are the grid (1,000 VDD shapes
+cut off by the route preparation, whose fault commit 95883da corrects),
+setup at the head-data clock-gate enables (-312.3 ps), output setup on
+`m_axi_wdata` (-75.7 ps), hold into the partitions' scan inputs (-46.3 ps)
+and at the AXI write-data inputs at FF (-14.7 ps), 119 slews over 0.32 ns
+(0.735 ns at worst), and the power and IR checks, which stop on the locked
+limits: they give `fakeram7_64x256` a power of its own at the top, where
+it lies only inside the partition. Flat timing across both levels on the
+routed top misses setup by 397.7 ps (the merged time-out registers) and
+hold by 39.8 ps at FF, and the core tree reaches 705.9 ps at most with
+175.3 ps of skew among flip-flops, over its 600 and 100 ps targets. The
+routed trunk lies mostly on M4 and M5 at single width, and its insertion
+grew by about 100 ps from the global route's estimate. Utilization, SLVT
+share and the shift simulation through all 106 chains pass on the routed
+top.
+
+Run 27 takes the top through global route on the RTL of commit 227132b.
+After its tree it reads -19.0 ps and +2.5 ps of hold (run 26: -134.8 ps),
+but its global route needed 14 extra iterations to clear overflow, and
+after repair it reads -543.6 ps at the write-data entries and -515.0 ps
+at the `m_axi_wdata` outputs, which the placement estimate of the same
+database meets with +183.0 and +102.7 ps. Its detailed route was not
+started. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -113,23 +127,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 26 -134.8 ps after its tree (link 0's replay time-out pins) and -288.3 ps at global route (head-data clock-gate enables), hold -7.0 ps | run 24 and its signoff run, run 26 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 26 routed: -312.3 ps setup at SS (head-data clock-gate enables), -104.2 ps at TT, hold -46.3 ps at SS and -14.7 ps at FF; run 27 -543.6 ps at global route | run 24 and run 26 with their signoff runs, run 27 |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; met after the top's tree (worst `m_axi_wdata[22]`, +9.4 ps, run 20); run 26 misses the `m_axi_wready` paths to the head-data clock gates by 288.3 ps at global route | runs 20 and 26 |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 26 routed misses output setup by 75.7 ps (`m_axi_wdata[402]`) and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps; run 27 misses `m_axi_wdata[144]` by 515.0 ps at global route | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across levels at most 565.6 ps, skew 91.7 ps for flip-flops and 181.0 ps with the SRAM pins (run 26 after global route, top estimated) | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on run 26 |
+| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit ac4227c |
-| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 5.3% of tne_top at global route | `scripts/slvt_share` on run 24, flow report of run 26 |
+| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 6.53% of the routed tne_top, 3.35% of the chip | `scripts/slvt_share` on runs 24 and 26 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.10% routed | `scripts/utilization`, run 24 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; global route with no overflow (runs 19, 20, 23, 26); detailed route of run 20 left 281 markers at the partitions' pin edges | runs 19, 20, 23 and 26 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not run, and the locked limits stop signoff's power check there | run 24, signoff run; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 49,556 top at synthesis | runs 24 and 26, runs/eb_depth.rst |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 26 detailed route with no router marker, signoff's routing, DRC and LVS checks pass; utilization 15.23% of the top's free core area | run 26 and its signoff run, `scripts/utilization` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not analysed, since the locked limits stop signoff's power check there; signoff's grid check finds 1,000 VDD shapes cut off in run 26 | run 24 and run 26 signoff runs; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 48,721 top at synthesis (RTL of commit 227132b), 66,717 in the routed top (run 26) | runs 24, 26 and 27, runs/eb_depth.rst |
 
 ## Tools
 
@@ -144,7 +158,7 @@ installs the Debian packages that it calls.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
 | `make place-link`, `make route-link`, `make gds-link` | the partition's flow by stage: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed routing, the timing ECO, the hand-off database and GDS |
 | `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own scripts below |
