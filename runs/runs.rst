@@ -810,7 +810,11 @@ below.
                 hold/func/FF -0.014671 ns, s_axi_wdata[137] to u_obc.w_in_data_q[137]_reg/D, 203 endpoints
     power, ir   power.macro_mw: fakeram7_64x256 must be a macro of the layout
     levels      tne_link: no run of its own has judged this GDS
-    record      runs/signoff.csv has no row for tne_top
+
+A second run of the checks that give figures (lock, design, bench, size,
+slack, exceptions, constraints, routing, corners, parasitics and power),
+with ``--record``, wrote the top's 56 figures to runs/signoff.csv, among
+them setup -0.312 ns, hold -0.046 ns and 1.50 m of wire.
 
 The grid's cut-off shapes are the strip's M2 to M5 via stacks in the
 columns of the trimmed band straps. The trimming removed every via of a
@@ -843,3 +847,43 @@ merged their equal stage registers, so ``u_link0`` took its time-out from
 150.8 fF across six partitions). Synthesis now keeps every tap stage
 register (commit 4b036f0), and the top netlist holds 36 stage registers
 in each of the four staged taps, where it held 10, 15, 31 and 26.
+
+Run 27 takes the top from synthesis on the RTL of commit 227132b, whose
+output buffers take the ready inputs off the clock-gate enables, and with
+the tap stage registers kept. Synthesis gave 48,721 cells and 17,330
+flip-flops (run 26: 49,556 and 17,247). Placement ended at -68.5 ps on the
+same PHY receive inputs as run 26, with the core paths at +5.5 ps on the
+``m_axi_wdata`` outputs. After the tree, setup read -19.0 ps at
+``u_obc.w_in_strb_full_q[6]`` and hold +2.5 ps, where run 26 had read
+-134.8 ps. The first global route cleared its overflow in 14 extra
+iterations. Repair on its estimate took setup from -171.4 to -43.3 ps, but
+once its changes were routed incrementally the stage read -543.6 ps (TNS
+-144,551.5 ps).
+
+.. code-block:: text
+
+    stage's own estimate, after the incremental routes of its repairs
+    u_ibc.g_w_entry[0].g_word[2].data_q[52]_reg/D (SDFHx1_ASAP7_75t_L) 1362.49 1906.07 -543.58 (VIOLATED)
+    m_axi_wdata[144] (output)                                           1091.91 1606.91 -515.01 (VIOLATED)
+
+    the same database routed globally again from scratch
+    u_ibc.g_w_entry[0].g_word[2].data_q[52]_reg/D                       87.4 (MET)
+    m_axi_wdata[144]                                                   -21.1 (VIOLATED)
+    m_axi_awid[1] (output)                                             -139.7 (VIOLATED)
+
+The placement estimate of the same database met both paths (+183.0 and
++102.7 ps), and a global route from scratch read -139.7 ps at worst, on
+the address and data outputs of the AXI master and the outbound
+controller's write-strobe register. The stage's last estimate therefore
+comes from the detours of the incremental routes after repair, and the
+detailed route follows those guides: run 26 read -288.3 ps at global route
+after -107.2 ps in repair, and -327.8 ps once routed. The route stage of
+commit 8af0820 routes globally again from scratch before detailed routing.
+Run 27's route stage was started with it.
+
+The slew ECO of the partition was tried a third time with a loop that
+removes the wires of every pin without an access point and routes again.
+Its first route stopped in its second iteration with ``DRT-1231`` at
+``u_lane_rx0.state_q[11]_reg/D`` (2,194 and 473 markers), as in the first
+two trials. The trial was stopped during its second route, to give the
+machine to run 27's detailed route.
