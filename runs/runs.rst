@@ -334,15 +334,15 @@ the DRC column of run 10 gives the router's violation counts.
      - 0 router markers at iteration 12 (46,690 at iteration 0)
      - 12,390
    * - 27
-     - tne_top, RTL and flow of commit 227132b, run 24's partition views
-     - global route with slew, setup and hold repair, no overflow after 14 extra iterations (placement -68.5 ps on PHY receive inputs, core +5.5 ps, 56,413 cells; tree -19.0 ps, hold +2.5 ps)
+     - tne_top, RTL and flow of commit 227132b, route stage of commit 8af0820, run 24's partition views
+     - detailed route (53 min on 14 threads) on guides from a second global route, ECO of 2,426 flavour swaps, GDS (placement -68.5 ps on PHY receive inputs, core +5.5 ps, 56,413 cells; tree -19.0 ps, hold +2.5 ps; global-route stage -543.6 ps, TNS -144,551.5 ps, on its incremental routes; second global route -139.7 ps, hold -103.1 ps)
      - 66,932
-     - -543.6 (-171.4 before repair)
-     - -144,551.5
-     - -2.6
+     - -83.9 (-198.9 before the ECO)
+     - -1,775.0
+     - -89.5 (-101.0 before the ECO)
      - 0
-     - \-
-     - \-
+     - 0 router markers at iteration 12 (45,952 at iteration 0)
+     - 12,501
 
 2. Records
 ==========
@@ -879,7 +879,6 @@ comes from the detours of the incremental routes after repair, and the
 detailed route follows those guides: run 26 read -288.3 ps at global route
 after -107.2 ps in repair, and -327.8 ps once routed. The route stage of
 commit 8af0820 routes globally again from scratch before detailed routing.
-Run 27's route stage was started with it.
 
 The slew ECO of the partition was tried a third time with a loop that
 removes the wires of every pin without an access point and routes again.
@@ -887,3 +886,41 @@ Its first route stopped in its second iteration with ``DRT-1231`` at
 ``u_lane_rx0.state_q[11]_reg/D`` (2,194 and 473 markers), as in the first
 two trials. The trial was stopped during its second route, to give the
 machine to run 27's detailed route.
+
+Run 27's route stage, with the second global route, took 18 minutes to
+route globally again (1,714,412 um, no overflow) and read -139.7 ps of
+setup and -103.1 ps of hold on that estimate. Its detailed route took 53
+minutes on 14 threads and left no router marker. After extraction the top
+read -198.9 ps of setup (TNS -21,725.7 ps) and -101.0 ps of hold. The ECO
+made 1,488 flavour swaps for slews, 654 for setup and 284 for hold, and
+ended at -83.9 ps (TNS -1,775.0 ps) and -89.5 ps (TNS -11,767.2 ps).
+Routed run 26 had read -312.3 ps and -46.3 ps.
+
+.. code-block:: text
+
+    m_axi_wdata[153] (output)                                           1120.49 1204.42  -83.93 (VIOLATED)
+    u_ibc.g_w_entry[0].g_word[3].data_q[49]_reg/D (SDFHx1_ASAP7_75t_L)  1470.73 1549.50  -78.77 (VIOLATED)
+    u_ibc.g_w_entry[1].g_word[5].data_q[5]_reg/SI (SDFHx1_ASAP7_75t_L)   479.22  389.74  -89.48 (VIOLATED)
+
+Signoff's grid, corners and parasitics checks pass on run 27's GDS, so
+the route preparation no longer cuts the strip's via stacks off. Its
+timing and electrical checks read as follows.
+
+.. code-block:: text
+
+    slack       setup/func/SS -0.078772 ns, u_ibc.data_sel_q[0]_reg/QN to u_ibc.g_w_entry[0].g_word[3].data_q[49]_reg/D, 70 endpoints
+                output_setup/func/SS -0.07436 ns, u_ibc.w_read_q[4]_reg/QN to m_axi_wdata[153], 11 endpoints
+                hold/func/SS -0.054777 ns, 24 endpoints; TT -0.076549 ns, 264; FF -0.08947 ns, 988,
+                all worst at u_ibc.g_w_entry[1].g_word[5].data_q[3]_reg/QN to ...data_q[5]_reg/SI
+    electrical  slew/func/SS: 301 pins over, worst u_ibc.g_w_entry[1].g_word[1].u_cg.u_icg_link4/SE 0.8674 ns
+                capacitance/func/SS: 2 pins over, worst _72257_/Y 48.86 fF (at most 46.08)
+
+The worst hold misses lie in the write-data entries: scan hops between
+registers of one 64-bit word (``data_q[3]`` to the ``SI`` of ``data_q[5]``)
+and the entries' ``D`` inputs. Their cause has not been traced yet. Hold
+at the second global route read -103.1 ps, after the global-route stage's
+repair had met it on the incremental routes, and the swap ECO has no
+buffer to add, so hold repair after routing needs a buffer ECO on the
+routed database. The worst slews are on the scan-enable pins of the new
+entries' clock gates. Utilization is 15.37% of the top's free core area
+and the SLVT share 6.17% of the top's cells (3.28% of the chip's).

@@ -35,9 +35,10 @@ same commits make synthesis keep every tap stage register, after flat
 timing of run 26 traced the replay time-out misses of links 0 and 1 to
 stage registers of the west and east chains that synthesis had merged.
 The partition's RTL is unchanged since commit 120105c but for assertions.
-Figures below come from run 24 (partition, flow of commit b7d1c77) and run
-26 (top, RTL of commit eb50996, flow of commit 4459d01) unless the table
-names another run.
+Figures below come from run 24 (partition, flow of commit b7d1c77), run
+26 (top, RTL of commit eb50996, flow of commit 4459d01) and run 27 (top,
+RTL and flow of commit 227132b with the route stage of commit 8af0820),
+as each sentence or table row names them.
 
 Closed so far: all eleven testbench runs pass on the RTL of commit
 227132b, with nothing retried or dropped in the sustained run, which holds
@@ -88,13 +89,17 @@ grew by about 100 ps from the global route's estimate. Utilization, SLVT
 share and the shift simulation through all 106 chains pass on the routed
 top.
 
-Run 27 takes the top through global route on the RTL of commit 227132b.
-After its tree it reads -19.0 ps and +2.5 ps of hold (run 26: -134.8 ps),
-but its global route needed 14 extra iterations to clear overflow, and
-after repair it reads -543.6 ps at the write-data entries and -515.0 ps
-at the `m_axi_wdata` outputs, which the placement estimate of the same
-database meets with +183.0 and +102.7 ps. Its detailed route was not
-started. Every open item stands in `signoff/pending` with its figure.
+Run 27 routes the top to GDS on the RTL of commit 227132b, with the
+route preparation corrected and the guides made by a second global route
+from scratch, since the global-route stage's incremental routes after
+repair had read -543.6 ps against -139.7 ps from scratch. Its detailed
+route took 53 minutes on 14 threads and left no router marker. After its
+swap ECO it reads -83.9 ps of setup (run 26: -312.3 ps), on the AXI
+master's write-data entries and outputs, and -89.5 ps of hold at FF on
+988 endpoints inside those entries (run 26: -46.3 ps), which the swap ECO
+cannot repair. Signoff's grid, corners and parasitics checks pass on it,
+and it has 301 slews over 0.32 ns, the worst on the scan-enable pins of
+the entries' clock gates. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -127,11 +132,11 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 26 routed: -312.3 ps setup at SS (head-data clock-gate enables), -104.2 ps at TT, hold -46.3 ps at SS and -14.7 ps at FF; run 27 -543.6 ps at global route | run 24 and run 26 with their signoff runs, run 27 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 26 routed: -312.3 ps setup (head-data clock-gate enables), hold -46.3 ps | run 24, 26 and 27 with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 26 routed misses output setup by 75.7 ps (`m_axi_wdata[402]`) and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps; run 27 misses `m_axi_wdata[144]` by 515.0 ps at global route | runs 26 and 27 |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
@@ -139,11 +144,11 @@ figure measured so far, and the run that gave it.
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit ac4227c |
-| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 6.53% of the routed tne_top, 3.35% of the chip | `scripts/slvt_share` on runs 24 and 26 |
+| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 6.17% of the routed tne_top (run 27; 6.53% in run 26), 3.28% of the chip | `scripts/slvt_share` on runs 24, 26 and 27 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.10% routed | `scripts/utilization`, run 24 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 26 detailed route with no router marker, signoff's routing, DRC and LVS checks pass; utilization 15.23% of the top's free core area | run 26 and its signoff run, `scripts/utilization` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not analysed, since the locked limits stop signoff's power check there; signoff's grid check finds 1,000 VDD shapes cut off in run 26 | run 24 and run 26 signoff runs; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 48,721 top at synthesis (RTL of commit 227132b), 66,717 in the routed top (run 26) | runs 24, 26 and 27, runs/eb_depth.rst |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; runs 26 and 27 routed with no router marker; signoff's routing, DRC and LVS checks pass on run 26; utilization 15.37% of the top's free core area (run 27) | runs 26 and 27, `scripts/utilization` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not analysed, since the locked limits stop signoff's power check there; signoff's grid check passes on run 27 (run 26: 1,000 VDD shapes cut off) | run 24, 26 and 27 signoff runs; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 48,721 top at synthesis (RTL of commit 227132b), 66,932 in the routed top (run 27) | runs 24 and 27, runs/eb_depth.rst |
 
 ## Tools
 
