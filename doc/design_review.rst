@@ -367,7 +367,10 @@ stage. The following table gives the cases examined.
        pointer's fanout of 32 are expected to halve. Run 27 on this RTL read
        -19.0 ps after its tree (run 26 -134.8 ps), and -139.7 ps at a
        global route from scratch, where the worst paths are the AXI
-       master's address and data outputs and no longer the ready inputs. Flat timing of run 26 missed by 495.4 ps on link 0's
+       master's address and data outputs and no longer the ready inputs.
+       Routed and after its swap ECO, run 27 misses setup by 78.8 ps on
+       the write-data entries and output setup by 74.4 ps on 11 bits of
+       ``m_axi_wdata``, and hold by 89.5 ps at FF inside the entries. Flat timing of run 26 missed by 495.4 ps on link 0's
        replay time-out, driven from a stage register of the east chain's
        tap 6, because synthesis had merged the equal bits of the two chains'
        stage registers. Synthesis now keeps every tap stage register.
@@ -672,8 +675,8 @@ They stand in the pending list until each is fixed and covered by a run.
        RTL of section 2.3 (run 20), not yet on a routed top; run 26 missed
        by 288.3 ps at global route at the head-data clock-gate enables,
        which the read-pointer copies of the output buffers replace; run 27
-       on the new RTL misses by 139.7 ps at the AXI master's outputs on a
-       global route from scratch
+       on the new RTL misses setup by 78.8 ps routed, on the write-data
+       entries and the AXI master's outputs, and hold by 89.5 ps at FF
    * - C3f
      - minor
      - fixed, but a discard and a send of one VC fall three cycles apart at

@@ -99,7 +99,11 @@ master's write-data entries and outputs, and -89.5 ps of hold at FF on
 988 endpoints inside those entries (run 26: -46.3 ps), which the swap ECO
 cannot repair. Signoff's grid, corners and parasitics checks pass on it,
 and it has 301 slews over 0.32 ns, the worst on the scan-enable pins of
-the entries' clock gates. Every open item stands in `signoff/pending` with its figure.
+the entries' clock gates. Flat timing across both levels on run 27
+misses setup by 203.3 ps on the outbound rows into link 0 at the west end
+and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
+ps of skew among flip-flops, the latest at the clock-gated write-data
+entries. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
