@@ -924,3 +924,28 @@ buffer to add, so hold repair after routing needs a buffer ECO on the
 routed database. The worst slews are on the scan-enable pins of the new
 entries' clock gates. Utilization is 15.37% of the top's free core area
 and the SLVT share 6.17% of the top's cells (3.28% of the chip's).
+
+A whole signoff run on run 27's GDS, with ``--record``, gave SIGNOFF FAIL
+with 23 checks passed, grid, DRC, LVS, routing, equivalence, RTL,
+gate-level simulation, macros, corners, parasitics, coverage, mutants,
+bench and the constraint checks among them, and wrote its 59 figures to
+runs/signoff.csv (setup -0.0788 ns, hold -0.0895 ns, 1.53 m of wire).
+
+.. code-block:: text
+
+    crossings   unlisted/func: u_ibc.m_axi_bready_reg (core_clk) to u_apb.u_core_up_sync.stage1_q_reg (apb_clk)
+    clocks      port_skew/func/SS/core_clk: 0.086333 ns (at most 0.05), latest u_ibc.g_w_entry[1].g_word[5].data_q[7]_reg/CLK
+                slew/func/TT: 355.03 ps (at most 60) on 57 clock pins of the same entry word
+    slack       setup -0.078772 ns, output setup -0.07436 ns, hold -0.08947 ns at FF (988 endpoints)
+    electrical  301 slews over 0.32 ns at SS, 2 capacitances over 46.08 fF
+    power, ir   power.macro_mw: fakeram7_64x256 must be a macro of the layout
+    levels      tne_link: the partition's own run is open
+
+The crossing is another merge of equal registers. ``m_axi_bready`` and
+the APB block's ``core_up_q`` both rise after the core reset and never
+fall, so synthesis kept one register for both, and the synchronizer reads
+the AXI port's register. The crossing's source should be kept apart like
+the tap stage registers. The clock skew and slew sit on one word of the
+write-data entries behind its clock gate, whose net has not been traced
+yet. The shift simulation passes through all 106 chains of routed run 27.
+

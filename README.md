@@ -46,10 +46,9 @@ Closed so far: all eleven testbench runs pass on the RTL of commit
 that starts every message on `dma_tx_space` alone never writes a datagram
 without permission (design review C3b, fixed and covered by the `pacing`
 run). Mutants are caught at both levels (tne_link 27 of 30 in run 24's
-signoff run, tne_top 28 of 30 on the RTL of commit 44e5e3b, whose output
-multiplexers differ from 227132b only in how they are written) and
-coverage is 99.1% of lines and 98.6% of branches in tne_link, 99.5% and
-98.8% in tne_top (commit 44e5e3b). Seven planted design faults are each
+signoff run, tne_top 28 of 30 on the RTL of commit 227132b) and coverage
+is 99.1% of lines and 98.6% of branches in tne_link, 99.5% and 98.9% in
+tne_top (CI on commit 63387d9). Seven planted design faults are each
 caught by the bench, and the four-state reset simulation passes at both
 levels on the RTL of commit 227132b.
 
@@ -99,7 +98,11 @@ master's write-data entries and outputs, and -89.5 ps of hold at FF on
 988 endpoints inside those entries (run 26: -46.3 ps), which the swap ECO
 cannot repair. Signoff's grid, corners and parasitics checks pass on it,
 and it has 301 slews over 0.32 ns, the worst on the scan-enable pins of
-the entries' clock gates. Flat timing across both levels on run 27
+the entries' clock gates. Its whole signoff run, recorded in
+`runs/signoff.csv`, gives SIGNOFF FAIL with 23 checks passed, among them
+grid, DRC and LVS. It fails on a crossing from a register that synthesis
+merged with the APB block's synchronizer source, and on the clock skew
+and slew of one clock-gated word of the write-data entries. Flat timing across both levels on run 27
 misses setup by 203.3 ps on the outbound rows into link 0 at the west end
 and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
 ps of skew among flip-flops, the latest at the clock-gated write-data
