@@ -69,7 +69,7 @@ SRAM pins are counted (150.4 ps, 61.5 ps for flip-flops alone).
 The top is routed to GDS as run 26. Its detailed route took 64 minutes on
 14 threads and left no router marker, and its swap ECO ended at -312.3 ps
 of setup and -46.3 ps of hold. A whole `signoff run` on its GDS gave
-SIGNOFF FAIL, and its figures are recorded in `runs/signoff.csv`. DRC, LVS, antenna, equivalence, gate-level simulation,
+SIGNOFF FAIL, and its figures were recorded before run 27's replaced them. DRC, LVS, antenna, equivalence, gate-level simulation,
 crossings, macros, routing, corners, clocks and the constraint checks pass
 on it, and failed only on pending rows that still said that the top had
 no final database. The misses that stand are the grid (1,000 VDD shapes
