@@ -106,7 +106,7 @@ and slew of one clock-gated word of the write-data entries. Flat timing across b
 misses setup by 203.3 ps on the outbound rows into link 0 at the west end
 and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
 ps of skew among flip-flops, the latest at the clock-gated write-data
-entries. Every open item stands in `signoff/pending` with its figure.
+entries. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
