@@ -32,3 +32,8 @@ name = "*"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen at RTL freeze: 54% starting utilization on M1-M5
+[[goal]]
+figure = "die_area_um2"            # 103.248 x 143.100 um
+max = 14775

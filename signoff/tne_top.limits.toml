@@ -10,8 +10,7 @@ ir_drop_pct = 2.0                  # this level's share of the 3% per rail
 top_layer = "M7"
 
 [power]
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram7_128x64 = 4.0
+macro_mw.fakeram7_128x64 = 4.0      # the credit table; each partition brings its own run's power
 
 [timing]
 max_delay_ns = 0.6                 # Gray pointer launch to first synchroniser stage
@@ -145,3 +144,8 @@ min = 200
 [[goal]]
 figure = "bench_rx_latency_cycles" # last PHY word to first AXI beat, uncontended
 max = 24
+
+# Outline frozen at RTL freeze: eight partitions in a row, 5:1
+[[goal]]
+figure = "die_area_um2"            # 1013.040 x 202.500 um
+max = 205141
