@@ -69,6 +69,15 @@ if {$chain_count != $scan_width - $scan_port_offset} {
 }
 
 set band [expr {round(4 * $row_height / [ord::dbu_to_microns 1])}]
+set hop_limit  [expr {round($scan_hop_limit / [ord::dbu_to_microns 1])}]
+set hop_master [[ord::get_db] findMaster $scan_hop_buffer]
+set hop_count  0
+
+proc hop_length {from to} {
+  lassign [location $from] x0 y0
+  lassign [location $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set chain_index $scan_port_offset
 set chain_report {}
@@ -117,11 +126,26 @@ foreach {domain chains} $scan_domains {
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
-    # Stitch scan_in, each QN to the next SI, and the last QN to scan_out
+    # Stitch scan_in, each QN to the next SI, and the last QN to scan_out.
+    # Keeping a gate's flops together leaves some hops across the block,
+    # whose routed slews missed the limit (run 24), so a hop longer than
+    # scan_hop_limit is driven by a buffer of its own beside its flop.
     set previous [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+    set source ""
     foreach flop $order {
+      if {$source ne "" && [hop_length $source $flop] > $hop_limit} {
+        set hop_net [odb::dbNet_create $block "scan_hop_$hop_count"]
+        set buffer [odb::dbInst_create $block $hop_master "scan_hop_buffer_$hop_count"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $hop_net
+        $buffer setLocation {*}[location $source]
+        $buffer setPlacementStatus PLACED
+        set previous $hop_net
+        incr hop_count
+      }
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
+      set source $flop
     }
 
     # The RTL ties scan_out low, often on a net that other constants share,
@@ -183,6 +207,9 @@ while {[llength $orphans] > 0} {
 
 set channel [open $build_dir/reports/scan_chains.txt w]
 puts $channel [join $chain_report "\n"]
+close $channel
+set channel [open $build_dir/reports/scan_hops.txt w]
+puts $channel "$hop_count hops over $scan_hop_limit um driven by a buffer of their own"
 close $channel
 
 # ---------------------------------------------------------------- report

@@ -96,6 +96,8 @@ set scan_flop_map {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
 }
 set scan_chain_limit 2000
+set scan_hop_limit   25.0
+set scan_hop_buffer  BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------- level
 source [file join [file dirname [info script]] $design.tcl]

@@ -37,6 +37,19 @@ if {$design eq "tne_top"} {
   setattr -set keep 1 {t:$dff} {n:$driver$u_tap*} %i
 }
 
+# Every register that feeds a synchronizer's first stage stays a flop of
+# its own. Run 27 merged m_axi_bready's register with the APB block's
+# core_up_q, which both rise once after reset, so the synchronizer sampled
+# the AXI port's register. The search walks back from the first stages'
+# D inputs through logic to the nearest registers.
+set crossing_sources {{t:$dff} {n:*stage1_q*} %i %ci1:+$dff[D] {t:$dff} %d %ci*:-$dff[D,EN,SRST,ARST,CLK] {t:$dff} %i}
+set sources [tee -q -s result.string select -list {*}$crossing_sources]
+if {[llength $sources] == 0} {
+  error "no register feeds a synchronizer's first stage"
+}
+puts "crossing sources kept: [llength $sources]"
+setattr -set keep 1 {*}$crossing_sources
+
 # ---------------------------------------------------------------- generic
 synth -flatten -top $design -run :fine
 synth -top $design -run fine:check -noabc

@@ -67,10 +67,16 @@ set slew_margin       20
 set max_fanout        64
 
 # ---------------------------------------------------------------- clock tree
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The partition's share of the core tree is 250 ps at SS, and its LVT tree
+# took 308 ps (run 24), so the tree is built of SLVT buffers.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set hold_margin       5
-set sram_clock_levels 4
+
+# Four levels above their flops put the SRAM clock pins 150 ps ahead of the
+# latest flop (run 24), outside the 100 ps skew window. One level keeps
+# them some 35 ps ahead, and their inputs had 95 ps of hold to spare.
+set sram_clock_levels 1
 
 # Small clusters and short buffer spans keep every branch's delay in its
 # cells, so that gated and free branches track from SS to FF.

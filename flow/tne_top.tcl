@@ -42,7 +42,7 @@ set phy_band           5.400
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
 set max_routing_layer    M7
-set clock_routing_layers M4-M7
+set clock_routing_layers M6-M7
 set pin_hor_layer        M4
 set pin_ver_layer        M5
 
@@ -86,6 +86,10 @@ set sram_clock_levels 4
 # short, and doubling the spacing of some 530 of them took tracks from the
 # strip's crowded horizontal layers.
 set clock_tree_options {-sink_clustering_enable -apply_ndr none}
+
+# Registers of one clock gate further apart than this get a gate copy of
+# their own, in um
+set gate_reach        30.0
 
 # The core trunk's buffers, the longest span between them and the largest
 # offset of a core_clk pin from the row's pitch, in um

@@ -216,10 +216,12 @@ add_branch [lrange $links 0 [expr {$half - 1}]] $west_root [expr {$middle - $roo
 add_branch [lrange $links $half end] $east_root [expr {$middle + $root_offset}]
 
 # ---------------------------------------------------------------- clock gates
-# A clock gate whose registers reach along more than half a pitch of the
-# strip gets a copy for each further strip segment that holds some of
-# them, so that no gated tree runs the length of the strip. Every gate then
-# moves to the middle of its registers.
+# A clock gate whose registers reach along more than gate_reach of the
+# strip gets a copy for each further stretch of that length that holds
+# some of them. Run 27 split gates only by partition pitch, and the leaf
+# nets of one write-data word ran 90 um along the crowded hub, where the
+# router took them round over the partitions (355 ps of clock slew at
+# TT). Every gate then moves to the middle of its registers.
 proc nearest_link {x} {
   global links pin_x
   set nearest ""
@@ -250,6 +252,7 @@ proc move_to_loads {gate} {
     [expr {$trunk_y + $row_pitch * round(($y - $trunk_y) / double($row_pitch))}]
 }
 
+set reach [expr {round($gate_reach * $dbu)}]
 set gate_copies 0
 foreach iterm $sinks {
   set gate [$iterm getInst]
@@ -257,28 +260,32 @@ foreach iterm $sinks {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
   set xs {}
   foreach load [$gated_net getITerms] {
     if {[$load isInputSignal]} {
-      set x [center_x [[$load getInst] getBBox]]
-      lappend xs $x
-      dict lappend groups [nearest_link $x] $load
+      lappend xs [center_x [[$load getInst] getBBox]]
     }
   }
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $pitch / 2} {
-    set ranked [lsort -integer -decreasing -index 1 [lmap {link loads} $groups {list $link [llength $loads]}]]
+  set west [tcl::mathfunc::min {*}$xs]
+  if {[tcl::mathfunc::max {*}$xs] - $west > $reach} {
+    set groups [dict create]
+    foreach load [$gated_net getITerms] {
+      if {[$load isInputSignal]} {
+        dict lappend groups [expr {([center_x [[$load getInst] getBBox]] - $west) / $reach}] $load
+      }
+    }
+    set ranked [lsort -integer -decreasing -index 1 [lmap {part loads} $groups {list $part [llength $loads]}]]
     foreach entry [lrange $ranked 1 end] {
-      set link [lindex $entry 0]
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_link$link"]
-      set copy_net [odb::dbNet_create $block "[$gated_net getName]_link$link"]
+      set part [lindex $entry 0]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_part$part"]
       $copy_net setSigType CLOCK
       foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$copy findITerm CLK] connect $port_net
       [$copy findITerm GCLK] connect $copy_net
-      foreach load [dict get $groups $link] {
+      foreach load [dict get $groups $part] {
         $load disconnect
         $load connect $copy_net
       }
@@ -328,9 +335,13 @@ foreach link $links {
 set strip_links [dict keys $strip_net]
 
 # ---------------------------------------------------------------- trunk rule
-# The trunk nets take double width and spacing. Their cells are legalized
-# once and then held where they are.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk nets are routed on M6 and M7 at double width and spacing. Run
+# 27 left them to the router's choice, which put them on M4 and M5 at
+# single width, and the routed tree came out 100 ps over its estimate.
+# The global router takes every clock net that drives no register to the
+# clock layers. Their cells are legalized once and then held where they are.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} \
+  -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -621,7 +632,7 @@ estimate_parasitics -placement
 # The copied clock gates lengthen their enable and scan enable nets. As in
 # placement, scan_en leaves its case analysis while those are repaired.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

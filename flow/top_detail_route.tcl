@@ -33,7 +33,7 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 
 # ---------------------------------------------------------------- the top's changes
 set channel [open $build_dir/reports/route_prep.txt w]
-puts $channel [format "trunk_nets_respaced %d" [prep_trunk_rule]]
+puts $channel [format "port_net_rule_cleared %d" [prep_trunk_rule]]
 foreach net {VDD VSS} {
   puts $channel [format "band_straps_trimmed_%s %d" $net [prep_band_straps $net]]
 }

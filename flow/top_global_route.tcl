@@ -27,8 +27,13 @@ global_route \
 # routes its own changes incrementally, so the legalization that follows
 # gets a bracket of its own. Setup repair inside that bracket stopped with
 # GRT-0228 (run 20).
+# scan_en is a constant under the functional case analysis, so repair
+# would leave its nets alone. Run 27's routed clock-gate SE pins then
+# read up to 0.867 ns of slew, so the analysis is lifted while it runs.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt

@@ -7,9 +7,8 @@
 #
 # - 213 rect-only, spacing and short markers on M2, M4 and M5 sat on the
 #   core trunk's nets, where a wire of double width meets a via or a pin of
-#   single width. The trunk keeps its double spacing, but its wires take the
-#   layers' own width, and the port net core_clk, whose pin sits between
-#   two data ports, takes no rule at all.
+#   single width. The trunk's rule now widens M6 and M7 alone, and the port
+#   net core_clk, whose pin sits between two data ports, takes no rule.
 # - 65 short, spacing and end-of-line markers on M5 sat under the
 #   partitions' PHY pins, which stand on every M5 track of the partition's
 #   south edge. Where a VDD strap of the PHY band lies under such a pin, it
@@ -20,23 +19,12 @@
 
 # ---------------------------------------------------------------- trunk rule
 proc prep_trunk_rule {} {
-  set block [ord::get_db_block]
-  set old [$block findNonDefaultRule clock_trunk]
-  if {$old eq "NULL"} {
+  set net [[ord::get_db_block] findNet core_clk]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
     return 0
   }
-  create_ndr -name clock_trunk_space -spacing *2
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne $old} continue
-    if {[$net getName] eq "core_clk"} {
-      $net setNonDefaultRule NULL
-    } else {
-      assign_ndr -ndr clock_trunk_space -net [$net getName]
-    }
-    incr count
-  }
-  return $count
+  $net setNonDefaultRule NULL
+  return 1
 }
 
 # ---------------------------------------------------------------- PHY band
