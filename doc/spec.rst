@@ -736,6 +736,22 @@ Clock                  Count   Period       Tree
 ``apb_clk``            1       5.000 ns     no target
 =====================  ======  ===========  ================================
 
+The core tree's 600 ps are shared between the levels as the following
+table gives, at SS on late edges from the ``core_clk`` pin of each level.
+Skew counts every sink of the tree, the SRAM clock pins included. The SRAMs
+may be clocked ahead of their flip-flops only within the 100 ps window.
+
+==========================  ==========  ======================================
+Part of the core tree       Insertion   Contents
+==========================  ==========  ======================================
+Trunk and strip taps        300 ps      port to each partition pin and strip tap
+Partition                   250 ps      partition pin to every sink inside
+Margin                      50 ps       routed wire over its estimate
+==========================  ==========  ======================================
+
+The top's own registers are balanced to the partitions' registers, so that
+both lie within the 100 ps skew window.
+
 Each crossing is a Gray-coded pointer, a two-flop synchronizer of a level,
 or a request and acknowledge handshake. There are 48 Gray pointer buses,
 six per link: the write and read pointer of each lane buffer and of the

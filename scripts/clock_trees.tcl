@@ -12,6 +12,9 @@ set tree_targets {
   apb_clk      {}   {}
 }
 
+# The partition's share of the core tree, from its own core_clk pin
+set partition_core_cap 250
+
 # Trees with a target in one partition, and in the top with its partitions
 set tree_counts {tne_link 4 tne_top 25}
 
@@ -43,6 +46,7 @@ if {![info exists flat_session]} {
   }
   set ::env(DESIGN) $tree_level
   source flow/settings.tcl
+  set tree_targets [lreplace $tree_targets 1 1 $partition_core_cap]
   set tree_corner $::env(TREES_CORNER)
   foreach lib [concat $cell_libs($tree_corner) $sram_libs] {
     read_liberty $lib
