@@ -370,7 +370,14 @@ stage. The following table gives the cases examined.
        master's address and data outputs and no longer the ready inputs.
        Routed and after its swap ECO, run 27 misses setup by 78.8 ps on
        the write-data entries and output setup by 74.4 ps on 11 bits of
-       ``m_axi_wdata``, and hold by 89.5 ps at FF inside the entries. Flat timing of run 26 missed by 495.4 ps on link 0's
+       ``m_axi_wdata``, and hold by 89.5 ps at FF inside the entries.
+       Those setup paths start at ``u_ibc.data_sel_q[0]``, the west half's
+       data select, which reached all 512 bits of its beat, and at the
+       read-pointer copy ``u_ibc.w_read_q[4]``, which drove 66 multiplexer
+       pins. Each half's data select is now copied once per 64-bit word,
+       16 flip-flops that synthesis keeps apart, and the read pointer once
+       per byte of write data, 64 copies of 18 pins each. No run has timed
+       this change yet. Flat timing of run 26 missed by 495.4 ps on link 0's
        replay time-out, driven from a stage register of the east chain's
        tap 6, because synthesis had merged the equal bits of the two chains'
        stage registers. Synthesis now keeps every tap stage register.
@@ -676,7 +683,9 @@ They stand in the pending list until each is fixed and covered by a run.
        by 288.3 ps at global route at the head-data clock-gate enables,
        which the read-pointer copies of the output buffers replace; run 27
        on the new RTL misses setup by 78.8 ps routed, on the write-data
-       entries and the AXI master's outputs, and hold by 89.5 ps at FF
+       entries and the AXI master's outputs, and hold by 89.5 ps at FF;
+       the data selects and read pointer behind those setup paths are now
+       copied by word and by byte, not yet timed
    * - C3f
      - minor
      - fixed, but a discard and a send of one VC fall three cycles apart at

@@ -668,7 +668,7 @@ while the buffer held at most one entry at the start of the cycle, so the
 writes never wait for a ready input, and a channel that accepts in every
 cycle takes one entry per cycle. Each port bit leaves a 2:1 multiplexer
 between the two entries. The multiplexers' select is the read pointer, kept
-in several copies: sixteen for the write data (32 bits each), one for
+in several copies: 64 for the write data (one per byte), one for
 ``m_axi_wlast`` and ``m_axi_wstrb``, and two for the address, ID and
 length. A ready input reaches only these copies, the entry count and the
 valid flag of its channel, and no clock-gate enable and no port.

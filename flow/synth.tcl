@@ -35,6 +35,16 @@ if {$design eq "tne_top"} {
     error "no stage registers of the taps found to keep"
   }
   setattr -set keep 1 {t:$dff} {n:$driver$u_tap*} %i
+
+  # The inbound controller copies each half's data select once per 64-bit
+  # word, all from one decode, so that no select drives the whole half:
+  # run 27 missed setup by 78.8 ps from one select into the write-data
+  # entries. Equal copies would otherwise merge back into one flop.
+  set select_copies [tee -q -s result.string select -list {t:$dff} {n:$driver$u_ibc.g_data_sel*} %i]
+  if {[llength $select_copies] != 16} {
+    error "[llength $select_copies] data select copies of the inbound controller found to keep, not 16"
+  }
+  setattr -set keep 1 {t:$dff} {n:$driver$u_ibc.g_data_sel*} %i
 }
 
 # ---------------------------------------------------------------- generic

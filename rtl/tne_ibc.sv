@@ -101,7 +101,7 @@ module tne_ibc
   logic [32:0]           h_head_addr    [2];
   logic [7:0]            h_head_slot    [2];
   logic                  h_beat_sel     [2];
-  logic                  h_data_sel     [2];
+  logic [7:0]            h_data_sel     [2];
   logic [AXI_DATA_W-1:0] h_head_data    [2];
   logic                  h_head_pop     [2];
   logic                  h_tail_done    [2];
@@ -694,8 +694,11 @@ module tne_ibc
 
   logic [AXI_DATA_W-1:0] w_next;
 
+  // One read-pointer copy per byte of write data. The kit has no 2:1
+  // multiplexer cell, so every bit loads its select twice, and a copy
+  // drives 16 pins besides its own toggle.
   localparam int W_WORDS   = AXI_DATA_W / 64;
-  localparam int W_SELECTS = AXI_DATA_W / 32;
+  localparam int W_SELECTS = AXI_DATA_W / 8;
 
   logic [1:0][AXI_DATA_W-1:0]  w_entry_data;
   logic [1:0]                  w_entry_last_q;
@@ -727,7 +730,6 @@ module tne_ibc
   logic [1:0] job_kind_d;
   logic       job_half_d;
   logic [1:0] turn_d;
-  logic [1:0] data_sel_q;
   logic       beat_sel_q;
 
   logic       w_room;
@@ -772,8 +774,6 @@ module tne_ibc
     notify_issue = job_go && (job_kind_q == JOB_NOTIFY);
 
     // Selects and pops of the halves
-    h_data_sel[0]  = data_sel_q[0];
-    h_data_sel[1]  = data_sel_q[1];
     h_beat_sel[0]  = beat_sel_q;
     h_beat_sel[1]  = beat_sel_q;
     h_head_pop[0]  = job_go && !job_half_q
@@ -856,24 +856,40 @@ module tne_ibc
     end
   end
 
-  // The data selects of the halves are registers of their own, decoded from
-  // the next job, since they reach every bit of the three assembly buffers.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_valid_q <= 1'b0;
       job_kind_q  <= JOB_FIRST;
       job_half_q  <= 1'b0;
       turn_q      <= 2'd0;
-      data_sel_q  <= 2'b00;
       beat_sel_q  <= 1'b0;
     end else begin
       job_valid_q <= job_valid_d;
       job_kind_q  <= job_kind_d;
       job_half_q  <= job_half_d;
       turn_q      <= turn_d;
-      data_sel_q  <= {2{job_valid_d && ((job_kind_d == JOB_FIRST) || (job_kind_d == JOB_SECOND))}}
-                   & {job_half_d, !job_half_d};
       beat_sel_q  <= (job_kind_d == JOB_SECOND);
+    end
+  end
+
+  // The data selects of the halves are registers of their own, decoded from
+  // the next job, since they reach every bit of the three assembly buffers.
+  // Each half has a copy per 64-bit word, and synthesis keeps the copies
+  // apart although their inputs are equal.
+  for (genvar h = 0; h < 2; h++) begin : g_data_sel
+    for (genvar g = 0; g < W_WORDS; g++) begin : g_word
+      logic data_sel_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          data_sel_q <= 1'b0;
+        end else begin
+          data_sel_q <= job_valid_d && ((job_kind_d == JOB_FIRST) || (job_kind_d == JOB_SECOND))
+                     && (job_half_d == 1'(h));
+        end
+      end
+
+      assign h_data_sel[h][g] = data_sel_q;
     end
   end
 
@@ -1021,8 +1037,8 @@ module tne_ibc
 
   // ---------------------------------------------------------------- ports
   for (genvar slice = 0; slice < W_SELECTS; slice++) begin : g_w_port
-    assign m_axi_wdata[32*slice +: 32] = w_read_q[slice] ? w_entry_data[1][32*slice +: 32]
-                                                         : w_entry_data[0][32*slice +: 32];
+    assign m_axi_wdata[8*slice +: 8] = w_read_q[slice] ? w_entry_data[1][8*slice +: 8]
+                                                       : w_entry_data[0][8*slice +: 8];
   end
 
   assign m_axi_awaddr  = {aw_read_q[1] ? aw_entry_addr[1][33:17] : aw_entry_addr[0][33:17],
