@@ -131,12 +131,13 @@ place_macro -macro_name [$credit_ram getName] -location [list $ram_x $ram_y] -or
 $credit_ram setPlacementStatus FIRM
 
 # ---------------------------------------------------------------- regions
-# Placement spread the controllers over the whole strip, so a tap stage
-# landed away from the links that it serves and run 27 missed by 203.3 ps
-# from the west tap stage into link 0. The registers of each unit are
-# bound to the strip above the partitions that they serve, and the logic
-# follows them. The regions are inclusive, so any other cell may share them.
-proc bind_registers {name pattern x0 x1} {
+# Placement spread the tap stages toward the hub, and run 27 missed by
+# 203.3 ps from the west tap stage into link 0. The stage registers of each
+# tap, which have no logic of their own, are fenced over the partition that
+# they serve, as is the APB block's register file at the west end by its
+# pins. Global placement keeps every other cell out of a fence, so the
+# fences are kept narrow.
+proc fence_registers {name pattern x0 x1} {
   global block strip_y0 core_y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -151,28 +152,26 @@ proc bind_registers {name pattern x0 x1} {
     }
   }
   if {$count == 0} {
-    error "region $name: no register matches $pattern"
+    error "fence $name: no register matches $pattern"
   }
   return $count
 }
 
-proc segment {link edge} {
+proc segment_x {link fraction} {
   global partitions
   set box [[dict get $partitions $link] getBBox]
-  return [ord::dbu_to_microns [expr {$edge eq "west" ? [$box xMin] : [$box xMax]}]]
+  return [ord::dbu_to_microns [expr {[$box xMin] + $fraction * ([$box xMax] - [$box xMin])}]]
 }
 
-# The west chain's register stage sits over link 2 and its down stage
-# over link 1, each in the half of the segment toward the links that they
-# drive. The east chain mirrors it. The hub keeps the middle under the
-# AXI pins, and the APB block the west end by its pins.
-set bound_registers [dict create]
-dict set bound_registers hub      [bind_registers hub      u_?bc.* [segment 2 east] [segment 5 west]]
-dict set bound_registers tap_west [bind_registers tap_west u_tap2.* [segment 2 west] [expr {([segment 2 west] + [segment 2 east]) / 2}]]
-dict set bound_registers tap_east [bind_registers tap_east u_tap5.* [expr {([segment 5 west] + [segment 5 east]) / 2}] [segment 5 east]]
-dict set bound_registers down_west [bind_registers down_west u_tap1.* [segment 1 west] [segment 1 east]]
-dict set bound_registers down_east [bind_registers down_east u_tap6.* [segment 6 west] [segment 6 east]]
-dict set bound_registers apb      [bind_registers apb      u_apb.* $core_x0 [segment 0 east]]
+# The west chain's register stage sits in the west half of link 2's
+# segment, toward the links that it drives, and its down stage in the
+# middle of link 1's. The east chain mirrors it.
+set fenced [dict create]
+dict set fenced tap_west  [fence_registers tap_west  u_tap2.* [segment_x 2 0.0]  [segment_x 2 0.5]]
+dict set fenced tap_east  [fence_registers tap_east  u_tap5.* [segment_x 5 0.5]  [segment_x 5 1.0]]
+dict set fenced down_west [fence_registers down_west u_tap1.* [segment_x 1 0.35] [segment_x 1 0.65]]
+dict set fenced down_east [fence_registers down_east u_tap6.* [segment_x 6 0.35] [segment_x 6 0.65]]
+dict set fenced apb       [fence_registers apb       u_apb.*  $core_x0             [segment_x 0 0.5]]
 
 # ---------------------------------------------------------------- pins
 # Each PHY pin lies on the south edge right under the partition pin that
@@ -244,8 +243,8 @@ puts $channel [format "strip_area_um2  %.1f" [expr {[core_area] - $macro_area + 
 puts $channel [format "cell_area_um2   %.1f" $std_area]
 puts $channel [format "strip_util_pct  %.1f" [expr {100.0 * $std_area / ([core_area] - $macro_area)}]]
 puts $channel [format "scan_flops      %d" $scan_flops]
-dict for {name count} $bound_registers {
-  puts $channel [format "region_%-9s %d" $name $count]
+dict for {name count} $fenced {
+  puts $channel [format "fence_%-10s %d" $name $count]
 }
 close $channel
 
