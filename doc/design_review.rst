@@ -652,8 +652,34 @@ the INIT interval (32). The following table gives the cases examined.
        marker before the flush was lost within ``W`` cycles of it, the
        partition comes up and then applies lane 1 LCFs sent before the
        flush, so ``R`` takes a count from before it.
-     - Open. Proposed: the transmitter holds a marker pair until 64 cycles
-       after the previous one.
+     - Fixed. The transmitter holds a marker pair until 64 cycles after the
+       previous one, and every other pair waits behind it. A frame cut by
+       the flush ends with a NULL pair, since the lanes send IDLEs during
+       the hold (specification 4.6, 4.9). At the pins the pairs are at
+       least 49.6 cycles apart, so at ``W`` = 26 the search cannot reach
+       the next marker at up to 23.6 ns of skew, above the 20 ns of the
+       requirements.
+     - The hold acts in every run as the links come up (31 to 46
+       cycles), and after the two flushes of ``partner_reset`` (36 and 50
+       cycles), where the marker pair was due 28 and 14 cycles after the
+       previous one. An instrumented copy of the partition saw the held
+       pairs 61.9 to 63.9 cycles apart at the pins. No run checks the
+       spacing yet.
+   * - C6d
+     - A core reset starts the count afresh, so the first marker pair after
+       a short reset can follow the last one before it by less than
+       2 ``W``. With a marker copy lost as in C6c, the neighbour pairs
+       lane 0 blocks sent after the reset with lane 1 blocks sent before it.
+     - Defect, minor, found while C6c was fixed. The neighbour is up and
+       armed, so it acts on the INIT and then on a lane 1 field from before
+       the reset. The first pair after a reset leaves the pins about 18
+       cycles after the release, so the reset must end less than about 35
+       cycles after the last pair before it left the pins.
+     - Open. A count that starts at zero after reset closes the case and
+       delays the first INIT by 64 cycles. That variant fails ``errors``
+       on a second LCF pair two cycles after the first, selected for a
+       NACK that the first pair's lane 1 word already carried, which is a
+       separate defect of the LCF scheduling.
      - not covered
 
 2.8 Open items
@@ -687,4 +713,9 @@ They stand in the pending list until each is fixed and covered by a run.
        a staged notification for more than a cycle
    * - C6c
      - minor
-     - open, marker pairs closer than 2 ``W``
+     - fixed, and the hold acts in every run and after both flushes of
+       ``partner_reset``, but no run checks the spacing at the pins yet
+   * - C6d
+     - minor
+     - open, a marker pair after a short core reset closer than 2 ``W`` to
+       the last one before it

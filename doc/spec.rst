@@ -247,14 +247,24 @@ and before the first frame after reset. Two cycles in which it has nothing
 to send count as one pair, so that an idle link still sends a marker pair
 about every 256 cycles. While the link is down, a marker
 pair also goes ahead of every INIT pair, because a receiver that locks after
-reset can align only on a marker. Until both lanes are locked, the receiver
-discards every block that reaches either lane buffer. It then discards
-blocks on each lane until both lanes show a marker, and pops the two markers
-together. While aligned, a marker on one lane alone is a loss of alignment,
-and the receiver realigns in the same way. Markers are removed before the
-link layer. A loss of alignment drops the frame in progress and keeps all
-sequence, replay and permission state (case 2 of the second review), so
-go-back-N recovers the datagrams.
+reset can align only on a marker.
+
+A marker pair is started at least 64 core cycles after the previous one.
+One that is due earlier, which happens only after a flush and when the link
+comes up (section 4.9), is held until then, and every other pair waits
+behind it. At the PHY pins the spacing can be shorter by the spread of the
+transmit path delay. That spread is at most seven pairs (14.4 cycles), the
+five that the FIFO holds (section 3.5) and two queued before it, so the
+MARKER blocks of one lane are at least 49.6 cycles apart. The count starts
+afresh at a core reset, so the first marker pair after it is not held.
+
+Until both lanes are locked, the receiver discards every block that reaches
+either lane buffer. It then discards blocks on each lane until both lanes
+show a marker, and pops the two markers together. While aligned, a marker
+on one lane alone is a loss of alignment, and the receiver realigns in the
+same way. Markers are removed before the link layer. A loss of alignment
+drops the frame in progress and keeps all sequence, replay and permission
+state (case 2 of the second review), so go-back-N recovers the datagrams.
 
 A lane that shows a marker waits for the other lane's marker for at most
 ``W`` core cycles and then discards it. ``W`` is the smaller of
@@ -391,7 +401,10 @@ is up and armed, it first flushes its link state:
   the link, keeps the credit, and starts it again at index 0.
 
 A flush cuts a frame in progress short at the next pair boundary, with a
-NULL block beside a lone lane 0 word, so that the neighbour drops it.
+NULL block beside a lone lane 0 word, and then sends a pair of NULL blocks,
+so that the neighbour drops the frame. The NULL pair ends the frame on both
+lanes, because the marker pair that follows may be held (section 4.6) and
+the lanes then send IDLE blocks.
 
 ``P`` is taken in the cycle in which the receive queue has finished its part
 of the flush, so that it excludes the credit of a DATA response in progress
@@ -402,9 +415,10 @@ of the flush is dropped with the others.
 The flush disarms the partition. Any other good frame or LCF from the
 neighbour arms it again, so the repeated INITs of one reset flush once.
 A partition sends a marker pair after a flush and when it comes up, ahead
-of any other pair. A lane slip during the handshake could otherwise carry
-an earlier INIT past a later LCF and flush the neighbour twice, and the
-receiver's realignment on that marker discards every block sent before it.
+of any other pair but the NULL pair of a cut frame. A lane slip during the
+handshake could otherwise carry an earlier INIT past a later LCF and flush
+the neighbour twice, and the receiver's realignment on that marker discards
+every block sent before it.
 Frames that the neighbour sends after its INIT_ACK follow that INIT_ACK on
 the link, so none is lost to the handshake. ``dma_tx_space`` is zero while
 the link is down.

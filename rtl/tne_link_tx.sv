@@ -319,6 +319,7 @@ module tne_link_tx
   logic [SEQ_W-1:0] restart_seq_q;
 
   logic [8:0]       marker_count_q;
+  logic [5:0]       marker_gap_q;
   logic [5:0]       init_count_q;
   logic [4:0]       idle_count_q;
 
@@ -327,6 +328,7 @@ module tne_link_tx
   logic             item_free;
   logic             can_select;
   logic             marker_due;
+  logic             marker_open;
   logic             init_due;
   logic             lcf_due;
   logic             send_in_window;
@@ -343,6 +345,7 @@ module tne_link_tx
   assign can_select = item_free && !flush_q && !restart_q;
 
   assign marker_due     = marker_count_q[8];
+  assign marker_open    = (marker_gap_q == 6'd63);
   assign init_due       = !up_q && (init_count_q == 6'd63);
   assign lcf_due        = up_q && (nack_due_q || (rx_expected != sent_expected_q) || (idle_count_q == 5'd31));
   assign send_in_window = within_window(send_q - ack_q) && within_window(next_q - send_q);
@@ -357,8 +360,12 @@ module tne_link_tx
     sel_frame    = 1'b0;
     sel_lcf      = 1'b0;
     if (can_select) begin
+      // A marker pair waits until 64 cycles after the previous one, and every
+      // other pair waits behind it. The receiver waits up to 32 cycles for a
+      // marker's partner, so closer pairs could join one lane's marker with
+      // the other lane's next one after a marker is lost
       if (marker_due || (init_due && !init_primed_q)) begin
-        sel_marker = 1'b1;
+        sel_marker = marker_open;
       end else if (init_ack_due_q && !flush_wait_q) begin
         sel_init_ack = 1'b1;
       end else if (init_due) begin
@@ -520,9 +527,13 @@ module tne_link_tx
           row_word_q <= row_word_q + 2'd1;
         end
       end
-      if (emit && last_word) begin
-        item_q <= ITEM_NONE;
-      end else if (abort) begin
+      // A NULL pair closes the cut frame on both lanes, because the marker
+      // pair after the flush may be held and the lanes then fill with IDLEs
+      if (abort) begin
+        item_q        <= ITEM_CTRL;
+        ctrl_first_q  <= CT_NULL;
+        ctrl_second_q <= CT_NULL;
+      end else if (emit && last_word) begin
         item_q <= ITEM_NONE;
       end
 
@@ -562,6 +573,7 @@ module tne_link_tx
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_count_q <= 9'd256;
+      marker_gap_q   <= 6'd63;
       init_count_q   <= 6'd63;
       idle_count_q   <= '0;
       init_primed_q  <= 1'b0;
@@ -579,6 +591,12 @@ module tne_link_tx
         end else if (item_q == ITEM_NONE) begin
           marker_count_q <= marker_count_q + 9'd1;
         end
+      end
+
+      if (sel_marker) begin
+        marker_gap_q <= '0;
+      end else if (!marker_open) begin
+        marker_gap_q <= marker_gap_q + 1'b1;
       end
 
       // While down, every INIT pair follows a marker pair
