@@ -52,6 +52,30 @@ proc read_constraints {} {
   read_sdc flow/constraints/$design.func.sdc
 }
 
+# write_timing_model counts an input's driving cell into every arc, and
+# set_drive does not take a driving cell off again (run 24's views read
+# clock-to-output up to 33 ps long), so timing views read a copy of the
+# constraints without set_driving_cell.
+proc read_constraints_undriven {} {
+  global design
+  set folder [exec mktemp -d]
+  foreach file [glob flow/constraints/$design.*.sdc] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+    if {[regexp -line {^[^#]*set_driving_cell} $text]} {
+      error "$file: a set_driving_cell is left after filtering"
+    }
+    set channel [open $folder/[file tail $file] w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  source /opt/signoff/sdc.tcl
+  read_sdc $folder/$design.func.sdc
+  file delete -force $folder
+}
+
 # Layer values are the platform's. Clock nets are estimated on M5, whose
 # resistance is well under the platform's average for clock wires.
 proc set_parasitics {} {

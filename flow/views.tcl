@@ -22,11 +22,8 @@ if {$corner eq "slow"} {
 }
 
 # ---------------------------------------------------------------- timing
-# The constraints' driving cells would count into every arc of the model,
-# so the inputs are driven ideally here.
 set ::clock_tree_built [expr {$view_stage ni {floorplan pdn global_place place}}]
-read_constraints
-set_drive 0 [all_inputs]
+read_constraints_undriven
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
