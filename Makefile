@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
 .PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link slew-eco-link final-link gds-link views-link \
-        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top final-top gds-top clean-link clean-top FORCE
+        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top final-top gds-top views clean-link clean-top FORCE
 
 all: place-link floorplan-top
 
@@ -216,10 +216,77 @@ eco-top:          $(TOP)/eco.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
 
+# ---------------------------------------------------------------- hand-off views
+# Every view of both levels in one folder, from the final databases of a
+# build, which may be another checkout's (VIEWS_FROM). Its inputs are named
+# by absolute path, so that they never match the stage rules above, which
+# name them relative to the checkout, and no stage is rebuilt from here.
+VIEWS_FROM    ?= build
+VIEWS_OUT     ?= build/views
+PHY_VIEWS     ?= $(VIEWS_FROM)/phy_views
+VIEWS_THREADS ?= 2
+
+FROM      := $(abspath $(VIEWS_FROM))
+CORNERS   := slow fast typical
+MODE_SDC  := $(wildcard flow/constraints/*.sdc)
+
+VIEW_FILES := $(foreach level,tne_link tne_top,$(addprefix $(VIEWS_OUT)/$(level),.gds .lef .v .spef $(CORNERS:%=_%.lib))) \
+              $(MODE_SDC:flow/constraints/%=$(VIEWS_OUT)/%)
+
+define view_session
+	@mkdir -p $(VIEWS_OUT)/logs
+	@echo "== $(1) view $(2)"
+	@DESIGN=$(1) VIEW=$(2) VIEWS_FROM=$(FROM) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$(VIEWS_THREADS) \
+	  $(OPENROAD) flow/handoff_views.tcl > $(VIEWS_OUT)/logs/$(1)_$(2).log 2>&1 \
+	  || { tail -30 $(VIEWS_OUT)/logs/$(1)_$(2).log; exit 1; }
+endef
+
+$(FROM)/%:
+	@echo "views: $@ is missing, so that level has not been built to GDS (make gds-top)"
+	@exit 1
+
+# Streamed, written and extracted by the flow
+$(VIEWS_OUT)/%.gds: $(FROM)/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_OUT)/%.v: $(FROM)/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_OUT)/%.spef: $(FROM)/%/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_OUT)/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The partition's abstract is the one that the top was built with. Its
+# timing views are written again here, since the flow's keep the input
+# driver in every arc, and the top's views are timed with these.
+$(VIEWS_OUT)/tne_link.lef: $(FROM)/tne_link/tne_link.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_OUT)/tne_link_%.lib: $(FROM)/tne_link/final.odb $(FROM)/tne_link/final.spef flow/handoff_views.tcl $(LINK_SDC)
+	$(call view_session,tne_link,$*)
+
+$(VIEWS_OUT)/tne_top.lef: $(FROM)/tne_top/final.odb flow/handoff_views.tcl
+	$(call view_session,tne_top,lef)
+$(VIEWS_OUT)/tne_top_%.lib: $(FROM)/tne_top/final.odb $(FROM)/tne_top/final.spef $(VIEWS_OUT)/tne_link_%.lib \
+                            flow/handoff_views.tcl $(TOP_SDC)
+	$(call view_session,tne_top,$*)
+
+# The PHY timing views come from their own generator and are only copied
+views: $(VIEW_FILES)
+	@if ! ls $(PHY_VIEWS)/*.lib > /dev/null 2>&1; then \
+	  echo "views: no PHY timing views in $(PHY_VIEWS); write them first (scripts/phy_views)"; \
+	  exit 1; \
+	fi
+	cp $(PHY_VIEWS)/*.lib $(VIEWS_OUT)/
+	@echo "== views in $(VIEWS_OUT)"
+
 # ---------------------------------------------------------------- sign-off
-# Both levels to GDS, the signoff command on each, then the project's own
-# checks of what signoff does not judge. Every step runs, and the target
-# fails at the end if any of them did.
+# Both levels to GDS, the signoff command on each, the project's own checks
+# of what signoff does not judge, then the hand-off views. Every step runs,
+# and the target fails at the end if any of them did.
 .PHONY: signoff
 signoff: $(LINK)/final.gds $(LINK_VIEWS) $(TOP)/final.gds
 	@failed=0; \
@@ -233,6 +300,7 @@ signoff: $(LINK)/final.gds $(LINK_VIEWS) $(TOP)/final.gds
 	scripts/gray_report tne_link $(LINK)/final.odb $(LINK)/final.spef || failed=1; \
 	scripts/scan_shift.sh --stage final tne_link tne_top || failed=1; \
 	scripts/xcheck.sh || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	exit $$failed
 
 # ---------------------------------------------------------------- protocol models
