@@ -15,8 +15,10 @@ The routed partition of run 24 in [runs/runs.rst](runs/runs.rst), with its M5 wi
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
-floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the review findings
-in [doc/design_review.rst](doc/design_review.rst).
+floorplan in [doc/floorplan.rst](doc/floorplan.rst), the review findings
+in [doc/design_review.rst](doc/design_review.rst) and what a chip team
+needs to place, power, clock and test the block in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -173,7 +175,8 @@ installs the Debian packages that it calls.
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
 | `make place-link`, `make route-link`, `make gds-link` | the partition's flow by stage: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed routing, the timing ECO, the hand-off database and GDS |
 | `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the own scripts below |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own scripts below, then `make views` |
+| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the SDC of each mode) and the PHY timing views; `VIEWS_FROM=DIR` takes the final databases from another build folder |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `scripts/scan_shift.sh [LEVEL]` | scan shift through every chain of a level |
 | `scripts/xcheck.sh` | four-state reset simulation of both levels in Icarus |
