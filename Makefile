@@ -259,14 +259,13 @@ $(VIEWS_OUT)/%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The partition's abstract is the one that the top was built with. Its
-# timing views are written again here, since the flow's keep the input
-# driver in every arc, and the top's views are timed with these.
+# The partition's views are the ones that the top was built with
 $(VIEWS_OUT)/tne_link.lef: $(FROM)/tne_link/tne_link.lef
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS_OUT)/tne_link_%.lib: $(FROM)/tne_link/final.odb $(FROM)/tne_link/final.spef flow/handoff_views.tcl $(LINK_SDC)
-	$(call view_session,tne_link,$*)
+$(VIEWS_OUT)/tne_link_%.lib: $(FROM)/tne_link/tne_link_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS_OUT)/tne_top.lef: $(FROM)/tne_top/final.odb flow/handoff_views.tcl
 	$(call view_session,tne_top,lef)

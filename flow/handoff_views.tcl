@@ -34,27 +34,8 @@ set corner $view
 read_libraries [list $corner]
 read_db $from_dir/$design/final.odb
 
-# write_timing_model counts an input's driving cell into every arc, and
-# set_drive does not take a driving cell off again, so the functional
-# constraints are read from a copy without set_driving_cell.
-set sdc_dir [exec mktemp -d]
-foreach file [glob flow/constraints/$design.*.sdc] {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-  if {[regexp -line {^[^#]*set_driving_cell} $text]} {
-    error "$file: a set_driving_cell is left after filtering"
-  }
-  set channel [open $sdc_dir/[file tail $file] w]
-  puts -nonewline $channel $text
-  close $channel
-}
-
 set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-read_sdc $sdc_dir/$design.func.sdc
-file delete -force $sdc_dir
+read_constraints_undriven
 set_propagated_clock [all_clocks]
 
 set_parasitics
