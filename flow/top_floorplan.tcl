@@ -160,7 +160,7 @@ proc fence_registers {name pattern x0 x1} {
 proc segment_x {link fraction} {
   global partitions
   set box [[dict get $partitions $link] getBBox]
-  return [ord::dbu_to_microns [expr {[$box xMin] + $fraction * ([$box xMax] - [$box xMin])}]]
+  return [expr {[ord::dbu_to_microns [$box xMin]] + $fraction * [ord::dbu_to_microns [$box getDX]]}]
 }
 
 # The west chain's register stage sits in the west half of link 2's
