@@ -20,6 +20,7 @@ set top_spef  $::env(FLAT_TOP_SPEF)
 set link_v    $::env(FLAT_LINK_V)
 set link_spef $::env(FLAT_LINK_SPEF)
 set trees_only [expr {[info exists ::env(FLAT_TREES_ONLY)] && $::env(FLAT_TREES_ONLY) eq "1"}]
+set gray_only  [expr {[info exists ::env(FLAT_GRAY_ONLY)] && $::env(FLAT_GRAY_ONLY) eq "1"}]
 
 set failures 0
 set checked  0
@@ -268,6 +269,18 @@ if {$extra_sdc ne ""} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- Gray buses
+# The buses need the partition's crossing bounds on every copy, so they
+# are measured here, after those are applied.
+if {$gray_only} {
+  step "Gray pointer buses"
+  set flat_session 1
+  set gray_level   tne_top
+  set gray_corner  $corner
+  source scripts/gray_report.tcl
+  finish
+}
 
 # ---------------------------------------------------------------- trees
 # In the shift mode scan_en holds every clock gate open, and OpenSTA then
