@@ -106,7 +106,8 @@ and slew of one clock-gated word of the write-data entries. Flat timing across b
 misses setup by 203.3 ps on the outbound rows into link 0 at the west end
 and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
 ps of skew among flip-flops, the latest at the clock-gated write-data
-entries. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
+entries. All 48 Gray pointer buses of run 27, timed flat with run 24's
+partition, are within their bounds at SS and FF. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -146,7 +147,7 @@ figure measured so far, and the run that gave it.
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
@@ -179,6 +180,7 @@ installs the Debian packages that it calls.
 | `scripts/xcheck.sh` | four-state reset simulation of both levels in Icarus |
 | `scripts/clock_trees`, `scripts/flat_timing` | clock-tree insertion and skew, and flat timing across both levels |
 | `scripts/utilization`, `scripts/slvt_share` | utilization and SLVT share of each level |
-| `scripts/gray_report LEVEL DB` | the per-bus Gray pointer report |
+| `scripts/gray_report tne_link DB [SPEF]` | the per-bus Gray pointer report of the partition alone, at SS and FF |
+| `scripts/gray_report tne_top TOP_V TOP_SPEF LINK_V LINK_SPEF` | the same for all 48 buses, with both levels timed flat (`runs/gray_report_top.txt` holds its output on runs 27 and 24) |
 
 Build output goes to `build/`, which is not tracked.
