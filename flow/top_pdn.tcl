@@ -14,13 +14,14 @@ set_voltage_domain -power VDD -ground VSS
 # ---------------------------------------------------------------- core grid
 # The strip's rails reach M6 through M5 straps. M6 and M7 span the whole
 # outline, and the chip grid feeds the M7 straps. The V6 cuts are spread
-# to the deck's spacing.
+# to the deck's spacing. M7 straps every 10.8 um left 2.4% of drop in the
+# hub (run 27, bumps over the strip), so they stand every 5.4 um.
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 1.500
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch  5.400 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
