@@ -216,6 +216,13 @@ eco-top:          $(TOP)/eco.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
 
+# ---------------------------------------------------------------- PHY views
+# Budget models of the PHY interface for chip integration, one pair of
+# Liberty files a corner
+.PHONY: phy-views
+phy-views: scripts/phy_views.py signoff/tne_top.limits.toml $(SETTINGS)
+	python3 scripts/phy_views.py --out build/phy_views
+
 # ---------------------------------------------------------------- sign-off
 # Both levels to GDS, the signoff command on each, then the project's own
 # checks of what signoff does not judge. Every step runs, and the target
