@@ -237,6 +237,7 @@ signoff: $(LINK)/final.gds $(LINK_VIEWS) $(TOP)/final.gds
 	scripts/clock_trees --spef $(LINK)/final.spef $(LINK)/final.odb || failed=1; \
 	scripts/clock_trees --spef $(TOP)/final.spef --link-spef $(LINK)/final.spef $(TOP)/final.odb $(LINK)/final.odb || failed=1; \
 	scripts/flat_timing $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
+	scripts/phy_timing $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
 	scripts/gray_report tne_link $(LINK)/final.odb $(LINK)/final.spef || failed=1; \
 	scripts/scan_shift.sh --stage final tne_link tne_top || failed=1; \
 	scripts/xcheck.sh || failed=1; \
