@@ -142,7 +142,7 @@ figure measured so far, and the run that gave it.
 | Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 26 routed: -312.3 ps setup (head-data clock-gate enables), hold -46.3 ps | run 24, 26 and 27 with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
@@ -178,6 +178,8 @@ installs the Debian packages that it calls.
 | `scripts/scan_shift.sh [LEVEL]` | scan shift through every chain of a level |
 | `scripts/xcheck.sh` | four-state reset simulation of both levels in Icarus |
 | `scripts/clock_trees`, `scripts/flat_timing` | clock-tree insertion and skew, and flat timing across both levels |
+| `make phy-views` | the PHY's Liberty budget views at every corner, into `build/phy_views` |
+| `scripts/phy_timing` | the routed top with the PHY views on its pins, at SS and FF |
 | `scripts/utilization`, `scripts/slvt_share` | utilization and SLVT share of each level |
 | `scripts/gray_report LEVEL DB` | the per-bus Gray pointer report |
 
