@@ -216,6 +216,13 @@ eco-top:          $(TOP)/eco.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
 
+# ---------------------------------------------------------------- PHY views
+# Budget models of the PHY interface for chip integration, one pair of
+# Liberty files a corner
+.PHONY: phy-views
+phy-views: scripts/phy_views.py signoff/tne_top.limits.toml $(SETTINGS)
+	python3 scripts/phy_views.py --out build/phy_views
+
 # ---------------------------------------------------------------- hand-off views
 # Every view of both levels in one folder, from the final databases of a
 # build, which may be another checkout's (VIEWS_FROM). Its inputs are named
@@ -296,11 +303,12 @@ signoff: $(LINK)/final.gds $(LINK_VIEWS) $(TOP)/final.gds
 	scripts/clock_trees --spef $(LINK)/final.spef $(LINK)/final.odb || failed=1; \
 	scripts/clock_trees --spef $(TOP)/final.spef --link-spef $(LINK)/final.spef $(TOP)/final.odb $(LINK)/final.odb || failed=1; \
 	scripts/flat_timing $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
+	scripts/phy_timing $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
 	scripts/gray_report tne_link $(LINK)/final.odb $(LINK)/final.spef || failed=1; \
 	scripts/gray_report tne_top $(TOP)/final.v $(TOP)/final.spef $(LINK)/final.v $(LINK)/final.spef || failed=1; \
 	scripts/scan_shift.sh --stage final tne_link tne_top || failed=1; \
 	scripts/xcheck.sh || failed=1; \
-	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory phy-views views || failed=1; \
 	exit $$failed
 
 # ---------------------------------------------------------------- protocol models
