@@ -12,6 +12,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# The top's fences have steered global placement too. The legalizer takes a
+# region as a fence against every cell outside its group, and the port and
+# repair buffers that land in one join no group, so the regions go as well.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 

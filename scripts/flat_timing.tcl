@@ -171,6 +171,24 @@ if {$trees_only} {
 }
 result $item/sdc [expr {[llength $sdc_messages] == 0}] $sdc_text
 
+# ---------------------------------------------------------------- shift case
+# An ICG cell whose SE is held at 1 passes no clock edge in OpenSTA, which
+# left every register behind a gate untimed in the shift mode. There
+# scan_en is held at the scan flops' SE pins only, and the gates' SE pins
+# stay free, so the gated registers are timed with the gate passing the
+# clock as it does while the chains shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  set gates [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]]
+  set_case_analysis 1 $scan_enables
+  result $item/shift_case [expr {[llength $scan_enables] > 0 && $gates > 0}] \
+    "scan_en held at [llength $scan_enables] scan flop SE pins, free at $gates clock gates"
+}
+
 # The partition's crossings, for each copy on that copy's clocks. Each line
 # of the partition's file must be one that is understood here.
 set text ""
