@@ -686,8 +686,25 @@ the INIT interval (32). The following table gives the cases examined.
        delays the first INIT by 64 cycles. That variant fails ``errors``
        on a second LCF pair two cycles after the first, selected for a
        NACK that the first pair's lane 1 word already carried, which is a
-       separate defect of the LCF scheduling.
+       separate defect of the LCF scheduling (C6e).
      - not covered
+   * - C6e
+     - An LCF sent in the last word of a control pair or of a frame updates
+       the sent ``E`` and the NACK flag only at the clock edge. In that
+       same cycle the selection still sees them as unsent and chooses
+       another LCF pair, which repeats the ACK or NACK two cycles later.
+     - Defect, minor. The repeated ACK is harmless to the receiver, but the
+       pair takes a slot that a frame could use, and a repeated NACK can
+       restart the neighbour's transmission a second time. It was found
+       by the gate-level simulation of routed run 28, where ``partner_reset``
+       with random initial values (seed 3) saw a pair repeat ``ACK(26)``
+       after 2 cycles against the testbench's bound of 21.7.
+     - Fixed. No LCF pair is selected in a cycle in which an LCF is sent
+       (specification 4.7 asks for a standalone pair only when ``E`` has
+       changed since it was last sent).
+     - ``partner_reset`` with seed 3 on the RTL fails before the fix and
+       passes after it. Every run passes with seeds 1 and 3 on the fixed
+       RTL.
 
 2.8 Open items
 --------------

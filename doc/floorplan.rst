@@ -68,6 +68,13 @@ Starting utilization           53.8%
 The plan expected 25,000 cells and an outline of about 86 x 118 um. The
 same equations give that outline back for a netlist of that size.
 
+The outline was frozen at the RTL freeze with the figures above. Later
+netlists are placed in it, and the floorplan report gives the derived
+outline beside it. The marker hold of design review C6c grew the scan
+netlist to 6,002 um², for which the equations give a height of
+143.640 um, one row pair more, and a starting utilization of 53.9% in the
+frozen outline.
+
 2.2 SRAMs
 ---------
 

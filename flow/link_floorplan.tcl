@@ -40,8 +40,9 @@ set constant  [expr {-2 * $intercept * $core_margin_y - $core_need}]
 set height    [expr {(-$linear + sqrt($linear * $linear - 4 * $slope * $constant)) / (2 * $slope)}]
 set width     [expr {$slope * $height + $intercept + 2 * $core_margin_x}]
 
-set die_width  [expr {$partition_step * ceil($width / $partition_step)}]
-set die_height [expr {2 * $row_height * ceil($height / (2 * $row_height))}]
+set derived_width  [expr {$partition_step * ceil($width / $partition_step)}]
+set derived_height [expr {2 * $row_height * ceil($height / (2 * $row_height))}]
+lassign $frozen_die die_width die_height
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -158,6 +159,7 @@ tapcell \
 set utilization [expr {100.0 * $std_area / ([core_area] - $sram_area)}]
 set channel [open $build_dir/reports/floorplan.txt w]
 puts $channel [format "die_um          %.3f x %.3f" $die_width $die_height]
+puts $channel [format "derived_die_um  %.3f x %.3f" $derived_width $derived_height]
 puts $channel [format "core_area_um2   %.1f" [core_area]]
 puts $channel [format "sram_area_um2   %.1f" $sram_area]
 puts $channel [format "cell_area_um2   %.1f" $std_area]

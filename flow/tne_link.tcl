@@ -22,6 +22,10 @@ set block_libs(typical)  {}
 set core_margin_x        1.080
 set core_margin_y        1.080
 set target_utilization   0.54
+
+# The outline that this derivation gave at the RTL freeze, in um. Later
+# netlists are placed in it, and the derivation is only reported.
+set frozen_die           {103.248 143.100}
 set macro_step           2.160
 
 set north_band          10.800
@@ -56,10 +60,11 @@ set picture_width     1200
 set placement_density 0.64
 set setup_margin      40
 
-# Routed wires came out longer than placement's estimate, and signoff read
-# up to 0.36 ns against the 0.32 ns limit (run 10), so repair aims a fifth
-# below the limit.
-set slew_margin       20
+# Routed wires came out longer than placement's estimate. Signoff read up
+# to 0.36 ns against the 0.32 ns limit with repair aimed a fifth below it
+# (run 10), and 0.34 ns on a 53 um SRAM input wire and a 58 um hop to a
+# scan output (run 28), so repair aims 35% below the limit.
+set slew_margin       35
 
 # Two mux selects of the replay unit each left placement on one buffer
 # with over 100 loads, whose routed slews missed the limit (run 13), so
@@ -71,7 +76,9 @@ set max_fanout        64
 # took 308 ps (run 24), so the tree is built of SLVT buffers.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set hold_margin       5
+# Routed hold at FF read -5.8 ps on scan hops between two leaves of one
+# gated tree with a 5 ps margin (run 28)
+set hold_margin       12
 
 # Four levels above their flops put the SRAM clock pins 150 ps ahead of the
 # latest flop (run 24), outside the 100 ps skew window. One level keeps

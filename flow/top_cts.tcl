@@ -536,25 +536,34 @@ while {[tcl::mathfunc::max {*}[lmap link $strip_links {mean [strip_arrivals $lin
   estimate_parasitics -placement
 }
 
-# The first round adds one buffer to every early strip and so measures
-# what one buffer is worth there. Later rounds add or take out what
-# remains at once, since every round costs a full timing update. A strip
-# within half a buffer of the target is left as it is.
-proc take_out {buffer} {
-  set block [ord::get_db_block]
-  set inst   [$block findInst $buffer]
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
+# The delay buffer next to a tap is found through the tap's input, since
+# insert_buffer may add a number to the name that it is given.
+proc take_out {tap} {
+  global clock_delay_buffer
+  set block  [ord::get_db_block]
+  set input  [[[$block findInst $tap] findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_delay_buffer} {
+    error "no delay buffer drives $tap"
+  }
+  set inst  [$driver getInst]
+  set above [[$inst findITerm A] getNet]
+  foreach iterm [$input getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
-      $iterm connect $input
+      $iterm connect $above
     }
   }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  odb::dbNet_destroy $input
 }
 
+# The first round adds one buffer to every early strip and so measures
+# what one buffer is worth there. Later rounds add or take out what
+# remains at once, since every round costs a full timing update, and
+# measure the worth again over all the buffers in place, since the first
+# buffer in front of a loaded tap is worth more than the next. A strip
+# within half a buffer of the target is left as it is.
 set target [expr {[tcl::mathfunc::max {*}[pin_arrivals slow]] + $partition_clock_latency}]
 set strip_delays [dict create]
 set step [dict create]
@@ -566,14 +575,15 @@ for {set round 1} {1} {incr round} {
   set change [dict create]
   foreach link $strip_links {
     set arrival [mean [strip_arrivals $link slow]]
-    if {[dict get $step $link] == 0.0 && [dict get $strip_delays $link] > 0} {
-      dict set step $link [expr {($arrival - $start_arrival($link)) / [dict get $strip_delays $link]}]
-    }
     if {$round == 1} {
       set start_arrival($link) $arrival
+    } elseif {[dict get $strip_delays $link] > 0} {
+      dict set step $link [expr {($arrival - $start_arrival($link)) / [dict get $strip_delays $link]}]
     }
     set missing [expr {$target - $arrival}]
     set unit [dict get $step $link]
+    puts [format "balance round %d strip %d: mean %.1f ps, target %.1f, %d delay buffers of %.1f ps" \
+      $round $link $arrival $target [dict get $strip_delays $link] $unit]
     if {abs($missing) <= max($balance_tolerance, $unit / 2)} {
       continue
     }
@@ -594,14 +604,14 @@ for {set round 1} {1} {incr round} {
   if {[dict size $change] == 0} {
     break
   }
-  if {$round > 4} {
-    error "strips [dict keys $change] are still off the partitions' mean after four rounds"
+  if {$round > 6} {
+    error "strips [dict keys $change] are still off the partitions' mean after six rounds"
   }
   dict for {link count} $change {
     for {set index 0} {$index < abs($count)} {incr index} {
       set number [dict get $strip_delays $link]
       if {$count < 0} {
-        take_out clk_trunk_strip${link}_delay$number
+        take_out clk_trunk_strip$link
         dict incr strip_delays $link -1
         continue
       }

@@ -347,7 +347,10 @@ module tne_link_tx
   assign marker_due     = marker_count_q[8];
   assign marker_open    = (marker_gap_q == 6'd63);
   assign init_due       = !up_q && (init_count_q == 6'd63);
-  assign lcf_due        = up_q && (nack_due_q || (rx_expected != sent_expected_q) || (idle_count_q == 5'd31));
+  // An LCF that goes out in this cycle updates the sent count only at the
+  // edge, so the same cycle must not select another pair for it
+  assign lcf_due        = up_q && !lcf_used
+                          && (nack_due_q || (rx_expected != sent_expected_q) || (idle_count_q == 5'd31));
   assign send_in_window = within_window(send_q - ack_q) && within_window(next_q - send_q);
   assign need_restart   = up_q && (restart_due_q ? (send_q != ack_q) : !send_in_window);
   assign frame_ready    = up_q && row_valid && (row_index == 2'd0) && (row_seq == send_q);
