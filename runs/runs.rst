@@ -343,6 +343,16 @@ the DRC column of run 10 gives the router's violation counts.
      - 0
      - 0 router markers at iteration 12 (45,952 at iteration 0)
      - 12,501
+   * - 28
+     - tne_link, RTL of commit 9f75445 (marker hold of C6c), flow of commit 56508cc
+     - detailed route (0 markers at iteration 5), ECO of 24 flavour swaps, GDS (global route -77.7 ps, hold -8.4 ps)
+     - 33,264
+     - +6.0 (-8.6 before the ECO)
+     - 0
+     - -3.4 (-10.5 before the ECO)
+     - 0
+     - 0 router markers (16,973 at iteration 0)
+     - 6,693
 
 2. Records
 ==========
@@ -949,3 +959,52 @@ the tap stage registers. The clock skew and slew sit on one word of the
 write-data entries behind its clock gate, whose net has not been traced
 yet. The shift simulation passes through all 106 chains of routed run 27.
 
+The top's power and IR checks were run on run 27's database once the
+locked limits no longer named the partition's SRAM at the top. Power
+passed at 41.56 mW. The drop read 7.44% on VDD and 7.68% on VSS at
+``u_ibc.u_credit_ram``, with one source point on the M7 strap under each
+bump in two rows. M6 and M7 read about 0.4 ohm a square in sign-off, and
+the strip's current flowed sideways to the middle of the hub between the
+two rows. Three rows read 2.77% and 4.51%, and four rows with each pad on
+the two straps of its rail under it read 2.41% and 2.37% (2.02% at worst
+away from the SRAM). The grid was then given M7 straps every 5.4 um and
+the four rows of bumps, which no routed top has been measured with yet.
+
+Run 28 routes the partition with the marker hold of design review C6c,
+SLVT clock buffers, SRAM clocks one level above their nearest flop and a
+buffer on each scan hop over 25 um (50 hops). It ran on a faster machine
+than the earlier runs, on the same 12 threads, and reached GDS in 46
+minutes, 35 of them in detailed routing. Its global route read -77.7 ps
+of setup at the replay time-out data and -8.4 ps of hold, and its ECO made
+10 swaps for slew and 14 for hold. The core tree, timed by
+``scripts/clock_trees`` with the routed SPEF, reached its sinks at 236.6
+ps mean and 278.6 ps at most at SS, with 72.9 ps of skew counting the SRAM
+clock pins (150.4 ps in run 24). The partition's budget is 250 ps. The
+tree builder had put five delay buffers of about 14 ps in front of the
+register tree to balance it against the gated branches, whose clock
+gates are RVT ``ICGx1`` cells placed about 116 to 150 ps into the tree.
+
+A whole signoff run on run 28 gave SIGNOFF FAIL with 24 checks passed.
+
+.. code-block:: text
+
+    electrical  slew/func/SS: 2 pins over; worst _40315_/A2 0.3415 ns, scan_out_buffer_1/A 0.3272 ns (at most 0.32)
+    slack       hold/func/FF: -0.00578 ns, u_tx_fifo.g_entry[7].data_q[62]_reg/QN to ...data_q[111]_reg/SI; 3 of 20693 endpoints
+    gatesim     synth and final /test=partner_reset seed3: LCF pair from the DUT repeats ACK(26) after 2.0 cycles, bound 21.7
+    goals       die_area_um2: 14831 (at most 14775)
+    record      bench waits changed with the marker hold (ack wait 239.12 ns against 231.86 recorded)
+
+The nine scan-hop slews of run 24 are gone. The two slews left are a
+53 um wire from a BUFx2 to an SRAM data input and the 58 um hop from the
+last flop of chain 1 to its scan-out buffer, which placement had pulled
+toward the port. Both read under placement's 20% margin. The hold misses
+are scan hops between two leaves of one gated tree whose routed delays
+differ by 26 ps. The gate-level simulation found a defect of the RTL
+(design review C6e): an LCF sent in the last word of a pair left the
+selection free to send another LCF pair in the same cycle. The RTL bench
+with seed 3 shows it too, and passes every run with seeds 1 and 3 once
+the selection excludes that cycle. The outline had been derived from the
+cell area at each floorplan, and the marker hold's cells added a row pair
+(143.640 um), so the floorplan now holds the frozen outline. The
+partition's repair aims 35% below the slew limit and 12 ps above hold for
+the next run.
