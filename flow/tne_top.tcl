@@ -58,7 +58,11 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 # ---------------------------------------------------------------- placement
 # Wide enough that the strip's cells show
 set picture_width     4000
-set placement_density 0.50
+
+# At 0.50 the hub filled the strip's whole height between 430 and 670 um,
+# and global routing left 3,770 overflows on 1,028 gcells of the hub, most
+# of them between 550 and 600 um (run 28 trial), so the hub spreads wider.
+set placement_density 0.40
 set setup_margin      20
 set slew_margin       20
 
