@@ -125,8 +125,12 @@ Run names are those of the testbench (``+test=NAME``).
      - No idle inside a frame (the FIFO releases a frame's first pair only
        with two pairs held), and a grant before the verdict is answered
        NOT_READY and repeated (specification 3.5, 5.2).
-     - ``latency``; no run puts an idle inside a frame toward the
-       design, so NOT_READY is open in the pending list
+     - ``latency``; ``errors``, whose neighbours pause 20 cycles inside
+       and after every frame of a 16-datagram message, so that each grant
+       reaches its partition before the TERM and is answered NOT_READY
+       and repeated. Every datagram is written once with its payload
+       checked, with no NACK and no receive error. A planted fault that
+       answers such a grant with the slot's previous verdict fails the run
    * - S2
      - One bit error in an idle slipped a lane, and the loss of alignment
        triggered INIT, which dropped datagrams that go-back-N could recover.
@@ -605,7 +609,16 @@ table gives the cases examined.
        hold a notification back for 64 cycles or more. The longest waits
        with room were 21 cycles in ``partner_reset`` and 27 in ``axi`` (78
        in all in both). An age count one bit short, planted as a fault,
-       fails ``partner_reset`` with 102 cycles.
+       fails ``partner_reset`` with 102 cycles. With every output buffer
+       ready, the halves cannot keep a datagram ready in every cycle, so
+       a notification finds a free cycle within about 13 cycles. The
+       last phase of ``axi`` therefore refuses every fifth write data
+       beat, which holds the channel below the halves' rate while link 3
+       stages a notification every few dozen cycles. Seven notifications
+       were then held 64 or 65 cycles, with room in 51 or 52 of them, and
+       the run must hold one for the age limit with room in three quarters
+       of it. An age limit of 128 cycles, planted as a fault, fails
+       ``axi`` with 103 cycles.
 
 2.7 Deskew search bound
 -----------------------

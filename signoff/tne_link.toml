@@ -100,3 +100,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# ---------------------------------------------------------------- planted faults
+# Design faults in the partition that only the bench's newer checks catch
+[[fault]]
+patch = "tests/cases/tb_not_ready_stale.patch"
+fails = "bench:run/test=errors"

@@ -195,3 +195,7 @@ fails = "bench:run/test=pacing"
 [[fault]]
 patch = "tests/cases/tb_space_gap.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tb_notify_age_128.patch"
+fails = "bench:run/test=axi"

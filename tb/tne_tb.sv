@@ -536,6 +536,7 @@ module tne_tb;
       host_burst[l]      = 1;
       partner_timeout[l] = REPLAY_TIMEOUT_RESET;
       refresh_gap_min_cycles[l] = 1.0e9;
+      marker_pin_gap_min[l]     = 1.0e9;
       cable_from_dut_cycles[l]            = CABLE_FROM_DUT;
       cable_to_dut_cycles[l][l % 2]       = CABLE_TO_DUT;
       cable_to_dut_cycles[l][1 - (l % 2)] = CABLE_TO_DUT - LANE_SKEW;
@@ -969,6 +970,8 @@ module tne_tb;
 
     // Down until the guard has passed, and for a cable delay after that
     for (int l = 0; l < LINKS; l++) begin
+      dut_tx_mark_ns[l]  = released;
+      dut_tx_first_ns[l] = 0.0;
       dut_down_from[l]  = asserted + 150.0;
       dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
                           + real'(cable_from_dut_cycles[l]) * period_ns;
@@ -1713,6 +1716,32 @@ module tne_tb;
     host_beyond_space[5][6] = 1;
     wait_traffic(2000.0);
     check_losses();
+
+    // Notifications age while the halves stay ready. The memory refuses
+    // every fifth write data beat, which keeps the channel below the halves'
+    // rate, so datagrams wait in every assembly buffer, and link 3's short
+    // messages stage a notification every few dozen cycles. Only the age
+    // limit then ends a notification's wait, and four in five of its cycles
+    // have room in the output buffers.
+    slave_b_late[1]      = 0;
+    slave_b_late[7]      = 0;
+    slave_w_refuse_every = 5;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 3) begin
+        plan(DIR_IN, l, 12, 2, 0);
+      end else begin
+        plan(DIR_IN, l, 3, 16, l + 4);
+      end
+    end
+    wait_traffic(4000.0);
+    #300;
+    check_losses();
+    slave_w_refuse_every = 0;
+    if (notify_aged_ready == 0) begin
+      fail($sformatf("no notification was held %0d cycles with room in the output buffers for three quarters of them, so the age limit went untimed",
+                     u_host.NOTIFY_AGE));
+    end
   endtask
 
   // ==========================================================================
@@ -1817,6 +1846,75 @@ module tne_tb;
     expect_links_up();
   endtask
 
+  // ==========================================================================
+  // Marker pairs after coming up and after a flush
+  // ==========================================================================
+
+  // The DUT sends a marker pair when it comes up and after a flush, ahead of
+  // any other pair. With short cables, the INIT_ACK that brings it up, and
+  // the INIT of a neighbour reset as soon as a marker pair arrives, reach the
+  // DUT a few dozen cycles after its previous marker pair. The receiver's
+  // deskew search pairs markers correctly only when pairs are at least
+  // MARKER_SPACING cycles apart, which every lane checks at the DUT's
+  // transmit pins.
+  task automatic run_markers();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      cable_from_dut_cycles[l]  = 3 + 2 * l;
+      cable_to_dut_cycles[l][0] = 3 + l;
+      cable_to_dut_cycles[l][1] = 4 + l;
+      marker_spacing_check[l]   = 1'b1;
+      partner_quiet_check[l]    = 1'b1;
+    end
+    bring_up();
+    wait_links_up(3000.0);
+    #300;
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      partner_reset_at_marker[l] = 1'b1;
+    end
+    #600;
+    wait_links_up(3000.0);
+    #300;
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      plan(DIR_OUT, l, 2, 4, l);
+      plan(DIR_IN, l, 2, 4, l + 2);
+    end
+    wait_traffic(3000.0);
+    read_counters();
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (partner_reset_at_marker[l]) begin
+        fail($sformatf("link %0d: the neighbour saw no marker pair to reset on", l));
+      end
+      if (marker_pin_gap_min[l] > 1.0e8) begin
+        fail($sformatf("link %0d: no two marker pairs seen at the DUT's transmit pins", l));
+      end
+    end
+    expect_links_up();
+  endtask
+
+  // Every neighbour is up, within a time limit
+  task automatic wait_links_up(real limit_ns);
+    real start;
+    bit  all_up;
+    start = $realtime;
+    do begin
+      #20;
+      all_up = 1'b1;
+      for (int l = 0; l < LINKS; l++) begin
+        all_up &= partner_up[l];
+      end
+    end while (!all_up && $realtime - start < limit_ns);
+    if (!all_up) begin
+      fail($sformatf("neighbours not up within %0.0f ns", limit_ns));
+    end
+  endtask
+
   // The memory slave times every notification's wait, but the bound only
   // matters once a notification has been held back past the age limit, which
   // takes memory stalls
@@ -1829,18 +1927,18 @@ module tne_tb;
 
   // Notification waits, bounded at the pins by the host's memory slave
   function automatic void notify_summary();
-    note($sformatf("notifications: %0d timed, %0d untimed, %0d at the pins %0d cycles or more after staging, longest wait %0d cycles with room in the output buffers, %0d in all",
-                   notify_timed, notify_untimed, notify_aged, u_host.NOTIFY_AGE, notify_wait_max,
-                   notify_wait_wall_max));
+    note($sformatf("notifications: %0d timed, %0d untimed, %0d at the pins %0d cycles or more after staging (%0d of them with room in three quarters), longest wait %0d cycles with room in the output buffers, %0d in all",
+                   notify_timed, notify_untimed, notify_aged, u_host.NOTIFY_AGE, notify_aged_ready,
+                   notify_wait_max, notify_wait_wall_max));
   endfunction
 
   // Extremes of the DUT's block stream, for the margins of its checks
   function automatic void stream_summary();
     /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
-      note($sformatf("link %0d: marker gap %0.1f cycles %0d pairs, refresh gap %0.1f to %0.1f cycles, idle ACK %0.1f cycles",
-                     l, marker_gap_max_cycles[l], marker_gap_max_pairs[l], refresh_gap_min_cycles[l],
-                     refresh_gap_max_cycles[l], idle_ack_max_cycles[l]));
+      note($sformatf("link %0d: marker gap %0.1f cycles %0d pairs (%0.1f cycles at least at the pins), refresh gap %0.1f to %0.1f cycles, idle ACK %0.1f cycles",
+                     l, marker_gap_max_cycles[l], marker_gap_max_pairs[l], marker_pin_gap_min[l],
+                     refresh_gap_min_cycles[l], refresh_gap_max_cycles[l], idle_ack_max_cycles[l]));
     end
   endfunction
 
@@ -1868,6 +1966,7 @@ module tne_tb;
       "replay":        run_replay();
       "axi":           run_axi();
       "pacing":        run_pacing();
+      "markers":       run_markers();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     stream_summary();

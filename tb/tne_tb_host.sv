@@ -567,6 +567,9 @@ module tne_tb_host
     if (wall >= NOTIFY_AGE) begin
       notify_aged++;
     end
+    if (wall >= NOTIFY_AGE && 4 * room >= 3 * wall) begin
+      notify_aged_ready++;
+    end
     if (int'(wall) > notify_wait_wall_max) begin
       notify_wait_wall_max = int'(wall);
     end
@@ -730,7 +733,8 @@ module tne_tb_host
         w_stall = stall_length(slave_w_stall_percent, 24);
       end
       m_axi_awready <= (aw_stall == 0) && (slave_aw.size() < 8);
-      m_axi_wready  <= (w_stall == 0) && (slave_bursts.size() < 8);
+      m_axi_wready  <= (w_stall == 0) && (slave_bursts.size() < 8)
+                       && (slave_w_refuse_every == 0 || slave_cycle % slave_w_refuse_every != 0);
 
       // Responses of one ID in order, those of a late link overtaken by others
       if (!b_offered) begin

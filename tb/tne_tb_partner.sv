@@ -230,8 +230,34 @@ module tne_tb_partner
     end
   endfunction
 
+  // The DUT's blocks as they left its transmit pins, for the marker spacing
+  // and the first block after a reset
+  real marker_pin_ns [LANES];
+
+  function automatic void pin_block(int n, block_t block, real pin_ns);
+    real gap;
+    if (block.ctl && block.data == MARKER_BLOCK) begin
+      if (marker_pin_ns[n] > 0.0) begin
+        gap = (pin_ns - marker_pin_ns[n]) / core_period_ns;
+        if (gap < marker_pin_gap_min[LINK]) begin
+          marker_pin_gap_min[LINK] = gap;
+        end
+        if (marker_spacing_check[LINK] && gap < real'(MARKER_SPACING)) begin
+          fail($sformatf("link %0d lane %0d: marker blocks %0.1f cycles apart at the DUT's transmit pins, bound %0d",
+                         LINK, n, gap, MARKER_SPACING));
+        end
+      end
+      marker_pin_ns[n] = pin_ns;
+    end
+    if (!(block.ctl && block.data == IDLE_BLOCK) && dut_tx_first_ns[LINK] == 0.0
+        && pin_ns > dut_tx_mark_ns[LINK]) begin
+      dut_tx_first_ns[LINK] = pin_ns;
+    end
+  endfunction
+
   // Block lock and idle drop on one received block
-  function automatic void lane_block(int n, bit bad, logic [1:0] sync, logic [63:0] payload);
+  function automatic void lane_block(int n, bit bad, logic [1:0] sync, logic [63:0] payload,
+                                     real pin_ns);
     block_t block;
 
     if (!rx_locked[n]) begin
@@ -251,8 +277,9 @@ module tne_tb_partner
       window_bad[n]++;
     end
     if (window_bad[n] >= 16) begin
-      rx_locked[n]    = 1'b0;
-      good_headers[n] = 0;
+      rx_locked[n]     = 1'b0;
+      good_headers[n]  = 0;
+      marker_pin_ns[n] = 0.0;
       partner_lock_losses[LINK]++;
       rxq[n].delete();
       return;
@@ -269,6 +296,7 @@ module tne_tb_partner
     end
 
     block = bad ? make_block(1'b1, 64'h0) : make_block(sync == SYNC_CTRL, payload);
+    pin_block(n, block, pin_ns);
     lane_frame(n, block);
     if (!(block.ctl && block.data == IDLE_BLOCK)) begin
       rxq[n].push_back(block);
@@ -282,8 +310,13 @@ module tne_tb_partner
     logic [57:0]  descrambler;
     logic [31:0]  line [LINE_DEPTH];
     int unsigned  line_ptr;
+    real          last_edge;
+    real          period;
 
     initial begin
+      last_edge        = 0.0;
+      period           = 1.0;
+      marker_pin_ns[n] = 0.0;
       gear             = '0;
       gear_bits        = 0;
       descrambler      = '0;
@@ -310,7 +343,11 @@ module tne_tb_partner
       bit          bad;
       int          delay;
 
-      delay = cable_from_dut_cycles[LINK];
+      if (last_edge > 0.0) begin
+        period = $realtime - last_edge;
+      end
+      last_edge = $realtime;
+      delay     = cable_from_dut_cycles[LINK];
       line[line_ptr % LINE_DEPTH] = lane_rx_data[n];
       word     = line[(line_ptr + LINE_DEPTH - delay) % LINE_DEPTH];
       line_ptr = line_ptr + 1;
@@ -338,7 +375,7 @@ module tne_tb_partner
           end
           gear      = gear >> 66;
           gear_bits = gear_bits - 66;
-          lane_block(n, bad, sync, payload);
+          lane_block(n, bad, sync, payload, $realtime - real'(delay) * period);
 
           // Lock lost: the boundary slips by one bit as well
           if (!rx_locked[n] && bad) begin
@@ -408,6 +445,7 @@ module tne_tb_partner
   int unsigned pair_count;
   int unsigned resend_left;
   int unsigned gap_left;
+  bit          reset_due;
 
   // DUT's block stream as received
   real         core_period_ns;
@@ -492,6 +530,7 @@ module tne_tb_partner
     lcf_seen       = 1'b0;
     frame_word_ns  = 0.0;
     lcf_standalone = 1'b0;
+    reset_due      = 1'b0;
     link_reset();
   end
 
@@ -907,6 +946,10 @@ module tne_tb_partner
   // at most one frame late
   function automatic void marker_pair();
     real gap;
+    if (partner_reset_at_marker[LINK] && up) begin
+      partner_reset_at_marker[LINK] = 1'b0;
+      reset_due = 1'b1;
+    end
     if (marker_seen && stream_checked(marker_last_ns)) begin
       gap = ($realtime - marker_last_ns) / core_period_ns;
       if (gap > marker_gap_max_cycles[LINK]) begin
@@ -1351,6 +1394,11 @@ module tne_tb_partner
         replay_timer = 0;
       end
       accept();
+      if (reset_due) begin
+        reset_due = 1'b0;
+        note($sformatf("link %0d: neighbour reset right after a marker pair from the DUT", LINK));
+        core_reset();
+      end
       if (!up) begin
         init_timer++;
       end

@@ -36,6 +36,7 @@ package tne_tb_pkg;
   localparam int REPLAY_TIMEOUT_RESET  = 1024;
   localparam int INIT_GUARD            = 1024;   // cycles after reset in which INIT_ACK is ignored
   localparam int FRAME_PAIRS           = 9;
+  localparam int MARKER_SPACING        = 64;     // cycles from one marker pair to the next, at least
 
   // ==========================================================================
   // Types
@@ -99,6 +100,10 @@ package tne_tb_pkg;
   real         dut_down_until        [LINKS];          //   between these times
   bit          partner_reset_request [LINKS];          // reset the model after its next frame
   real         stream_check_from     [LINKS];          // no check of the DUT's block stream before
+  bit          marker_spacing_check  [LINKS];          // marker pairs at the DUT's pins MARKER_SPACING apart
+  bit          partner_reset_at_marker [LINKS];        // reset the model once a marker pair from the DUT arrives
+  real         dut_tx_mark_ns        [LINKS];          // the first block after this time at the DUT's
+  real         dut_tx_first_ns       [LINKS];          //   transmit pins that is not a rate-fill idle
 
   // ==========================================================================
   // Host model controls
@@ -134,6 +139,7 @@ package tne_tb_pkg;
   int unsigned host_unpermitted;                         // datagrams written before their credit was posted
   int          slave_aw_stall_percent;
   int          slave_w_stall_percent;
+  int          slave_w_refuse_every;                     // W refused in every such cycle, when not zero
   int          slave_b_delay          = 2;
   int          slave_b_late           [LINKS];           // extra cycles before the responses of a link
   int unsigned slave_b_overtaken;                        // responses returned ahead of an older one
@@ -141,6 +147,7 @@ package tne_tb_pkg;
   int unsigned notify_timed;                             // notifications whose wait was bounded from the pins
   int unsigned notify_untimed;                           // completed by a discard, which the pins do not show
   int unsigned notify_aged;                              // at the pins a full age limit after staging
+  int unsigned notify_aged_ready;                        // the same, with room in three quarters of the cycles
   int          notify_wait_max;                          // cycles with room in the output buffers
   int          notify_wait_wall_max;                     // all cycles
   bit          slave_error_next;
@@ -168,6 +175,7 @@ package tne_tb_pkg;
   int unsigned ack_wait_count         [LINKS];
   real         idle_ack_max_cycles    [LINKS];   // frame at the DUT's pins to its ACK, DUT idle
   real         marker_gap_max_cycles  [LINKS];
+  real         marker_pin_gap_min     [LINKS];   // marker pairs at the DUT's transmit pins
   int unsigned marker_gap_max_pairs   [LINKS];
   real         refresh_gap_min_cycles [LINKS];   // standalone LCF pairs repeating one ACK
   real         refresh_gap_max_cycles [LINKS];

@@ -48,7 +48,7 @@ without permission (design review C3b, fixed and covered by the `pacing`
 run). Mutants are caught at both levels (tne_link 27 of 30 in run 24's
 signoff run, tne_top 28 of 30 on the RTL of commit 227132b) and coverage
 is 99.1% of lines and 98.6% of branches in tne_link, 99.5% and 98.9% in
-tne_top (CI on commit 63387d9). Seven planted design faults are each
+tne_top (CI on commit 63387d9). Nine planted design faults are each
 caught by the bench, and the four-state reset simulation passes at both
 levels on the RTL of commit 227132b.
 
@@ -120,9 +120,9 @@ reset stretch of `tne_tx_fifo`, the slip count of `tne_lane_rx` and the
 verdict write of `tne_rq`; in tne_top the bad-block count of `tne_lane_rx`.
 The memory slave times every notification's wait against the bound of
 design review C5e, counting only cycles in which no output buffer refused
-its head. The halves stay ready only behind memory stalls, which fill the
-buffers, so an age limit of 128 cycles, twice the specified one, still
-passes. No run holds a credit post behind a staged notification for more
+its head. The halves stay ready only while the memory refuses some beats,
+so the last phase of `axi` refuses every fifth one, and an age limit of
+128 cycles, planted as a fault, fails there. No run holds a credit post behind a staged notification for more
 than a cycle, so the post's own wait (C4e) is not timed. A discard and a
 send of one VC in the same cycle (C3f) cannot be forced from the pins,
 since one staging buffer per half keeps them three cycles apart at the
