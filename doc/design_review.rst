@@ -374,7 +374,14 @@ stage. The following table gives the cases examined.
        master's address and data outputs and no longer the ready inputs.
        Routed and after its swap ECO, run 27 misses setup by 78.8 ps on
        the write-data entries and output setup by 74.4 ps on 11 bits of
-       ``m_axi_wdata``, and hold by 89.5 ps at FF inside the entries. Flat timing of run 26 missed by 495.4 ps on link 0's
+       ``m_axi_wdata``, and hold by 89.5 ps at FF inside the entries.
+       Those setup paths start at ``u_ibc.data_sel_q[0]``, the west half's
+       data select, which reached all 512 bits of its beat, and at the
+       read-pointer copy ``u_ibc.w_read_q[4]``, which drove 66 multiplexer
+       pins. Each half's data select is now copied once per 64-bit word,
+       16 flip-flops that synthesis keeps apart, and the read pointer once
+       per byte of write data, 64 copies of 18 pins each. No run has timed
+       this change yet. Flat timing of run 26 missed by 495.4 ps on link 0's
        replay time-out, driven from a stage register of the east chain's
        tap 6, because synthesis had merged the equal bits of the two chains'
        stage registers. Synthesis now keeps every tap stage register.
@@ -665,8 +672,34 @@ the INIT interval (32). The following table gives the cases examined.
        marker before the flush was lost within ``W`` cycles of it, the
        partition comes up and then applies lane 1 LCFs sent before the
        flush, so ``R`` takes a count from before it.
-     - Open. Proposed: the transmitter holds a marker pair until 64 cycles
-       after the previous one.
+     - Fixed. The transmitter holds a marker pair until 64 cycles after the
+       previous one, and every other pair waits behind it. A frame cut by
+       the flush ends with a NULL pair, since the lanes send IDLEs during
+       the hold (specification 4.6, 4.9). At the pins the pairs are at
+       least 49.6 cycles apart, so at ``W`` = 26 the search cannot reach
+       the next marker at up to 23.6 ns of skew, above the 20 ns of the
+       requirements.
+     - The hold acts in every run as the links come up (31 to 46
+       cycles), and after the two flushes of ``partner_reset`` (36 and 50
+       cycles), where the marker pair was due 28 and 14 cycles after the
+       previous one. An instrumented copy of the partition saw the held
+       pairs 61.9 to 63.9 cycles apart at the pins. No run checks the
+       spacing yet.
+   * - C6d
+     - A core reset starts the count afresh, so the first marker pair after
+       a short reset can follow the last one before it by less than
+       2 ``W``. With a marker copy lost as in C6c, the neighbour pairs
+       lane 0 blocks sent after the reset with lane 1 blocks sent before it.
+     - Defect, minor, found while C6c was fixed. The neighbour is up and
+       armed, so it acts on the INIT and then on a lane 1 field from before
+       the reset. The first pair after a reset leaves the pins about 18
+       cycles after the release, so the reset must end less than about 35
+       cycles after the last pair before it left the pins.
+     - Open. A count that starts at zero after reset closes the case and
+       delays the first INIT by 64 cycles. That variant fails ``errors``
+       on a second LCF pair two cycles after the first, selected for a
+       NACK that the first pair's lane 1 word already carried, which is a
+       separate defect of the LCF scheduling.
      - not covered
 
 2.8 Open items
@@ -689,7 +722,9 @@ They stand in the pending list until each is fixed and covered by a run.
        by 288.3 ps at global route at the head-data clock-gate enables,
        which the read-pointer copies of the output buffers replace; run 27
        on the new RTL misses setup by 78.8 ps routed, on the write-data
-       entries and the AXI master's outputs, and hold by 89.5 ps at FF
+       entries and the AXI master's outputs, and hold by 89.5 ps at FF;
+       the data selects and read pointer behind those setup paths are now
+       copied by word and by byte, not yet timed
    * - C3f
      - minor
      - fixed, but a discard and a send of one VC fall three cycles apart at
@@ -700,4 +735,9 @@ They stand in the pending list until each is fixed and covered by a run.
        a staged notification for more than a cycle
    * - C6c
      - minor
-     - open, marker pairs closer than 2 ``W``
+     - fixed, and the hold acts in every run and after both flushes of
+       ``partner_reset``, but no run checks the spacing at the pins yet
+   * - C6d
+     - minor
+     - open, a marker pair after a short core reset closer than 2 ``W`` to
+       the last one before it

@@ -130,6 +130,49 @@ set ram_y [expr {$strip_y0 + $macro_step * round(($core_y1 - $strip_y0 - $ram_he
 place_macro -macro_name [$credit_ram getName] -location [list $ram_x $ram_y] -orientation R0
 $credit_ram setPlacementStatus FIRM
 
+# ---------------------------------------------------------------- regions
+# Placement spread the tap stages toward the hub, and run 27 missed by
+# 203.3 ps from the west tap stage into link 0. The stage registers of each
+# tap, which have no logic of their own, are fenced over the partition that
+# they serve, as is the APB block's register file at the west end by its
+# pins. Global placement keeps every other cell out of a fence, so the
+# fences are kept narrow.
+proc fence_registers {name pattern x0 x1} {
+  global block strip_y0 core_y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $strip_y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $core_y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "fence $name: no register matches $pattern"
+  }
+  return $count
+}
+
+proc segment_x {link fraction} {
+  global partitions
+  set box [[dict get $partitions $link] getBBox]
+  return [expr {[ord::dbu_to_microns [$box xMin]] + $fraction * [ord::dbu_to_microns [$box getDX]]}]
+}
+
+# The west chain's register stage sits in the west half of link 2's
+# segment, toward the links that it drives, and its down stage in the
+# middle of link 1's. The east chain mirrors it.
+set fenced [dict create]
+dict set fenced tap_west  [fence_registers tap_west  u_tap2.* [segment_x 2 0.0]  [segment_x 2 0.5]]
+dict set fenced tap_east  [fence_registers tap_east  u_tap5.* [segment_x 5 0.5]  [segment_x 5 1.0]]
+dict set fenced down_west [fence_registers down_west u_tap1.* [segment_x 1 0.35] [segment_x 1 0.65]]
+dict set fenced down_east [fence_registers down_east u_tap6.* [segment_x 6 0.35] [segment_x 6 0.65]]
+dict set fenced apb       [fence_registers apb       u_apb.*  $core_x0             [segment_x 0 0.5]]
+
 # ---------------------------------------------------------------- pins
 # Each PHY pin lies on the south edge right under the partition pin that
 # it feeds, on the same M5 track.
@@ -200,6 +243,9 @@ puts $channel [format "strip_area_um2  %.1f" [expr {[core_area] - $macro_area + 
 puts $channel [format "cell_area_um2   %.1f" $std_area]
 puts $channel [format "strip_util_pct  %.1f" [expr {100.0 * $std_area / ([core_area] - $macro_area)}]]
 puts $channel [format "scan_flops      %d" $scan_flops]
+dict for {name count} $fenced {
+  puts $channel [format "fence_%-10s %d" $name $count]
+}
 close $channel
 
 save_stage floorplan

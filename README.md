@@ -15,8 +15,10 @@ The routed partition of run 24 in [runs/runs.rst](runs/runs.rst), with its M5 wi
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
-floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the review findings
-in [doc/design_review.rst](doc/design_review.rst).
+floorplan in [doc/floorplan.rst](doc/floorplan.rst), the review findings
+in [doc/design_review.rst](doc/design_review.rst) and what a chip team
+needs to place, power, clock and test the block in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -106,7 +108,8 @@ and slew of one clock-gated word of the write-data entries. Flat timing across b
 misses setup by 203.3 ps on the outbound rows into link 0 at the west end
 and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
 ps of skew among flip-flops, the latest at the clock-gated write-data
-entries. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
+entries. All 48 Gray pointer buses of run 27, timed flat with run 24's
+partition, are within their bounds at SS and FF. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -142,11 +145,11 @@ figure measured so far, and the run that gave it.
 | Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 26 routed: -312.3 ps setup (head-data clock-gate enables), hold -46.3 ps | run 24, 26 and 27 with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; at the top, receive +187 ps and transmit +146 ps on the global route's estimate | runs 13 and 19 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 6 buses of the routed tne_link pass: longest 413.9 ps, skew at most 36.9 ps | `scripts/gray_report`, run 24 with its SPEF |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
@@ -173,12 +176,16 @@ installs the Debian packages that it calls.
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
 | `make place-link`, `make route-link`, `make gds-link` | the partition's flow by stage: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed routing, the timing ECO, the hand-off database and GDS |
 | `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the own scripts below |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own scripts below, then `make views` |
+| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the SDC of each mode) and the PHY timing views; `VIEWS_FROM=DIR` takes the final databases from another build folder |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `scripts/scan_shift.sh [LEVEL]` | scan shift through every chain of a level |
 | `scripts/xcheck.sh` | four-state reset simulation of both levels in Icarus |
 | `scripts/clock_trees`, `scripts/flat_timing` | clock-tree insertion and skew, and flat timing across both levels |
+| `make phy-views` | the PHY's Liberty budget views at every corner, into `build/phy_views` |
+| `scripts/phy_timing` | the routed top with the PHY views on its pins, at SS and FF |
 | `scripts/utilization`, `scripts/slvt_share` | utilization and SLVT share of each level |
-| `scripts/gray_report LEVEL DB` | the per-bus Gray pointer report |
+| `scripts/gray_report tne_link DB [SPEF]` | the per-bus Gray pointer report of the partition alone, at SS and FF |
+| `scripts/gray_report tne_top TOP_V TOP_SPEF LINK_V LINK_SPEF` | the same for all 48 buses, with both levels timed flat (`runs/gray_report_top.txt` holds its output on runs 27 and 24) |
 
 Build output goes to `build/`, which is not tracked.
