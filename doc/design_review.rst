@@ -128,9 +128,13 @@ Run names are those of the testbench (``+test=NAME``).
      - ``latency``; ``errors``, whose neighbours pause 20 cycles inside
        and after every frame of a 16-datagram message, so that each grant
        reaches its partition before the TERM and is answered NOT_READY
-       and repeated. Every datagram is written once with its payload
-       checked, with no NACK and no receive error. A planted fault that
-       answers such a grant with the slot's previous verdict fails the run
+       and repeated. An instrumented copy of the partition counted 128
+       such answers, 16 on each link. Every datagram is written once with
+       its payload checked, with no NACK and no receive error. A planted
+       fault that answers such a grant with the slot's previous verdict
+       fails the run, first on the receive queue's own assertion that a
+       row is stored before it is read, and with assertions off on 40 bad
+       payloads at the AXI master
    * - S2
      - One bit error in an idle slipped a lane, and the loss of alignment
        triggered INIT, which dropped datagrams that go-back-N could recover.
@@ -614,8 +618,8 @@ table gives the cases examined.
        pins against the 66 cycles, with every cycle in which the head of an
        output buffer was refused taken off, and each of the two runs must
        hold a notification back for 64 cycles or more. The longest waits
-       with room were 21 cycles in ``partner_reset`` and 27 in ``axi`` (78
-       in all in both). An age count one bit short, planted as a fault,
+       with room were 21 cycles in ``partner_reset`` (100 in all) and 52 in
+       ``axi`` (84 in all). An age count one bit short, planted as a fault,
        fails ``partner_reset`` with 102 cycles. With every output buffer
        ready, the halves cannot keep a datagram ready in every cycle, so
        a notification finds a free cycle within about 13 cycles. The
