@@ -316,7 +316,8 @@
       "+test=errors",
       "+test=credits",
       "+test=axi",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=markers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -96,7 +96,8 @@
       "+test=errors",
       "+test=credits",
       "+test=axi",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=markers"
     ],
     "instance": "dut.u_link0"
   },

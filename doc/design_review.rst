@@ -683,12 +683,21 @@ the INIT interval (32). The following table gives the cases examined.
        least 49.6 cycles apart, so at ``W`` = 26 the search cannot reach
        the next marker at up to 23.6 ns of skew, above the 20 ns of the
        requirements.
-     - The hold acts in every run as the links come up (31 to 46
-       cycles), and after the two flushes of ``partner_reset`` (36 and 50
-       cycles), where the marker pair was due 28 and 14 cycles after the
-       previous one. An instrumented copy of the partition saw the held
-       pairs 61.9 to 63.9 cycles apart at the pins. No run checks the
-       spacing yet.
+     - ``markers``, and every run at link-up. Every run checks that the
+       MARKER blocks of each lane leave the transmit pins at least 49.6
+       cycles apart, but for the first one after a core reset (C6d). In
+       ``markers`` the cables are 3 to 17 cycles long, and every neighbour
+       resets as soon as a marker pair arrives, so that the INIT_ACK at
+       link-up and the INIT of the reset both reach the partition soon
+       after its last marker pair. Without the hold, on the RTL before the
+       fix, the pairs left the pins 37 to 60 cycles apart at link-up and
+       39 to 47 cycles apart after the flush on links 0 to 3. On the fixed
+       RTL the closest MARKER blocks were 64.0 cycles apart in ``markers``
+       and 58.0 in ``core_reset``. A planted fault that sends a due marker
+       pair at once fails all twelve runs at link-up, and ``markers`` also
+       after the flush. No run ends a core reset soon enough after a marker
+       pair for the C6d exception to act (161 to 175 cycles in
+       ``core_reset``).
    * - C6d
      - A core reset starts the count afresh, so the first marker pair after
        a short reset can follow the last one before it by less than
@@ -737,10 +746,6 @@ They stand in the pending list until each is fixed and covered by a run.
      - minor
      - fixed with C5e, whose wait is timed, but no run holds a post behind
        a staged notification for more than a cycle
-   * - C6c
-     - minor
-     - fixed, and the hold acts in every run and after both flushes of
-       ``partner_reset``, but no run checks the spacing at the pins yet
    * - C6d
      - minor
      - open, a marker pair after a short core reset closer than 2 ``W`` to

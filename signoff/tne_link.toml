@@ -106,3 +106,7 @@ reason = "the flow swaps flops for scan flops and stitches the chains after plac
 [[fault]]
 patch = "tests/cases/tb_not_ready_stale.patch"
 fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/tb_marker_hold.patch"
+fails = "bench:run/test=markers"

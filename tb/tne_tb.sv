@@ -537,6 +537,7 @@ module tne_tb;
       partner_timeout[l] = REPLAY_TIMEOUT_RESET;
       refresh_gap_min_cycles[l] = 1.0e9;
       marker_pin_gap_min[l]     = 1.0e9;
+      marker_spacing_check[l]   = 1'b1;
       cable_from_dut_cycles[l]            = CABLE_FROM_DUT;
       cable_to_dut_cycles[l][l % 2]       = CABLE_TO_DUT;
       cable_to_dut_cycles[l][1 - (l % 2)] = CABLE_TO_DUT - LANE_SKEW;
@@ -970,8 +971,7 @@ module tne_tb;
 
     // Down until the guard has passed, and for a cable delay after that
     for (int l = 0; l < LINKS; l++) begin
-      dut_tx_mark_ns[l]  = released;
-      dut_tx_first_ns[l] = 0.0;
+      dut_core_released_ns[l] = released;
       dut_down_from[l]  = asserted + 150.0;
       dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
                           + real'(cable_from_dut_cycles[l]) * period_ns;
@@ -1853,17 +1853,15 @@ module tne_tb;
   // The DUT sends a marker pair when it comes up and after a flush, ahead of
   // any other pair. With short cables, the INIT_ACK that brings it up, and
   // the INIT of a neighbour reset as soon as a marker pair arrives, reach the
-  // DUT a few dozen cycles after its previous marker pair. The receiver's
-  // deskew search pairs markers correctly only when pairs are at least
-  // MARKER_SPACING cycles apart, which every lane checks at the DUT's
-  // transmit pins.
+  // DUT a few dozen cycles after its previous marker pair, so both markers
+  // are due early and must be held. Every run checks the spacing of MARKER
+  // blocks at the DUT's transmit pins.
   task automatic run_markers();
     /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       cable_from_dut_cycles[l]  = 3 + 2 * l;
       cable_to_dut_cycles[l][0] = 3 + l;
       cable_to_dut_cycles[l][1] = 4 + l;
-      marker_spacing_check[l]   = 1'b1;
       partner_quiet_check[l]    = 1'b1;
     end
     bring_up();

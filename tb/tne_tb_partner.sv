@@ -230,29 +230,28 @@ module tne_tb_partner
     end
   endfunction
 
-  // The DUT's blocks as they left its transmit pins, for the marker spacing
-  // and the first block after a reset
+  // MARKER blocks as they left the DUT's transmit pins
   real marker_pin_ns [LANES];
 
+  // The marker count starts afresh at a core reset, so the first marker after
+  // one is not held and its distance to the last one before is not checked
   function automatic void pin_block(int n, block_t block, real pin_ns);
     real gap;
-    if (block.ctl && block.data == MARKER_BLOCK) begin
-      if (marker_pin_ns[n] > 0.0) begin
-        gap = (pin_ns - marker_pin_ns[n]) / core_period_ns;
-        if (gap < marker_pin_gap_min[LINK]) begin
-          marker_pin_gap_min[LINK] = gap;
-        end
-        if (marker_spacing_check[LINK] && gap < real'(MARKER_SPACING)) begin
-          fail($sformatf("link %0d lane %0d: marker blocks %0.1f cycles apart at the DUT's transmit pins, bound %0d",
-                         LINK, n, gap, MARKER_SPACING));
-        end
+    if (!(block.ctl && block.data == MARKER_BLOCK)) begin
+      return;
+    end
+    if (marker_pin_ns[n] > 0.0 && !(marker_pin_ns[n] < dut_core_released_ns[LINK]
+                                    && pin_ns >= dut_core_released_ns[LINK])) begin
+      gap = (pin_ns - marker_pin_ns[n]) / core_period_ns;
+      if (gap < marker_pin_gap_min[LINK]) begin
+        marker_pin_gap_min[LINK] = gap;
       end
-      marker_pin_ns[n] = pin_ns;
+      if (marker_spacing_check[LINK] && gap < MARKER_PIN_SPACING) begin
+        fail($sformatf("link %0d lane %0d: MARKER blocks %0.1f cycles apart at the DUT's transmit pins, bound %0.1f",
+                       LINK, n, gap, MARKER_PIN_SPACING));
+      end
     end
-    if (!(block.ctl && block.data == IDLE_BLOCK) && dut_tx_first_ns[LINK] == 0.0
-        && pin_ns > dut_tx_mark_ns[LINK]) begin
-      dut_tx_first_ns[LINK] = pin_ns;
-    end
+    marker_pin_ns[n] = pin_ns;
   endfunction
 
   // Block lock and idle drop on one received block

@@ -36,7 +36,7 @@ package tne_tb_pkg;
   localparam int REPLAY_TIMEOUT_RESET  = 1024;
   localparam int INIT_GUARD            = 1024;   // cycles after reset in which INIT_ACK is ignored
   localparam int FRAME_PAIRS           = 9;
-  localparam int MARKER_SPACING        = 64;     // cycles from one marker pair to the next, at least
+  localparam real MARKER_PIN_SPACING   = 49.6;   // cycles between MARKER blocks of a lane at the DUT's pins, at least
 
   // ==========================================================================
   // Types
@@ -100,10 +100,9 @@ package tne_tb_pkg;
   real         dut_down_until        [LINKS];          //   between these times
   bit          partner_reset_request [LINKS];          // reset the model after its next frame
   real         stream_check_from     [LINKS];          // no check of the DUT's block stream before
-  bit          marker_spacing_check  [LINKS];          // marker pairs at the DUT's pins MARKER_SPACING apart
+  bit          marker_spacing_check  [LINKS];          // MARKER blocks at the DUT's pins MARKER_PIN_SPACING apart
   bit          partner_reset_at_marker [LINKS];        // reset the model once a marker pair from the DUT arrives
-  real         dut_tx_mark_ns        [LINKS];          // the first block after this time at the DUT's
-  real         dut_tx_first_ns       [LINKS];          //   transmit pins that is not a rate-fill idle
+  real         dut_core_released_ns  [LINKS];          // end of the DUT's last core reset
 
   // ==========================================================================
   // Host model controls
