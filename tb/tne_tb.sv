@@ -1187,6 +1187,85 @@ module tne_tb;
       fail($sformatf("link 5: the transmit reset cost the neighbour %0d locks and the DUT %0d frames sent again",
                      partner_lock_losses[5], dut_retried[5][15:0]));
     end
+
+    lane_lock_checks();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      plan(DIR_OUT, l, 2, 4, l + 1);
+      plan(DIR_IN, l, 2, 4, l + 3);
+    end
+    wait_traffic(4000.0);
+    read_counters();
+    check_losses();
+    expect_links_up();
+  endtask
+
+  // Block lock of the DUT's lanes, from LINK_STATUS. Six bursts of 15 bad
+  // sync headers, each 64 blocks or more from the next, must leave the lane
+  // locked. Then 64 bad headers must drop the lock on lane 0, and headers
+  // that are good only in runs of 61 must keep it off.
+  task automatic lane_lock_checks();
+    logic [31:0] data;
+    bit          error;
+    bit          unlocked [LINKS];
+    bit          lost     [LINKS];
+    bit          relocked [LINKS];
+    int          lane;
+    real         start;
+
+    note("bursts of 15 bad sync headers");
+    /* verilator unroll_disable */
+    for (int burst = 0; burst < 6; burst++) begin
+      lane = burst % 2;
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        lane_bad_headers[l][lane] = 15;
+      end
+      start = $realtime;
+      lost  = '{default: 1'b0};
+      while ($realtime - start < 400.0 + 30.0 * real'(burst)) begin
+        /* verilator unroll_disable */
+        for (int l = 0; l < LINKS; l++) begin
+          apb_access(1'b0, REG_LINK_STATUS + 12'(4 * l), 32'h0, data, error);
+          if ((error || !data[lane]) && !lost[l]) begin
+            fail($sformatf("link %0d lane %0d: block lock lost after 15 bad sync headers", l, lane));
+            lost[l] = 1'b1;
+          end
+        end
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      unlocked[l]            = 1'b0;
+      relocked[l]            = 1'b0;
+      lane_bad_headers[l][0] = 64;
+      lane_short_runs[l][0]  = 1'b1;
+    end
+    note("64 bad sync headers, then good ones in runs of 61");
+    start = $realtime;
+    while ($realtime - start < 2500.0) begin
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        apb_access(1'b0, REG_LINK_STATUS + 12'(4 * l), 32'h0, data, error);
+        if (error) begin
+          fail($sformatf("link %0d: LINK_STATUS read failed", l));
+        end else if (!data[0]) begin
+          unlocked[l] = 1'b1;
+        end else if (unlocked[l] && !relocked[l]) begin
+          fail($sformatf("link %0d lane 0: block lock on sync headers good in runs of 61", l));
+          relocked[l] = 1'b1;
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      lane_short_runs[l][0] = 1'b0;
+      if (!unlocked[l]) begin
+        fail($sformatf("link %0d lane 0: block lock kept through 64 bad sync headers", l));
+      end
+    end
+    note("sync headers good again");
   endtask
 
   // ==========================================================================
@@ -1423,6 +1502,36 @@ module tne_tb;
     end
     expect_links_up();
     run_frame_faults();
+    run_waiting_verdicts();
+  endtask
+
+  // Bad frames behind waiting ones. Write responses come 300 cycles late, so
+  // that seven writes in flight per link fill the receive queues, and every
+  // neighbour corrupts a payload bit of every eleventh frame that it sends.
+  // Bad verdicts then land while good frames wait in other slots for their
+  // grants, and every datagram must still be written once.
+  task automatic run_waiting_verdicts();
+    #600;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      slave_b_late[l] = 300;
+      inject_done[l]  = 0;
+      inject[l]       = INJ_PAYLOAD_FLIP;
+      plan(DIR_IN, l, 2, SLOTS, (l + 5) % VCS);
+    end
+    wait_traffic(6000.0);
+    #600;
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      inject[l]       = INJ_NONE;
+      slave_b_late[l] = 0;
+      if (inject_done[l] != PAYLOAD_FLIPS) begin
+        fail($sformatf("link %0d: %0d of %0d frames corrupted behind waiting ones", l, inject_done[l],
+                       PAYLOAD_FLIPS));
+      end
+    end
+    expect_links_up();
   endtask
 
   // Every neighbour sends one frame whose START is lost, so its words reach

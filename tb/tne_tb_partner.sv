@@ -51,6 +51,10 @@ module tne_tb_partner
   // after the frame leaves its verdict standing until the repeated grant.
   localparam int  FRAME_GAP_CYCLES = 20;
 
+  // Blocks from one bad sync header to the next in the short runs against
+  // block lock, which leaves 61 good headers between
+  localparam int  SHORT_RUN_PERIOD = 62;
+
   logic        lane_tx_clk [LANES];
   logic        lane_rx_clk [LANES];
   logic [31:0] lane_rx_data [LANES];
@@ -88,6 +92,8 @@ module tne_tb_partner
     logic [127:0] gear;
     int           gear_bits;
     logic [57:0]  scrambler;
+    logic         last_bit;
+    int unsigned  run_block;
     logic [31:0]  line [LINE_DEPTH];
     int unsigned  line_ptr;
     real          last_edge;
@@ -97,6 +103,8 @@ module tne_tb_partner
       gear      = '0;
       gear_bits = 0;
       scrambler = '1;
+      last_bit  = 1'b0;
+      run_block = 0;
       line_ptr  = 0;
       last_edge = 0.0;
       period    = 1.0;
@@ -180,7 +188,26 @@ module tne_tb_partner
           note($sformatf("link %0d: line bit flipped in word 0", LINK));
         end
 
-        coded     = {scrambled, entry.block.ctl ? SYNC_CTRL : SYNC_DATA};
+        coded = {scrambled, entry.block.ctl ? SYNC_CTRL : SYNC_DATA};
+
+        // Sync headers against the DUT's block lock. In short runs the header
+        // at the block boundary is bad once every 62 blocks, and the one at
+        // the boundary a bit earlier, which the lock search tries just before,
+        // only in the next block. A search that arrives at the boundary
+        // therefore finds 60 good headers ahead, never the 64 that lock needs.
+        if (lane_bad_headers[LINK][n] > 0) begin
+          coded[1:0] = {last_bit, last_bit};
+          lane_bad_headers[LINK][n]--;
+        end else if (lane_short_runs[LINK][n]) begin
+          case (run_block % SHORT_RUN_PERIOD)
+            0:       coded[1:0] = {~last_bit, ~last_bit};
+            1:       coded[1:0] = {~last_bit, last_bit};
+            default: coded[1:0] = {last_bit, ~last_bit};
+          endcase
+          run_block++;
+        end
+        last_bit = coded[65];
+
         gear      = gear | (128'(coded) << gear_bits);
         gear_bits = gear_bits + 66;
       end
@@ -1138,6 +1165,8 @@ module tne_tb_partner
     push_pair(blocks[0], blocks[1]);
   endfunction
 
+  int unsigned frames_started;
+
   function automatic void start_frame();
     logic [7:0] seq;
     tag_t       tag;
@@ -1172,6 +1201,14 @@ module tne_tb_partner
       tx_words[0]       = tx_words[0] ^ (64'd1 << 50);
       inject_done[LINK] = 1;
       note($sformatf("link %0d: bit flipped in word 0 of frame %0d", LINK, seq));
+    end
+
+    // Frames sent, resent ones too, so that a resent datagram is not hit again
+    frames_started++;
+    if (inject[LINK] == INJ_PAYLOAD_FLIP && inject_done[LINK] < PAYLOAD_FLIPS
+        && frames_started % 11 == 0) begin
+      tx_words[3] = tx_words[3] ^ (64'd1 << 17);
+      inject_done[LINK]++;
     end
     tx_in_frame = 1'b1;
     tx_pair     = 0;

@@ -78,10 +78,15 @@ package tne_tb_pkg;
     INJ_RESEND,            // three frames the DUT has acknowledged are sent again
     INJ_SKIP,              // one frame left out, so that the next arrives with a sequence gap
     INJ_START_LOST,        // a frame's START replaced by a NULL control block
-    INJ_FRAME_GAP          // a pause inside and after every frame, filled with rate-fill idles
+    INJ_FRAME_GAP,         // a pause inside and after every frame, filled with rate-fill idles
+    INJ_PAYLOAD_FLIP       // one payload bit of every eleventh frame, in PAYLOAD_FLIPS frames
   } inject_t;
 
+  localparam int PAYLOAD_FLIPS = 5;
+
   inject_t     inject                [LINKS];
+  int          lane_bad_headers      [LINKS][LANES];   // blocks still to be sent with a bad sync header
+  bit          lane_short_runs       [LINKS][LANES];   // good sync headers only in runs of 61
   int          inject_vc             [LINKS];
   int          inject_done           [LINKS];
 
