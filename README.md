@@ -42,17 +42,19 @@ Figures below come from run 24 (partition, flow of commit b7d1c77), run
 RTL and flow of commit 227132b with the route stage of commit 8af0820),
 as each sentence or table row names them.
 
-Closed so far: all eleven testbench runs pass on the RTL of commit
-227132b, with nothing retried or dropped in the sustained run, which holds
-18.77 cycles a datagram, and a worst inbound latency of 23 cycles. A host
-that starts every message on `dma_tx_space` alone never writes a datagram
-without permission (design review C3b, fixed and covered by the `pacing`
-run). Mutants are caught at both levels (tne_link 27 of 30 in run 24's
-signoff run, tne_top 28 of 30 on the RTL of commit 227132b) and coverage
-is 99.1% of lines and 98.6% of branches in tne_link, 99.5% and 98.9% in
-tne_top (CI on commit 63387d9). Nine planted design faults are each
-caught by the bench, and the four-state reset simulation passes at both
-levels on the RTL of commit 227132b.
+Closed so far: all twelve testbench runs pass at both levels on the RTL
+and bench of commit f96d0ec (signoff's design, bench, coverage and mutant
+checks, run by hand), with nothing retried or dropped in the sustained
+run, which holds 18.92 cycles a datagram, and a worst inbound latency of
+23 cycles. A host that starts every message on `dma_tx_space` alone never
+writes a datagram without permission (design review C3b, fixed and
+covered by the `pacing` run). Mutants are caught at both levels, tne_link
+27 of 30 and 18 of 20 in control logic, tne_top 28 of 30 and 20 of 20,
+and coverage is 99.1% of lines and 98.9% of branches in tne_link, 99.5%
+and 99.0% in tne_top, all on commit f96d0ec. Ten planted design faults
+are each caught by the bench (signoff's faults check at both levels), and
+the four-state reset simulation passes at both levels, on the same
+commit.
 
 The partition is routed to GDS as run 24, on 12 threads in 58 minutes of
 detailed routing, with no router marker. Its ECO of flavour swaps took
@@ -114,26 +116,86 @@ partition, are within their bounds at SS and FF. `make signoff` as a whole has n
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
 starts before link-up could write its second at once (the credits run
-plans around it). Three partition mutants survive as equivalent at the
-pins for every stimulus that the mutant runs apply (`tne_eb` write hold,
-`tne_tx_fifo` reset stretch, `tne_rst_sync` of lane transmit 0), and two
-top mutants were judged equivalent by analysis only. Control-logic
-mutants that survive without such an analysis yet: in tne_link the write
-reset stretch of `tne_tx_fifo`, the slip count of `tne_lane_rx` and the
-verdict write of `tne_rq`; in tne_top the bad-block count of `tne_lane_rx`.
-The memory slave times every notification's wait against the bound of
-design review C5e, counting only cycles in which no output buffer refused
-its head. The halves stay ready only while the memory refuses some beats,
-so the last phase of `axi` refuses every fifth one, and an age limit of
-128 cycles, planted as a fault, fails there. No run holds a credit post behind a staged notification for more
-than a cycle, so the post's own wait (C4e) is not timed. A discard and a
-send of one VC in the same cycle (C3f) cannot be forced from the pins,
-since one staging buffer per half keeps them three cycles apart at the
-nearest.
-The depths at which the deskew search's bound acts (C6a) cannot be reached
-from the pins at `EB_DEPTH` 18. The `lane_skew_ns` figure includes clock
-phase and the neighbour's idle insertion, and reads 1.4 to 1.9 ns above
-the cable skew that the bench sets.
+plans around it). The memory slave times every notification's wait
+against the bound of design review C5e, counting only cycles in which no
+output buffer refused its head. The halves stay ready only while the
+memory refuses some beats, so the last phase of `axi` refuses every fifth
+one, and an age limit of 128 cycles, planted as a fault, fails there. No
+run holds a credit post behind a staged notification for more than a
+cycle, so the post's own wait (C4e) is not timed. A discard and a send of
+one VC in the same cycle (C3f) cannot be forced from the pins, since one
+staging buffer per half keeps them three cycles apart at the nearest. The
+depths at which the deskew search's bound acts (C6a) cannot be reached
+from the pins at `EB_DEPTH` 18. The exception to the marker spacing check
+after a core reset (C6d) never acts, since in `core_reset` the first
+marker pair after each reset leaves 161 to 175 cycles after the last one
+before it. The block lock checks of `phy_reset` read `LINK_STATUS` of each
+link about every 320 ns, which is shorter than the time a lane needs to
+regain a lost lock, but a lock gained and lost between two reads would not
+be seen. The `lane_skew_ns` figure includes clock phase and the
+neighbour's idle insertion, and reads 1.4 to 1.9 ns above the cable skew
+that the bench sets.
+
+Mutants that survive, in the sign-off runs of commit f96d0ec, are the
+following. Three partition mutants of the whole draw survive as equivalent
+at the pins for every stimulus that the mutant runs apply (`tne_eb` write
+hold, `tne_tx_fifo` read reset stretch, `tne_rst_sync` of lane transmit 0).
+The slip count of `tne_lane_rx`, the verdict write of `tne_rq` and, at the
+top, the bad-block count of `tne_lane_rx` are killed by the block lock
+checks of `phy_reset` and the bad verdicts behind waiting frames in
+`errors`. Two control mutants of tne_link survive.
+
+- The write reset stretch of `tne_tx_fifo` (stretch reload stuck off)
+  cannot be killed from the pins. The write side then holds only while its
+  core reset lasts, not seven cycles longer. Both pointers still clear,
+  since each side clears on any hold that it sees, so nothing is lost. By
+  reading the RTL the only effect is that the first block after a core
+  reset leaves the transmit pins six cycles earlier (17.2 and 18.2 ns after
+  the two releases in `core_reset`, against 23.2 and 24.2 ns, seen with a
+  probe in the bench on the mutant). The specification bounds the hold but
+  not the rest of the path to the pins, so no check derived from it tells
+  the two apart.
+- The enable of entry 1's sequence number in the replay row queue (stuck
+  off) is equivalent by reading the RTL, though the proof did not finish.
+  Rows are pushed in order 0 to 3 and alternate between the two entries,
+  and every reset, flush and restart returns both the row count and the
+  queue to entry 0, so row 0 of every frame lands in entry 0. Entry 1's
+  sequence number is read only by the assertion `a_row_order`, which the
+  mutant runs leave out.
+
+Two top mutants of the whole draw survive. They were judged by analysis
+and by probes in a copy of the RTL, not by a proof.
+
+- The START test of one entry of link 5's transmit FIFO (stuck at 0) lets
+  a frame's START pair in that entry leave with no pair behind it. The
+  pair then leaves up to one block earlier, but no IDLE falls inside the
+  frame. A START pair stands alone at the head only once the FIFO has
+  drained, and the transmitter then writes the frame's next pair two core
+  cycles behind it, since the pace limit of four pairs cannot hold it back
+  (the level that it sees trails by about three cycles, and three pairs
+  take over six cycles to drain). The next pair therefore reaches the
+  transmit side before the lanes' next take. A probe in every link's FIFO
+  saw a START pair alone at the head at a lane take 171 times in 11 of the
+  12 runs.
+- The room check of link 6's pair queue in `tne_link_tx`, with the pair
+  being pushed left out, lets the transmitter start a pair while both
+  entries are committed, and the third pair overwrites the oldest when no
+  pair enters the FIFO for three cycles in a row. In a copy with the change
+  in every link, the queue overflowed only in the transmit reset of link 5
+  in `phy_reset`. Frames written during a transmit reset leave the pins
+  right after it, while the neighbour regains block lock and alignment, so
+  they are lost in any case and go-back-N sends them again from the replay
+  buffer. No run tries a transmit reset short enough for the neighbour to
+  keep its lock, which could show the overwrite.
+
+Neither is equivalent cycle for cycle. The copy with the START test
+removed from every entry of every link failed `errors`, and the copy with
+the room check changed in every link failed `replay`, each on an LCF pair
+that repeats an ACK two cycles after the previous one, against the refresh
+gap's bound of 21.7 cycles. This is the symptom of the LCF scheduling
+defect noted under design review C6d, which the unchanged RTL does not
+reach in any run, so a shift of one cycle in the transmit path can expose
+it. The mutants in link 5 or link 6 alone did not reach it.
 
 ## Targets
 
@@ -150,10 +212,10 @@ figure measured so far, and the run that gave it.
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
 | Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
-| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit ac4227c |
-| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.77 | bench `+test=workload`, commit ac4227c |
-| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit ac4227c |
-| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.9 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit ac4227c |
+| Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
+| Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
+| Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit f96d0ec |
+| Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
 | SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 6.17% of the routed tne_top (run 27; 6.53% in run 26), 3.28% of the chip | `scripts/slvt_share` on runs 24, 26 and 27 |
 | Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.10% routed | `scripts/utilization`, run 24 |
 | Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; runs 26 and 27 routed with no router marker; signoff's routing, DRC and LVS checks pass on run 26; utilization 15.37% of the top's free core area (run 27) | runs 26 and 27, `scripts/utilization` |
