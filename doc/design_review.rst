@@ -125,8 +125,16 @@ Run names are those of the testbench (``+test=NAME``).
      - No idle inside a frame (the FIFO releases a frame's first pair only
        with two pairs held), and a grant before the verdict is answered
        NOT_READY and repeated (specification 3.5, 5.2).
-     - ``latency``; no run puts an idle inside a frame toward the
-       design, so NOT_READY is open in the pending list
+     - ``latency``; ``errors``, whose neighbours pause 20 cycles inside
+       and after every frame of a 16-datagram message, so that each grant
+       reaches its partition before the TERM and is answered NOT_READY
+       and repeated. An instrumented copy of the partition counted 128
+       such answers, 16 on each link. Every datagram is written once with
+       its payload checked, with no NACK and no receive error. A planted
+       fault that answers such a grant with the slot's previous verdict
+       fails the run, first on the receive queue's own assertion that a
+       row is stored before it is read, and with assertions off on 40 bad
+       payloads at the AXI master
    * - S2
      - One bit error in an idle slipped a lane, and the loss of alignment
        triggered INIT, which dropped datagrams that go-back-N could recover.
@@ -610,9 +618,18 @@ table gives the cases examined.
        pins against the 66 cycles, with every cycle in which the head of an
        output buffer was refused taken off, and each of the two runs must
        hold a notification back for 64 cycles or more. The longest waits
-       with room were 21 cycles in ``partner_reset`` and 27 in ``axi`` (78
-       in all in both). An age count one bit short, planted as a fault,
-       fails ``partner_reset`` with 102 cycles.
+       with room were 21 cycles in ``partner_reset`` (100 in all) and 52 in
+       ``axi`` (84 in all). An age count one bit short, planted as a fault,
+       fails ``partner_reset`` with 102 cycles. With every output buffer
+       ready, the halves cannot keep a datagram ready in every cycle, so
+       a notification finds a free cycle within about 13 cycles. The
+       last phase of ``axi`` therefore refuses every fifth write data
+       beat, which holds the channel below the halves' rate while link 3
+       stages a notification every few dozen cycles. Seven notifications
+       were then held 64 or 65 cycles, with room in 51 or 52 of them, and
+       the run must hold one for the age limit with room in three quarters
+       of it. An age limit of 128 cycles, planted as a fault, fails
+       ``axi`` with 103 cycles.
 
 2.7 Deskew search bound
 -----------------------
@@ -666,12 +683,21 @@ the INIT interval (32). The following table gives the cases examined.
        least 49.6 cycles apart, so at ``W`` = 26 the search cannot reach
        the next marker at up to 23.6 ns of skew, above the 20 ns of the
        requirements.
-     - The hold acts in every run as the links come up (31 to 46
-       cycles), and after the two flushes of ``partner_reset`` (36 and 50
-       cycles), where the marker pair was due 28 and 14 cycles after the
-       previous one. An instrumented copy of the partition saw the held
-       pairs 61.9 to 63.9 cycles apart at the pins. No run checks the
-       spacing yet.
+     - ``markers``, and every run at link-up. Every run checks that the
+       MARKER blocks of each lane leave the transmit pins at least 49.6
+       cycles apart, but for the first one after a core reset (C6d). In
+       ``markers`` the cables are 3 to 17 cycles long, and every neighbour
+       resets as soon as a marker pair arrives, so that the INIT_ACK at
+       link-up and the INIT of the reset both reach the partition soon
+       after its last marker pair. Without the hold, on the RTL before the
+       fix, the pairs left the pins 37 to 60 cycles apart at link-up and
+       39 to 47 cycles apart after the flush on links 0 to 3. On the fixed
+       RTL the closest MARKER blocks were 64.0 cycles apart in ``markers``
+       and 58.0 in ``core_reset``. A planted fault that sends a due marker
+       pair at once fails all twelve runs at link-up, and ``markers`` also
+       after the flush. No run ends a core reset soon enough after a marker
+       pair for the C6d exception to act (161 to 175 cycles in
+       ``core_reset``).
    * - C6d
      - A core reset starts the count afresh, so the first marker pair after
        a short reset can follow the last one before it by less than
@@ -737,10 +763,6 @@ They stand in the pending list until each is fixed and covered by a run.
      - minor
      - fixed with C5e, whose wait is timed, but no run holds a post behind
        a staged notification for more than a cycle
-   * - C6c
-     - minor
-     - fixed, and the hold acts in every run and after both flushes of
-       ``partner_reset``, but no run checks the spacing at the pins yet
    * - C6d
      - minor
      - open, a marker pair after a short core reset closer than 2 ``W`` to

@@ -536,6 +536,8 @@ module tne_tb;
       host_burst[l]      = 1;
       partner_timeout[l] = REPLAY_TIMEOUT_RESET;
       refresh_gap_min_cycles[l] = 1.0e9;
+      marker_pin_gap_min[l]     = 1.0e9;
+      marker_spacing_check[l]   = 1'b1;
       cable_from_dut_cycles[l]            = CABLE_FROM_DUT;
       cable_to_dut_cycles[l][l % 2]       = CABLE_TO_DUT;
       cable_to_dut_cycles[l][1 - (l % 2)] = CABLE_TO_DUT - LANE_SKEW;
@@ -969,6 +971,7 @@ module tne_tb;
 
     // Down until the guard has passed, and for a cable delay after that
     for (int l = 0; l < LINKS; l++) begin
+      dut_core_released_ns[l] = released;
       dut_down_from[l]  = asserted + 150.0;
       dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
                           + real'(cable_from_dut_cycles[l]) * period_ns;
@@ -1184,6 +1187,85 @@ module tne_tb;
       fail($sformatf("link 5: the transmit reset cost the neighbour %0d locks and the DUT %0d frames sent again",
                      partner_lock_losses[5], dut_retried[5][15:0]));
     end
+
+    lane_lock_checks();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      plan(DIR_OUT, l, 2, 4, l + 1);
+      plan(DIR_IN, l, 2, 4, l + 3);
+    end
+    wait_traffic(4000.0);
+    read_counters();
+    check_losses();
+    expect_links_up();
+  endtask
+
+  // Block lock of the DUT's lanes, from LINK_STATUS. Six bursts of 15 bad
+  // sync headers, each 64 blocks or more from the next, must leave the lane
+  // locked. Then 64 bad headers must drop the lock on lane 0, and headers
+  // that are good only in runs of 61 must keep it off.
+  task automatic lane_lock_checks();
+    logic [31:0] data;
+    bit          error;
+    bit          unlocked [LINKS];
+    bit          lost     [LINKS];
+    bit          relocked [LINKS];
+    int          lane;
+    real         start;
+
+    note("bursts of 15 bad sync headers");
+    /* verilator unroll_disable */
+    for (int burst = 0; burst < 6; burst++) begin
+      lane = burst % 2;
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        lane_bad_headers[l][lane] = 15;
+      end
+      start = $realtime;
+      lost  = '{default: 1'b0};
+      while ($realtime - start < 400.0 + 30.0 * real'(burst)) begin
+        /* verilator unroll_disable */
+        for (int l = 0; l < LINKS; l++) begin
+          apb_access(1'b0, REG_LINK_STATUS + 12'(4 * l), 32'h0, data, error);
+          if ((error || !data[lane]) && !lost[l]) begin
+            fail($sformatf("link %0d lane %0d: block lock lost after 15 bad sync headers", l, lane));
+            lost[l] = 1'b1;
+          end
+        end
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      unlocked[l]            = 1'b0;
+      relocked[l]            = 1'b0;
+      lane_bad_headers[l][0] = 64;
+      lane_short_runs[l][0]  = 1'b1;
+    end
+    note("64 bad sync headers, then good ones in runs of 61");
+    start = $realtime;
+    while ($realtime - start < 2500.0) begin
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        apb_access(1'b0, REG_LINK_STATUS + 12'(4 * l), 32'h0, data, error);
+        if (error) begin
+          fail($sformatf("link %0d: LINK_STATUS read failed", l));
+        end else if (!data[0]) begin
+          unlocked[l] = 1'b1;
+        end else if (unlocked[l] && !relocked[l]) begin
+          fail($sformatf("link %0d lane 0: block lock on sync headers good in runs of 61", l));
+          relocked[l] = 1'b1;
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      lane_short_runs[l][0] = 1'b0;
+      if (!unlocked[l]) begin
+        fail($sformatf("link %0d lane 0: block lock kept through 64 bad sync headers", l));
+      end
+    end
+    note("sync headers good again");
   endtask
 
   // ==========================================================================
@@ -1420,6 +1502,36 @@ module tne_tb;
     end
     expect_links_up();
     run_frame_faults();
+    run_waiting_verdicts();
+  endtask
+
+  // Bad frames behind waiting ones. Write responses come 300 cycles late, so
+  // that seven writes in flight per link fill the receive queues, and every
+  // neighbour corrupts a payload bit of every eleventh frame that it sends.
+  // Bad verdicts then land while good frames wait in other slots for their
+  // grants, and every datagram must still be written once.
+  task automatic run_waiting_verdicts();
+    #600;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      slave_b_late[l] = 300;
+      inject_done[l]  = 0;
+      inject[l]       = INJ_PAYLOAD_FLIP;
+      plan(DIR_IN, l, 2, SLOTS, (l + 5) % VCS);
+    end
+    wait_traffic(6000.0);
+    #600;
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      inject[l]       = INJ_NONE;
+      slave_b_late[l] = 0;
+      if (inject_done[l] != PAYLOAD_FLIPS) begin
+        fail($sformatf("link %0d: %0d of %0d frames corrupted behind waiting ones", l, inject_done[l],
+                       PAYLOAD_FLIPS));
+      end
+    end
+    expect_links_up();
   endtask
 
   // Every neighbour sends one frame whose START is lost, so its words reach
@@ -1713,6 +1825,32 @@ module tne_tb;
     host_beyond_space[5][6] = 1;
     wait_traffic(2000.0);
     check_losses();
+
+    // Notifications age while the halves stay ready. The memory refuses
+    // every fifth write data beat, which keeps the channel below the halves'
+    // rate, so datagrams wait in every assembly buffer, and link 3's short
+    // messages stage a notification every few dozen cycles. Only the age
+    // limit then ends a notification's wait, and four in five of its cycles
+    // have room in the output buffers.
+    slave_b_late[1]      = 0;
+    slave_b_late[7]      = 0;
+    slave_w_refuse_every = 5;
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 3) begin
+        plan(DIR_IN, l, 12, 2, 0);
+      end else begin
+        plan(DIR_IN, l, 3, 16, l + 4);
+      end
+    end
+    wait_traffic(4000.0);
+    #300;
+    check_losses();
+    slave_w_refuse_every = 0;
+    if (notify_aged_ready == 0) begin
+      fail($sformatf("no notification was held %0d cycles with room in the output buffers for three quarters of them, so the age limit went untimed",
+                     u_host.NOTIFY_AGE));
+    end
   endtask
 
   // ==========================================================================
@@ -1817,6 +1955,73 @@ module tne_tb;
     expect_links_up();
   endtask
 
+  // ==========================================================================
+  // Marker pairs after coming up and after a flush
+  // ==========================================================================
+
+  // The DUT sends a marker pair when it comes up and after a flush, ahead of
+  // any other pair. With short cables, the INIT_ACK that brings it up, and
+  // the INIT of a neighbour reset as soon as a marker pair arrives, reach the
+  // DUT a few dozen cycles after its previous marker pair, so both markers
+  // are due early and must be held. Every run checks the spacing of MARKER
+  // blocks at the DUT's transmit pins.
+  task automatic run_markers();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      cable_from_dut_cycles[l]  = 3 + 2 * l;
+      cable_to_dut_cycles[l][0] = 3 + l;
+      cable_to_dut_cycles[l][1] = 4 + l;
+      partner_quiet_check[l]    = 1'b1;
+    end
+    bring_up();
+    wait_links_up(3000.0);
+    #300;
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      partner_reset_at_marker[l] = 1'b1;
+    end
+    #600;
+    wait_links_up(3000.0);
+    #300;
+
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      plan(DIR_OUT, l, 2, 4, l);
+      plan(DIR_IN, l, 2, 4, l + 2);
+    end
+    wait_traffic(3000.0);
+    read_counters();
+    check_losses();
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      if (partner_reset_at_marker[l]) begin
+        fail($sformatf("link %0d: the neighbour saw no marker pair to reset on", l));
+      end
+      if (marker_pin_gap_min[l] > 1.0e8) begin
+        fail($sformatf("link %0d: no two marker pairs seen at the DUT's transmit pins", l));
+      end
+    end
+    expect_links_up();
+  endtask
+
+  // Every neighbour is up, within a time limit
+  task automatic wait_links_up(real limit_ns);
+    real start;
+    bit  all_up;
+    start = $realtime;
+    do begin
+      #20;
+      all_up = 1'b1;
+      for (int l = 0; l < LINKS; l++) begin
+        all_up &= partner_up[l];
+      end
+    end while (!all_up && $realtime - start < limit_ns);
+    if (!all_up) begin
+      fail($sformatf("neighbours not up within %0.0f ns", limit_ns));
+    end
+  endtask
+
   // The memory slave times every notification's wait, but the bound only
   // matters once a notification has been held back past the age limit, which
   // takes memory stalls
@@ -1829,18 +2034,18 @@ module tne_tb;
 
   // Notification waits, bounded at the pins by the host's memory slave
   function automatic void notify_summary();
-    note($sformatf("notifications: %0d timed, %0d untimed, %0d at the pins %0d cycles or more after staging, longest wait %0d cycles with room in the output buffers, %0d in all",
-                   notify_timed, notify_untimed, notify_aged, u_host.NOTIFY_AGE, notify_wait_max,
-                   notify_wait_wall_max));
+    note($sformatf("notifications: %0d timed, %0d untimed, %0d at the pins %0d cycles or more after staging (%0d of them with room in three quarters), longest wait %0d cycles with room in the output buffers, %0d in all",
+                   notify_timed, notify_untimed, notify_aged, u_host.NOTIFY_AGE, notify_aged_ready,
+                   notify_wait_max, notify_wait_wall_max));
   endfunction
 
   // Extremes of the DUT's block stream, for the margins of its checks
   function automatic void stream_summary();
     /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
-      note($sformatf("link %0d: marker gap %0.1f cycles %0d pairs, refresh gap %0.1f to %0.1f cycles, idle ACK %0.1f cycles",
-                     l, marker_gap_max_cycles[l], marker_gap_max_pairs[l], refresh_gap_min_cycles[l],
-                     refresh_gap_max_cycles[l], idle_ack_max_cycles[l]));
+      note($sformatf("link %0d: marker gap %0.1f cycles %0d pairs (%0.1f cycles at least at the pins), refresh gap %0.1f to %0.1f cycles, idle ACK %0.1f cycles",
+                     l, marker_gap_max_cycles[l], marker_gap_max_pairs[l], marker_pin_gap_min[l],
+                     refresh_gap_min_cycles[l], refresh_gap_max_cycles[l], idle_ack_max_cycles[l]));
     end
   endfunction
 
@@ -1868,6 +2073,7 @@ module tne_tb;
       "replay":        run_replay();
       "axi":           run_axi();
       "pacing":        run_pacing();
+      "markers":       run_markers();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     stream_summary();

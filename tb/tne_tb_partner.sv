@@ -51,6 +51,10 @@ module tne_tb_partner
   // after the frame leaves its verdict standing until the repeated grant.
   localparam int  FRAME_GAP_CYCLES = 20;
 
+  // Blocks from one bad sync header to the next in the short runs against
+  // block lock, which leaves 61 good headers between
+  localparam int  SHORT_RUN_PERIOD = 62;
+
   logic        lane_tx_clk [LANES];
   logic        lane_rx_clk [LANES];
   logic [31:0] lane_rx_data [LANES];
@@ -88,6 +92,8 @@ module tne_tb_partner
     logic [127:0] gear;
     int           gear_bits;
     logic [57:0]  scrambler;
+    logic         last_bit;
+    int unsigned  run_block;
     logic [31:0]  line [LINE_DEPTH];
     int unsigned  line_ptr;
     real          last_edge;
@@ -97,6 +103,8 @@ module tne_tb_partner
       gear      = '0;
       gear_bits = 0;
       scrambler = '1;
+      last_bit  = 1'b0;
+      run_block = 0;
       line_ptr  = 0;
       last_edge = 0.0;
       period    = 1.0;
@@ -180,7 +188,26 @@ module tne_tb_partner
           note($sformatf("link %0d: line bit flipped in word 0", LINK));
         end
 
-        coded     = {scrambled, entry.block.ctl ? SYNC_CTRL : SYNC_DATA};
+        coded = {scrambled, entry.block.ctl ? SYNC_CTRL : SYNC_DATA};
+
+        // Sync headers against the DUT's block lock. In short runs the header
+        // at the block boundary is bad once every 62 blocks, and the one at
+        // the boundary a bit earlier, which the lock search tries just before,
+        // only in the next block. A search that arrives at the boundary
+        // therefore finds 60 good headers ahead, never the 64 that lock needs.
+        if (lane_bad_headers[LINK][n] > 0) begin
+          coded[1:0] = {last_bit, last_bit};
+          lane_bad_headers[LINK][n]--;
+        end else if (lane_short_runs[LINK][n]) begin
+          case (run_block % SHORT_RUN_PERIOD)
+            0:       coded[1:0] = {~last_bit, ~last_bit};
+            1:       coded[1:0] = {~last_bit, last_bit};
+            default: coded[1:0] = {last_bit, ~last_bit};
+          endcase
+          run_block++;
+        end
+        last_bit = coded[65];
+
         gear      = gear | (128'(coded) << gear_bits);
         gear_bits = gear_bits + 66;
       end
@@ -230,8 +257,33 @@ module tne_tb_partner
     end
   endfunction
 
+  // MARKER blocks as they left the DUT's transmit pins
+  real marker_pin_ns [LANES];
+
+  // The marker count starts afresh at a core reset, so the first marker after
+  // one is not held and its distance to the last one before is not checked
+  function automatic void pin_block(int n, block_t block, real pin_ns);
+    real gap;
+    if (!(block.ctl && block.data == MARKER_BLOCK)) begin
+      return;
+    end
+    if (marker_pin_ns[n] > 0.0 && !(marker_pin_ns[n] < dut_core_released_ns[LINK]
+                                    && pin_ns >= dut_core_released_ns[LINK])) begin
+      gap = (pin_ns - marker_pin_ns[n]) / core_period_ns;
+      if (gap < marker_pin_gap_min[LINK]) begin
+        marker_pin_gap_min[LINK] = gap;
+      end
+      if (marker_spacing_check[LINK] && gap < MARKER_PIN_SPACING) begin
+        fail($sformatf("link %0d lane %0d: MARKER blocks %0.1f cycles apart at the DUT's transmit pins, bound %0.1f",
+                       LINK, n, gap, MARKER_PIN_SPACING));
+      end
+    end
+    marker_pin_ns[n] = pin_ns;
+  endfunction
+
   // Block lock and idle drop on one received block
-  function automatic void lane_block(int n, bit bad, logic [1:0] sync, logic [63:0] payload);
+  function automatic void lane_block(int n, bit bad, logic [1:0] sync, logic [63:0] payload,
+                                     real pin_ns);
     block_t block;
 
     if (!rx_locked[n]) begin
@@ -251,8 +303,9 @@ module tne_tb_partner
       window_bad[n]++;
     end
     if (window_bad[n] >= 16) begin
-      rx_locked[n]    = 1'b0;
-      good_headers[n] = 0;
+      rx_locked[n]     = 1'b0;
+      good_headers[n]  = 0;
+      marker_pin_ns[n] = 0.0;
       partner_lock_losses[LINK]++;
       rxq[n].delete();
       return;
@@ -269,6 +322,7 @@ module tne_tb_partner
     end
 
     block = bad ? make_block(1'b1, 64'h0) : make_block(sync == SYNC_CTRL, payload);
+    pin_block(n, block, pin_ns);
     lane_frame(n, block);
     if (!(block.ctl && block.data == IDLE_BLOCK)) begin
       rxq[n].push_back(block);
@@ -282,8 +336,13 @@ module tne_tb_partner
     logic [57:0]  descrambler;
     logic [31:0]  line [LINE_DEPTH];
     int unsigned  line_ptr;
+    real          last_edge;
+    real          period;
 
     initial begin
+      last_edge        = 0.0;
+      period           = 1.0;
+      marker_pin_ns[n] = 0.0;
       gear             = '0;
       gear_bits        = 0;
       descrambler      = '0;
@@ -310,7 +369,11 @@ module tne_tb_partner
       bit          bad;
       int          delay;
 
-      delay = cable_from_dut_cycles[LINK];
+      if (last_edge > 0.0) begin
+        period = $realtime - last_edge;
+      end
+      last_edge = $realtime;
+      delay     = cable_from_dut_cycles[LINK];
       line[line_ptr % LINE_DEPTH] = lane_rx_data[n];
       word     = line[(line_ptr + LINE_DEPTH - delay) % LINE_DEPTH];
       line_ptr = line_ptr + 1;
@@ -338,7 +401,7 @@ module tne_tb_partner
           end
           gear      = gear >> 66;
           gear_bits = gear_bits - 66;
-          lane_block(n, bad, sync, payload);
+          lane_block(n, bad, sync, payload, $realtime - real'(delay) * period);
 
           // Lock lost: the boundary slips by one bit as well
           if (!rx_locked[n] && bad) begin
@@ -408,6 +471,7 @@ module tne_tb_partner
   int unsigned pair_count;
   int unsigned resend_left;
   int unsigned gap_left;
+  bit          reset_due;
 
   // DUT's block stream as received
   real         core_period_ns;
@@ -492,6 +556,7 @@ module tne_tb_partner
     lcf_seen       = 1'b0;
     frame_word_ns  = 0.0;
     lcf_standalone = 1'b0;
+    reset_due      = 1'b0;
     link_reset();
   end
 
@@ -907,6 +972,10 @@ module tne_tb_partner
   // at most one frame late
   function automatic void marker_pair();
     real gap;
+    if (partner_reset_at_marker[LINK] && up) begin
+      partner_reset_at_marker[LINK] = 1'b0;
+      reset_due = 1'b1;
+    end
     if (marker_seen && stream_checked(marker_last_ns)) begin
       gap = ($realtime - marker_last_ns) / core_period_ns;
       if (gap > marker_gap_max_cycles[LINK]) begin
@@ -1096,6 +1165,8 @@ module tne_tb_partner
     push_pair(blocks[0], blocks[1]);
   endfunction
 
+  int unsigned frames_started;
+
   function automatic void start_frame();
     logic [7:0] seq;
     tag_t       tag;
@@ -1130,6 +1201,14 @@ module tne_tb_partner
       tx_words[0]       = tx_words[0] ^ (64'd1 << 50);
       inject_done[LINK] = 1;
       note($sformatf("link %0d: bit flipped in word 0 of frame %0d", LINK, seq));
+    end
+
+    // Frames sent, resent ones too, so that a resent datagram is not hit again
+    frames_started++;
+    if (inject[LINK] == INJ_PAYLOAD_FLIP && inject_done[LINK] < PAYLOAD_FLIPS
+        && frames_started % 11 == 0) begin
+      tx_words[3] = tx_words[3] ^ (64'd1 << 17);
+      inject_done[LINK]++;
     end
     tx_in_frame = 1'b1;
     tx_pair     = 0;
@@ -1351,6 +1430,11 @@ module tne_tb_partner
         replay_timer = 0;
       end
       accept();
+      if (reset_due) begin
+        reset_due = 1'b0;
+        note($sformatf("link %0d: neighbour reset right after a marker pair from the DUT", LINK));
+        core_reset();
+      end
       if (!up) begin
         init_timer++;
       end
