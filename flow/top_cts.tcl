@@ -563,7 +563,9 @@ proc take_out {tap} {
 # remains at once, since every round costs a full timing update, and
 # measure the worth again over all the buffers in place, since the first
 # buffer in front of a loaded tap is worth more than the next. A strip
-# within half a buffer of the target is left as it is.
+# within 0.6 of a buffer of the target is left as it is, since at half a
+# buffer a strip 12 ps early and 12 ps late after one more took it in and
+# out in turn (run 28).
 set target [expr {[tcl::mathfunc::max {*}[pin_arrivals slow]] + $partition_clock_latency}]
 set strip_delays [dict create]
 set step [dict create]
@@ -584,7 +586,7 @@ for {set round 1} {1} {incr round} {
     set unit [dict get $step $link]
     puts [format "balance round %d strip %d: mean %.1f ps, target %.1f, %d delay buffers of %.1f ps" \
       $round $link $arrival $target [dict get $strip_delays $link] $unit]
-    if {abs($missing) <= max($balance_tolerance, $unit / 2)} {
+    if {abs($missing) <= max($balance_tolerance, 0.6 * $unit)} {
       continue
     }
     if {$unit <= 0} {
