@@ -103,7 +103,7 @@ set trunk_tolerance   1.0
 
 # The partition registers' mean core_clk arrival after their pin, late at
 # SS, which the strip trees are balanced to in steps of one delay buffer
-set partition_clock_latency 285
+set partition_clock_latency 222
 set clock_delay_buffer      BUFx2_ASAP7_75t_L
 set balance_tolerance       8
 set balance_limit           24
