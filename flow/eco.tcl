@@ -123,6 +123,10 @@ for {set pass 0} {$pass < 40} {incr pass} {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
+      # A point can come without a pin (run 29), and holds no cell to swap
+      if {$pin eq ""} {
+        continue
+      }
       if {[get_full_name $pin] eq $start} {
         set in_data 1
       }
@@ -174,6 +178,9 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set in_data 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
+      if {$pin eq ""} {
+        continue
+      }
       if {[get_full_name $pin] eq $start} {
         set in_data 1
       }

@@ -76,9 +76,10 @@ set max_fanout        64
 # took 308 ps (run 24), so the tree is built of SLVT buffers.
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# Routed hold at FF read -5.8 ps on scan hops between two leaves of one
-# gated tree with a 5 ps margin (run 28)
-set hold_margin       12
+# A 12 ps margin took 6,064 hold buffers where 5 ps had left three scan
+# hops at -5.8 ps (runs 28 and 29), and the routes around them came out
+# long enough for -226.6 ps of setup (run 29)
+set hold_margin       5
 
 # Four levels above their flops put the SRAM clock pins 150 ps ahead of the
 # latest flop (run 24), outside the 100 ps skew window. One level keeps
