@@ -123,15 +123,15 @@ for {set pass 0} {$pass < 40} {incr pass} {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      # A point can come without a pin (run 29), and holds no cell to swap
-      if {$pin eq ""} {
-        continue
-      }
       if {[get_full_name $pin] eq $start} {
         set in_data 1
       }
       if {$in_data && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -of_objects $pin]
+        # An output port ends the path and has no cell (run 29)
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+          continue
+        }
         set delay [expr {$arrival - $previous}]
         if {![dict exists $tried [get_full_name $cell]] && $delay > $best_delay} {
           set best $cell
@@ -178,14 +178,15 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set in_data 0
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
-      if {$pin eq ""} {
-        continue
-      }
       if {[get_full_name $pin] eq $start} {
         set in_data 1
       }
       if {$in_data && [get_property $pin direction] eq "output"} {
-        set cell [get_cells -of_objects $pin]
+        # An output port ends the path and has no cell (run 29)
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+          continue
+        }
         if {![dict exists $tried [get_full_name $cell]]} {
           lappend candidates $cell
           break
