@@ -59,10 +59,11 @@ set scan_out_buffer  BUFx2_ASAP7_75t_L
 # Wide enough that the strip's cells show
 set picture_width     4000
 
-# At 0.50 the hub filled the strip's whole height between 430 and 670 um,
-# and global routing left 3,770 overflows on 1,028 gcells of the hub, most
-# of them between 550 and 600 um (run 28 trial), so the hub spreads wider.
-set placement_density 0.40
+# At 0.50 global routing left 3,770 overflows on 1,028 gcells of the hub,
+# most of them between 550 and 600 um (run 28 trial). At 0.40 the hub
+# still filled the strip's height there, with 3,588 overflows on 1,238
+# gcells (run 30), so the density stays where the earlier runs routed.
+set placement_density 0.50
 set setup_margin      20
 set slew_margin       20
 
