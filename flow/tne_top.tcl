@@ -62,7 +62,7 @@ set picture_width     4000
 # At 0.50 global routing left 3,770 overflows on 1,028 gcells of the hub,
 # most of them between 550 and 600 um (run 28 trial). At 0.40 the hub
 # still filled the strip's height there, with 3,588 overflows on 1,238
-# gcells (run 30), so the density stays where the earlier runs routed.
+# gcells (run 31), so the density stays where the earlier runs routed.
 set placement_density 0.50
 set setup_margin      20
 set slew_margin       20
