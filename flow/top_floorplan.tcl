@@ -134,10 +134,27 @@ $credit_ram setPlacementStatus FIRM
 # Placement spread the tap stages toward the hub, and run 27 missed by
 # 203.3 ps from the west tap stage into link 0. The stage registers of each
 # tap, which have no logic of their own, are fenced over the partition that
-# they serve, as is the APB block's register file at the west end by its
-# pins. Global placement keeps every other cell out of a fence, so the
+# they serve, as are the APB block's apb_clk registers at the west end by
+# its pins. Global placement keeps every other cell out of a fence, so the
 # fences are kept narrow.
-proc fence_registers {name pattern x0 x1} {
+proc clocked_by {inst port} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fence_registers {name pattern x0 x1 {clock ""}} {
   global block strip_y0 core_y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -146,7 +163,8 @@ proc fence_registers {name pattern x0 x1} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"
+        && ($clock eq "" || [clocked_by $inst $clock])} {
       $group addInst $inst
       incr count
     }
@@ -171,7 +189,11 @@ dict set fenced tap_west  [fence_registers tap_west  u_tap2.* [segment_x 2 0.0] 
 dict set fenced tap_east  [fence_registers tap_east  u_tap5.* [segment_x 5 0.5]  [segment_x 5 1.0]]
 dict set fenced down_west [fence_registers down_west u_tap1.* [segment_x 1 0.35] [segment_x 1 0.65]]
 dict set fenced down_east [fence_registers down_east u_tap6.* [segment_x 6 0.35] [segment_x 6 0.65]]
-dict set fenced apb       [fence_registers apb       u_apb.*  $core_x0             [segment_x 0 0.5]]
+
+# Only the APB side of the register block stands by its pins. Its core
+# side counts events from the hub and the links, and fenced at the west end
+# it missed setup by 306.7 ps at placement (run 31).
+dict set fenced apb       [fence_registers apb       u_apb.*  $core_x0             [segment_x 0 0.5] apb_clk]
 
 # ---------------------------------------------------------------- pins
 # Each PHY pin lies on the south edge right under the partition pin that
