@@ -9,9 +9,9 @@ virtual channel, counted in receive credits. The block is built in ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C) as one top level, `tne_top`, holding eight
 copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
-![Routed tne_link partition, run 24](runs/tne_link_route.png)
+![Routed tne_link partition, run 30](runs/tne_link_route.png)
 
-The routed partition of run 24 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The top of run 26 at global route, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png). The placed top of run 20 is in [runs/tne_top_place.png](runs/tne_top_place.png), and its detailed route in [runs/tne_top_route.png](runs/tne_top_route.png).
+The routed partition of run 30 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 32, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -23,95 +23,73 @@ needs to place, power, clock and test the block in
 ## Status
 
 Neither level is signed off. The RTL is frozen from commit ac4227c
-(specification, section 1): the top's outline is 1013.040 x 202.500 um
-and each partition's 103.248 x 143.100 um at 53.81% starting utilization,
-and a later RTL change needs a reason from a report, a review finding or a
-failing test. Two changes since then concern the inbound controller's AXI
-master (design review C2d). Commit eb50996 took the ready inputs off the
-head-data selects and into clock-gate enables, for the -187.0 ps that run
-23 read at global route. Commits 4b036f0 to 227132b take them off the
-clock-gate enables again, for the -312.3 ps that routed run 26 reads
-there: each output buffer's two entries are written in turn and read
-through 2:1 multiplexers whose selects are copies of the read pointer. The
-same commits make synthesis keep every tap stage register, after flat
-timing of run 26 traced the replay time-out misses of links 0 and 1 to
-stage registers of the west and east chains that synthesis had merged.
-The partition's RTL is unchanged since commit 120105c but for assertions.
-Figures below come from run 24 (partition, flow of commit b7d1c77), run
-26 (top, RTL of commit eb50996, flow of commit 4459d01) and run 27 (top,
-RTL and flow of commit 227132b with the route stage of commit 8af0820),
-as each sentence or table row names them.
+(specification, section 1), and a later change needs a reason from a
+report, a review finding or a failing test. The changes since then are
+the AXI master's ready paths (design review C2d, commits eb50996 and
+4b036f0 to 227132b), the write-data selects copied per 64-bit word and
+the read pointer per byte (commit 0c61377, for the -78.8 ps and -74.4 ps
+of routed run 27), the marker hold of design review C6c (commit 9f75445)
+and the LCF selection of design review C6e (commit d5fc478), which the
+gate-level simulation of run 28 found. The outlines are frozen at
+1013.040 x 202.500 um for the top and 103.248 x 143.100 um for each
+partition, which the floorplan now holds instead of deriving it again.
+Figures below name their run, whose flow commit is in
+[runs/runs.rst](runs/runs.rst).
 
-Closed so far: all twelve testbench runs pass at both levels on the RTL
-and bench of commit f96d0ec (signoff's design, bench, coverage and mutant
-checks, run by hand), with nothing retried or dropped in the sustained
-run, which holds 18.92 cycles a datagram, and a worst inbound latency of
-23 cycles. A host that starts every message on `dma_tx_space` alone never
-writes a datagram without permission (design review C3b, fixed and
-covered by the `pacing` run). Mutants are caught at both levels, tne_link
-27 of 30 and 18 of 20 in control logic, tne_top 28 of 30 and 20 of 20,
-and coverage is 99.1% of lines and 98.9% of branches in tne_link, 99.5%
-and 99.0% in tne_top, all on commit f96d0ec. Ten planted design faults
-are each caught by the bench (signoff's faults check at both levels), and
-the four-state reset simulation passes at both levels, on the same
-commit.
+All twelve testbench runs pass at both levels, with nothing retried or
+dropped in the sustained run, which holds 18.92 cycles a datagram, and a
+worst inbound latency of 23 cycles. The new `markers` run and a spacing
+check in every run hold marker pairs at least 49.6 cycles apart at the
+transmit pins (C6c). `errors` puts idles inside received frames and
+checks that each early grant is answered NOT_READY and repeated (S1), and
+`axi` holds a notification for the specified age limit, so an age limit
+of 128 cycles fails (C5e). Mutants are caught at both levels (tne_link 27
+of 30 and 18 of 20 in control logic, tne_top 28 of 30 and 20 of 20) and
+coverage is 99.1% of lines and 98.9% of branches in tne_link, 99.5% and
+99.0% in tne_top, on commit f96d0ec. The ten planted design faults are
+each caught, and the four-state reset simulation passes at both levels.
+Signoff's design, bench, coverage, mutant and fault checks of tne_link
+pass again in run 30's signoff run on commit 64a03e6.
 
-The partition is routed to GDS as run 24, on 12 threads in 58 minutes of
-detailed routing, with no router marker. Its ECO of flavour swaps took
-setup from -29.5 to +14.0 ps. A whole `signoff run` on it gave SIGNOFF
-OPEN with 27 checks passed, DRC, LVS, routing, equivalence, gate-level
-simulation, IR drop (0.36%), bench, coverage, mutants, record and timing
-at every corner and mode among them (setup +14.0 ps at SS, hold +0.3 ps at
-FF). It is open on one check: 9 input slews over 0.32 ns at SS (0.477 ns
-at worst), on scan hops of 54 and 58 um that the stitching makes between
-clock nets. A buffer ECO for them (`make slew-eco-link`, outside the
-hand-off) has not yet routed clean. Its clock trees, Gray buses, 12 scan
-chains, utilization (59.10% routed) and SLVT share (2.63%) pass the
-project's own scripts, except the core tree's skew when its early-clocked
-SRAM pins are counted (150.4 ps, 61.5 ps for flip-flops alone).
+The partition is routed to GDS as run 30. Its ECO of 38 flavour swaps
+took setup from -107.7 to +5.5 ps and hold from -0.6 to +0.2 ps. A whole
+`signoff run` on it gave SIGNOFF FAIL with 27 checks passed, among them
+slack at SS, TT and FF in both modes, gate-level simulation, DRC, LVS, IR
+drop (0.39%), equivalence, the frozen outline and the planted faults, and
+recorded its figures in `runs/signoff.csv`. It fails on two router
+markers at one read-data pin of the replay SRAM, and 7 input slews over
+0.32 ns stand open (0.590 ns at worst), on scan hops and one net whose
+routes go round the receive queue's SRAM. Its Gray buses, 12 scan chains,
+utilization (60.31% routed) and SLVT share (5.70%) pass the project's own
+scripts, but its core tree reaches 303.8 ps at SS against the partition's
+budget of 250 ps (skew 85.2 ps with the SRAM pins, within 100). Run 28,
+before the LCF fix, had routed clean with 2 slews over and -5.8 ps of
+hold at FF.
 
-The top is routed to GDS as run 26. Its detailed route took 64 minutes on
-14 threads and left no router marker, and its swap ECO ended at -312.3 ps
-of setup and -46.3 ps of hold. A whole `signoff run` on its GDS gave
-SIGNOFF FAIL, and its figures were recorded before run 27's replaced them. DRC, LVS, antenna, equivalence, gate-level simulation,
-crossings, macros, routing, corners, clocks and the constraint checks pass
-on it, and failed only on pending rows that still said that the top had
-no final database. The misses that stand are the grid (1,000 VDD shapes
-cut off by the route preparation, whose fault commit 95883da corrects),
-setup at the head-data clock-gate enables (-312.3 ps), output setup on
-`m_axi_wdata` (-75.7 ps), hold into the partitions' scan inputs (-46.3 ps)
-and at the AXI write-data inputs at FF (-14.7 ps), 119 slews over 0.32 ns
-(0.735 ns at worst), and the power and IR checks, which stop on the locked
-limits: they give `fakeram7_64x256` a power of its own at the top, where
-it lies only inside the partition. Flat timing across both levels on the
-routed top misses setup by 397.7 ps (the merged time-out registers) and
-hold by 39.8 ps at FF, and the core tree reaches 705.9 ps at most with
-175.3 ps of skew among flip-flops, over its 600 and 100 ps targets. The
-routed trunk lies mostly on M4 and M5 at single width, and its insertion
-grew by about 100 ps from the global route's estimate. Utilization, SLVT
-share and the shift simulation through all 106 chains pass on the routed
-top.
-
-Run 27 routes the top to GDS on the RTL of commit 227132b, with the
-route preparation corrected and the guides made by a second global route
-from scratch, since the global-route stage's incremental routes after
-repair had read -543.6 ps against -139.7 ps from scratch. Its detailed
-route took 53 minutes on 14 threads and left no router marker. After its
-swap ECO it reads -83.9 ps of setup (run 26: -312.3 ps), on the AXI
-master's write-data entries and outputs, and -89.5 ps of hold at FF on
-988 endpoints inside those entries (run 26: -46.3 ps), which the swap ECO
-cannot repair. Signoff's grid, corners and parasitics checks pass on it,
-and it has 301 slews over 0.32 ns, the worst on the scan-enable pins of
-the entries' clock gates. Its whole signoff run, recorded in
-`runs/signoff.csv`, gives SIGNOFF FAIL with 23 checks passed, among them
-grid, DRC and LVS. It fails on a crossing from a register that synthesis
-merged with the APB block's synchronizer source, and on the clock skew
-and slew of one clock-gated word of the write-data entries. Flat timing across both levels on run 27
-misses setup by 203.3 ps on the outbound rows into link 0 at the west end
-and hold by 89.5 ps at FF, and its core tree reaches 750.0 ps with 226.0
-ps of skew among flip-flops, the latest at the clock-gated write-data
-entries. All 48 Gray pointer buses of run 27, timed flat with run 24's
-partition, are within their bounds at SS and FF. `make signoff` as a whole has not yet been run from a clean checkout: runs 24, 26 and 27 were built with the same make targets stage by stage, and their signoff runs and own scripts were started by hand. Every open item stands in `signoff/pending` with its figure.
+The top was last routed as run 27 (RTL of commit 227132b), whose signoff
+run and flat timing are described in [runs/runs.rst](runs/runs.rst):
+-78.8 ps of setup and -89.5 ps of hold at FF after its swap ECO, 301
+slews, a crossing from merged registers, and a core tree of 750.0 ps
+across both levels. The fixes for those misses since then are in the flow
+and the RTL but not yet on a routed top: fences for the tap stages and
+the APB side of the register block, the core trunk on M6 and M7 under a
+double-width rule, clock gates copied every 30 um of their loads, scan
+enable repaired at global route, crossing sources kept apart in
+synthesis, the select copies, and a grid of M7 straps every 5.4 um fed
+from four bump rows. Run 31, on run 29's partition views, estimated every
+core register of both levels between 504.1 and 596.6 ps at SS after its
+tree, but its global route did not converge: the hub overflows between
+550 and 600 um (3,588 overflows on 1,238 gcells), at a density of 0.40
+as at 0.50, and the cause has not been found. Run 32 moved the APB
+block's core side out of the west-end fence, which took setup at
+placement from -306.7 to -109.2 ps. The top's IR drop on run 27's
+database was 7.44% on VDD and 7.68% on VSS with two bump rows, and 2.4%
+with four rows. All 48 Gray pointer buses of run 27, timed flat with run
+24's partition, are within their bounds at SS and FF. `make signoff` as
+a whole has not yet been run from a clean checkout: every run here was
+built with the same make targets or stage scripts, and its signoff runs
+and own scripts were started by hand. Every open item stands in
+`signoff/pending` with its figure.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
@@ -193,9 +171,10 @@ removed from every entry of every link failed `errors`, and the copy with
 the room check changed in every link failed `replay`, each on an LCF pair
 that repeats an ACK two cycles after the previous one, against the refresh
 gap's bound of 21.7 cycles. This is the symptom of the LCF scheduling
-defect noted under design review C6d, which the unchanged RTL does not
-reach in any run, so a shift of one cycle in the transmit path can expose
-it. The mutants in link 5 or link 6 alone did not reach it.
+defect noted under design review C6d, which the RTL of commit f96d0ec
+reached only with random initial values (gate-level `partner_reset`, seed
+3), so a shift of one cycle in the transmit path can expose it. The mutants in link 5 or link 6 alone did not reach it. The defect is
+design review C6e, fixed in commit d5fc478.
 
 ## Targets
 
@@ -204,23 +183,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+14.0 ps setup at SS, +0.3 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 26 routed: -312.3 ps setup (head-data clock-gate enables), hold -46.3 ps | run 24, 26 and 27 with their signoff runs |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+5.5 ps setup at SS, +1.1 ps hold); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 32 placed: -109.2 ps | run 30 and run 27 with their signoff runs, run 32 |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
-| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 219.2 ps, skew at most 18.4 ps at SS | `scripts/clock_trees`, run 24 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels | routed tne_link alone: at most 308.3 ps at SS, skew 150.4 ps counting its early-clocked SRAMs, 61.5 ps for its flip-flops (91.3 and 45.1 at FF); across both routed levels at most 705.9 ps at SS, skew 175.3 ps for flip-flops and 264.6 ps with the SRAM pins | `scripts/clock_trees`, run 24 with its SPEF; `scripts/flat_timing` on routed run 26 |
+| Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 193.6 ps, skew at most 23.4 ps at SS | `scripts/clock_trees`, run 30 with its SPEF |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 303.8 ps at SS, skew 85.2 ps counting its SRAM clock pins (203.8 and 71.1 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops | `scripts/clock_trees`, run 30 with its SPEF; `scripts/flat_timing` on routed run 27 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit f96d0ec |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
-| SLVT share | at most 32% of cells | 2.63% of the routed tne_link, 6.17% of the routed tne_top (run 27; 6.53% in run 26), 3.28% of the chip | `scripts/slvt_share` on runs 24, 26 and 27 |
-| Partition utilization | 54% at start, M1 to M5 | 53.81% at start in a 103.248 x 143.100 um outline, 59.10% routed | `scripts/utilization`, run 24 |
+| SLVT share | at most 32% of cells | 5.70% of the routed tne_link (run 30), 6.17% of the routed tne_top and 3.28% of the chip (run 27 with run 24) | `scripts/slvt_share` on runs 27 and 30 |
+| Partition utilization | 54% at start, M1 to M5 | 53.9% at start in the frozen 103.248 x 143.100 um outline, 60.31% routed | `scripts/utilization`, run 30 |
 | Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; runs 26 and 27 routed with no router marker; signoff's routing, DRC and LVS checks pass on run 26; utilization 15.37% of the top's free core area (run 27) | runs 26 and 27, `scripts/utilization` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.36% in signoff's IR check (fed over its M5 pins); top not analysed, since the locked limits stop signoff's power check there; signoff's grid check passes on run 27 (run 26: 1,000 VDD shapes cut off) | run 24, 26 and 27 signoff runs; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,179 per partition at synthesis (`EB_DEPTH` 18), 48,721 top at synthesis (RTL of commit 227132b), 66,932 in the routed top (run 27) | runs 24 and 27, runs/eb_depth.rst |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.39% in signoff's IR check (fed over its M5 pins); top 7.44% on VDD and 7.68% on VSS on run 27 with two bump rows, 2.41% and 2.37% with four, not yet measured with the 5.4 um M7 straps | run 30 and run 27 signoff IR checks; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, run 30), 48,956 top at synthesis (commit 0c61377), 66,932 in the routed top (run 27) | runs 27 and 30, runs/eb_depth.rst |
 
 ## Tools
 
