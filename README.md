@@ -22,74 +22,58 @@ needs to place, power, clock and test the block in
 
 ## Status
 
-Neither level is signed off. The RTL is frozen from commit ac4227c
+Neither level is signed off, and every open item stands in
+`signoff/pending` with its figure. The RTL is frozen from commit ac4227c
 (specification, section 1), and a later change needs a reason from a
 report, a review finding or a failing test. The changes since then are
 the AXI master's ready paths (design review C2d, commits eb50996 and
 4b036f0 to 227132b), the write-data selects copied per 64-bit word and
-the read pointer per byte (commit 0c61377, for the -78.8 ps and -74.4 ps
-of routed run 27), the marker hold of design review C6c (commit 9f75445)
-and the LCF selection of design review C6e (commit d5fc478), which the
-gate-level simulation of run 28 found. The outlines are frozen at
-1013.040 x 202.500 um for the top and 103.248 x 143.100 um for each
-partition, which the floorplan now holds instead of deriving it again.
-Figures below name their run, whose flow commit is in
-[runs/runs.rst](runs/runs.rst).
+the read pointer per byte (commit 0c61377), the marker hold of design
+review C6c (commit 9f75445) and the LCF selection of design review C6e
+(commit d5fc478). The outlines are frozen at 1013.040 x 202.500 um for
+the top and 103.248 x 143.100 um for each partition. Each run and its
+flow commit are in [runs/runs.rst](runs/runs.rst).
 
-All twelve testbench runs pass at both levels, with nothing retried or
-dropped in the sustained run, which holds 18.92 cycles a datagram, and a
-worst inbound latency of 23 cycles. The new `markers` run and a spacing
-check in every run hold marker pairs at least 49.6 cycles apart at the
-transmit pins (C6c). `errors` puts idles inside received frames and
-checks that each early grant is answered NOT_READY and repeated (S1), and
-`axi` holds a notification for the specified age limit, so an age limit
-of 128 cycles fails (C5e). Mutants are caught at both levels (tne_link 27
-of 30 and 18 of 20 in control logic, tne_top 28 of 30 and 20 of 20) and
-coverage is 99.1% of lines and 98.9% of branches in tne_link, 99.5% and
-99.0% in tne_top, on commit f96d0ec. The ten planted design faults are
-each caught, and the four-state reset simulation passes at both levels.
-Signoff's design, bench, coverage, mutant and fault checks of tne_link
-pass again in run 30's signoff run on commit 64a03e6.
+Closed:
 
-The partition is routed to GDS as run 30. Its ECO of 38 flavour swaps
-took setup from -107.7 to +5.5 ps and hold from -0.6 to +0.2 ps. A whole
-`signoff run` on it gave SIGNOFF FAIL with 27 checks passed, among them
-slack at SS, TT and FF in both modes, gate-level simulation, DRC, LVS, IR
-drop (0.39%), equivalence, the frozen outline and the planted faults, and
-recorded its figures in `runs/signoff.csv`. It fails on two router
-markers at one read-data pin of the replay SRAM, and 7 input slews over
-0.32 ns stand open (0.590 ns at worst), on scan hops and one net whose
-routes go round the receive queue's SRAM. Its Gray buses, 12 scan chains,
-utilization (60.31% routed) and SLVT share (5.70%) pass the project's own
-scripts, but its core tree reaches 303.8 ps at SS against the partition's
-budget of 250 ps (skew 85.2 ps with the SRAM pins, within 100). Run 28,
-before the LCF fix, had routed clean with 2 slews over and -5.8 ps of
-hold at FF.
+- All twelve testbench runs pass at both levels (commit f96d0ec, and the
+  partition's again in run 30's signoff run on commit 64a03e6): nothing
+  retried or dropped in the sustained run, 18.92 cycles a datagram, 23
+  cycles of inbound latency. Marker pairs are checked at least 49.6
+  cycles apart at the transmit pins (C6c), idles inside received frames
+  are answered NOT_READY (S1), and a notification is held for the
+  specified age limit (C5e).
+- Mutants: tne_link 27 of 30 (18 of 20 in control logic), tne_top 28 of
+  30 (20 of 20). Coverage 99.1% of lines and 98.9% of branches in
+  tne_link, 99.5% and 99.0% in tne_top. Ten planted design faults caught.
+  The four-state reset simulation passes at both levels.
+- Partition run 30: 27 of signoff's checks pass, among them slack at SS,
+  TT and FF in both modes (setup +5.5 ps, hold +1.1 ps), gate-level
+  simulation, DRC, LVS, IR drop (0.39%), equivalence, power and the
+  frozen outline. Its Gray buses, 12 scan chains, utilization (60.31%) and SLVT
+  share (5.70%) pass the project's own scripts.
+- All 48 Gray pointer buses are within their bounds at SS and FF across
+  both routed levels (run 27 with run 24's partition).
+- The PHY timing views, the hand-off views (`make views`) and the
+  integration notes are in place.
 
-The top was last routed as run 27 (RTL of commit 227132b), whose signoff
-run and flat timing are described in [runs/runs.rst](runs/runs.rst):
--78.8 ps of setup and -89.5 ps of hold at FF after its swap ECO, 301
-slews, a crossing from merged registers, and a core tree of 750.0 ps
-across both levels. The fixes for those misses since then are in the flow
-and the RTL but not yet on a routed top: fences for the tap stages and
-the APB side of the register block, the core trunk on M6 and M7 under a
-double-width rule, clock gates copied every 30 um of their loads, scan
-enable repaired at global route, crossing sources kept apart in
-synthesis, the select copies, and a grid of M7 straps every 5.4 um fed
-from four bump rows. Run 31, on run 29's partition views, estimated every
-core register of both levels between 504.1 and 596.6 ps at SS after its
-tree, but its global route did not converge: the hub overflows between
-550 and 600 um (3,588 overflows on 1,238 gcells), at a density of 0.40
-as at 0.50, and the cause has not been found. Run 32 moved the APB
-block's core side out of the west-end fence, which took setup at
-placement from -306.7 to -109.2 ps. The top's IR drop on run 27's
-database was 7.44% on VDD and 7.68% on VSS with two bump rows, and 2.4%
-with four rows. All 48 Gray pointer buses of run 27, timed flat with run
-24's partition, are within their bounds at SS and FF. `make signoff` as
-a whole has not yet been run from a clean checkout: every run here was
-built with the same make targets or stage scripts, and its signoff runs
-and own scripts were started by hand. Every open item stands in
-`signoff/pending` with its figure.
+Open:
+
+- Partition run 30: two router markers at one read-data pin of the replay
+  SRAM (signoff's routing check), 7 input slews over 0.32 ns (0.590 ns at
+  worst) on scan hops and a net routed round the receive queue's SRAM,
+  and a core tree of 303.8 ps at SS against the partition's budget of
+  250 ps.
+- Top: last routed as run 27 (setup -78.8 ps, hold -89.5 ps at FF, 301
+  slews, one crossing, a core tree of 750.0 ps across both levels, IR
+  drop 7.44% and 7.68%). The fixes for those misses are in the flow and
+  the RTL (fences, a trunk on M6 and M7 under a double-width rule, copied
+  clock gates, scan enable repair, kept crossing sources, copied selects,
+  M7 straps every 5.4 um and four bump rows) but not on a routed top. Run
+  31's global route does not converge in the hub between 550 and 600 um,
+  whose cause has not been found.
+- `make signoff` has not been run whole from a clean checkout, and
+  release 1.0 has not been made.
 
 Known weaknesses of the bench: its host paces each VC only by the
 undelivered messages of the current epoch, so a VC whose first message
