@@ -82,26 +82,28 @@ its north edge between 8.412 and 70.428 um, with ``core_clk`` at
 3.1 Supply pins
 ---------------
 
-``VDD`` and ``VSS`` are pins on the block's M7 straps, 94 of each, 0.544 um
-wide and running the full height from y = 2.151 to 200.349 um. Each net's
-straps repeat every 10.8 um, the ``VDD`` straps from x = 4.528 um and the
-``VSS`` straps from x = 3.888 um. The M7 straps join M6 straps across the
+``VDD`` and ``VSS`` are pins on the block's M7 straps, 187 of each, 0.544
+um wide and running the full height from y = 2.151 to 200.349 um. Each
+net's straps repeat every 5.4 um, the ``VDD`` straps from x = 4.528 um and
+the ``VSS`` straps from x = 3.888 um (the grid of commit e864333, counted
+on the power grid of run 32). The M7 straps join M6 straps across the
 whole outline, which cross each partition's M5 supply pins. The partition
 has no grid above M5.
 
 3.2 Sources and drop
 --------------------
 
-Sign-off feeds the grid at one source point on the M7 strap under each
-bump of the following map. The drop is analysed for this map, so a sparser
-one needs a new analysis.
+Each bump is a 16 um pad over the M7 straps of its rail, and sign-off
+feeds the grid at one source point on every such strap under the pad, at
+the bump's height, 444 points in all. The drop is analysed for this map,
+so a sparser one needs a new analysis.
 
-=======  ================================  ==============  =================
-Rail     x of the bumps (um)               Rows, y (um)    Points a row
-=======  ================================  ==============  =================
-VDD      26.400 + 54 k                     57.6 and 144.0  19
-VSS      47.360 + 54 k                     57.6 and 144.0  18
-=======  ================================  ==============  =================
+=======  ================================  ===============================
+Rail     x of the bumps (um)               Rows, y (um)
+=======  ================================  ===============================
+VDD      31.80 + 54 k                      46.8, 90.0, 133.2 and 176.4
+VSS      58.16 + 54 k                      46.8, 90.0, 133.2 and 176.4
+=======  ================================  ===============================
 
 The specification allows a static drop of 3% on each rail, and the drops
 of the two levels add. The specification's limits therefore give the
@@ -112,10 +114,12 @@ figures so far.
 =========  ======  ========================================  ==========================
 Level      Share   Measured                                  Run
 =========  ======  ========================================  ==========================
-tne_link   1.0%    0.36% (2.5 mV), each SRAM at 4 mW,        run 24's signoff run
-                   26.9 mW a partition at TT
-tne_top    2.0%    not analysed                              runs 26 and 27 stopped
-                                                             before the analysis
+tne_link   1.0%    0.39% (2.7 mV on VSS), each SRAM at       run 30's signoff run
+                   4 mW, 27.5 mW a partition at TT
+tne_top    2.0%    7.44% on VDD and 7.68% on VSS with two    run 27's database, with
+                   bump rows and straps every 10.8 um;       the grid it was built
+                   2.41% and 2.37% with four rows; the       with
+                   grid above not yet analysed
 =========  ======  ========================================  ==========================
 
 4. Clocks
@@ -347,14 +351,17 @@ top clocks              ``core_clk`` port skew 86.3 ps against 50, clock slew   
                         355 ps at TT against 60 on 57 pins of one entry word
 top crossing            ``u_ibc.m_axi_bready_reg`` merged with the APB block's       run 27, its signoff run
                         synchronizer source
-top power and drop      not analysed, the checks stopped on the locked limits        runs 26 and 27
+top power and drop      power 41.56 mW passes; drop 7.44% and 7.68% with two bump    run 27's database
+                        rows, against 2%
 core tree               750.0 ps latest against 600, skew 226.0 ps among             run 27, flat
                         flip-flops against 100
 flat timing             setup -203.3 ps at SS on the outbound rows into link 0,      run 27, flat
                         hold -89.5 ps at FF, shift hold -35.2 ps at FF
-partition slew          9 pins over 0.32 ns at SS (0.477 ns at worst) on scan hops   run 24, its signoff run
-partition core skew     150.4 ps with its SRAM clock pins, 61.5 ps for flip-flops    run 24
-                        alone
+partition slew          7 pins over 0.32 ns at SS (0.590 ns at worst) on scan hops   run 30, its signoff run
+                        routed round the receive queue's SRAM
+partition routing       2 router markers at one read-data pin of the replay SRAM     run 30, its signoff run
+partition core tree     303.8 ps at SS against the partition's 250 ps, skew 85.2     run 30
+                        ps with its SRAM clock pins
 partition views         the flow's timing views keep the input driver in every       run 24's views, run 27
                         arc, so at SS their clock-to-output is 23 to 33 ps longer
                         than the hand-off view's, setup 7 to 24 ps shorter and
@@ -363,11 +370,9 @@ partition views         the flow's timing views keep the input driver in every  
                         inputs' hold 12.6 to 20.4 ps long
 ======================  ===========================================================  =========================
 
-The locked limits of commit f27fdc9 no longer give the partition's SRAM a
-power at the top, so the top's power and drop checks can run, but no run
-has yet. Run 27 was built and signed off against the flow's partition
+The top's power and drop checks have run on run 27's database only. Run 27 was built and signed off against the flow's partition
 views, and no run of the top has used the hand-off views of section 8.1.
 ``make signoff`` as a whole has not yet been run from a clean checkout.
-The open items of the design review (C3f, C4e and C6c) concern cases that
+The open items of the design review (C3f, C4e and C6d) concern cases that
 the testbench cannot force or time, and change nothing at the block's
 edge.
