@@ -47,13 +47,16 @@ Closed:
   30 (20 of 20). Coverage 99.1% of lines and 98.9% of branches in
   tne_link, 99.5% and 99.0% in tne_top. Ten planted design faults caught.
   The four-state reset simulation passes at both levels.
-- Partition run 30: 27 of signoff's checks pass, among them slack at SS,
+- Partition run 30 (flow of commit 1298260, signoff run on commit
+  64a03e6, excerpt in [runs/link_run30_signoff.txt](runs/link_run30_signoff.txt)):
+  27 of signoff's checks pass, among them slack at SS,
   TT and FF in both modes (setup +5.5 ps, hold +1.1 ps), gate-level
   simulation, DRC, LVS, IR drop (0.39%), equivalence, power and the
   frozen outline. Its Gray buses, 12 scan chains, utilization (60.31%) and SLVT
   share (5.70%) pass the project's own scripts.
 - All 48 Gray pointer buses are within their bounds at SS and FF across
-  both routed levels (run 27 with run 24's partition).
+  both routed levels (run 27, commit 227132b, with run 24's partition,
+  [runs/gray_report_top.txt](runs/gray_report_top.txt)).
 - The PHY timing views, the hand-off views (`make views`) and the
   integration notes are in place.
 
@@ -64,14 +67,19 @@ Open:
   worst) on scan hops and a net routed round the receive queue's SRAM,
   and a core tree of 303.8 ps at SS against the partition's budget of
   250 ps.
-- Top: last routed as run 27 (setup -78.8 ps, hold -89.5 ps at FF, 301
+- Top: last routed as run 27 (commit 227132b; setup -78.8 ps, hold -89.5 ps at FF, 301
   slews, one crossing, a core tree of 750.0 ps across both levels, IR
   drop 7.44% and 7.68%). The fixes for those misses are in the flow and
   the RTL (fences, a trunk on M6 and M7 under a double-width rule, copied
   clock gates, scan enable repair, kept crossing sources, copied selects,
   M7 straps every 5.4 um and four bump rows) but not on a routed top. Run
-  31's global route does not converge in the hub between 550 and 600 um,
-  whose cause has not been found.
+  31's global route (commit c611b60) does not converge in the hub between
+  550 and 600 um, whose cause has not been found. Run 32 (commit 64a03e6)
+  was stopped at placement at -109.2 ps.
+- Not run this session: the top's signoff run, flat timing across both
+  levels (whose shift mode now leaves the gates' scan enable free, so its
+  new `shift_case` item has not yet been seen to pass or fail) and the top's
+  Gray and PHY timing on a new routed top.
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 
@@ -158,7 +166,10 @@ gap's bound of 21.7 cycles. This is the symptom of the LCF scheduling
 defect noted under design review C6d, which the RTL of commit f96d0ec
 reached only with random initial values (gate-level `partner_reset`, seed
 3), so a shift of one cycle in the transmit path can expose it. The mutants in link 5 or link 6 alone did not reach it. The defect is
-design review C6e, fixed in commit d5fc478.
+design review C6e, fixed in commit d5fc478. No planted fault stands for it:
+the RTL before the fix fails only with random initial values
+(`partner_reset`, seed 3), which the gate-level simulation uses and the
+RTL bench check does not.
 
 ## Targets
 
