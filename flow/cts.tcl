@@ -22,6 +22,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- clock gates
+# The register tree is delayed to meet the gated branches, so every gate's
+# delay reaches all sinks. Synthesis maps the gates in RVT, and the tree
+# takes them in SLVT.
+set gate_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {^(ICGx[0-9]+)_ASAP7_75t_(R|L)$} $master {\1_ASAP7_75t_SL} fast_name]} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_name]
+    incr gate_count
+  }
+}
+if {$gate_count == 0} {
+  error "no clock gate found to take in SLVT"
+}
+
 # ---------------------------------------------------------------- trees
 repair_clock_inverters
 clock_tree_synthesis \
@@ -53,6 +69,10 @@ proc buffered_root {net} {
 # samples ahead of the flip-flops that feed it, which leaves its 50 ps of
 # hold time to the flip-flops' clock-to-output and wire instead of to
 # hold buffers crowded at its pin edge. Its read data has the whole cycle.
+# Hung on the tree net itself, the wire to the SRAM's pin slowed every
+# leaf of that net by up to 40 ps (run 30), so each SRAM has a buffer of
+# its own beside the driver of the net that it joins.
+set sram_index 0
 foreach {inst old_net} $sram_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set best ""
@@ -79,7 +99,19 @@ foreach {inst old_net} $sram_clocks {
   for {set level 0} {$level < $sram_clock_levels} {incr level} {
     set net [net_above $net]
   }
-  [$inst findITerm clk] connect $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net [$net getName] has no driver for the buffer of [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "sram_clock_buffer_$sram_index"]
+  set sram_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
 }
 
 detailed_placement

@@ -18,17 +18,34 @@ global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
 
-# ---------------------------------------------------------------- reports
-# Nothing is repaired here. The partition's first route needs extra
-# iterations to clear its overflow, and a route after repair then stops
-# with GRT-0232 or leaves overflow (run 24: 28 edges after 43 buffers on
-# 24 slew nets). The last misses are left to the ECO on the routed database.
+# ---------------------------------------------------------------- repair
+# Placement's estimate runs straight across the SRAMs, and scan hops and
+# short nets routed round the receive queue's SRAM missed the slew limit
+# (run 30, up to 0.590 ns on a 52 um hop). The routed estimate sees the
+# way round, so slews and loads are repaired on it, with a smaller margin
+# than placement's to keep the change small, and the touched nets are
+# routed again. A full route after repair had stopped with GRT-0232 or
+# left overflow (run 24), so the reroute is incremental.
 estimate_parasitics -global_routing
+set cells_before [llength [get_cells *]]
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+set repair_cells [expr {[llength [get_cells *]] - $cells_before}]
+
+# ---------------------------------------------------------------- reports
 set report $build_dir/reports/global_route_timing.txt
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
+set channel [open $report a]
+puts $channel "repair_cells $repair_cells"
+close $channel
+report_check_types -max_slew -max_capacitance -violators -digits 3 >> $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- threads
-# Twelve threads take the partition to GDS within a working session and
+# Eight threads take the partition to GDS within a working session and
 # leave cores for the top beside it.
-set threads 12
+set threads 8
 
 # ---------------------------------------------------------------- synthesis
 set hardened_blocks {}
@@ -66,6 +66,9 @@ set setup_margin      40
 # scan output (run 28), so repair aims 35% below the limit.
 set slew_margin       35
 
+# Repair on the global route's estimate aims a tenth below the limit.
+set route_slew_margin 10
+
 # Two mux selects of the replay unit each left placement on one buffer
 # with over 100 loads, whose routed slews missed the limit (run 13), so
 # repair also bounds fanout.
@@ -82,13 +85,18 @@ set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set hold_margin       5
 
 # Four levels above their flops put the SRAM clock pins 150 ps ahead of the
-# latest flop (run 24), outside the 100 ps skew window. One level keeps
-# them some 35 ps ahead, and their inputs had 95 ps of hold to spare.
-set sram_clock_levels 1
+# latest flop (run 24), outside the 100 ps skew window. Two levels and a
+# buffer of their own put them some 10 ps ahead, where one level without
+# the buffer had been 35 ps ahead and had left 95 ps of hold at their
+# inputs (run 30).
+set sram_clock_levels 2
 
 # Small clusters and short buffer spans keep every branch's delay in its
 # cells, so that gated and free branches track from SS to FF.
-set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 -distance_between_buffers 40}
+# The 30 clock gates hang on a tree of their own with three buffer levels
+# above them, and the register tree is delayed to meet it (run 30), so the
+# gates are clustered eight to a leaf to save one level.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 16 -distance_between_buffers 40 -macro_clustering_size 8 -macro_clustering_max_diameter 60}
 
 # ---------------------------------------------------------------- views
 # The top takes the routed partition.
