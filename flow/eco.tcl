@@ -165,11 +165,14 @@ for {set pass 0} {$pass < 40} {incr pass} {
 }
 
 # Hold misses left by the tree's repair take a slower flavour on their
-# launching flop or data path, wherever setup keeps its margin.
+# launching flop or data path, wherever setup keeps its margin. The pass
+# aims at the hold margin, since signoff's extraction read 1.2 ps less
+# than this stage's parasitics on a scan hop (run 33: +0.9 ps here,
+# -0.27 ps at FF in signoff).
 set hold_swaps 0
 set tried [dict create]
 for {set pass 0} {$pass < 20} {incr pass} {
-  set ends [find_timing_paths -path_delay min -slack_max 0 \
+  set ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
               -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} break
   set candidates {}
