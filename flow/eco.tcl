@@ -213,7 +213,66 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
   if {[llength $candidates] == 0} break
 }
-puts "ECO: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold"
+# A scan hop between two leaves can stay under the margin once its
+# launching flop has its slowest flavour (run 33: -0.19 ps at FF in
+# signoff, 37 ps of skew between neighbouring flops of one FIFO entry).
+# The launching leaf's buffer then takes a slower flavour, if no input of
+# a flop on that leaf falls below the repaired hop or the hold margin and
+# every output keeps the setup margin.
+proc leaf_ok {net floor} {
+  global eco_setup_margin
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      set slack [get_property $input slack_min]
+      if {$slack ne "" && $slack < $floor} {
+        return 0
+      }
+    }
+    if {![setup_ok $cell]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Path ends go stale once a master changes, so the hops are read first.
+proc hold_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1] 0]
+  return [get_property $path slack]
+}
+
+set hops {}
+foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+               -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set launch [get_cells -of_objects [get_property $end startpoint]]
+  lappend hops [list [get_full_name $launch] [get_full_name [get_property $end endpoint]]]
+}
+
+set leaf_swaps 0
+foreach hop $hops {
+  lassign $hop launch endpoint
+  set clock_pin [get_pins -quiet $launch/CLK]
+  if {$clock_pin eq ""} continue
+  set leaf_net [get_nets -of_objects $clock_pin]
+  set driver [get_pins -of_objects $leaf_net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  if {[dict exists $tried [get_full_name $cell]]} continue
+  dict set tried [get_full_name $cell] 1
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set before [hold_slack [get_pins $endpoint]]
+  set master [[$inst getMaster] getName]
+  if {![swap_flavour $inst slower]} continue
+  set after [hold_slack [get_pins $endpoint]]
+  if {$after > $before && [leaf_ok $leaf_net [expr {min($after, $eco_hold_margin)}]]} {
+    incr leaf_swaps
+  } else {
+    swap_back $inst $master
+  }
+}
+puts "ECO: $slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold, $leaf_swaps clock leaves for hold"
 
 # ---------------------------------------------------------------- reports
 # After swaps by odb, report_worst_slack kept a stale figure (-934.6 ps
@@ -230,7 +289,7 @@ proc worst_slack {side} {
 }
 
 set channel [open $report a]
-puts $channel "after ($slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold)"
+puts $channel "after ($slew_swaps swaps for slew, $setup_swaps for setup, $hold_swaps for hold, $leaf_swaps clock leaves for hold)"
 puts $channel [format "worst slack max %.1f" [worst_slack max]]
 puts $channel [format "worst slack min %.1f" [worst_slack min]]
 close $channel
