@@ -367,8 +367,11 @@ Leaf           ``clk_trunk_linkL``,         402.2, 287.3, 172.4, 57.5
 
 Every trunk cell is a ``BUFx16f_ASAP7_75t_L``, legalized once and then
 fixed, and every trunk net carries a non-default rule of double width and
-spacing. Clock nets route on M4 to M7. The trunk runs in the strip, so it
-never crosses a partition, whose abstract blocks M1 to M5.
+spacing on M5 to M7. The global router holds every clock net that drives
+no register on M5 to M7, so the trunk's runs along the strip lie on M6,
+the only horizontal layer of that range. The strip trees' leaf nets route
+on M2 to M7. The trunk runs in the strip, so it never crosses a partition,
+whose abstract blocks M1 to M5.
 
 Each leaf point holds two buffers. ``clk_trunk_linkL`` drives the
 partition pin alone. ``clk_trunk_stripL`` is the tap for the top's own

@@ -42,7 +42,12 @@ set phy_band           5.400
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
 set max_routing_layer    M7
-set clock_routing_layers M6-M7
+# The global router holds every clock net that drives no register on
+# these layers, so the trunk's runs along the strip lie on M6 alone. With
+# M6-M7 the strip trees' upper nets had only M7 for their vertical runs,
+# and three rounds of global routing on run 34's tree left 3,191
+# overflows, 1,815 of them on M7 (M5-M7: 1,650, with 3 on M7).
+set clock_routing_layers M5-M7
 set pin_hor_layer        M4
 set pin_ver_layer        M5
 
@@ -103,8 +108,10 @@ set trunk_span        120.0
 set trunk_tolerance   1.0
 
 # The partition registers' mean core_clk arrival after their pin, late at
-# SS, which the strip trees are balanced to in steps of one delay buffer
-set partition_clock_latency 222
+# SS on the view's basis, which the strip trees are balanced to in steps of
+# one delay buffer (run 33: 206.9 ps over 6,441 clock pins, view 149.0 to
+# 212.5 ps)
+set partition_clock_latency 207
 set clock_delay_buffer      BUFx2_ASAP7_75t_L
 set balance_tolerance       8
 set balance_limit           24

@@ -335,13 +335,15 @@ foreach link $links {
 set strip_links [dict keys $strip_net]
 
 # ---------------------------------------------------------------- trunk rule
-# The trunk nets are routed on M6 and M7 at double width and spacing. Run
-# 27 left them to the router's choice, which put them on M4 and M5 at
-# single width, and the routed tree came out 100 ps over its estimate.
-# The global router takes every clock net that drives no register to the
-# clock layers. Their cells are legalized once and then held where they are.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} \
-  -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2}
+# The trunk nets are routed at double width and spacing above M4. Run 27
+# left them to the router's choice, which put them on M4 and M5 at single
+# width, and the routed tree came out 100 ps over its estimate. The global
+# router takes every clock net that drives no register to the clock
+# layers, so the trunk runs along the strip on M6 and drops to the
+# partition pins on M5 or M7. Its cells are legalized once and then held
+# where they are.
+create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} \
+  -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *2 M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
