@@ -125,10 +125,10 @@ hold, `tne_tx_fifo` read reset stretch, `tne_rst_sync` of lane transmit 0).
 A fourth survived in run 33's signoff run and has no better test yet: bit
 3 of the reset value of `idle_count_q` in `tne_link_tx` inverted, so that
 the count starts at 8. By reading the RTL, a refresh LCF is due only
-while the link is up, and every marker, INIT or INIT_ACK pair clears the
-count, so the reset value is lost before the link can come up, unless an
-INIT_ACK from before a core reset brings the link up before its first
-INIT. No run sends that case, and no proof was tried.
+while the link is up, every marker, INIT or INIT_ACK pair clears the
+count, and an INIT_ACK is ignored for 1,024 cycles after a reset, while
+the link sends its first marker and INIT pairs. The reset value is
+therefore lost before the link can come up. No proof was tried.
 The slip count of `tne_lane_rx`, the verdict write of `tne_rq` and, at the
 top, the bad-block count of `tne_lane_rx` are killed by the block lock
 checks of `phy_reset` and the bad verdicts behind waiting frames in
