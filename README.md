@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 33](runs/tne_link_route.png)
 
-The routed partition of run 33 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 32, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png).
+The routed partition of run 33 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 32, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png). The global-route overflow of run 34's tree with the clock range M5-M7 is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -240,6 +240,7 @@ installs the Debian packages that it calls.
 | `make phy-views` | the PHY's Liberty budget views at every corner, into `build/phy_views` |
 | `scripts/phy_timing` | the routed top with the PHY views on its pins, at SS and FF |
 | `scripts/utilization`, `scripts/slvt_share` | utilization and SLVT share of each level |
+| `scripts/congestion_picture.py REPORT OUT.png` | the overflowed routing cells of a top global-route report as a picture (runs/tne_top_congestion.png) |
 | `scripts/gray_report tne_link DB [SPEF]` | the per-bus Gray pointer report of the partition alone, at SS and FF |
 | `scripts/gray_report tne_top TOP_V TOP_SPEF LINK_V LINK_SPEF` | the same for all 48 buses, with both levels timed flat (`runs/gray_report_top.txt` holds its output on runs 27 and 24) |
 
