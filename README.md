@@ -83,8 +83,8 @@ Open:
   range: on one tree three rounds left 3,191 overflows with M6-M7 and
   1,650 with M5-M7, and M4-M7 cleared after 22 extra iterations. The flow
   now uses M5-M7 (commit 2607c79). Run 35, on run 33's routed views,
-  had not cleared its global route after 28 extra iterations in 60
-  minutes when this status was written.
+  ended its global route with 317 overflows after 50 extra iterations,
+  all beside the credit SRAM in the middle of the hub.
   The worst setup path after its tree (-251.4 ps) is the core reset from
   `u_core_rst_sync` to the APB block's core-side registers at the west
   end, 1.16 ns through 32 buffers and an inverter.
