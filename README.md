@@ -71,7 +71,9 @@ Open:
   ahead of the constraints' BUFx4 driving cell, whose port net reaches
   its first load at 27.1 ps, where the specification counts from the pin.
   Driven by the top's own BUFx16f trunk leaf instead, the latest sink
-  reads 229.7 ps (a probe, not the script).
+  reads 229.7 ps, and trial run 36, routed so, passes the script, but
+  its signoff run fails the sdc check until the signoff configuration
+  names the same driver.
 - Top: last routed as run 27 (commit 227132b; setup -78.8 ps, hold -89.5 ps at FF, 301
   slews, one crossing, a core tree of 750.0 ps across both levels, IR
   drop 7.44% and 7.68%). The fixes for those misses are in the flow and
