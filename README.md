@@ -90,10 +90,11 @@ Open:
   The worst setup path after its tree (-251.4 ps) is the core reset from
   `u_core_rst_sync` to the APB block's core-side registers at the west
   end, 1.16 ns through 32 buffers and an inverter.
-- Not run this session: the top's signoff run, flat timing across both
+- Not run in this session: the top's signoff run, flat timing across both
   levels (whose shift mode now leaves the gates' scan enable free, so its
-  new `shift_case` item has not yet been seen to pass or fail) and the top's
-  Gray and PHY timing on a new routed top.
+  `shift_case` item has not yet been seen to pass or fail), and the top's
+  Gray and PHY timing, since no top was routed. The signoff run of trial
+  run 36 was stopped after its sdc check had failed.
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 
