@@ -64,6 +64,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The core clock pin is driven at the top by a trunk leaf, a BUFx16f; the
+# partition is timed with the strongest mid-size cell in its place
+[[timing.port]]
+name      = ["core_clk"]
+driver    = "BUFx8_ASAP7_75t_R"
+
 # Clocks and resets take a driver too
 [[timing.port]]
 name      = ["*"]
