@@ -219,13 +219,17 @@ for {set pass 0} {$pass < 20} {incr pass} {
 # The launching leaf's buffer then takes a slower flavour, if no input of
 # a flop on that leaf falls below the repaired hop or the hold margin and
 # every output keeps the setup margin.
+# The repaired hop's own launching clock pin carries the hop's slack, read
+# through another path search that rounds differently: run 37 rejected a
+# swap from +1.4 to +3.0 ps on a difference of 6e-6 ps, so the floor has a
+# tolerance of 0.01 ps.
 proc leaf_ok {net floor} {
   global eco_setup_margin
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
     foreach input [get_pins -of_objects $cell -filter "direction==input"] {
       set slack [get_property $input slack_min]
-      if {$slack ne "" && $slack < $floor} {
+      if {$slack ne "" && $slack < $floor - 0.01} {
         return 0
       }
     }
