@@ -46,19 +46,19 @@ tne_link,bench_unpermitted_datagrams,0
 tne_link,bench_w_stall_cycles,12
 tne_link,bench_west_alone_datagram_cycles,18.73
 tne_link,bench_west_alone_w_stall_cycles,3
-tne_link,cell_area_um2,6658.47
+tne_link,cell_area_um2,6651.98
 tne_link,core_area_um2,14247.3
 tne_link,die_area_um2,14774.8
 tne_link,excepted_endpoints,1244
 tne_link,exceptions,16
-tne_link,hold_slack_ns,0.00157
+tne_link,hold_slack_ns,0.001703
 tne_link,max_delays_ns,0.8
 tne_link,period_ns,1
-tne_link,power_mw,27.3408
-tne_link,setup_slack_ns,0.007068
+tne_link,power_mw,27.3322
+tne_link,setup_slack_ns,0.010288
 tne_link,synth_cells,33252
 tne_link,timed_endpoints,42252
-tne_link,wire_length_um,266399
+tne_link,wire_length_um,265367
 tne_top,bench_busy_from_ns,1924.5
 tne_top,bench_busy_to_ns,3173.5
 tne_top,bench_cable_round_trip_ns,200.98
