@@ -15,7 +15,7 @@ RTL      := rtl/tne_pkg.sv $(filter-out rtl/tne_pkg.sv,$(sort $(wildcard rtl/*.s
 # Units of the top level alone: the partition's netlist does not depend on
 # them, so a change there leaves the routed partition as it is.
 TOP_ONLY_RTL := rtl/tne_top.sv rtl/tne_apb.sv rtl/tne_ibc.sv rtl/tne_ib_half.sv \
-                rtl/tne_obc.sv rtl/tne_ob_half.sv rtl/tne_tap.sv
+                rtl/tne_obc.sv rtl/tne_ob_half.sv rtl/tne_tap.sv rtl/tne_rst_tree.sv
 LINK_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl

@@ -788,8 +788,13 @@ and two APB cycles after the synchronized core reset.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a ``tne_rst_sync`` of that level. Datapath flip-flops use
-synchronous reset from it. No port accepts a transfer while the logic behind
-it is in reset.
+synchronous reset from it. At the top the synchronized core reset reaches
+each unit of the strip, the APB block's core side, both controllers and the
+register stage of each tap chain, through a register of its own (``tne_rst_tree``), so that
+it crosses the strip in one cycle and fans out within each unit in the next.
+All units enter and leave reset in the same cycle, one core cycle after the
+synchronizer. No port accepts a transfer while the logic behind it is in
+reset.
 
 The reset of one side of a Gray FIFO is synchronized into the other side,
 so both pointers clear together, and the FIFO reads empty and full until

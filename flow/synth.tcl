@@ -36,15 +36,26 @@ if {$design eq "tne_top"} {
   }
   setattr -set keep 1 {t:$dff} {n:$driver$u_tap*} %i
 
-  # The inbound controller copies each half's data select once per 64-bit
-  # word, all from one decode, so that no select drives the whole half:
-  # run 27 missed setup by 78.8 ps from one select into the write-data
-  # entries. Equal copies would otherwise merge back into one flop.
+  # The inbound controller copies each half's data and beat selects once
+  # per 64-bit word, all from one decode, so that no select drives the whole
+  # half: run 27 missed setup by 78.8 ps from one data select into the
+  # write-data entries, and run 35 by 93.8 ps from the one beat select.
+  # Equal copies would otherwise merge back into one flop.
   set select_copies [tee -q -s result.string select -list {t:$dff} {n:$driver$u_ibc.g_data_sel*} %i]
-  if {[llength $select_copies] != 16} {
-    error "[llength $select_copies] data select copies of the inbound controller found to keep, not 16"
+  if {[llength $select_copies] != 32} {
+    error "[llength $select_copies] data and beat select copies of the inbound controller found to keep, not 32"
   }
   setattr -set keep 1 {t:$dff} {n:$driver$u_ibc.g_data_sel*} %i
+
+  # The synchronized core reset reaches each unit of the strip through a
+  # register of its own, placed with that unit: run 35's one reset net
+  # reached the APB block at the west end 1.16 ns after its edge. Equal
+  # copies would otherwise merge back into one flop.
+  set reset_copies [tee -q -s result.string select -list {t:$dff} {n:$driver$u_core_rst_tree.*} %i]
+  if {[llength $reset_copies] != 5} {
+    error "[llength $reset_copies] copies of the core reset found to keep, not 5"
+  }
+  setattr -set keep 1 {t:$dff} {n:$driver$u_core_rst_tree.*} %i
 }
 
 # Every register that feeds a synchronizer's first stage stays a flop of

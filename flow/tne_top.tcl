@@ -25,6 +25,10 @@ set core_margin_y      $row_margin
 set credit_ram_pattern *credit_ram*
 set macro_halo         1.080
 set macro_step         2.160
+# Cells beside the credit SRAM's pin edge are held to half density over the
+# same strip as at the partition's SRAMs
+set pin_edge_strip     4.320
+set pin_edge_density   50
 
 # The partition is hardened, so the top alone widens its channels to the
 # specification's limit, on the 0.432 um grid. The strip is set by the

@@ -51,7 +51,7 @@ module tne_ib_half
   output logic [4:0]            head_written,
   output logic [32:0]           head_addr,
   output logic [7:0]            head_slot,
-  input  logic                  beat_sel,
+  input  logic [7:0]            beat_sel,
   input  logic [7:0]            data_sel,
   output logic [AXI_DATA_W-1:0] head_data,
   input  logic                  head_pop,
@@ -667,14 +667,14 @@ module tne_ib_half
     head_slot    = buf_slot_q[head_buf];
 
     // Zero unless this half's beat is the one being written. Each 64-bit
-    // word has a data select of its own.
+    // word has a data select and a beat select of its own.
     head_data = '0;
     for (int b = 0; b < BUFFERS; b++) begin
       for (int w = 0; w < 8; w++) begin
         head_data[64*w +: 64] = head_data[64*w +: 64]
-                              | ({64{data_sel[w] && (head_buf == 2'(b)) && !beat_sel}}
+                              | ({64{data_sel[w] && (head_buf == 2'(b)) && !beat_sel[w]}}
                                  & row_q[b][w / 4][64*(w % 4) +: 64])
-                              | ({64{data_sel[w] && (tail_buf_q == 2'(b)) && beat_sel}}
+                              | ({64{data_sel[w] && (tail_buf_q == 2'(b)) && beat_sel[w]}}
                                  & row_q[b][2 + w / 4][64*(w % 4) +: 64]);
       end
     end

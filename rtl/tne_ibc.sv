@@ -100,7 +100,7 @@ module tne_ibc
   logic [4:0]            h_head_written [2];
   logic [32:0]           h_head_addr    [2];
   logic [7:0]            h_head_slot    [2];
-  logic                  h_beat_sel     [2];
+  logic [7:0]            h_beat_sel     [2];
   logic [7:0]            h_data_sel     [2];
   logic [AXI_DATA_W-1:0] h_head_data    [2];
   logic                  h_head_pop     [2];
@@ -730,7 +730,6 @@ module tne_ibc
   logic [1:0] job_kind_d;
   logic       job_half_d;
   logic [1:0] turn_d;
-  logic       beat_sel_q;
 
   logic       w_room;
   logic       aw_room;
@@ -774,8 +773,6 @@ module tne_ibc
     notify_issue = job_go && (job_kind_q == JOB_NOTIFY);
 
     // Selects and pops of the halves
-    h_beat_sel[0]  = beat_sel_q;
-    h_beat_sel[1]  = beat_sel_q;
     h_head_pop[0]  = job_go && !job_half_q
                   && ((job_kind_q == JOB_FIRST) || (job_kind_q == JOB_MARKER));
     h_head_pop[1]  = job_go && job_half_q
@@ -862,34 +859,38 @@ module tne_ibc
       job_kind_q  <= JOB_FIRST;
       job_half_q  <= 1'b0;
       turn_q      <= 2'd0;
-      beat_sel_q  <= 1'b0;
     end else begin
       job_valid_q <= job_valid_d;
       job_kind_q  <= job_kind_d;
       job_half_q  <= job_half_d;
       turn_q      <= turn_d;
-      beat_sel_q  <= (job_kind_d == JOB_SECOND);
     end
   end
 
-  // The data selects of the halves are registers of their own, decoded from
-  // the next job, since they reach every bit of the three assembly buffers.
-  // Each half has a copy per 64-bit word, and synthesis keeps the copies
-  // apart although their inputs are equal.
+  // The data and beat selects of the halves are registers of their own,
+  // decoded from the next job, since they reach every bit of the three
+  // assembly buffers. Each half has a copy of both per 64-bit word, and
+  // synthesis keeps the copies apart although their inputs are equal: one
+  // beat select for all words missed setup by 93.8 ps into the write-data
+  // entries after run 35's tree, through eight buffers.
   for (genvar h = 0; h < 2; h++) begin : g_data_sel
     for (genvar g = 0; g < W_WORDS; g++) begin : g_word
       logic data_sel_q;
+      logic beat_sel_q;
 
       always_ff @(posedge clk) begin
         if (rst) begin
           data_sel_q <= 1'b0;
+          beat_sel_q <= 1'b0;
         end else begin
           data_sel_q <= job_valid_d && ((job_kind_d == JOB_FIRST) || (job_kind_d == JOB_SECOND))
                      && (job_half_d == 1'(h));
+          beat_sel_q <= (job_kind_d == JOB_SECOND);
         end
       end
 
       assign h_data_sel[h][g] = data_sel_q;
+      assign h_beat_sel[h][g] = beat_sel_q;
     end
   end
 

@@ -168,7 +168,18 @@ module tne_top
   localparam int DOWN_W      = 4 * DOWN_SLOT_W + 16;
   localparam int UP_W        = 50;
 
-  logic core_rst;
+  // The core reset's copies: one for each tap chain, whose register stage
+  // alone takes a reset, then the outbound and inbound controllers and the
+  // APB block's core side
+  localparam int RST_WEST       = 0;
+  localparam int RST_EAST       = 1;
+  localparam int RST_OBC        = 2;
+  localparam int RST_IBC        = 3;
+  localparam int RST_APB        = 4;
+  localparam int CORE_RST_UNITS = 5;
+
+  logic                      core_rst;
+  logic [CORE_RST_UNITS-1:0] core_rst_unit;
   logic apb_rst;
 
   // Position on the tap chain, counted from the hub
@@ -182,6 +193,18 @@ module tne_top
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .rst      (core_rst)
+  );
+
+  // The synchronized core reset reaches each unit of the strip through a
+  // register of its own, placed with that unit's registers: one net for all
+  // of them reached the APB block at the west end 1.16 ns after its clock
+  // edge (run 35). Every unit enters and leaves reset in the same cycle.
+  tne_rst_tree #(
+    .COPIES (CORE_RST_UNITS)
+  ) u_core_rst_tree (
+    .clk    (core_clk),
+    .rst_in (core_rst),
+    .rst    (core_rst_unit)
   );
 
   tne_rst_sync u_apb_rst_sync (
@@ -271,7 +294,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap3 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_WEST]),
     .ob_near_valid  (hub_ob_w_valid),
     .ob_near_sop    (hub_ob_w_sop),
     .ob_near_dest   (hub_ob_w_dest),
@@ -315,7 +338,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap2 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_WEST]),
     .ob_near_valid  (tap_ob_valid[3]),
     .ob_near_sop    (tap_ob_sop[3]),
     .ob_near_dest   (tap_ob_dest[3]),
@@ -360,7 +383,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap1 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_WEST]),
     .ob_near_valid  (tap_ob_valid[2]),
     .ob_near_sop    (tap_ob_sop[2]),
     .ob_near_dest   (tap_ob_dest[2]),
@@ -404,7 +427,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap0 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_WEST]),
     .ob_near_valid  (tap_ob_valid[1]),
     .ob_near_sop    (tap_ob_sop[1]),
     .ob_near_dest   (tap_ob_dest[1]),
@@ -450,7 +473,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap4 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_EAST]),
     .ob_near_valid  (hub_ob_e_valid),
     .ob_near_sop    (hub_ob_e_sop),
     .ob_near_dest   (hub_ob_e_dest),
@@ -494,7 +517,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap5 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_EAST]),
     .ob_near_valid  (tap_ob_valid[4]),
     .ob_near_sop    (tap_ob_sop[4]),
     .ob_near_dest   (tap_ob_dest[4]),
@@ -539,7 +562,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap6 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_EAST]),
     .ob_near_valid  (tap_ob_valid[5]),
     .ob_near_sop    (tap_ob_sop[5]),
     .ob_near_dest   (tap_ob_dest[5]),
@@ -583,7 +606,7 @@ module tne_top
     .UP_W       (UP_W)
   ) u_tap7 (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_EAST]),
     .ob_near_valid  (tap_ob_valid[6]),
     .ob_near_sop    (tap_ob_sop[6]),
     .ob_near_dest   (tap_ob_dest[6]),
@@ -698,7 +721,7 @@ module tne_top
 
   tne_obc u_obc (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (core_rst_unit[RST_OBC]),
     .test_en        (scan_en),
     .s_axi_awid     (s_axi_awid),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -743,7 +766,7 @@ module tne_top
 
   tne_ibc u_ibc (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (core_rst_unit[RST_IBC]),
     .test_en            (scan_en),
     .ib_w_valid         (tap_ib_valid[3]),
     .ib_w_status        (tap_ib_status[3]),
@@ -799,7 +822,7 @@ module tne_top
     .apb_pslverr        (apb_pslverr),
     .apb_irq            (apb_irq),
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (core_rst_unit[RST_APB]),
     .sts_lane_lock      (hub_lane_lock),
     .sts_aligned        (hub_aligned),
     .sts_link_up        (hub_link_up),
