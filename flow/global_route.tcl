@@ -12,8 +12,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 
 # ---------------------------------------------------------------- global route
 # A quarter of every layer's capacity is held back, as the platform does,
-# for the detailed router's pin access.
+# for the detailed router's pin access. The top's pins and the partitions'
+# lie on M4 and M5, so M6 and M7 carry none there and hold back a tenth:
+# with a quarter, run 35's route kept 317 overflows after 50 extra
+# iterations, 262 on M6, where run 34's tree had cleared in three-round
+# trials with a tenth.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+if {$design eq "tne_top"} {
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
 global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
