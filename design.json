@@ -25,6 +25,7 @@
     "rtl/tne_obc.sv",
     "rtl/tne_sram_128x64.sv",
     "rtl/tne_tap.sv",
+    "rtl/tne_rst_tree.sv",
     "rtl/tne_top.sv"
   ],
   "inc": [],

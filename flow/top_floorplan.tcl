@@ -112,12 +112,10 @@ dict for {link inst} $partitions {
 
 # ---------------------------------------------------------------- credit SRAM
 # The credit table sits in the hub at the middle of the strip, with its
-# pins to the west like the partition's replay buffer, and against the
-# strip's north edge. Centred in the strip it split the horizontal wiring
-# past it into two gaps of 13 and 14 um over the mouth of the middle
-# channel, where both tap chains meet the hub: run 35's global route ended
-# with 317 overflows, every one at its pin edge or in those gaps. Against
-# the north edge it leaves one gap of 27 um, away from the channel mouth.
+# pins to the west like the partition's replay buffer, centred in the
+# strip's height. Against the strip's north edge, under the AXI pins, three
+# rounds of global routing after placement left 1,550 overflows, against
+# 1,212 centred (run 38 and its trial).
 set strip_y0 [expr {$row_y0 + $partition_height}]
 set credit_ram ""
 foreach inst [$block getInsts] {
@@ -131,7 +129,7 @@ if {$credit_ram eq ""} {
 set ram_width  [ord::dbu_to_microns [[$credit_ram getMaster] getWidth]]
 set ram_height [ord::dbu_to_microns [[$credit_ram getMaster] getHeight]]
 set ram_x [expr {0.054 * round(($die_width - $ram_width) / 2 / 0.054)}]
-set ram_y [expr {$macro_step * floor(($core_y1 - $macro_halo - $ram_height) / $macro_step)}]
+set ram_y [expr {$strip_y0 + $macro_step * round(($core_y1 - $strip_y0 - $ram_height) / 2 / $macro_step)}]
 place_macro -macro_name [$credit_ram getName] -location [list $ram_x $ram_y] -orientation R0
 $credit_ram setPlacementStatus FIRM
 
