@@ -112,7 +112,10 @@ dict for {link inst} $partitions {
 
 # ---------------------------------------------------------------- credit SRAM
 # The credit table sits in the hub at the middle of the strip, with its
-# pins to the west like the partition's replay buffer.
+# pins to the west like the partition's replay buffer, centred in the
+# strip's height. Against the strip's north edge, under the AXI pins, three
+# rounds of global routing after placement left 1,550 overflows, against
+# 1,212 centred (run 38 and its trial).
 set strip_y0 [expr {$row_y0 + $partition_height}]
 set credit_ram ""
 foreach inst [$block getInsts] {
@@ -129,6 +132,15 @@ set ram_x [expr {0.054 * round(($die_width - $ram_width) / 2 / 0.054)}]
 set ram_y [expr {$strip_y0 + $macro_step * round(($core_y1 - $strip_y0 - $ram_height) / 2 / $macro_step)}]
 place_macro -macro_name [$credit_ram getName] -location [list $ram_x $ram_y] -orientation R0
 $credit_ram setPlacementStatus FIRM
+
+# Every data bit turns from M4 to M3 or M5 within a few microns of the pin
+# edge, so cells there are held to part density during global placement,
+# as in the partition; place.tcl removes the blockage before legalizing.
+set ram_box  [$credit_ram getBBox]
+set ram_edge [expr {[ord::dbu_to_microns [$ram_box xMin]] - $macro_halo}]
+create_blockage -max_density $pin_edge_density -region [list \
+  [expr {$ram_edge - $pin_edge_strip}] [ord::dbu_to_microns [$ram_box yMin]] \
+  $ram_edge [ord::dbu_to_microns [$ram_box yMax]]]
 
 # ---------------------------------------------------------------- regions
 # Placement spread the tap stages toward the hub, and run 27 missed by
