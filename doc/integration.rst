@@ -114,7 +114,7 @@ figures so far.
 =========  ======  ========================================  ==========================
 Level      Share   Measured                                  Run
 =========  ======  ========================================  ==========================
-tne_link   1.0%    0.37% (2.6 mV on VSS), each SRAM at       run 33's signoff run
+tne_link   1.0%    0.37% (2.6 mV on VSS), each SRAM at       run 37's signoff run
                    4 mW, 27.3 mW a partition at TT
 tne_top    2.0%    7.44% on VDD and 7.68% on VSS with two    run 27's database, with
                    bump rows and straps every 10.8 um;       the grid it was built
@@ -335,7 +335,7 @@ have not been written.
 8.3 Open items
 --------------
 
-The partition is signed off on run 33, whose signoff run passed every
+The partition is signed off on run 37, whose signoff run passed every
 check. The top is not. The following table gives what is still open, as
 the sign-off pending list and the project's own scripts give it.
 
@@ -358,9 +358,9 @@ core tree               750.0 ps latest against 600, skew 226.0 ps among        
                         flip-flops against 100
 flat timing             setup -203.3 ps at SS on the outbound rows into link 0,      run 27, flat
                         hold -89.5 ps at FF, shift hold -35.2 ps at FF
-partition core tree     256.0 ps at SS against the partition's 250 ps, timed from    run 33
-                        the ideal edge ahead of the port's driving cell, skew 56.9
-                        ps with its SRAM clock pins
+partition core tree     passes: 238.7 ps at SS against the partition's 250 ps, with   run 37
+                        ``core_clk`` driven by a BUFx8 in the constraints, skew
+                        53.9 ps with its SRAM clock pins
 partition views         the flow's timing views keep the input driver in every       run 24's views, run 27
                         arc, so at SS their clock-to-output is 23 to 33 ps longer
                         than the hand-off view's, setup 7 to 24 ps shorter and

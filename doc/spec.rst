@@ -905,9 +905,12 @@ Ports                        Input (ps)    Output (ps)   Derivation
                                                          wire from the top's west end
 ===========================  ============  ============  ==============================================
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R``. Core outputs drive 10 fF,
-since a tap's wire may reach them before the top buffers it, and the other
-outputs drive 5 fF.
+Every input but ``core_clk`` is driven by a ``BUFx4_ASAP7_75t_R``. At the
+top a BUFx16f leaf of the trunk drives ``core_clk`` alone; the partition is
+built and judged with a ``BUFx8_ASAP7_75t_R`` there, the strongest mid-size
+driver, so its insertion bounds the one at the top from above. Core outputs
+drive 10 fF, since a tap's wire may reach them before the top buffers it,
+and the other outputs drive 5 fF.
 
 Every reset input is bounded at 600 ps from its top-level pin to the
 flip-flops of its ``tne_rst_sync``. The partition takes 200 ps of it behind
