@@ -56,7 +56,9 @@ Open:
   unit) and the beat select; their global routes did not converge, with
   the hub's horizontal overflow near x = 560 and 580 um, where the two
   halves of each controller lie mixed along the strip. Run 39's tree reads
-  -103.9 ps on AXI strobe inputs behind ten hold buffers.
+  -103.9 ps on AXI strobe inputs behind ten hold buffers, which the
+  strobe register needs because its clock moves from 31 ps early at SS
+  to 75 ps late at FF against the inputs' reference.
 - Across both levels the core tree (600 ps, 100 ps skew), flat timing,
   the top's IR drop, crossings, slews and its signoff run have no routed
   top to stand on; their last figures are in `signoff/pending`.
