@@ -257,8 +257,13 @@ End margins                  52.704 um
 
 Partition ``u_linkL`` sits at the end margin and the band plus ``L``
 pitches, at R0. The credit table ``u_credit_ram`` (``fakeram7_128x64``,
-16.72 x 21.6 um) sits at the middle of the strip under the AXI pins, with
-the hub's logic on either side of it. Rows are cut half a channel on either
+16.72 x 21.6 um) sits at the middle of the strip under the AXI pins,
+centred in the strip's height, with the hub's logic on either side of it
+and its pins to the west. During global placement cells are held to half
+density in a strip 4.32 um wide along its pin edge, as at the partition's
+SRAMs. Against the strip's north edge it left more overflow after
+placement (1,550 against 1,212 in three rounds of global routing, run 38
+and its trial). Rows are cut half a channel on either
 side of each partition, so the channels hold no cells. The top's cells sit
 in the strip, in the end margins and, for the PHY ports, in the band.
 
