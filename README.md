@@ -62,6 +62,11 @@ Open:
 - Across both levels the core tree (600 ps, 100 ps skew), flat timing,
   the top's IR drop, crossings, slews and its signoff run have no routed
   top to stand on; their last figures are in `signoff/pending`.
+- Not run in this session, since no top was routed: the top's signoff
+  run, `scripts/flat_timing`, the top's `scripts/clock_trees`,
+  `scripts/gray_report tne_top` and `scripts/phy_timing`; their last
+  figures are run 27's. Run 39's global route was still iterating when
+  the session ended, with no overflow figure.
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 - The bench's weaknesses and the mutants that survive, each with its
