@@ -66,7 +66,10 @@ Open:
   run, `scripts/flat_timing`, the top's `scripts/clock_trees`,
   `scripts/gray_report tne_top` and `scripts/phy_timing`; their last
   figures are run 27's. Run 39's global route was still iterating when
-  the session ended, with no overflow figure.
+  the session ended (stopped after 49 extra iterations), with no overflow
+  figure; it routed with a quarter of M4 and M5 held back, since the 15%
+  was put in the partition's global-route script, which the top does not
+  read (runs/runs.rst, correction to runs 38 and 39).
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 - The bench's weaknesses and the mutants that survive, each with its
