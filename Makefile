@@ -177,12 +177,12 @@ $(TOP)/cts.stamp: $(TOP)/place.odb $(LINK_VIEWS) flow/top_cts.tcl $(COMMON) flow
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run,tne_top,cts,$(OPENROAD) flow/top_cts.tcl)
 
-$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl flow/top_routing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run,tne_top,global_route,$(OPENROAD) flow/top_global_route.tcl)
 
-$(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_route_prep.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_route_prep.tcl flow/top_routing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,tne_top,route,$(OPENROAD) flow/top_detail_route.tcl)

@@ -12,20 +12,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 
 # ---------------------------------------------------------------- global route
 # A quarter of every layer's capacity is held back, as the platform does,
-# for the detailed router's pin access. The top's cells have their pins on
-# M1 and reach them from M2 and M3. Its strip holds no pin on M4 or M5 but
-# the credit SRAM's and its own ports', and M6 and M7 hold none, so those
-# layers hold back less. The hub's wiring across the strip is about 92% of
-# what the strip carries with a quarter held back on M2 to M5 (2,129 nets
-# cross x = 560 um after run 38's placement). On run 38's tree three rounds
-# left 3,288 overflows with a quarter on M2 to M5, and 1,844 with 15% on M4
-# and M5; with a quarter on M6 as well, run 35's route kept 317 overflows
-# after 50 extra iterations, 262 on M6.
+# for the detailed router's pin access.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-if {$design eq "tne_top"} {
-  set_global_routing_layer_adjustment M4-M5 0.15
-  set_global_routing_layer_adjustment M6-M7 0.10
-}
 global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose

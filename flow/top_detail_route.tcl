@@ -6,6 +6,7 @@
 
 source flow/common.tcl
 source flow/top_route_prep.tcl
+source flow/top_routing.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/global_route.odb
 set_propagated_clock [all_clocks]
@@ -16,11 +17,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 # repairs, whose detours the detailed route follows. Run 27's stage read
 # -543.6 ps on them and -139.7 ps once the same placement was routed
 # again from scratch, so the guides are made again here.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+# The layer capacity and the trunk's rule are as in the global route stage.
+top_layer_adjustments
+set trunk_rule [trunk_rule_off]
 global_route \
   -congestion_report_file $build_dir/reports/congestion_guides.rpt \
   -verbose
+set trunk_rule_nets [trunk_rule_on $trunk_rule]
 
 estimate_parasitics -global_routing
 set report $build_dir/reports/route_guides_timing.txt
@@ -33,6 +36,7 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 
 # ---------------------------------------------------------------- the top's changes
 set channel [open $build_dir/reports/route_prep.txt w]
+puts $channel [format "trunk_rule_nets %d" $trunk_rule_nets]
 puts $channel [format "port_net_rule_cleared %d" [prep_trunk_rule]]
 foreach net {VDD VSS} {
   puts $channel [format "band_straps_trimmed_%s %d" $net [prep_band_straps $net]]

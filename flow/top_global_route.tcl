@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/top_routing.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/cts.odb
 set_propagated_clock [all_clocks]
@@ -11,11 +12,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # ---------------------------------------------------------------- global route
-# M2 to M5 keep the platform's quarter for the detailed router's pin
-# access. No cell pin lies on M6 or M7, which carry the strip's long
-# wires across the partitions, so they hold back a tenth.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+# Layer capacity and the trunk's rule as in top_routing.tcl. The rule stays
+# off through the repairs' incremental routes and goes back on at the end.
+top_layer_adjustments
+set trunk_rule [trunk_rule_off]
 global_route \
   -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
@@ -60,6 +60,10 @@ set slvt_percent [report_vt_mix $build_dir/reports/global_route_cells.txt]
 if {$slvt_percent > $slvt_limit_pct} {
   error "SLVT cells are [format %.1f $slvt_percent]% of all, above $slvt_limit_pct%"
 }
+
+set channel [open $build_dir/reports/global_route_trunk.txt w]
+puts $channel [format "trunk_rule_nets %d" [trunk_rule_on $trunk_rule]]
+close $channel
 
 save_stage global_route
 save_picture $build_dir/global_route.png
