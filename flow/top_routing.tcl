@@ -10,13 +10,17 @@
 # SRAM's and the top's own ports', and none on M6 or M7, so those layers
 # hold back less. The hub's wiring across the strip is about 92% of what
 # the strip carries with a quarter held back on M2 to M5 (2,129 nets cross
-# x = 560 um after run 38's placement). On run 39's tree, with the trunk's
-# rule off as below, five rounds of extra iterations left 558 overflowed
-# routing cells with 15% on M4 and M5, and 861 with a quarter.
+# x = 560 um after run 38's placement), and the credit SRAM blocks M1 to M4
+# over 22.7 of the strip's 48.6 um in its middle. With the trunk's rule off
+# as below, run 39's tree left 558, 222, 113, 126, 47, 40, 48 and 43
+# overflowed routing cells after 5 to 40 extra iterations with 15% on M4
+# and M5 and 10% on M6 and M7, all of them beside the SRAM (497 to 587 um);
+# run 40's tree left 473, 164 and 12 after 5, 10 and 15 with 10% on M4 and
+# M5 and 5% on M6 and M7.
 proc top_layer_adjustments {} {
   set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-M5 0.15
-  set_global_routing_layer_adjustment M6-M7 0.10
+  set_global_routing_layer_adjustment M4-M5 0.10
+  set_global_routing_layer_adjustment M6-M7 0.05
 }
 
 # ---------------------------------------------------------------- trunk rule
