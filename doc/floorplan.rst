@@ -291,9 +291,16 @@ strip trees' nets are short, and the 530 or so that had double spacing
 took tracks from the strip's horizontal layers (overflow 310,593 to
 301,944 without them).
 
-M2 to M5 keep the platform's global-routing adjustment of 0.25 for the
-detailed router's pin access. M6 and M7 hold back 0.10, since no cell pin
-lies on them and they carry the strip's long wires across the partitions.
+M2 and M3 keep the platform's global-routing adjustment of 0.25 for the
+detailed router's access to the cells' M1 pins. M4 and M5 hold back 0.10
+and M6 and M7 0.05, since the strip has no cell pin on them, and the
+credit SRAM leaves M2 to M4 only 24.9 of the strip's 48.6 um where the
+hub's wiring across the strip is densest (run 40 and the probes before it
+in runs/runs.rst). Both of the top's global routes (the stage's own and the
+one that makes the detailed router's guides) take the trunk's non-default
+rule off while they run and put it back afterwards: the global router
+miscounts the rule's track usage, and with it on no top route converged
+(runs 35, 38 and 39).
 
 3.4 Power grid
 --------------
@@ -372,7 +379,8 @@ Leaf           ``clk_trunk_linkL``,         402.2, 287.3, 172.4, 57.5
 
 Every trunk cell is a ``BUFx16f_ASAP7_75t_L``, legalized once and then
 fixed, and every trunk net carries a non-default rule of double width and
-spacing on M5 to M7. The global router holds every clock net that drives
+spacing on M5 to M7, which the detailed router applies (the global router
+routes the trunk without it, section 3.3). The global router holds every clock net that drives
 no register on M5 to M7, so the trunk's runs along the strip lie on M6,
 the only horizontal layer of that range. The strip trees' leaf nets route
 on M2 to M7. The trunk runs in the strip, so it never crosses a partition,

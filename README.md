@@ -51,25 +51,21 @@ Closed:
 
 Open:
 
-- tne_top is not routed since run 27. Runs 38 and 39 (commits 5873907 to
-  b07c684) fixed the core reset (-251.4 ps in run 35, now a register per
-  unit) and the beat select; their global routes did not converge, with
-  the hub's horizontal overflow near x = 560 and 580 um, where the two
-  halves of each controller lie mixed along the strip. Run 39's tree reads
-  -103.9 ps on AXI strobe inputs behind ten hold buffers, which the
-  strobe register needs because its clock moves from 31 ps early at SS
-  to 75 ps late at FF against the inputs' reference.
+- tne_top is not routed since run 27. Run 40 (commits 483fe19 and
+  a7ca417, on run 37's partition views) is the first top whose global
+  route cleared its overflow since the trunk took its non-default rule
+  (19 extra iterations): the router had miscounted that rule and never
+  converged in runs 35, 38 and 39, so the rule now comes off for global
+  routing and goes back on for the detailed route. Its tree reads -80.5 ps
+  on the AXI strobe inputs, whose hold buffers exceed what hold needs
+  there (runs/runs.rst, probes on run 39).
 - Across both levels the core tree (600 ps, 100 ps skew), flat timing,
   the top's IR drop, crossings, slews and its signoff run have no routed
   top to stand on; their last figures are in `signoff/pending`.
 - Not run in this session, since no top was routed: the top's signoff
   run, `scripts/flat_timing`, the top's `scripts/clock_trees`,
   `scripts/gray_report tne_top` and `scripts/phy_timing`; their last
-  figures are run 27's. Run 39's global route was still iterating when
-  the session ended (stopped after 49 extra iterations), with no overflow
-  figure; it routed with a quarter of M4 and M5 held back, since the 15%
-  was put in the partition's global-route script, which the top does not
-  read (runs/runs.rst, correction to runs 38 and 39).
+  figures are run 27's.
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 - The bench's weaknesses and the mutants that survive, each with its
@@ -84,13 +80,13 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 39 after its tree: -103.9 ps (AXI strobe inputs behind hold buffers) | run 37 and run 27 with their signoff runs, run 39 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 40 after its tree: -80.5 ps (AXI strobe inputs behind hold buffers) | run 37 and run 27 with their signoff runs, run 40 |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 180.4 ps, skew at most 26.0 ps at SS | `scripts/clock_trees`, run 37 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops; run 39's tree estimated top registers at 534.3 to 607.0 ps and partition sinks at 502.4 to 568.8 ps before routing | `scripts/clock_trees`, run 37 with its SPEF; `scripts/flat_timing` on routed run 27; run 39 |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops; run 40's tree estimated top registers at 540.0 to 606.8 ps and partition sinks at 503.9 to 568.1 ps before routing | `scripts/clock_trees`, run 37 with its SPEF; `scripts/flat_timing` on routed run 27; run 40 |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
