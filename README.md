@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 32, with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -80,13 +80,13 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 40 after its tree: -80.5 ps (AXI strobe inputs behind hold buffers) | run 37 and run 27 with their signoff runs, run 40 |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 40 after its tree: -80.5 ps (AXI strobe inputs behind hold buffers) | run 37 (commit 5af2495) and run 27 with their signoff runs, run 40 (commit a7ca417) |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
 | PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
 | AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 180.4 ps, skew at most 26.0 ps at SS | `scripts/clock_trees`, run 37 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops; run 40's tree estimated top registers at 540.0 to 606.8 ps and partition sinks at 503.9 to 568.1 ps before routing | `scripts/clock_trees`, run 37 with its SPEF; `scripts/flat_timing` on routed run 27; run 40 |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops; run 40's tree estimated top registers at 540.0 to 606.8 ps and partition sinks at 503.9 to 568.1 ps before routing | `scripts/clock_trees`, run 37 with its SPEF; `scripts/flat_timing` on routed run 27; run 40 (commit a7ca417) |
 | Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
