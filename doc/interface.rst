@@ -74,11 +74,13 @@ Port                       Dir    Width    Clock            Function
 
 ``dma_tx_space[4(8L+v)+3 : 4(8L+v)]`` holds the space of link ``L`` and VC
 ``v`` in datagrams. It is registered. The space is the free replay slots of
-the link plus its two staging buffers, less the datagrams accepted on AXI and
-not yet in a slot, saturated at 15. It reads zero while the link is not up or
-the VC has no permission from the neighbour. It also reads zero while a
-message's last datagram of that VC is on its way to a slot, because that
-datagram can use up the VC's permission. This holds from the fourth cycle
+the link plus its free staging buffers, saturated at 15, less the datagrams
+accepted on AXI that the partition does not count yet, and not below zero.
+On links 3 and 4 a datagram is counted by both for two cycles as it
+enters the partition. It reads zero while the link is not up or the VC has
+no permission from the neighbour. It also reads zero while a message's last
+datagram of that VC is on its way to a slot, because that datagram can use
+up the VC's permission. This holds from the fourth cycle
 after the address handshake of the burst that carries it, until the
 partition has written the datagram into a replay slot and freed the
 outbound buffer that held it, or until the datagram is discarded for a bad
@@ -203,10 +205,9 @@ A datagram burst has ``awsize = 6``, ``awburst = INCR``, ``awlen = 2k - 1``
 for ``k`` datagrams with index + ``k`` at most 16, and every strobe set.
 A credit write is one beat with ``awsize = 6`` and strobes ``[7:0]`` set,
 and its other strobes are ignored. Any other write is consumed and answered
-with SLVERR, and sets ``IRQ_STATUS[17]``. A datagram beat with a strobe
-clear discards its datagram and the rest of the burst, while the datagrams
-before it are delivered. Responses return in the order of the addresses,
-with the burst's ID.
+with SLVERR. A datagram beat with a strobe clear discards its datagram and
+the rest of the burst, while the datagrams before it are delivered.
+Responses return in the order of the addresses, with the burst's ID.
 
 The credit word has the following fields.
 
@@ -220,7 +221,8 @@ Bits           Field
 =============  =============================================
 
 Each link and VC holds at most two credits. A third is answered with SLVERR,
-dropped, and sets ``IRQ_STATUS[16]``.
+dropped, and sets ``IRQ_STATUS[16]``. Every write answered with SLVERR,
+other than a third credit, sets ``IRQ_STATUS[17]``.
 
 4. AXI master writes
 ====================
@@ -242,9 +244,11 @@ the address can be presented and accepted before or after that beat.
 ============
 
 The APB registers have the following map. Unlisted addresses answer with
-PSLVERR. Registers sit in the core domain, so every access crosses by
-request and acknowledge, and ends with PSLVERR while the core domain is in
-reset.
+PSLVERR. A write to a read-only register is ignored and ends with OKAY.
+Bits outside the listed fields read as zero and ignore writes. Registers
+sit in the core domain, so every access crosses by request and
+acknowledge. While the core domain is in reset they end with PSLVERR, as
+section 6 gives.
 
 =============  ==================  ======  ==============  ======================================================
 Address        Name                Access  Reset           Fields
@@ -255,7 +259,8 @@ Address        Name                Access  Reset           Fields
 ``0x00C``      NOTIFY_BASE_HI      RW      0               ``[7:0]`` notification address bits ``[39:32]``
 ``0x010``      IRQ_STATUS          W1C     0               ``[7:0]`` datagrams dropped on link L, ``[15:8]``
                                                            flush after INIT on link L, ``[16]`` credit
-                                                           overflow, ``[17]`` AXI slave error, ``[18]`` AXI
+                                                           overflow, ``[17]`` a write answered SLVERR,
+                                                           other than a third credit, ``[18]`` AXI
                                                            master error response
 ``0x014``      IRQ_ENABLE          RW      0               same bits as IRQ_STATUS
 ``0x020+4L``   LINK_STATUS(L)      RO      0               ``[0]`` lane 0 locked, ``[1]`` lane 1 locked,
@@ -273,19 +278,25 @@ Address        Name                Access  Reset           Fields
 The following table gives the outcome wherever two requests meet on one
 register or resource in the same cycle.
 
-==================================================  ===============================================================
-Case                                                Outcome
-==================================================  ===============================================================
-W1C of an IRQ_STATUS bit and its event              the bit stays set
-counter increment and a read                        the read returns the value before the increment
-credit post and consumption on one link and VC      both take effect, and the count of posted credits is unchanged
-third credit on one link and VC                     SLVERR, the credit is dropped
-two bursts to one link and VC                       datagrams are accepted in address order
-datagrams of different links                        the order of their AXI writes is free
-datagrams of one link and VC                        written in sequence order
-notification and the next message's data writes     their order is free
-announcements of four links in one half             round robin, regrant in one cycle
-the two halves on the write data channel            they alternate when both have a datagram ready
-grant before the CRC verdict                        NOT_READY, and the grant is repeated
-APB access while the core domain is in reset        PSLVERR at once, no register changes
-==================================================  ===============================================================
+==================================================================  =================================================================
+Case                                                                Outcome
+==================================================================  =================================================================
+W1C of an IRQ_STATUS bit and its event                              the bit stays set
+counter increment and a read                                        the read returns the value before the increment
+credit post and consumption on one link and VC                      both take effect, and the count of posted credits is unchanged
+third credit on one link and VC                                     SLVERR, the credit is dropped
+two bursts to one link and VC                                       datagrams are accepted in address order
+datagrams of different links                                        the order of their AXI writes is free
+datagrams of one link and VC                                        written in sequence order
+notification and the next message's data writes                     their order is free
+NOTIFY_BASE written while a notification is due                     not allowed: the notification can take the old base, the new
+                                                                    one, or one register of each
+announcements of four links in one half                             round robin, regrant in one cycle
+the two halves and a staged notification on the write data channel  they take turns west, east, notification, and a turn with nothing
+                                                                    ready passes to the next (specification, section 5.2)
+grant before the CRC verdict                                        NOT_READY, and the grant is repeated
+APB access while the core domain is in reset                        PSLVERR at once after the APB side has seen the reset. An access
+                                                                    in progress when the reset is asserted ends within five APB
+                                                                    cycles, with PSLVERR, or with OKAY and the register's value
+                                                                    where the core side had answered it before the reset
+==================================================================  =================================================================

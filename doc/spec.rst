@@ -215,8 +215,9 @@ Bits         Content
 Every LCF carries the permission count of one VC, and the VC advances by
 one with each LCF sent, so every VC's count is repeated continually. The
 LCF of word 0 is acted on only when the frame's CRC-32 passes. The LCF of
-word 17 and that of a CTRL block are acted on when their CRC-8 passes,
-whatever the CRC-32. A field that fails its check is ignored.
+every TERM block, in a frame or not, and that of a CTRL block are acted on
+when their CRC-8 passes, whatever the CRC-32. A field that fails its check
+is ignored.
 
 Fields, INIT blocks and INIT_ACK blocks are acted on one at a time, in the
 order in which they arrived on the link. The only exception is the field of
@@ -314,7 +315,8 @@ extra word is dropped and answered in the same way, and so is a run of
 payload or TERM words outside a frame, which is a frame whose START was
 lost. Such a run ends at a TERM, START or CTRL block or at a loss of
 alignment, and a run that starts with the word that broke a frame belongs
-to that frame. While down, the receiver drops frames without a NACK. While
+to that frame. A START among a frame's words breaks that frame and begins
+the next. While down, the receiver drops frames without a NACK. While
 up, every frame that it drops, a duplicate included, counts once in
 ``RX_ERRORS``, and so does every run.
 
@@ -335,10 +337,12 @@ being sent is not written again until that frame ends, and rows are read
 only from slots that are not free. A field whose
 ``n`` lies outside ``A`` to ``N`` is ignored. While ``A != N``, a timer
 counts core cycles since ``A`` last advanced, and at ``REPLAY_TIMEOUT``
-(register, default 1024) transmission restarts at ``A``. A time-out and an
-acknowledgement in the same cycle are applied in that order, so that
-transmission restarts at the new ``A``. Every frame sent again counts in the
-link's ``RETRIED`` register.
+(register, default 1024) transmission restarts at ``A``, and the count
+starts again from zero, so the time-out repeats while ``A`` does not
+advance. Every value of the register, 0 included, is a count of cycles. A
+time-out and an acknowledgement in the same cycle are applied in that order,
+so that transmission restarts at the new ``A``. Every frame sent again
+counts in the link's ``RETRIED`` register.
 
 4.8 Permission
 --------------
@@ -363,9 +367,11 @@ buffer may pass it.
 VC has no permission. It is also zero while a message's last datagram of
 that VC is accepted on AXI and its outbound buffer in the partition is not
 yet freed, since that datagram can use up the permission and the partition
-shows this only once it holds a slot. Otherwise it is the free slots of the
-link plus its two staging buffers, less the datagrams accepted on AXI and
-not yet in a slot, saturated at 15. A staged datagram takes the next slot to
+shows this only once it holds a slot. Otherwise it is the free replay slots
+of the link plus its free staging buffers, saturated at 15, less the
+datagrams accepted on AXI that the partition does not count yet, and not
+below zero. On links 3 and 4 a datagram is counted by both for two
+cycles as it enters the partition. A staged datagram takes the next slot to
 free, so the host can refill the staging buffers while every slot is held
 (section 7.3). The VCs of a link share this space. A host that writes beyond
 it stalls the AXI write data channel until the partition takes the datagram,
@@ -393,12 +399,13 @@ is up and armed, it first flushes its link state:
   counted in ``DROPPED``, and ``A``, ``N`` and ``E`` become zero;
 - the rest of any message of which a datagram had reached the partition,
   in a staging buffer or a slot, is dropped as it arrives, up to and
-  including its last datagram;
+  including its last datagram, and counted in ``DROPPED``;
 - ``R`` and ``M`` become zero for every VC, and ``P`` becomes the number of
   credits posted and not consumed, which are thus offered again (case 5 of
   the second review);
 - the inbound write controller discards the partial message of every VC of
-  the link, keeps the credit, and starts it again at index 0.
+  the link, without counting it in ``DROPPED``, keeps the credit, and starts
+  it again at index 0.
 
 A flush cuts a frame in progress short at the next pair boundary, with a
 NULL block beside a lone lane 0 word, and then sends a pair of NULL blocks,
@@ -581,8 +588,10 @@ each buffer freed. The controller stages one datagram per half and sends it
 only when its partition has a credit. Each slot of the staging buffer takes
 the next datagram's beat as soon as its own rows have left, so a half
 carries one datagram in four cycles, and the write data channel runs at one
-beat a cycle when the host alternates halves. A datagram for a partition
-without a credit stalls the write data channel.
+beat a cycle when the host alternates halves and spreads its datagrams over
+at least two links of each half, since a partition holds two outbound
+buffers. A datagram for a partition without a credit stalls the write data
+channel.
 
 The controller counts a datagram against ``dma_tx_space`` from its address
 handshake until five cycles after its first row leaves the controller. The
@@ -809,7 +818,11 @@ Reset alone               Effect
 ========================  ====================================================================
 ``core_rst_n``            All core logic clears: credit table, replay and receive queues,
                           registers. AXI ready outputs stay low. APB accesses end at once
-                          with PSLVERR. Each partition sends INIT after the release.
+                          with PSLVERR once the APB side has seen the reset. An access in
+                          progress when the reset is asserted ends within five APB cycles,
+                          with PSLVERR, or with OKAY and the register's value where the
+                          core side had answered it before the reset. Each partition sends
+                          INIT after the release.
 ``apb_rst_n``             The APB port and its side of the crossing clear. Registers keep
                           their values. ``apb_irq`` is low.
 ``phy<L>_rx<N>_rst_n``    Lane N of link L loses lock. The frame in progress is dropped,
@@ -841,7 +854,10 @@ chain of ``n`` flip-flops returns its input ``n`` cycles later, inverted when
 
 A frame of 18 words takes 18 x 33/32 = 18.5625 cycles on the lanes. A
 marker pair every 128 pairs adds 0.8%, so a link sustains one datagram per
-18.72 cycles each way, within the bound of 19.0.
+18.72 cycles each way, within the bound of 19.0. Every link holds this rate
+with all eight loaded both ways when the host presents its write data
+without gaps, alternates halves over at least two links of each, and leaves
+eight cycles between credit writes (section 5.1).
 
 Inbound, the eight links at that rate fill 0.85 of the AXI write data
 channel with two beats per datagram. A notification takes one beat and one
