@@ -4,9 +4,12 @@
 
 # ---------------------------------------------------------------- targets
 # The specification bounds every reset input at 600 ps from its top-level
-# pin to the flops of its tne_rst_sync. The partition's own 200 ps share
-# behind its pin has no meaning once both levels are one netlist.
+# pin to the flops of its tne_rst_sync. The top's constraints must bound
+# each one by themselves, as chip integration reads them, so the
+# partition's reset lines are read here and not applied. Its own 200 ps
+# share behind its pin has no meaning once both levels are one netlist.
 set reset_bound_ps 600
+set reset_input_count [expr {2 + 3 * 8}]
 set path_count     10
 
 set ::env(DESIGN) tne_top
@@ -247,17 +250,8 @@ set exception_messages [messages_of {
         hold {
           set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
         }
-        reset_max {
-          foreach port $reset_ports {
-            set top_port [copy_clock $link $port]
-            set_max_delay $reset_bound_ps -ignore_clock_latency -from [get_ports $top_port]
-            lappend applied [list port $top_port]
-          }
-        }
+        reset_max -
         reset_hold {
-          foreach port $reset_ports {
-            set_false_path -hold -from [get_ports [copy_clock $link $port]]
-          }
         }
       }
     }
@@ -287,6 +281,36 @@ if {$extra_sdc ne ""} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- reset bounds
+# Every reset input needs a path to a flip-flop bounded by the top's
+# constraints alone, and arrives there within the specification's 600 ps.
+set reset_report $out_dir/reset_bounds_${mode}_$corner.txt
+set channel [open $reset_report w]
+puts $channel "Reset inputs of tne_top in the $mode mode at the $corner corner, worst bounded path of each"
+close $channel
+set reset_inputs [get_ports -quiet *_rst_n]
+set unbounded {}
+set loose {}
+foreach port $reset_inputs {
+  set name [get_full_name $port]
+  set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    lappend unbounded $name
+    continue
+  }
+  set path_end [lindex $ends 0]
+  set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+  if {![$path_end is_path_delay] || $arrival > $reset_bound_ps} {
+    lappend loose "$name ([format %.1f $arrival] ps)"
+  }
+  sta::redirect_file_append_begin $reset_report
+  report_checks -from $port -path_delay max -format end -digits 1
+  sta::redirect_file_end
+}
+result $item/reset_bounds \
+  [expr {[llength $reset_inputs] == $reset_input_count && [llength $unbounded] == 0 && [llength $loose] == 0}] \
+  "[llength $reset_inputs] reset inputs ($reset_input_count wanted), [llength $unbounded] unbounded[expr {[llength $unbounded] ? " [lrange $unbounded 0 2]" : ""}], [llength $loose] unbounded by a delay or later than $reset_bound_ps ps[expr {[llength $loose] ? " [lrange $loose 0 1]" : ""}], see $reset_report"
 
 # ---------------------------------------------------------------- Gray buses
 # The buses need the partition's crossing bounds on every copy, so they
