@@ -27,22 +27,58 @@ global_route \
 # routes its own changes incrementally, so the legalization that follows
 # gets a bracket of its own. Setup repair inside that bracket stopped with
 # GRT-0228 (run 20).
+# Only the cells that a repair added or resized are legalized, the rest
+# locked in place. Run 40's full legalization after 1,172 slew buffers
+# moved enough cells that the incremental route was still in its maze
+# stage 80 minutes later.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {masters report} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "legalize_changed: [llength $locked] cells locked"
+  global_route -start_incremental
+  if {[catch {detailed_placement} message]} {
+    puts "legalize_changed: $message, so every cell is legalized"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $report
+}
+
 # scan_en is a constant under the functional case analysis, so repair
 # would leave its nets alone. Run 27's routed clock-gate SE pins then
 # read up to 0.867 ns of slew, so the analysis is lifted while it runs.
 estimate_parasitics -global_routing
+set masters [cell_masters]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt
+legalize_changed $masters $build_dir/reports/congestion_design.rpt
 
 estimate_parasitics -global_routing
+set masters [cell_masters]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
+legalize_changed $masters $build_dir/reports/congestion_timing.rpt
 
 # ---------------------------------------------------------------- reports
 estimate_parasitics -global_routing
