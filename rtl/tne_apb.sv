@@ -224,19 +224,25 @@ module tne_apb
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_seen_q   <= 1'b0;
-      access_q     <= 1'b0;
-      read_q       <= 1'b0;
-      ack_core_q   <= 1'b0;
-      rdata_core_q <= '0;
+      req_seen_q <= 1'b0;
+      access_q   <= 1'b0;
+      read_q     <= 1'b0;
+      ack_core_q <= 1'b0;
     end else begin
       req_seen_q <= req_core;
       access_q   <= capture;
       read_q     <= access_q;
       ack_core_q <= req_core && (read_q || ack_core_q);
-      if (read_q) begin
-        rdata_core_q <= write_core_q ? '0 : read_value;
-      end
+    end
+  end
+
+  // The read data is what the APB side takes on the acknowledge. It has no
+  // reset, so that it holds still from before the acknowledge rises until
+  // the APB side has dropped it, also across a core reset: a read answered
+  // before the reset ends with its value, one not yet answered with PSLVERR.
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata_core_q <= write_core_q ? '0 : read_value;
     end
   end
 

@@ -38,6 +38,22 @@ be seen. The ``lane_skew_ns`` figure includes clock phase and the
 neighbour's idle insertion, and reads 1.4 to 1.9 ns above the cable skew
 that the bench sets.
 
+The last phase of ``apb`` asserts the core reset at each of 35 offsets
+across a read of ``ID``, one core cycle apart, and fails on a read that
+ends with OKAY and a value other than ``ID`` or that ends more than five
+APB cycles after the reset. The bench drives the APB pins at the clock
+edge on which the slave samples them, so under Verilator each access
+starts an APB cycle early, and the window in which the read data's old
+core reset answered OKAY with zero falls at offsets 8 to 17 rather than
+the 17 or 18 that a setup phase a cycle later would give. The sweep
+covers offsets 0 to 34 and so holds either way. The reset comes 0.2 ns
+after a core edge at one phase of the two clocks only, so no other phase
+and no metastable capture are exercised, and writes across a core reset
+are not swept. The marker spacing check is off during the sweep, because
+the neighbour model judges a marker pair when it arrives, a cable delay
+after it left, against the last core release only, and releases 40 to 50
+cycles apart then put a pair around one release against the next.
+
 2. Surviving mutants
 ====================
 

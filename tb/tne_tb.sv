@@ -969,14 +969,7 @@ module tne_tb;
     released   = $realtime;
     note("core reset released");
 
-    // Down until the guard has passed, and for a cable delay after that
-    for (int l = 0; l < LINKS; l++) begin
-      dut_core_released_ns[l] = released;
-      dut_down_from[l]  = asserted + 150.0;
-      dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
-                          + real'(cable_from_dut_cycles[l]) * period_ns;
-      stream_check_from[l] = released + real'(cable_from_dut_cycles[l] + 20) * period_ns;
-    end
+    expect_links_down(asserted, released);
     fork
       begin
         repeat (INIT_GUARD) begin
@@ -997,6 +990,17 @@ module tne_tb;
       end
     join
   endtask
+
+  // Down until the guard has passed, and for a cable delay after that
+  function automatic void expect_links_down(real asserted, real released);
+    for (int l = 0; l < LINKS; l++) begin
+      dut_core_released_ns[l] = released;
+      dut_down_from[l]  = asserted + 150.0;
+      dut_down_until[l] = released + real'(INIT_GUARD) * period_ns
+                          + real'(cable_from_dut_cycles[l]) * period_ns;
+      stream_check_from[l] = released + real'(cable_from_dut_cycles[l] + 20) * period_ns;
+    end
+  endfunction
 
   task automatic run_core_reset();
     int unsigned inits   [LINKS];
@@ -1134,6 +1138,131 @@ module tne_tb;
     wait_traffic(5000.0);
     read_counters();
     check_losses();
+    expect_links_up();
+
+    apb_core_reset_sweep();
+  endtask
+
+  // ==========================================================================
+  // Core reset across an APB read, one core cycle at a time
+  // ==========================================================================
+
+  // Offsets of the core reset from the start of the setup phase, in core
+  // cycles, up to a few cycles past the PREADY of a read that no reset meets
+  localparam int ACROSS_FIRST = 0;
+  localparam int ACROSS_LAST  = 34;
+  localparam int ACROSS_HOLD  = 30;    // core cycles
+  localparam int ACROSS_BOUND = 5;     // APB cycles from the reset to PREADY
+
+  // A phase of the APB run, after its traffic has drained
+  task automatic apb_core_reset_sweep();
+    logic [31:0] data;
+    bit          error;
+    real         start;
+    real         finish;
+    real         asserted;
+    real         released;
+    int          apb_cycles;
+    int          after_reset;
+    int          answered;
+    int          refused;
+    bit          all_up;
+
+    // The neighbour judges a marker's spacing when it arrives, a cable delay
+    // after it left, against the last core release. Releases here come closer
+    // than that, so a pair around one release would be judged against the
+    // next, and the spacing check is off until the links are up again.
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      marker_spacing_check[l] = 1'b0;
+      /* verilator unroll_disable */
+      for (int v = 0; v < VCS; v++) begin
+        host_credit_target[l][v] = 0;
+      end
+    end
+    answered = 0;
+    refused  = 0;
+
+    /* verilator unroll_disable */
+    for (int offset = ACROSS_FIRST; offset <= ACROSS_LAST; offset++) begin
+      fork
+        begin
+          apb_access(1'b0, REG_ID, 32'h0, data, error);
+          finish = $realtime;
+        end
+        begin
+          @(posedge apb_clk);
+          start = $realtime;
+          #(real'(offset) * period_ns + 0.2);
+          /* verilator unroll_disable */
+          for (int l = 0; l < LINKS; l++) begin
+            permit_check[l]      = 1'b0;
+            stream_check_from[l] = 1.0e15;
+            epoch[l]++;
+          end
+          core_rst_n     = 1'b0;
+          asserted       = $realtime;
+          core_was_reset = 1'b1;
+          host_credits_clear();
+          notify_base = 40'h0;
+          repeat (ACROSS_HOLD) @(posedge core_clk);
+          #0.2;
+          core_rst_n = 1'b1;
+          released   = $realtime;
+          expect_links_down(asserted, released);
+        end
+      join
+
+      // Outcome of the read
+      apb_cycles  = int'((finish - start) / 5.0);
+      after_reset = (finish > asserted) ? int'($ceil((finish - asserted) / 5.0)) : 0;
+      if (after_reset > ACROSS_BOUND) begin
+        fail($sformatf("APB: read of ID with the core reset %0d core cycles in ended %0d APB cycles after the reset, bound %0d",
+                       offset, after_reset, ACROSS_BOUND));
+      end else if (error) begin
+        refused++;
+      end else if (data == 32'h544E_0001) begin
+        answered++;
+      end else begin
+        fail($sformatf("APB: read of ID with the core reset %0d core cycles in ended OKAY with %h",
+                       offset, data));
+      end
+      note($sformatf("core reset %0d core cycles into the read: PSLVERR %0d, PRDATA %h, %0d APB cycles",
+                     offset, error, data, apb_cycles));
+
+      // The core side is back once a read is answered. REPLAY_TIMEOUT is read,
+      // so that the core's read data register holds a value other than ID
+      // when the next step starts, and stale data cannot pass for an answer.
+      do begin
+        apb_access(1'b0, REG_REPLAY_TIMEOUT, 32'h0, data, error);
+      end while (error && $realtime < run_limit_ns);
+      if (data[15:0] != 16'h0400) begin
+        fail($sformatf("core reset: REPLAY_TIMEOUT reads %h after reset", data));
+      end
+      repeat (4) @(posedge apb_clk);
+    end
+
+    note($sformatf("reads across a core reset: %0d answered with ID, %0d with PSLVERR", answered,
+                   refused));
+    if (answered == 0 || refused == 0) begin
+      fail("the core reset sweep did not reach both outcomes of a read");
+    end
+
+    // Every link up again after the last reset
+    start = $realtime;
+    do begin
+      #100;
+      all_up = 1'b1;
+      /* verilator unroll_disable */
+      for (int l = 0; l < LINKS; l++) begin
+        apb_access(1'b0, REG_LINK_STATUS + 12'(4 * l), 32'h0, data, error);
+        all_up &= !error && data[3:0] == 4'hF;
+      end
+    end while (!all_up && $realtime - start < 3000.0);
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      marker_spacing_check[l] = 1'b1;
+    end
     expect_links_up();
   endtask
 
