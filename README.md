@@ -23,7 +23,8 @@ needs to place, power, clock and test the block in
 ## Status
 
 The partition `tne_link` is signed off: `signoff run` gave SIGNOFF PASS
-on routed run 37 (commit 5af2495). The top `tne_top` is not, and every
+on routed run 37 (commit 5af2495) and again on its rebuild, run 41
+(commit 8443361). The top `tne_top` is not, and every
 open item stands in `signoff/pending` with its figure. The RTL is frozen
 from commit ac4227c (specification, section 1); each later change has a
 reason from a report, a review finding or a failing test, and is named in
@@ -51,7 +52,14 @@ Closed:
 
 Open:
 
-- tne_top is not routed since run 27. Run 40 (commits 483fe19 and
+- Run 42 (commit 3829dd2 for its figures) routes the top with the APB
+  read-data repair and every reset input bounded at 600 ps: setup -201.4
+  ps at SS after its ECO on the inbound controller's data and beat selects,
+  hold -21.7 ps, and 1,493 router markers beside the credit SRAM. Its
+  signoff run (drc, lvs, antenna, power, ir and the function and
+  equivalence checks left out) failed crossings, routing and levels, with
+  slack, clocks and electrical open (runs/runs.rst).
+- Before run 42: run 40 (commits 483fe19 and
   a7ca417, on run 37's partition views) is the first top whose global
   route cleared its overflow since the trunk took its non-default rule
   (19 extra iterations): the router had miscounted that rule and never
