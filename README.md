@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and a detailed route of the top (run 20) in [runs/tne_top_route.png](runs/tne_top_route.png). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 42 (commit 3829dd2) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and flat timing in [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -67,6 +67,12 @@ Open:
   routing and goes back on for the detailed route. Its tree reads -80.5 ps
   on the AXI strobe inputs, whose hold buffers exceed what hold needs
   there (runs/runs.rst, probes on run 39).
+- Left out of run 42's signoff run: drc, lvs, antenna, power, ir and the
+  function and equivalence checks (bench, coverage and mutants passed on
+  the same RTL in a run of their own: 28 of 30 mutants, lines 99.5%).
+  Not run on run 42: `scripts/phy_timing`, `scripts/gray_report tne_top`,
+  the top's `scripts/clock_trees`, scan shift and the flat sessions other
+  than func at SS. Every miss of run 42 stands in `signoff/pending`.
 - Across both levels the core tree (600 ps, 100 ps skew), flat timing,
   the top's IR drop, crossings, slews and its signoff run have no routed
   top to stand on; their last figures are in `signoff/pending`.
