@@ -172,17 +172,17 @@ $(TOP)/place.stamp: $(TOP)/global_place.odb $(LINK_VIEWS) flow/place.tcl $(COMMO
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run,tne_top,place,$(OPENROAD) flow/place.tcl)
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LINK_VIEWS) flow/top_cts.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LINK_VIEWS) flow/top_cts.tcl flow/top_timing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run,tne_top,cts,$(OPENROAD) flow/top_cts.tcl)
 
-$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl flow/top_routing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/global_route.stamp: $(TOP)/cts.odb flow/top_global_route.tcl flow/top_routing.tcl flow/top_timing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/global_route.odb: $(TOP)/global_route.stamp
 	$(call run,tne_top,global_route,$(OPENROAD) flow/top_global_route.tcl)
 
-$(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_route_prep.tcl flow/top_routing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
+$(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_route_prep.tcl flow/top_routing.tcl flow/top_timing.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,tne_top,route,$(OPENROAD) flow/top_detail_route.tcl)

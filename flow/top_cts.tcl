@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/top_timing.tcl
 
 # A trial run reads and writes a folder of its own
 if {[info exists ::env(BUILD_DIR)]} {
@@ -299,6 +300,22 @@ foreach iterm $sinks {
 }
 
 # ---------------------------------------------------------------- sinks
+# The hub straddles the centre line, where the trunk splits into its west
+# and east halves right at the port, so its registers on either side had
+# no clock path in common. Run 42 missed setup by 201.4 ps at SS from
+# u_ibc.job_kind_q at 608 um (strip 4's tree, 630 ps) to a select at
+# 429 um (strip 3's tree, 496 ps). The two middle segments therefore share
+# one tree, from the west one's tap.
+proc strip_of {x} {
+  global links
+  set link [nearest_link $x]
+  set half [expr {[llength $links] / 2}]
+  if {$link == [lindex $links $half]} {
+    set link [lindex $links [expr {$half - 1}]]
+  }
+  return $link
+}
+
 # Each partition pin moves to its leaf, and every other register and clock
 # gate to the strip tap of the nearest leaf. The SRAM clock pins wait
 # until the trees are built, as in the partition's own stage.
@@ -316,7 +333,7 @@ foreach iterm $sinks {
     lappend sram_clocks $inst
     continue
   }
-  $iterm connect [dict get $strip_net [nearest_link [center_x [$inst getBBox]]]]
+  $iterm connect [dict get $strip_net [strip_of [center_x [$inst getBBox]]]]
 }
 
 # A strip segment with no clock sink in reach keeps no tap
@@ -636,11 +653,14 @@ foreach net $trunk_nets {
 detailed_placement
 
 # ---------------------------------------------------------------- repair
-# The constraints are read again on the built trees, so that the port
-# budgets count from the mean arrival at the registers.
+# The constraints are read again on the built trees and their estimated
+# wires, so that the port budgets count from the mean arrival at the
+# registers (top_timing.tcl).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
+bound_partition_resets
 estimate_parasitics -placement
 
 # The copied clock gates lengthen their enable and scan enable nets. As in
@@ -655,7 +675,20 @@ estimate_parasitics -placement
 # buffering can recover, so setup repair works on the worst path alone and
 # the misses stay open. Hold is repaired in full.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0
+
+# Hold repair may use the kit's hold buffers, which the platform's bar on
+# weak xp cells also covers. Under the 5% OCV the port inputs need about
+# 50 ps each at FF, and run 42's tree took 5,662 BUFx2 for its hold misses,
+# 1,613 of them under the AXI pins, where the detailed router left 1,049 of
+# its 1,493 markers. An HB4xp67 gives 37.8 ps at FF to a BUFx2's 16.7, for
+# 1.4 times the area. The bar stands again for every later repair.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+if {[llength [get_lib_cells $hold_cells]] == 0} {
+  error "no hold buffer cell matches $hold_cells"
+}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 global_connect

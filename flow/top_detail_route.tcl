@@ -7,9 +7,8 @@
 source flow/common.tcl
 source flow/top_route_prep.tcl
 source flow/top_routing.tcl
-set ::clock_tree_built 1
-open_stage $build_dir/global_route.odb
-set_propagated_clock [all_clocks]
+source flow/top_timing.tcl
+open_stage_on_wires $build_dir/global_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # ---------------------------------------------------------------- guides

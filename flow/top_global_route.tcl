@@ -4,9 +4,8 @@
 
 source flow/common.tcl
 source flow/top_routing.tcl
-set ::clock_tree_built 1
-open_stage $build_dir/cts.odb
-set_propagated_clock [all_clocks]
+source flow/top_timing.tcl
+open_stage_on_wires $build_dir/cts.odb
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
@@ -75,9 +74,17 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 legalize_changed $masters $build_dir/reports/congestion_design.rpt
 
+# Hold repair may use the kit's hold buffers, as in the tree stage. On run
+# 43's routed estimate the port inputs missed hold by up to 85.9 ps at 2,535
+# endpoints after the tree stage had met it, and BUFx2 alone would again
+# have crowded the AXI pins.
 estimate_parasitics -global_routing
 set masters [cell_masters]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 legalize_changed $masters $build_dir/reports/congestion_timing.rpt
 
 # ---------------------------------------------------------------- reports
