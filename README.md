@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 42 (commit 3829dd2) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and flat timing in [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 43 (commit 0e1f3fe) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and flat timing in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) (run 42's in [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -52,34 +52,39 @@ Closed:
 
 Open:
 
-- Run 42 (commit 3829dd2 for its figures) routes the top with the APB
-  read-data repair and every reset input bounded at 600 ps: setup -201.4
-  ps at SS after its ECO on the inbound controller's data and beat selects,
-  hold -21.7 ps, and 1,493 router markers beside the credit SRAM. Its
-  signoff run (drc, lvs, antenna, power, ir and the function and
-  equivalence checks left out) failed crossings, routing and levels, with
-  slack, clocks and electrical open (runs/runs.rst).
-- Before run 42: run 40 (commits 483fe19 and
-  a7ca417, on run 37's partition views) is the first top whose global
-  route cleared its overflow since the trunk took its non-default rule
-  (19 extra iterations): the router had miscounted that rule and never
-  converged in runs 35, 38 and 39, so the rule now comes off for global
-  routing and goes back on for the detailed route. Its tree reads -80.5 ps
-  on the AXI strobe inputs, whose hold buffers exceed what hold needs
-  there (runs/runs.rst, probes on run 39).
-- Left out of run 42's signoff run: drc, lvs, antenna, power, ir and the
-  function and equivalence checks (bench, coverage and mutants passed on
-  the same RTL in a run of their own: 28 of 30 mutants, lines 99.5%).
-  Not run on run 42: `scripts/phy_timing`, `scripts/gray_report tne_top`,
-  the top's `scripts/clock_trees`, scan shift and the flat sessions other
-  than func at SS. Every miss of run 42 stands in `signoff/pending`.
-- Across both levels the core tree (600 ps, 100 ps skew), flat timing,
-  the top's IR drop, crossings, slews and its signoff run have no routed
-  top to stand on; their last figures are in `signoff/pending`.
-- Not run in this session, since no top was routed: the top's signoff
-  run, `scripts/flat_timing`, the top's `scripts/clock_trees`,
-  `scripts/gray_report tne_top` and `scripts/phy_timing`; their last
-  figures are run 27's.
+- Run 43 (flow of commit 0e1f3fe for its figures) routes the top from run
+  42's placement with three repairs found on run 42: the port budgets'
+  reference register is now chosen on estimated wires (it had been the
+  earliest register of the tree), the two hub segments share one strip
+  tree, and the top's hold repairs may use the kit's hold buffers (3,183
+  in the tree stage, where BUFx2 alone took 6,712). The detailed router
+  left 167 markers (run 42: 1,493), 166 of them Rect Only on the core
+  trunk's double-width M5 wires, and 5 against the rails in the hub. Its
+  signoff run (drc, lvs and the function and equivalence checks left out;
+  the kit has no antenna rules) passes placement, structure, grid,
+  crossings, power, macros, parasitics and corners, and leaves slack
+  (setup -180.3 ps at SS on the inbound controller's data selects, hold
+  -31.0 ps at FF on 168 endpoints), electrical (109 slews at SS), IR drop
+  (3.49% and 3.66% against 2%) and routing open; the remaining checks are
+  in runs/runs.rst.
+- Across both levels the core tree reaches 736.5 ps at most at SS with
+  213.3 ps of skew (cap 600 ps, 100 ps); the merged hub tree is deeper
+  than the two it replaced, so run 43 is 79 ps over run 42 here.
+  `scripts/flat_timing` on run 43: func SS setup -180.3 ps, FF hold
+  -31.5 ps on 308 endpoints, shift SS setup +2.2 ps, shift FF hold -31.5
+  ps, and `core_rst_n` reaching a synchronizer at 608.6 ps against 600;
+  its shift sessions find 999 untimed clock-gate scan-enable pins (no
+  input delay on `scan_en`). All 48 Gray buses, every PHY port
+  (`scripts/phy_timing`: receive setup +93.0 ps at SS, hold +79.0 ps at
+  FF), scan shift through all 106 chains and utilization (15.75%) pass on
+  run 43.
+- Not run on run 43: signoff's drc and lvs (left out until the rest
+  passes, since they are most of a top's signoff run) and the function
+  and equivalence checks (bench, coverage and mutants passed on the same
+  RTL in a run of their own: 28 of 30 mutants, lines 99.5%). The ECO and
+  final stages, which the partition shares, still read the constraints
+  before the parasitics, so their own reports choose the port reference
+  without wires; signoff reads them after.
 - `make signoff` has not been run whole from a clean checkout, and
   release 1.0 has not been made.
 - The bench's weaknesses and the mutants that survive, each with its
@@ -94,23 +99,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 27 routed: signoff's setup -78.8 ps at SS (write-data entries), hold -54.8 ps at SS and -89.5 ps at FF; run 40 after its tree: -80.5 ps (AXI strobe inputs behind hold buffers) | run 37 (commit 5af2495) and run 27 with their signoff runs, run 40 (commit a7ca417) |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 43 routed: signoff's setup -180.3 ps at SS (inbound data selects), hold -31.0 ps at FF (write-data entries) | run 37 (commit 5af2495) and run 43 (commit 0e1f3fe) with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +53.5 ps and transmit setup +201.9 ps at SS, receive hold +83.9 ps and transmit hold +139.8 ps at FF | run 24, run 27 with `scripts/phy_timing` |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 27 routed misses output setup by 74.4 ps on 11 `m_axi_wdata` bits; run 26 missed it by 75.7 ps and the `m_axi_wready` paths to the head-data clock gates by 312.3 ps | runs 26 and 27 |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +93.0 ps and transmit setup +232.3 ps at SS, receive hold +79.0 ps and transmit hold +126.6 ps at FF | run 24, run 43 with `scripts/phy_timing` |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 43 routed misses output setup by 31.7 ps on 4 `m_axi_wdata` bits at SS | run 43 signoff run |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 180.4 ps, skew at most 26.0 ps at SS | `scripts/clock_trees`, run 37 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 27 with run 24) at most 750.0 ps at SS, skew 226.0 ps for flip-flops; run 40's tree estimated top registers at 540.0 to 606.8 ps and partition sinks at 503.9 to 568.1 ps before routing | `scripts/clock_trees`, run 37 with its SPEF; `scripts/flat_timing` on routed run 27; run 40 (commit a7ca417) |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 129.1 ps and spread at most 36.1 ps at SS (62.0 and 22.1 ps at FF) | `scripts/gray_report tne_top` on run 27 with run 24's partition, both SPEFs |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 43) mean 612.3 ps, at most 736.5 ps at SS, skew 213.3 ps (196.9 ps for flip-flops) | `scripts/clock_trees`, run 37 with its SPEF and run 43 with both |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 123.7 ps and spread at most 36.1 ps at SS (65.8 and 21.4 ps at FF) | `scripts/gray_report tne_top` on run 43, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit f96d0ec |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
-| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.17% of the routed tne_top and 3.28% of the chip (run 27 with run 24) | `scripts/slvt_share` on runs 27 and 37 |
+| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.72% of the routed tne_top and 6.06% of the chip (run 43) | `scripts/slvt_share` on runs 37 and 43 |
 | Partition utilization | 54% at start, M1 to M5 | 53.82% at start in the frozen 103.248 x 143.100 um outline, 59.74% routed | `scripts/utilization`, run 37 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; runs 26 and 27 routed with no router marker; signoff's routing, DRC and LVS checks pass on run 26; utilization 15.37% of the top's free core area (run 27) | runs 26 and 27, `scripts/utilization` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 7.44% on VDD and 7.68% on VSS on run 27 with two bump rows, 2.41% and 2.37% with four, not yet measured with the 5.4 um M7 straps | run 37 and run 27 signoff IR checks; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 66,932 in the routed top (run 27) | runs 27 and 33, runs/eb_depth.rst |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 43 routed with 167 router markers (166 Rect Only on the trunk's M5); signoff's routing, DRC and LVS checks passed on run 26; utilization 15.75% of the top's free core area (run 43) | runs 26 and 43, `scripts/utilization` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 3.49% on VDD and 3.66% on VSS on run 43 with four bump rows and 5.4 um M7 straps, inside the partitions' outlines | run 37 and run 43 signoff IR checks; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,392 in the routed top (run 43) | runs 33 and 43, runs/eb_depth.rst |
 
 ## Tools
 
