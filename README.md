@@ -64,9 +64,10 @@ Open:
   the kit has no antenna rules) passes placement, structure, grid,
   crossings, power, macros, parasitics and corners, and leaves slack
   (setup -180.3 ps at SS on the inbound controller's data selects, hold
-  -31.0 ps at FF on 168 endpoints), electrical (109 slews at SS), IR drop
-  (3.49% and 3.66% against 2%) and routing open; the remaining checks are
-  in runs/runs.rst.
+  -31.0 ps at FF on 168 endpoints), clocks (port skew 63.3 ps against
+  50), electrical (109 slews at SS), IR drop (3.49% and 3.66% against 2%)
+  and routing open; exceptions, constrained, sdc and levels pass too
+  (SIGNOFF PARTIAL, 12 checks passed; runs/runs.rst).
 - Across both levels the core tree reaches 736.5 ps at most at SS with
   213.3 ps of skew (cap 600 ps, 100 ps); the merged hub tree is deeper
   than the two it replaced, so run 43 is 79 ps over run 42 here.
