@@ -41,18 +41,23 @@ Closed:
   ps at most against the partition's 250 ps), 6 Gray buses, 12 scan
   chains, utilization 59.74%, SLVT share 5.91%.
 - Testbench: all twelve runs pass at both levels (the top's on commit
-  5873907, the partition's in run 37's signoff run): nothing retried or
+  8443361 in the function checks of run 42's signoff configuration, the
+  partition's in run 37's signoff run): nothing retried or
   dropped in the sustained run, 18.92 cycles a datagram, 23 cycles of
   inbound latency. Coverage 99.1% of lines and 98.9% of branches in
   tne_link, 99.5% and 99.0% in tne_top (runs 33 and 27). The four-state reset simulation passes at both levels.
 - All 48 Gray pointer buses within their bounds across both routed levels
-  (run 27 with run 24's partition, [runs/gray_report_top.txt](runs/gray_report_top.txt)).
+  (run 43, commit 0e1f3fe, with run 41's partition: launch at most 123.7
+  ps, spread at most 36.1 ps at SS; excerpt in
+  [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt); run 27's full
+  report in [runs/gray_report_top.txt](runs/gray_report_top.txt)).
 - The PHY timing views, the hand-off views (`make views`) and the
   integration notes are in place.
 
 Open:
 
-- Run 43 (flow of commit 0e1f3fe for its figures) routes the top from run
+- Run 43 (flow of commit 0e1f3fe, RTL of commit 8443361, for all the
+  figures of this item and the next) routes the top from run
   42's placement with three repairs found on run 42: the port budgets'
   reference register is now chosen on estimated wires (it had been the
   earliest register of the tree), the two hub segments share one strip
@@ -82,7 +87,8 @@ Open:
 - Not run on run 43: signoff's drc and lvs (left out until the rest
   passes, since they are most of a top's signoff run) and the function
   and equivalence checks (bench, coverage and mutants passed on the same
-  RTL in a run of their own: 28 of 30 mutants, lines 99.5%). The ECO and
+  RTL, commit 8443361, in a run of their own: 28 of 30 mutants, lines
+  99.5%). The ECO and
   final stages, which the partition shares, still read the constraints
   before the parasitics, so their own reports choose the port reference
   without wires; signoff reads them after.
