@@ -298,5 +298,6 @@ grant before the CRC verdict                                        NOT_READY, a
 APB access while the core domain is in reset                        PSLVERR at once after the APB side has seen the reset. An access
                                                                     in progress when the reset is asserted ends within five APB
                                                                     cycles, with PSLVERR, or with OKAY and the register's value
-                                                                    where the core side had answered it before the reset
+                                                                    where the core side had answered it before the reset. An access
+                                                                    that ends with PSLVERR changes no register
 ==================================================================  =================================================================

@@ -796,7 +796,8 @@ and two APB cycles after the synchronized core reset.
 ----------
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released through a ``tne_rst_sync`` of that level. Datapath flip-flops use
+released through a ``tne_rst_sync`` of that level. ``core_rst_n`` is held low
+for at least 20 core cycles. Datapath flip-flops use
 synchronous reset from it. At the top the synchronized core reset reaches
 each unit of the strip, the APB block's core side, both controllers and the
 register stage of each tap chain, through a register of its own (``tne_rst_tree``), so that
