@@ -316,9 +316,121 @@ proc strip_of {x} {
   return $link
 }
 
-# Each partition pin moves to its leaf, and every other register and clock
-# gate to the strip tap of the nearest leaf. The SRAM clock pins wait
-# until the trees are built, as in the partition's own stage.
+# ---------------------------------------------------------------- port branch
+# The fabric ports are budgeted against the mean clock arrival, and their
+# registers must lie within 30 ps of it. On the strip trees run 43's came
+# 63.3 ps late at SS at most (156 of 2,060 over). They therefore take one
+# branch of their own, from a tap on the trunk leaf nearest them, which the
+# balance below holds to the partitions' mean like a strip. A register on
+# a fabric port path is one that a fabric input reaches at its D pin, or
+# that reaches a fabric output, through logic alone; a clock gate goes on
+# the branch with its registers when it clocks one of them.
+proc fabric_port {name} {
+  return [expr {[string match {s_axi_*} $name] || [string match {m_axi_*} $name] || [string match {dma_tx_space*} $name]}]
+}
+
+proc sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]}]
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set inputs {}
+  set outputs {}
+  foreach port [$block getBTerms] {
+    if {[fabric_port [$port getName]] && [$port getNet] ne "NULL"} {
+      if {[$port getIoType] eq "INPUT"} {
+        lappend inputs [$port getNet]
+      } elseif {[$port getIoType] eq "OUTPUT"} {
+        lappend outputs [$port getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $inputs] > 0} {
+    set net [lindex $inputs end]
+    set inputs [lrange $inputs 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[sequential $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D" && ![[$inst getMaster] isBlock]} {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend inputs [$output getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $outputs] > 0} {
+    set net [lindex $outputs end]
+    set outputs [lrange $outputs 0 end-1]
+    if {[dict exists $seen $net] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict set seen $net 1
+    set inst [[$net getFirstOutput] getInst]
+    if {[sequential $inst]} {
+      if {![[$inst getMaster] isBlock]} {
+        dict set registers [$inst getName] 1
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend outputs [$input getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+set port_registers [port_registers]
+if {[dict size $port_registers] == 0} {
+  error "no register lies on a fabric port path"
+}
+set port_sinks [dict create]
+set port_xs {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $port_registers $name]} {
+    dict set port_sinks $name 1
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal] && [dict exists $port_registers [[$load getInst] getName]]} {
+        dict set port_sinks $name 1
+        break
+      }
+    }
+  }
+  if {[dict exists $port_sinks $name]} {
+    lappend port_xs [center_x [$inst getBBox]]
+  }
+}
+set port_xs [lsort -integer $port_xs]
+set port_link [nearest_link [lindex $port_xs [expr {[llength $port_xs] / 2}]]]
+set port_leaf [[[$block findInst clk_trunk_link$port_link] findITerm A] getNet]
+dict set strip_net _port [add_buffer clk_trunk_strip_port [dict get $pin_x $port_link] $tap_y $port_leaf]
+puts [format "port branch: %d registers on fabric port paths, %d sinks, tap on link %d's leaf" \
+  [dict size $port_registers] [dict size $port_sinks] $port_link]
+
+# Each partition pin moves to its leaf, every sink of the port branch to
+# its tap, and every other register and clock gate to the strip tap of the
+# nearest leaf. The SRAM clock pins wait until the trees are built, as in
+# the partition's own stage.
 set sram_clocks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -327,6 +439,10 @@ foreach iterm $sinks {
   if {$master eq $partition} {
     regexp {([0-9]+)$} [$inst getName] -> link
     $iterm connect [dict get $link_net $link]
+    continue
+  }
+  if {[dict exists $port_sinks [$inst getName]]} {
+    $iterm connect [dict get $strip_net _port]
     continue
   }
   if {[$master getName] in $sram_masters} {
@@ -351,15 +467,112 @@ foreach link $links {
 }
 set strip_links [dict keys $strip_net]
 
+# ---------------------------------------------------------------- reset spine
+# core_rst_n reaches each partition's reset pin through a chain of buffers
+# on the row above the pins, one buffer over each pin, from the port's
+# input buffer outwards to both ends of the strip. The placement's repair
+# had buffered the net by slew alone: on run 43 one buffer at 284 um drove
+# link 0's pin at 91 um, link 1's and the synchronizer, and that routed
+# wire of 193 um took 153 ps with 458 ps of slew, so the pin read 522.7 ps
+# at SS and the synchronizer inside the partition 608.6 ps in flat timing,
+# over the specification's 600 ps. The top's own synchronizer stays on the
+# net that it had.
+proc reset_root {port} {
+  set net [$port getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set output [$inst findITerm Y]
+    if {[$inst findITerm A] ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      return [$output getNet]
+    }
+  }
+  return $net
+}
+
+# Buffers left without a load by the move are taken out, up the chain
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL" || [$inst getMaster] eq [[ord::get_db] findMaster tne_link]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set reset_spine_buffer BUFx12f_ASAP7_75t_L
+set reset_port [$block findBTerm core_rst_n]
+set reset_root [reset_root $reset_port]
+set reset_master [$db findMaster $reset_spine_buffer]
+set reset_y [expr {$trunk_y + 2 * $row_pitch}]
+set reset_pin_x [dict create]
+set left_nets {}
+foreach link $links {
+  set iterm [[dict get $partitions $link] findITerm core_rst_n]
+  dict set reset_pin_x $link [center_x [$iterm getBBox]]
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {$net ne $reset_root && $net ni $left_nets} {
+    lappend left_nets $net
+  }
+}
+foreach net $left_nets {
+  remove_unloaded $net
+}
+
+proc add_reset_buffer {link input} {
+  global block reset_master reset_pin_x reset_y site_width partitions
+  set inst [odb::dbInst_create $block $reset_master rst_spine_link$link]
+  set width [$reset_master getWidth]
+  set x [dict get $reset_pin_x $link]
+  $inst setLocation [expr {$site_width * round(($x - $width / 2.0) / $site_width)}] $reset_y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block rst_spine_link${link}_rst]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  [[dict get $partitions $link] findITerm core_rst_n] connect $output
+  return $output
+}
+
+# The chain starts at the link nearest the root on each side of it
+if {$reset_root eq [$reset_port getNet]} {
+  set root_x [center_x [$reset_port getBBox]]
+} else {
+  set root_x [center_x [[[$reset_root getFirstOutput] getInst] getBBox]]
+}
+set west_links [lsort -integer -decreasing [lmap link $links {expr {[dict get $reset_pin_x $link] <= $root_x ? $link : [continue]}}]]
+set east_links [lsort -integer [lmap link $links {expr {[dict get $reset_pin_x $link] > $root_x ? $link : [continue]}}]]
+set reset_spine 0
+foreach side [list $west_links $east_links] {
+  set net $reset_root
+  foreach link $side {
+    set net [add_reset_buffer $link $net]
+    incr reset_spine
+  }
+}
+if {$reset_spine != $link_count} {
+  error "the reset spine reaches $reset_spine of $link_count partitions"
+}
+
 # ---------------------------------------------------------------- trunk rule
-# The trunk nets are routed at double width and spacing above M4. Run 27
+# The trunk nets are routed at double spacing above M4, and at double width
+# on M6 and M7. Run 43's trunk at double width on M5 left 166 Rect Only
+# markers there, since M5 takes rectangles of its own width only. Run 27
 # left them to the router's choice, which put them on M4 and M5 at single
 # width, and the routed tree came out 100 ps over its estimate. The global
 # router takes every clock net that drives no register to the clock
 # layers, so the trunk runs along the strip on M6 and drops to the
 # partition pins on M5 or M7. Its cells are legalized once and then held
 # where they are.
-create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} \
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} \
   -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *2 M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -506,6 +719,87 @@ proc pin_arrivals {corner} {
   return [lmap inst [dict values $partitions] {late_arrival [get_pins [$inst getName]/core_clk] $corner}]
 }
 
+# ---------------------------------------------------------------- far sinks
+# The tree builder's clusters can take a sink far from the rest: on the
+# port branch one register at 732 um hung on a leaf buffer at 614 um
+# (118 um) and came 53 ps after the branch's mean, and eight more stood
+# over 40 um from their leaf. A register over far_sink from its leaf
+# buffer moves to the nearest leaf buffer of the same tree behind the same
+# clock gate, where that one is at most half as far. Clock gates stay
+# where the builder hung them, since it allows for their own insertion
+# there: two gate copies moved so came 80 ps after the branch's mean.
+set far_sink 40.0
+proc center_y {box} {
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The clock gate above a clock net, or nothing
+proc gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    if {[$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set tap [strip_tap $net]
+  if {$tap ne ""} {
+    set box [$inst getBBox]
+    dict lappend leaves [list $tap [gate_above $net]] [list $inst [center_x $box] [center_y $box]]
+  }
+}
+set moves {}
+dict for {tap group} $leaves {
+  foreach leaf $group {
+    lassign $leaf inst x y
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set sx [center_x $box]
+      set sy [center_y $box]
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance <= $far_sink * $dbu} {
+        continue
+      }
+      set best ""
+      foreach other $group {
+        lassign $other other_inst ox oy
+        set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$best eq "" || $d < $best_distance} {
+          set best $other_inst
+          set best_distance $d
+        }
+      }
+      if {$best_distance <= $distance / 2} {
+        lappend moves [list $iterm [[$best findITerm Y] getNet]]
+      }
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm net
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "far sinks: [llength $moves] moved to a nearer leaf"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -603,7 +897,7 @@ for {set round 1} {1} {incr round} {
     }
     set missing [expr {$target - $arrival}]
     set unit [dict get $step $link]
-    puts [format "balance round %d strip %d: mean %.1f ps, target %.1f, %d delay buffers of %.1f ps" \
+    puts [format "balance round %d strip %s: mean %.1f ps, target %.1f, %d delay buffers of %.1f ps" \
       $round $link $arrival $target [dict get $strip_delays $link] $unit]
     if {abs($missing) <= max($balance_tolerance, 0.6 * $unit)} {
       continue
@@ -703,6 +997,7 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -to [get_pins u_link*/core_rst_n] -group_path_count 8 -endpoint_path_count 1 -format end >> $report
 
 # Arrivals are late rising edges, one corner at a time. The partition
 # column adds the range of its timing view to the pin. That range runs
@@ -711,8 +1006,9 @@ report_checks -path_delay min -group_path_count 5 -format end >> $report
 set channel [open $build_dir/reports/cts_clock_arrival.txt w]
 puts $channel [format "clock_gate_copies            %d" $gate_copies]
 puts $channel [format "delays_before_partition_pins %d" $link_delays]
+puts $channel [format "far_sinks_moved              %d" [llength $moves]]
 foreach link $strip_links {
-  puts $channel [format "delays_before_strip%d          %d" $link [dict get $strip_delays $link]]
+  puts $channel [format "delays_before_strip%-10s %d" $link [dict get $strip_delays $link]]
 }
 foreach corner {slow fast} {
   lassign [view_latency [lindex $block_libs($corner) 0]] view_min view_max
@@ -734,6 +1030,10 @@ foreach corner {slow fast} {
       $link $pin [expr {$pin + $view_min}] [expr {$pin + $view_max}] [llength $times] \
       [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
   }
+  set times [strip_arrivals _port $corner]
+  puts $channel [format "  port branch  %5d registers  min %6.1f  mean %6.1f  max %6.1f" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  lappend top {*}$times
   puts $channel [format "  pins          %6.1f .. %6.1f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
   foreach inst $sram_clocks {
     puts $channel [format "  %-13s %6.1f" [$inst getName] [late_arrival [get_pins [$inst getName]/clk] $corner]]
