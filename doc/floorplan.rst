@@ -378,8 +378,9 @@ Leaf           ``clk_trunk_linkL``,         402.2, 287.3, 172.4, 57.5
 =============  ===========================  ==================================
 
 Every trunk cell is a ``BUFx16f_ASAP7_75t_L``, legalized once and then
-fixed, and every trunk net carries a non-default rule of double width and
-spacing on M5 to M7, which the detailed router applies (the global router
+fixed, and every trunk net carries a non-default rule of double spacing
+on M5 to M7 and double width on M6 and M7 (M5 takes rectangles of its own
+width only), which the detailed router applies (the global router
 routes the trunk without it, section 3.3). The global router holds every clock net that drives
 no register on M5 to M7, so the trunk's runs along the strip lie on M6,
 the only horizontal layer of that range. The strip trees' leaf nets route
@@ -396,7 +397,23 @@ copied once for every further tap that has some of them, and every gate
 moves to the middle of its registers. The assembly buffer rows and the
 outbound staging rows span up to 570 um, so their 28 gates gain 153 copies.
 The credit SRAM joins its strip tree four buffers above the nearest free
-flip-flop, as the partition's SRAMs do. ``apb_clk`` gets an ordinary tree of
+flip-flop, as the partition's SRAMs do.
+
+The registers on fabric port paths (those that a fabric input reaches at
+their D pin, or that reach a fabric output, through logic alone: 2,060 of
+them) hang on one tap of their own, ``clk_trunk_strip_port``, from the
+trunk leaf nearest their median, with every clock gate that clocks one of
+them. The port branch is balanced to the partitions' mean like a strip, so
+that the port registers lie within 30 ps of the mean arrival. After the
+tree builder, a register more than 40 um from its leaf buffer moves to the
+nearest leaf buffer of the same tree behind the same clock gate, where
+that one is at most half as far; clock gates stay where the builder hung
+them.
+
+``core_rst_n`` reaches the partitions' reset pins through a chain of
+``BUFx12f_ASAP7_75t_L`` buffers, one on the row two above the trunk over
+each pin, from the port's input buffer outwards to both ends of the strip.
+The top's own reset synchronizer keeps the net that placement gave it. ``apb_clk`` gets an ordinary tree of
 its own. The receive and transmit clocks run from their ports straight to
 their partition pins and get no tree at the top, and the stage stops if one
 of them drives anything else.
