@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 43 (commit 0e1f3fe) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and flat timing in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) (run 42's in [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 44 (commit 67333db) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and own scripts in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt) (runs 43's and 42's in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) and [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -47,44 +47,44 @@ Closed:
   inbound latency. Coverage 99.1% of lines and 98.9% of branches in
   tne_link, 99.5% and 99.0% in tne_top (runs 33 and 27). The four-state reset simulation passes at both levels.
 - All 48 Gray pointer buses within their bounds across both routed levels
-  (run 43, commit 0e1f3fe, with run 41's partition: launch at most 123.7
+  (run 44, commit 67333db, with run 41's partition: launch at most 123.7
   ps, spread at most 36.1 ps at SS; excerpt in
-  [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt); run 27's full
+  [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt); run 27's full
   report in [runs/gray_report_top.txt](runs/gray_report_top.txt)).
 - The PHY timing views, the hand-off views (`make views`) and the
   integration notes are in place.
 
 Open:
 
-- Run 43 (flow of commit 0e1f3fe, RTL of commit 8443361, for all the
-  figures of this item and the next) routes the top from run
-  42's placement with three repairs found on run 42: the port budgets'
-  reference register is now chosen on estimated wires (it had been the
-  earliest register of the tree), the two hub segments share one strip
-  tree, and the top's hold repairs may use the kit's hold buffers (3,183
-  in the tree stage, where BUFx2 alone took 6,712). The detailed router
-  left 167 markers (run 42: 1,493), 166 of them Rect Only on the core
-  trunk's double-width M5 wires, and 5 against the rails in the hub. Its
+- Run 44 (flow of commit 67333db, RTL of commit 8443361, for all the
+  figures of this item and the next) routes the top from run 42's
+  placement with a new tree stage: the 2,060 fabric port registers on a
+  branch of their own, balanced to the partitions' mean; `core_rst_n` on a
+  buffer chain over the partitions' reset pins; registers far from their
+  leaf buffer moved to a nearer one; and the trunk at single width on M5.
+  The detailed router left 25 markers (run 43: 167), all in the hub. Its
   signoff run (drc, lvs and the function and equivalence checks left out;
   the kit has no antenna rules) passes placement, structure, grid,
-  crossings, power, macros, parasitics and corners, and leaves slack
-  (setup -180.3 ps at SS on the inbound controller's data selects, hold
-  -31.0 ps at FF on 168 endpoints), clocks (port skew 63.3 ps against
-  50), electrical (109 slews at SS), IR drop (3.49% and 3.66% against 2%)
-  and routing open; exceptions, constrained, sdc and levels pass too
-  (SIGNOFF PARTIAL, 12 checks passed; runs/runs.rst).
-- Across both levels the core tree reaches 736.5 ps at most at SS with
-  213.3 ps of skew (cap 600 ps, 100 ps); the merged hub tree is deeper
-  than the two it replaced, so run 43 is 79 ps over run 42 here.
-  `scripts/flat_timing` on run 43: func SS setup -180.3 ps, FF hold
-  -31.5 ps on 308 endpoints, shift SS setup +2.2 ps, shift FF hold -31.5
-  ps, and `core_rst_n` reaching a synchronizer at 608.6 ps against 600;
-  its shift sessions find 999 untimed clock-gate scan-enable pins (no
-  input delay on `scan_en`). All 48 Gray buses, every PHY port
-  (`scripts/phy_timing`: receive setup +93.0 ps at SS, hold +79.0 ps at
-  FF), scan shift through all 106 chains and utilization (15.75%) pass on
-  run 43.
-- Not run on run 43: signoff's drc and lvs (left out until the rest
+  crossings, power, macros, parasitics, corners, exceptions, constrained,
+  sdc and levels (12 checks), and leaves slack (setup -133.3 ps at SS on
+  the inbound controller's data selects, hold -34.7 ps at FF on 744
+  endpoints, mostly fabric inputs), clocks (port skew 76.9 ps against 50:
+  the port branch, balanced on estimated wires, came out late and wide
+  once routed), electrical (123 slews at SS), IR drop (2.20% and 2.76% at
+  the credit SRAM against 2%) and routing open (runs/runs.rst; excerpts
+  in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt)).
+- Across both levels the core tree reaches 705.7 ps at most at SS with
+  200.0 ps of skew (cap 600 ps, 100 ps; run 43: 736.5 and 213.3 ps).
+  `scripts/flat_timing` on run 44: func SS setup -133.3 ps, FF hold
+  -43.8 ps on 795 endpoints, shift SS setup +25.5 ps, shift FF hold -38.5
+  ps; every reset input is bounded within 600 ps (`core_rst_n` reaches
+  link 0's synchronizer at 515.1 ps; run 43: 608.6); its shift sessions
+  find 999 untimed clock-gate scan-enable pins (no input delay on
+  `scan_en`). All 48 Gray buses, every PHY port (`scripts/phy_timing`:
+  receive setup +93.0 ps at SS, hold +79.0 ps at FF), scan shift through
+  all 106 chains, utilization (15.79%) and SLVT share (6.17% of the top)
+  pass on run 44.
+- Not run on run 44: signoff's drc and lvs (left out until the rest
   passes, since they are most of a top's signoff run) and the function
   and equivalence checks (bench, coverage and mutants passed on the same
   RTL, commit 8443361, in a run of their own: 28 of 30 mutants, lines
@@ -106,23 +106,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 43 routed: signoff's setup -180.3 ps at SS (inbound data selects), hold -31.0 ps at FF (write-data entries) | run 37 (commit 5af2495) and run 43 (commit 0e1f3fe) with their signoff runs |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 44 routed: signoff's setup -133.3 ps at SS (inbound data selects), hold -34.7 ps at FF (fabric inputs into their port registers) | run 37 (commit 5af2495) and run 44 (commit 67333db) with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +93.0 ps and transmit setup +232.3 ps at SS, receive hold +79.0 ps and transmit hold +126.6 ps at FF | run 24, run 43 with `scripts/phy_timing` |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 43 routed misses output setup by 31.7 ps on 4 `m_axi_wdata` bits at SS | run 43 signoff run |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +93.0 ps and transmit setup +232.3 ps at SS, receive hold +79.0 ps and transmit hold +126.6 ps at FF | run 24, run 44 with `scripts/phy_timing` |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 44 routed misses output setup by 7.6 ps on 27 `m_axi_wdata` bits at SS | run 44 signoff run |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 180.4 ps, skew at most 26.0 ps at SS | `scripts/clock_trees`, run 37 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 43) mean 612.3 ps, at most 736.5 ps at SS, skew 213.3 ps (196.9 ps for flip-flops) | `scripts/clock_trees`, run 37 with its SPEF and run 43 with both |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 123.7 ps and spread at most 36.1 ps at SS (65.8 and 21.4 ps at FF) | `scripts/gray_report tne_top` on run 43, both SPEFs |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 44) mean 602.0 ps, at most 705.7 ps at SS, skew 200.0 ps (160.7 ps for flip-flops) | `scripts/clock_trees`, run 37 with its SPEF and run 44 with both |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 123.7 ps and spread at most 36.1 ps at SS (65.8 and 21.4 ps at FF) | `scripts/gray_report tne_top` on run 44, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit f96d0ec |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
-| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.72% of the routed tne_top and 6.06% of the chip (run 43) | `scripts/slvt_share` on runs 37 and 43 |
+| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.17% of the routed tne_top and 5.96% of the chip (run 44) | `scripts/slvt_share` on runs 37 and 44 |
 | Partition utilization | 54% at start, M1 to M5 | 53.82% at start in the frozen 103.248 x 143.100 um outline, 59.74% routed | `scripts/utilization`, run 37 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 43 routed with 167 router markers (166 Rect Only on the trunk's M5); signoff's routing, DRC and LVS checks passed on run 26; utilization 15.75% of the top's free core area (run 43) | runs 26 and 43, `scripts/utilization` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 3.49% on VDD and 3.66% on VSS on run 43 with four bump rows and 5.4 um M7 straps, inside the partitions' outlines | run 37 and run 43 signoff IR checks; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,392 in the routed top (run 43) | runs 33 and 43, runs/eb_depth.rst |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 44 routed with 25 router markers, all in the hub; signoff's routing, DRC and LVS checks passed on run 26; utilization 15.79% of the top's free core area (run 44) | runs 26 and 44, `scripts/utilization` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 2.20% on VDD and 2.76% on VSS on run 44 with four bump rows and 5.4 um M7 straps, at the credit SRAM | run 37 and run 44 signoff IR checks; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,657 in the routed top (run 44) | runs 33 and 44, runs/eb_depth.rst |
 
 ## Tools
 
