@@ -379,9 +379,10 @@ Leaf           ``clk_trunk_linkL``,         402.2, 287.3, 172.4, 57.5
 
 Every trunk cell is a ``BUFx16f_ASAP7_75t_L``, legalized once and then
 fixed, and every trunk net carries a non-default rule of double spacing
-on M5 to M7 and double width on M6 and M7 (M5 takes rectangles of its own
-width only), which the detailed router applies (the global router
-routes the trunk without it, section 3.3). The global router holds every clock net that drives
+on M5 to M7 at the layers' own width, which the detailed router applies
+(the global router routes the trunk without it, section 3.3). The width
+tables of M5 to M7 allow no width between the minimum and five times it,
+and the kit's width rule W.3 forbids an even multiple of the minimum. The global router holds every clock net that drives
 no register on M5 to M7, so the trunk's runs along the strip lie on M6,
 the only horizontal layer of that range. The strip trees' leaf nets route
 on M2 to M7. The trunk runs in the strip, so it never crosses a partition,

@@ -563,16 +563,16 @@ if {$reset_spine != $link_count} {
 }
 
 # ---------------------------------------------------------------- trunk rule
-# The trunk nets are routed at double spacing above M4, and at double width
-# on M6 and M7. Run 43's trunk at double width on M5 left 166 Rect Only
-# markers there, since M5 takes rectangles of its own width only. Run 27
-# left them to the router's choice, which put them on M4 and M5 at single
-# width, and the routed tree came out 100 ps over its estimate. The global
-# router takes every clock net that drives no register to the clock
-# layers, so the trunk runs along the strip on M6 and drops to the
-# partition pins on M5 or M7. Its cells are legalized once and then held
-# where they are.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} \
+# The trunk nets are routed at double spacing above M4 and at the layers'
+# own width: the width tables of M5 to M7 allow no width between the
+# minimum and five times it, and the kit's width rule W.3 forbids an even
+# multiple of the minimum. Left to the router's choice without a rule, the
+# trunk went to M4 and M5 and the routed tree came out 100 ps over its
+# estimate (run 27). The global router takes every clock net that drives
+# no register to the clock layers, so the trunk runs along the strip on M6
+# and drops to the partition pins on M5 or M7. Its cells are legalized
+# once and then held where they are.
+create_ndr -name clock_trunk \
   -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *2 M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

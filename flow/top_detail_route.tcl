@@ -48,11 +48,13 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
-# Twelve iterations at most, as for the partition; markers left stand in
-# the route report.
+# Up to the router's own default of 64 iterations, so that the route ends
+# without markers where it can: once few are left, the later iterations
+# rip up only the regions around them. Markers left stand in the route
+# report, and the kit's decks find them again in the GDS.
 detailed_route \
   -output_drc      $build_dir/reports/route_drc.rpt \
-  -droute_end_iter 12 \
+  -droute_end_iter 64 \
   -verbose         1
 
 set channel [open $build_dir/reports/route_drc.rpt]

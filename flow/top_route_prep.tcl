@@ -7,8 +7,9 @@
 #
 # - 213 rect-only, spacing and short markers on M2, M4 and M5 sat on the
 #   core trunk's nets, where a wire of double width meets a via or a pin of
-#   single width. The trunk's rule now widens M6 and M7 alone, and the port
-#   net core_clk, whose pin sits between two data ports, takes no rule.
+#   single width. The trunk's rule now widens no layer (top_cts.tcl), and
+#   the port net core_clk, whose pin sits between two data ports, takes no
+#   rule.
 # - 65 short, spacing and end-of-line markers on M5 sat under the
 #   partitions' PHY pins, which stand on every M5 track of the partition's
 #   south edge. Where a VDD strap of the PHY band lies under such a pin, it
