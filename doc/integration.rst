@@ -371,7 +371,9 @@ partition views         the flow's timing views keep the input driver in every  
 
 The top's power and drop checks have run on run 27's database only. Run 27 was built and signed off against the flow's partition
 views, and no run of the top has used the hand-off views of section 8.1.
-``make signoff`` as a whole has not yet been run from a clean checkout.
+``make signoff`` as a whole, run from a clean checkout of commit 3f35fa9
+on run 44's layout, fails the top's drc and lvs checks in its hub; both
+stand in ``signoff/pending`` with their figures.
 The open items of the design review (C3f, C4e and C6d) concern cases that
 the testbench cannot force or time, and change nothing at the block's
 edge.

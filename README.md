@@ -84,16 +84,24 @@ Open:
   receive setup +93.0 ps at SS, hold +79.0 ps at FF), scan shift through
   all 106 chains, utilization (15.79%) and SLVT share (6.17% of the top)
   pass on run 44.
-- Not run on run 44: signoff's drc and lvs (left out until the rest
-  passes, since they are most of a top's signoff run) and the function
-  and equivalence checks (bench, coverage and mutants passed on the same
-  RTL, commit 8443361, in a run of their own: 28 of 30 mutants, lines
-  99.5%). The ECO and
-  final stages, which the partition shares, still read the constraints
-  before the parasitics, so their own reports choose the port reference
-  without wires; signoff reads them after.
-- `make signoff` has not been run whole from a clean checkout, and
-  release 1.0 has not been made.
+- A whole `make signoff` of commit 3f35fa9 from a clean checkout, on
+  run 44's layout, failed beyond the rows of `signoff/pending` on the
+  top's drc (M4.S.1 on 4 edges and M5.S.2 on 2 in the hub, M6.W.3 on 18
+  edges where the trunk's M6 wires stood at twice the minimum width, and
+  3 more items), its lvs (4 shorts in the hub, where the detailed route
+  had stopped with 25 markers) and its record (the top's bench figures,
+  which stood at those of run 26's bench). The bench figures have been
+  renewed from this RTL and bench (`signoff run --only bench --record`).
+  The trunk's rule now keeps the layers' own width and the top's detailed
+  route runs up to 64 iterations (commit 5e326a8); no top run has been
+  through them yet, so the drc and lvs items stand in `signoff/pending`
+  with run 44's figures. The function and equivalence checks were not run
+  on run 44 here (bench, coverage and mutants passed on the same RTL,
+  commit 8443361, in a run of their own: 28 of 30 mutants, lines 99.5%).
+  The ECO and final stages, which the partition shares, still read the
+  constraints before the parasitics, so their own reports choose the port
+  reference without wires; signoff reads them after.
+- Release 1.0 has not been made.
 - The bench's weaknesses and the mutants that survive, each with its
   argument, are in [runs/verification.rst](runs/verification.rst); one
   new control survivor at the top (reset value of the inbound west half's
@@ -120,7 +128,7 @@ figure measured so far, and the run that gave it.
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
 | SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.17% of the routed tne_top and 5.96% of the chip (run 44) | `scripts/slvt_share` on runs 37 and 44 |
 | Partition utilization | 54% at start, M1 to M5 | 53.82% at start in the frozen 103.248 x 143.100 um outline, 59.74% routed | `scripts/utilization`, run 37 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 44 routed with 25 router markers, all in the hub; signoff's routing, DRC and LVS checks passed on run 26; utilization 15.79% of the top's free core area (run 44) | runs 26 and 44, `scripts/utilization` |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 44 routed with 25 router markers, all in the hub, and its GDS fails signoff's DRC (M4.S.1, M5.S.2, M6.W.3 and 3 more items) and LVS (4 shorts) in `make signoff` of commit 3f35fa9; signoff's routing, DRC and LVS checks passed on run 26; utilization 15.79% of the top's free core area (run 44) | runs 26 and 44, `scripts/utilization` |
 | Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 2.20% on VDD and 2.76% on VSS on run 44 with four bump rows and 5.4 um M7 straps, at the credit SRAM | run 37 and run 44 signoff IR checks; top open in signoff/pending |
 | Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,657 in the routed top (run 44) | runs 33 and 44, runs/eb_depth.rst |
 
