@@ -48,13 +48,17 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
-# Up to the router's own default of 64 iterations, so that the route ends
-# without markers where it can: once few are left, the later iterations
-# rip up only the regions around them. Markers left stand in the route
-# report, and the kit's decks find them again in the GDS.
+# Twenty iterations: run 45's route came down to one marker (M3 metal
+# spacing) by its 17th iteration and held it to its 41st, which alone
+# took over ten minutes. A second detailed_route on the routed
+# database, with only the wires at a marker removed, routes the whole
+# design again from its guides (a probe on the partition's route: the
+# same track assignment and first iteration as its first route), so it
+# is no repair. Markers left stand in the route report, and the kit's
+# decks find them again in the GDS.
 detailed_route \
   -output_drc      $build_dir/reports/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 20 \
   -verbose         1
 
 set channel [open $build_dir/reports/route_drc.rpt]
