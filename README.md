@@ -24,7 +24,7 @@ needs to place, power, clock and test the block in
 
 The partition `tne_link` is signed off: `signoff run` gave SIGNOFF PASS
 on routed run 37 (commit 5af2495) and again on its rebuilds, run 41
-(commit 8443361) and run 45 (commit 5e326a8). The top `tne_top` is not, and every
+(commit 8443361), run 45 (commit 5e326a8) and run 46 (commit 5c01146). The top `tne_top` is not, and every
 open item stands in `signoff/pending` with its figure. The RTL is frozen
 from commit ac4227c (specification, section 1); each later change has a
 reason from a report, a review finding or a failing test, and is named in
@@ -92,14 +92,19 @@ Open:
   had stopped with 25 markers) and its record (the top's bench figures,
   which stood at those of run 26's bench). The bench figures have been
   renewed from this RTL and bench (`signoff run --only bench --record`).
-  The trunk's rule now keeps the layers' own width and the top's detailed
-  route runs up to 64 iterations (commit 5e326a8). Run 45 rebuilds both
-  levels with them: the partition again gives SIGNOFF PASS (30 checks),
-  and the top's detailed route went from 25 markers after 12 iterations
-  to 1 (M3 metal spacing) from its 17th iteration on, but had not ended
-  when this status was written, so no GDS of the changed flow has been
-  judged and the drc and lvs items stand in `signoff/pending` with run
-  44's figures. The function and equivalence checks were not run
+  The trunk's rule now keeps the layers' own width (commit 5e326a8). Run
+  45 rebuilt both levels with it: the partition again gave SIGNOFF PASS
+  (30 checks), and the top's detailed route went from 25 markers after 12
+  iterations to 1 (M3 metal spacing) from its 17th iteration to its
+  41st, where the machine was shut down, so run 45 has no GDS. The top's
+  detailed route now ends after 20 iterations (commit 5c01146). Run 46
+  rebuilds both levels with it: the partition gives SIGNOFF PASS again
+  (30 checks, 62 of 62 record items), and the top's detailed route ends
+  with 1 marker, an M3 spacing between VSS and a gated clock leaf at
+  (565.31, 166.84 um) in the hub, held from its 17th iteration to its
+  21st. No GDS of the
+  changed flow has been judged yet, so the drc and lvs items stand in
+  `signoff/pending` with run 44's figures. The function and equivalence checks were not run
   on run 44 here (bench, coverage and mutants passed on the same RTL,
   commit 8443361, in a run of their own: 28 of 30 mutants, lines 99.5%).
   The ECO and final stages, which the partition shares, still read the
