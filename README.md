@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the routed top of run 44 (commit 67333db) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, signoff run and own scripts in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt) (runs 43's and 42's in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) and [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the top of run 46 (commit 5c01146) after its detailed route, before its ECO, in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports and of the partition's signoff run in [runs/top_run46_excerpt.txt](runs/top_run46_excerpt.txt); excerpts of routed run 44's flow reports, signoff run and own scripts (commit 67333db) are in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt) (runs 43's and 42's in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) and [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -102,9 +102,11 @@ Open:
   (30 checks, 62 of 62 record items), and the top's detailed route ends
   with 1 marker, an M3 spacing between VSS and a gated clock leaf at
   (565.31, 166.84 um) in the hub, held from its 17th iteration to its
-  21st. No GDS of the
-  changed flow has been judged yet, so the drc and lvs items stand in
-  `signoff/pending` with run 44's figures. The function and equivalence checks were not run
+  21st ([runs/top_run46_excerpt.txt](runs/top_run46_excerpt.txt)). The
+  top's ECO, final stage and GDS of run 46 had not run when this status
+  was written, so no GDS of the changed flow has been judged, neither the
+  top's signoff run nor the project's scripts have run on run 46, and the
+  drc and lvs items stand in `signoff/pending` with run 44's figures. The function and equivalence checks were not run
   on run 44 here (bench, coverage and mutants passed on the same RTL,
   commit 8443361, in a run of their own: 28 of 30 mutants, lines 99.5%).
   The ECO and final stages, which the partition shares, still read the
