@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl
 COMMON   := flow/settings.tcl flow/common.tcl
 
 .PHONY: all model ci-flow synth-link floorplan-link pdn-link global-place-link place-link cts-link global-route-link route-link eco-link slew-eco-link final-link gds-link views-link \
-        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top final-top gds-top views clean-link clean-top FORCE
+        synth-top floorplan-top pdn-top global-place-top place-top cts-top global-route-top route-top eco-top drc-eco-top final-top gds-top views clean-link clean-top FORCE
 
 all: place-link floorplan-top
 
@@ -187,14 +187,21 @@ $(TOP)/route.stamp: $(TOP)/global_route.odb flow/top_detail_route.tcl flow/top_r
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run,tne_top,route,$(OPENROAD) flow/top_detail_route.tcl)
 
-# The top's last setup misses take the partition's flavour-swap ECO
-TOP_FINAL_STAGE ?= eco
+# The top's last setup misses take the partition's flavour-swap ECO, and
+# the router's last markers against a supply via take the via ECO
+TOP_FINAL_STAGE ?= drc_eco
 
 $(TOP)/eco.stamp: $(TOP)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call run,tne_top,extract,env STAGE=route $(OPENROAD) flow/extract.tcl)
 	$(call run,tne_top,eco,$(OPENROAD) flow/eco.tcl)
+
+$(TOP)/drc_eco.stamp: $(TOP)/eco.odb flow/drc_eco.tcl flow/drc_check.tcl $(COMMON) flow/tne_top.tcl FORCE
+	$(stamp)
+$(TOP)/drc_eco.odb: $(TOP)/drc_eco.stamp
+	$(call run,tne_top,drc_eco,$(OPENROAD) flow/drc_eco.tcl)
+	$(call run,tne_top,drc_check,$(OPENROAD) flow/drc_check.tcl)
 
 $(TOP)/final.stamp: $(TOP)/$(TOP_FINAL_STAGE).odb flow/final.tcl $(COMMON) flow/tne_top.tcl $(TOP_SDC) FORCE
 	$(stamp)
@@ -213,6 +220,7 @@ cts-top:          $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top:        $(TOP)/route.odb
 eco-top:          $(TOP)/eco.odb
+drc-eco-top:      $(TOP)/drc_eco.odb
 final-top:        $(TOP)/final.odb
 gds-top:          $(TOP)/final.gds
 

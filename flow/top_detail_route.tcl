@@ -54,8 +54,9 @@ check_placement -verbose
 # database, with only the wires at a marker removed, routes the whole
 # design again from its guides (a probe on the partition's route: the
 # same track assignment and first iteration as its first route), so it
-# is no repair. Markers left stand in the route report, and the kit's
-# decks find them again in the GDS.
+# is no repair. Markers left stand in the route report; one between a
+# supply via and a signal wire is repaired on the ECO database by
+# drc_eco.tcl, and any other is left to signoff's routing and drc checks.
 detailed_route \
   -output_drc      $build_dir/reports/route_drc.rpt \
   -droute_end_iter 20 \

@@ -158,7 +158,7 @@ installs the Debian packages that it calls.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutant checks of both levels, the partition's flow through global placement with its checks, early sign-off of both levels, the floorplan and scan target check, the four-state reset simulation |
 | `make place-link`, `make route-link`, `make gds-link` | the partition's flow by stage: synthesis, floorplan, power grid, scan, placement, clock trees, global and detailed routing, the timing ECO, the hand-off database and GDS |
-| `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk |
+| `make place-top`, `make cts-top`, `make gds-top` | the same for `tne_top`, whose clock stage builds the core clock trunk and whose via ECO (`make drc-eco-top`) removes a supply via stack where the detailed router left a marker against a signal wire |
 | `make signoff` | both levels to GDS, `signoff run` on each, the own scripts below, then `make views` |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, the SDC of each mode) and the PHY timing views; `VIEWS_FROM=DIR` takes the final databases from another build folder |
 | `make model` | the Murphi models of the link protocol (outside CI) |
