@@ -106,15 +106,16 @@ tne_top,bench_unpermitted_datagrams,0
 tne_top,bench_w_stall_cycles,12
 tne_top,bench_west_alone_datagram_cycles,18.73
 tne_top,bench_west_alone_w_stall_cycles,3
-tne_top,cell_area_um2,12501.4
+tne_top,cell_area_um2,12843.5
 tne_top,core_area_um2,199908
 tne_top,die_area_um2,205141
-tne_top,excepted_endpoints,696
+tne_top,excepted_endpoints,744
 tne_top,exceptions,11
-tne_top,hold_slack_ns,-0.08947
+tne_top,hold_slack_ns,-0.035198
 tne_top,max_delays_ns,1
 tne_top,period_ns,1
-tne_top,setup_slack_ns,-0.078772
-tne_top,synth_cells,48610
-tne_top,timed_endpoints,78690
-tne_top,wire_length_um,1.52755e+06
+tne_top,power_mw,261.621
+tne_top,setup_slack_ns,-0.131734
+tne_top,synth_cells,48460
+tne_top,timed_endpoints,79442
+tne_top,wire_length_um,1.53297e+06

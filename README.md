@@ -11,7 +11,7 @@ copies of the hardened link partition `tne_link`, 17 SRAMs in all.
 
 ![Routed tne_link partition, run 37](runs/tne_link_route.png)
 
-The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the top of run 46 (commit 5c01146) after its detailed route, before its ECO, in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports and of the partition's signoff run in [runs/top_run46_excerpt.txt](runs/top_run46_excerpt.txt); excerpts of routed run 44's flow reports, signoff run and own scripts (commit 67333db) are in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt) (runs 43's and 42's in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) and [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
+The routed partition of run 37 in [runs/runs.rst](runs/runs.rst), with its M5 wires in pink: PHY pins south, half-bus pins north, the receive queue (west) below the replay buffer (east), both pin edges facing the link layer. The placed top of run 40 (commit a7ca417), with the strip's cells above the eight partitions and the hub's SRAM in the middle, is in [runs/tne_top_place.png](runs/tne_top_place.png), and excerpts of its placement, tree and global-route reports in [runs/top_run40_excerpt.txt](runs/top_run40_excerpt.txt). The top of run 26 at global route is in [runs/tne_top_global_route.png](runs/tne_top_global_route.png), and the final top of run 47 (commit fbbbc60: run 46's route after the timing and via ECOs) in [runs/tne_top_route.png](runs/tne_top_route.png), with excerpts of its flow reports, its signoff run and the project's scripts in [runs/top_run47_excerpt.txt](runs/top_run47_excerpt.txt) (run 46's route reports in [runs/top_run46_excerpt.txt](runs/top_run46_excerpt.txt)); excerpts of routed run 44's flow reports, signoff run and own scripts (commit 67333db) are in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt) (runs 43's and 42's in [runs/top_run43_excerpt.txt](runs/top_run43_excerpt.txt) and [runs/top_run42_excerpt.txt](runs/top_run42_excerpt.txt)). The global-route overflow of run 38's tree (three rounds) is drawn in [runs/tne_top_congestion.png](runs/tne_top_congestion.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers
 and address windows are in [doc/interface.rst](doc/interface.rst), the
@@ -24,7 +24,8 @@ needs to place, power, clock and test the block in
 
 The partition `tne_link` is signed off: `signoff run` gave SIGNOFF PASS
 on routed run 37 (commit 5af2495) and again on its rebuilds, run 41
-(commit 8443361), run 45 (commit 5e326a8) and run 46 (commit 5c01146). The top `tne_top` is not, and every
+(commit 8443361), run 45 (commit 5e326a8), run 46 (commit 5c01146) and run 47 (commit fbbbc60, run 46's
+partition streamed again). The top `tne_top` is not, and every
 open item stands in `signoff/pending` with its figure. The RTL is frozen
 from commit ac4227c (specification, section 1); each later change has a
 reason from a report, a review finding or a failing test, and is named in
@@ -47,69 +48,57 @@ Closed:
   inbound latency. Coverage 99.1% of lines and 98.9% of branches in
   tne_link, 99.5% and 99.0% in tne_top (runs 33 and 27). The four-state reset simulation passes at both levels.
 - All 48 Gray pointer buses within their bounds across both routed levels
-  (run 44, commit 67333db, with run 41's partition: launch at most 123.7
+  (run 47, commit fbbbc60, with run 46's partition: launch at most 123.7
   ps, spread at most 36.1 ps at SS; excerpt in
-  [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt); run 27's full
+  [runs/top_run47_excerpt.txt](runs/top_run47_excerpt.txt); run 27's full
   report in [runs/gray_report_top.txt](runs/gray_report_top.txt)).
 - The PHY timing views, the hand-off views (`make views`) and the
   integration notes are in place.
 
 Open:
 
-- Run 44 (flow of commit 67333db, RTL of commit 8443361, for all the
-  figures of this item and the next) routes the top from run 42's
-  placement with a new tree stage: the 2,060 fabric port registers on a
-  branch of their own, balanced to the partitions' mean; `core_rst_n` on a
-  buffer chain over the partitions' reset pins; registers far from their
-  leaf buffer moved to a nearer one; and the trunk at single width on M5.
-  The detailed router left 25 markers (run 43: 167), all in the hub. Its
-  signoff run (drc, lvs and the function and equivalence checks left out;
-  the kit has no antenna rules) passes placement, structure, grid,
-  crossings, power, macros, parasitics, corners, exceptions, constrained,
-  sdc and levels (12 checks), and leaves slack (setup -133.3 ps at SS on
-  the inbound controller's data selects, hold -34.7 ps at FF on 744
-  endpoints, mostly fabric inputs), clocks (port skew 76.9 ps against 50:
-  the port branch, balanced on estimated wires, came out late and wide
-  once routed), electrical (123 slews at SS), IR drop (2.20% and 2.76% at
-  the credit SRAM against 2%) and routing open (runs/runs.rst; excerpts
-  in [runs/top_run44_excerpt.txt](runs/top_run44_excerpt.txt)).
-- Across both levels the core tree reaches 705.7 ps at most at SS with
-  200.0 ps of skew (cap 600 ps, 100 ps; run 43: 736.5 and 213.3 ps).
-  `scripts/flat_timing` on run 44: func SS setup -133.3 ps, FF hold
-  -43.8 ps on 795 endpoints, shift SS setup +25.5 ps, shift FF hold -38.5
+- Run 47 (flow of commit fbbbc60, RTL of commit 8443361, for all the
+  figures of this item and the next) takes run 46's partition and routed
+  top (detailed route ending after 20 iterations, commit 5c01146) through
+  the timing ECO and a via ECO. The route's one marker, an M3 spacing of
+  3 nm between a VSS strap-to-rail via stack and a gated clock leaf, is
+  removed with that stack (`flow/drc_eco.tcl`), and the router's checker
+  finds nothing around it after. The top's whole signoff run
+  (`signoff run signoff/tne_top.toml`, with the pending list and record
+  of commit fbbbc60) passed 23 checks, among them bench, equivalence, gate
+  simulation, mutants and faults. Routing (no open, short or LEF rule
+  broken), drc (the deck on 429 of the die's 2,142 windows, as its
+  default draw gives; 285,350 markers in 17 rules that stock blocks break
+  too are not judged) and lvs (metal and vias traced to the cells' pins:
+  asap7 has no LVS deck) failed only on their own pending rows, under
+  which nothing failed any more; those rows are removed. Record failed on
+  the top's layout figures, which stood at run 27's (setup -78.8 ps, hold
+  -89.5 ps); they were renewed from run 47 by `signoff run --only
+  size,placement,routing,power,exceptions,constrained,slack --record`,
+  which also recorded the top's power (261.6 mW) for the first time. No
+  whole signoff run has yet been made with the new pending list and
+  record. It leaves slack (setup -131.7 ps at SS on the inbound
+  controller's data selects, hold -35.2 ps at FF on 765 endpoints, mostly
+  fabric inputs), clocks (port skew 77.2 ps against 50: the port branch,
+  balanced on estimated wires, comes out late and wide once routed),
+  electrical (125 slews over 0.32 ns at SS) and IR drop (3.49% on VDD in
+  link 1 and 3.66% on VSS in link 4 against 2%) open, each in
+  `signoff/pending` with its figure (runs/runs.rst; excerpts in
+  [runs/top_run47_excerpt.txt](runs/top_run47_excerpt.txt)). The
+  partition's signoff run on the same build gives SIGNOFF PASS again (30
+  checks, 62 of 62 record items).
+- Across both levels the core tree reaches 706.0 ps at most at SS with
+  200.3 ps of skew (cap 600 ps, 100 ps; run 44: 705.7 and 200.0 ps).
+  `scripts/flat_timing` on run 47: func SS setup -131.7 ps, FF hold
+  -43.0 ps on 802 endpoints, shift SS setup +25.5 ps, shift FF hold -39.1
   ps; every reset input is bounded within 600 ps (`core_rst_n` reaches
-  link 0's synchronizer at 515.1 ps; run 43: 608.6); its shift sessions
-  find 999 untimed clock-gate scan-enable pins (no input delay on
-  `scan_en`). All 48 Gray buses, every PHY port (`scripts/phy_timing`:
-  receive setup +93.0 ps at SS, hold +79.0 ps at FF), scan shift through
-  all 106 chains, utilization (15.79%) and SLVT share (6.17% of the top)
-  pass on run 44.
-- A whole `make signoff` of commit 3f35fa9 from a clean checkout, on
-  run 44's layout, failed beyond the rows of `signoff/pending` on the
-  top's drc (M4.S.1 on 4 edges and M5.S.2 on 2 in the hub, M6.W.3 on 18
-  edges where the trunk's M6 wires stood at twice the minimum width, and
-  3 more items), its lvs (4 shorts in the hub, where the detailed route
-  had stopped with 25 markers) and its record (the top's bench figures,
-  which stood at those of run 26's bench). The bench figures have been
-  renewed from this RTL and bench (`signoff run --only bench --record`).
-  The trunk's rule now keeps the layers' own width (commit 5e326a8). Run
-  45 rebuilt both levels with it: the partition again gave SIGNOFF PASS
-  (30 checks), and the top's detailed route went from 25 markers after 12
-  iterations to 1 (M3 metal spacing) from its 17th iteration to its
-  41st, where the machine was shut down, so run 45 has no GDS. The top's
-  detailed route now ends after 20 iterations (commit 5c01146). Run 46
-  rebuilds both levels with it: the partition gives SIGNOFF PASS again
-  (30 checks, 62 of 62 record items), and the top's detailed route ends
-  with 1 marker, an M3 spacing between VSS and a gated clock leaf at
-  (565.31, 166.84 um) in the hub, held from its 17th iteration to its
-  21st ([runs/top_run46_excerpt.txt](runs/top_run46_excerpt.txt)). The
-  top's ECO, final stage and GDS of run 46 had not run when this status
-  was written, so no GDS of the changed flow has been judged, neither the
-  top's signoff run nor the project's scripts have run on run 46, and the
-  drc and lvs items stand in `signoff/pending` with run 44's figures. The function and equivalence checks were not run
-  on run 44 here (bench, coverage and mutants passed on the same RTL,
-  commit 8443361, in a run of their own: 28 of 30 mutants, lines 99.5%).
-  The ECO and final stages, which the partition shares, still read the
+  link 0's synchronizer at 515.1 ps); its shift sessions find 999
+  untimed clock-gate scan-enable pins (no input delay on `scan_en`). All
+  48 Gray buses, every PHY port (`scripts/phy_timing`: receive setup
+  +93.0 ps at SS, hold +79.0 ps at FF), scan shift through all 106
+  chains, utilization (15.79%) and SLVT share (6.15% of the top) pass on
+  run 47.
+- The ECO and final stages, which the partition shares, still read the
   constraints before the parasitics, so their own reports choose the port
   reference without wires; signoff reads them after.
 - Release 1.0 has not been made.
@@ -125,23 +114,23 @@ figure measured so far, and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 44 routed: signoff's setup -133.3 ps at SS (inbound data selects), hold -34.7 ps at FF (fabric inputs into their port registers) | run 37 (commit 5af2495) and run 44 (commit 67333db) with their signoff runs |
+| Core clock at SS | 1.0 GHz, OCV 5%, also at FF | tne_link routed: signoff's setup and hold met at SS, TT and FF in both modes (+10.3 ps setup at SS, +1.7 ps hold at FF); tne_top run 47 routed: signoff's setup -131.7 ps at SS (inbound data selects), hold -35.2 ps at FF (fabric inputs into their port registers) | run 37 (commit 5af2495) and run 47 (commit fbbbc60) with their signoff runs |
 | Lane receive clocks | 1.0 GHz +/-200 ppm | 0.9998 ns in the SDC, met in the routed tne_link | run 24 |
 | Link transmit, APB clocks | 1.0 GHz, 200 MHz | met in the routed tne_link and in the top after its tree | runs 20, 24 and 26 |
-| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +93.0 ps and transmit setup +232.3 ps at SS, receive hold +79.0 ps and transmit hold +126.6 ps at FF | run 24, run 44 with `scripts/phy_timing` |
-| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 44 routed misses output setup by 7.6 ps on 27 `m_axi_wdata` bits at SS | run 44 signoff run |
+| PHY input and output delay | 400 ps to their own clocks | in both SDCs; met in the routed tne_link; routed top against the PHY views, flat: receive setup +93.0 ps and transmit setup +232.3 ps at SS, receive hold +79.0 ps and transmit hold +126.5 ps at FF | run 24, run 47 with `scripts/phy_timing` |
+| AXI and APB port budgets | 500 ps, 2.0 ns | in the top SDC; run 47 routed misses output setup by 8.4 ps on 33 `m_axi_wdata` bits at SS | run 47 signoff run |
 | Receive and transmit trees | 350 ps insertion, 80 ps skew | routed tne_link: at most 180.4 ps, skew at most 26.0 ps at SS | `scripts/clock_trees`, run 37 with its SPEF |
-| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 44) mean 602.0 ps, at most 705.7 ps at SS, skew 200.0 ps (160.7 ps for flip-flops) | `scripts/clock_trees`, run 37 with its SPEF and run 44 with both |
-| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 123.7 ps and spread at most 36.1 ps at SS (65.8 and 21.4 ps at FF) | `scripts/gray_report tne_top` on run 44, both SPEFs |
+| Core tree | 600 ps insertion, 100 ps skew across levels; 250 ps inside the partition | routed tne_link alone: at most 238.7 ps at SS (mean 224.4 ps), skew 53.9 ps counting its SRAM clock pins (160.1 and 38.3 ps at FF); across both routed levels (run 47) mean 601.6 ps, at most 706.0 ps at SS, skew 200.3 ps (160.5 ps for flip-flops) | `scripts/clock_trees`, run 37 with its SPEF and run 47 with both |
+| Gray pointer buses | 600 ps to first stage, 150 ps bit to bit | all 48 buses pass across both routed levels: launch at most 123.7 ps and spread at most 36.1 ps at SS (65.8 and 21.4 ps at FF) | `scripts/gray_report tne_top` on run 47, both SPEFs |
 | Inbound latency | at most 24 cycles | 23 | bench `+test=latency`, commit f96d0ec |
 | Sustained rate | 18 cycles a datagram (19.0 at line rate) | 18.92 | bench `+test=workload`, commit f96d0ec |
 | Retried, dropped datagrams | none | 0 and 0 | bench `+test=workload`, commit f96d0ec |
 | Lane skew, ppm spread, round trip | 20 ns, 400 ppm, 200 ns | 23.6 ns, 400 ppm, 200.98 ns | bench `+test=workload`, commit f96d0ec |
-| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.17% of the routed tne_top and 5.96% of the chip (run 44) | `scripts/slvt_share` on runs 37 and 44 |
+| SLVT share | at most 32% of cells | 5.91% of the routed tne_link (run 37), 6.15% of the routed tne_top and 5.96% of the chip (run 47) | `scripts/slvt_share` on runs 37 and 47 |
 | Partition utilization | 54% at start, M1 to M5 | 53.82% at start in the frozen 103.248 x 143.100 um outline, 59.74% routed | `scripts/utilization`, run 37 |
-| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 44 routed with 25 router markers, all in the hub, and its GDS fails signoff's DRC (M4.S.1, M5.S.2, M6.W.3 and 3 more items) and LVS (4 shorts) in `make signoff` of commit 3f35fa9; signoff's routing, DRC and LVS checks passed on run 26; utilization 15.79% of the top's free core area (run 44) | runs 26 and 44, `scripts/utilization` |
-| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 2.20% on VDD and 2.76% on VSS on run 44 with four bump rows and 5.4 um M7 straps, at the credit SRAM | run 37 and run 44 signoff IR checks; top open in signoff/pending |
-| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,657 in the routed top (run 44) | runs 33 and 44, runs/eb_depth.rst |
+| Top routing, channels | to M7, channels at most 12 um | outline 1013.040 x 202.500 um, 5:1, channels 11.664 um, strip 48.6 um; run 47 routed: signoff's routing, DRC (429 of 2,142 windows) and LVS checks pass, the route's one router marker removed by the via ECO; utilization 15.79% of the top's free core area | run 47, `scripts/utilization` |
+| Static IR drop | 3% per rail (1% partition, 2% top) | tne_link 0.37% in signoff's IR check on run 37 (fed over its M5 pins); top 3.49% on VDD in link 1 and 3.66% on VSS in link 4 on run 47 with four bump rows and 5.4 um M7 straps (run 44: 2.20% and 2.76% at the credit SRAM) | run 37 and run 47 signoff IR checks; top open in signoff/pending |
+| Cells | about 25,000 per partition, 20,000 top | 33,252 per partition at synthesis (`EB_DEPTH` 18, runs 33 and 37), 48,577 top at synthesis (commit 5873907), 68,657 in the routed top (run 47) | runs 33 and 47, runs/eb_depth.rst |
 
 ## Tools
 
