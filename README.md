@@ -75,9 +75,11 @@ Open:
   the top's layout figures, which stood at run 27's (setup -78.8 ps, hold
   -89.5 ps); they were renewed from run 47 by `signoff run --only
   size,placement,routing,power,exceptions,constrained,slack --record`,
-  which also recorded the top's power (261.6 mW) for the first time. No
-  whole signoff run has yet been made with the new pending list and
-  record. It leaves slack (setup -131.7 ps at SS on the inbound
+  which also recorded the top's power (261.6 mW) for the first time. A
+  second whole signoff run, with the pending list and record of commit
+  10f00b0, gives SIGNOFF OPEN: 27 checks pass (routing, drc, lvs and
+  record, 62 of 62 items, among them) and every miss is on the pending
+  list. It leaves slack (setup -131.7 ps at SS on the inbound
   controller's data selects, hold -35.2 ps at FF on 765 endpoints, mostly
   fabric inputs), clocks (port skew 77.2 ps against 50: the port branch,
   balanced on estimated wires, comes out late and wide once routed),
