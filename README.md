@@ -112,7 +112,10 @@ Open:
 ## Targets
 
 The following table gives each target of the specification against the
-figure measured so far, and the run that gave it.
+figure measured so far, and the run that gave it. Run 47 is the flow of
+commit fbbbc60 with the RTL of commit 8443361 (run 46's route), run 44
+the flow of commit 67333db, run 37 that of commit 5af2495; the other runs
+name their commits in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
